@@ -1,0 +1,27 @@
+// =============================================================================
+// fakeram_256x128.sv : behavioural model of the fakeram_256x128 macro
+// =============================================================================
+
+module fakeram_256x128 (
+  input  logic          clk,
+  input  logic          ce_in,
+  input  logic          we_in,
+  input  logic [7:0]    addr_in,
+  input  logic [127:0]  wd_in,
+  output logic [127:0]  rd_out
+);
+
+  logic [127:0] mem [0:255];
+
+  // A write replaces the word and returns its old contents. The output holds
+  // while the macro is not enabled.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
