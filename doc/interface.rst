@@ -348,8 +348,18 @@ presentation time within the window of section 5.3    RX_WINDOW_ERROR
 a free slot                                           RX_NO_SLOT
 ===================================================== =======================
 
-A frame that passes is counted in ``RX0_ACCEPTED`` or ``RX1_ACCEPTED``. A
-frame cut by a receive reset is counted in ``RX_CUT``.
+The length of a frame is 8 bytes for every word before the last plus the
+ones in the last word's ``tkeep``. A word before the last whose ``tkeep`` is
+not 0xFF, and a frame shorter than 24 bytes whose first bytes pass the
+header check, are length errors. A slot is taken at the frame's first word,
+so a frame that finds none then counts as ``RX_NO_SLOT``. A frame that passes every check is counted in
+``RX0_ACCEPTED`` or ``RX1_ACCEPTED``. A frame cut by a receive reset is
+counted in ``RX_CUT`` and does not change the sequence state. A frame is
+cut when at least one of its words, but not its last, was accepted before
+``rxN_tready`` fell. ``rxN_tready`` falls at the first ``clk_rxN`` edge at
+which the port's synchronized reset is low, and every word accepted before
+then is kept. After a core reset, the rest of the frame that the port was
+receiving is dropped, and the next frame is received normally.
 
 5.2 Stream lookup and sequence
 ------------------------------
@@ -374,8 +384,8 @@ then its ``sequence_num`` + 1 (mod 256).
 5.3 Admission window
 --------------------
 
-Let now be the low 32 bits of ``gptp_time`` when the frame's header is
-checked. A frame is admitted only if its presentation time T satisfies
+Let now be the low 32 bits of ``gptp_time`` in the core cycle in which the
+frame's second word (bytes 8 to 15) is taken from the receive buffer. A frame is admitted only if its presentation time T satisfies
 -W <= (T - now) <= W, the difference taken as a signed 32-bit number, with
 W = 2^22 - 2^12 = 4,190,208 ns.
 
@@ -396,7 +406,8 @@ with equal keys are released is free.
 * When ``gptp_time`` moves by more than 1,024 ns forward, or moves back,
   between two core cycles, ``TIME_STEPS`` counts the step and every queued
   frame is discarded and counted in ``STEP_DISCARDS``. A frame that is
-  already being released is finished.
+  already being released is finished. The first sample after a core reset
+  is never a step.
 
 Release latency is counted from the first core clock edge at which the
 sampled ``gptp_time`` is at or past T (the frame at the front, the
@@ -433,14 +444,20 @@ A message from the hub on channel c goes to the transmit stream that
 ``CHANNEL_MAP[c]`` names. It is dropped and counted in ``TX_DROPPED`` when
 the map entry is not valid, the stream is not enabled, the type is not one
 of section 3.2, 4 x ``acf_msg_length`` is more than 104 or less than the
-header, or the number of payload words is not ceil(P/8). Otherwise it is
-counted in ``TX_ACCEPTED``.
+header, P is below 0, or the number of payload words is not ceil(P/8). A
+descriptor that arrives before the previous message has ended, and words
+that arrive without a descriptor, are dropped and counted there too.
+Otherwise the message is counted in ``TX_ACCEPTED``. The payload length is
+taken from the descriptor alone, ``msg_in_keep`` is not checked, and bytes
+of the last word beyond P are sent as zero.
 
 The ACF message is built from the descriptor: bytes 0 to 3 from lanes 0 to
 3 with ``mtv`` set to 1, bytes 4 to 11 the capture time (all 64 bits of
 ``gptp_time`` when the bridge takes the descriptor from its ingress
 buffer, never before it arrived), bytes 12 to 15 from lanes 4 to 7 (CAN and
-FlexRay), then the P payload bytes and ``pad`` zero bytes.
+FlexRay), then the P payload bytes and ``pad`` zero bytes. ``CHANNEL_MAP``
+is read at the same point, so a message that waits for a draining stream is
+captured when it leaves the buffer.
 
 6.2 Frames
 ----------
@@ -459,7 +476,10 @@ capture time plus the stream's ``TRANSIT``. A frame closes when:
 A closed frame is sent on the port of its stream, with the header of
 section 3.1, ``sequence_num`` counting frames closed since the stream was
 enabled (from 0) and ``txN_tuser`` the stream index. It is counted in
-``TX0_FRAMES`` or ``TX1_FRAMES``. A message for a stream whose last frame
+``TX0_FRAMES`` or ``TX1_FRAMES`` when it closes, so the count includes
+frames that are later discarded for a stall or lost to a transmit reset.
+The stream ID, presentation time and sequence number of a frame are taken
+when it closes. A message for a stream whose last frame
 is still being copied to its port waits, and later messages wait behind
 it.
 
@@ -475,7 +495,7 @@ frame for ``TX_STALL_LIMIT`` consecutive core cycles. While it is stalled,
 the waiting frame and every frame that closes for the port are discarded
 and counted in ``TX_STALL_DISCARD``, so that messages for other streams
 keep moving. The port leaves the stalled state when its FIFO has room for
-a whole frame. ``STATUS`` shows the state of each port.
+a whole frame (16 words). ``STATUS`` shows the state of each port.
 
 7. Registers
 ============
@@ -484,9 +504,13 @@ a whole frame. ``STATUS`` shows the state of each port.
 ----------
 
 Registers are 32 bits wide at word-aligned byte addresses. Only 32-bit
-transfers are valid. A transfer of another size, an address not in the
-map below, or any access while the core domain is in reset gets an ERROR
-response (two cycles, ``ahb_hreadyout`` low in the first). An IDLE or BUSY
+transfers are valid. A transfer of another size, an address that is not
+word aligned, an address not in the map below, or any access while the
+core domain is in reset gets an ERROR response (two cycles,
+``ahb_hreadyout`` low in the first). The ERROR for an address inside a
+group's region but not in the map, or for an access that a table refuses,
+comes after the wait states of the crossing. ``ahb_hrdata`` holds the last
+read value during writes and errors. An IDLE or BUSY
 transfer gets a zero-wait OKAY response. Every other access adds wait
 states while it crosses to the core domain and back. Writes to read-only
 registers are ignored with an OKAY response. No register clears on read.
@@ -529,12 +553,20 @@ Address         Name                Type  Reset        Fields
 =============== =================== ===== ============ ==========================
 
 Receive stream n runs from 0 to 63 and transmit stream m from 0 to 31. The
-ID of a receive or transmit stream can be written only while the stream is
+register ``RX_SEQ`` ignores writes, and reads 0 during the first 64 core
+cycles after a core reset while the sequence memory is cleared. Addresses
+0x1400 to 0x1FFF get an ERROR response. Enabling an enabled receive stream
+changes nothing, and disabling one keeps its ``RX_SEQ``. The ID of a receive
+or transmit stream can be written only while the stream is
 disabled, and a write while it is enabled gets an ERROR response, as does a
 write of ``TX_TRANSIT`` or of ``TX_CTRL`` bits 24 to 0 to an enabled
-transmit stream. Enabling a receive stream clears its ``RX_SEQ``. Enabling
-a transmit stream sets its sequence number to 0. Disabling a transmit
-stream closes its open frame, which is sent as it stands.
+transmit stream, unless the write leaves those bits unchanged. A write of
+``TX_CTRL`` with bit 31 clear disables the stream. Enabling a receive stream
+clears its ``RX_SEQ``. Enabling a transmit stream sets its sequence number
+to 0. Disabling a transmit stream closes its open frame, which is sent as
+it stands. ``CHANNEL_MAP[c]`` and ``CHANNEL_DROPS[c]`` exist for c below
+``NUM_CHANNELS`` only. A hub message on a channel of ``NUM_CHANNELS`` or more
+is dropped and counted in ``TX_DROPPED``.
 
 7.3 Counters
 ------------

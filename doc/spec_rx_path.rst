@@ -1,0 +1,460 @@
+========================
+Receive Path (rx_path)
+========================
+
+1. Design
+=========
+
+The receive group takes AVTPDUs from the two MAC ports, checks each frame,
+stores it in one of 128 slots of the four frame banks and offers the slot to
+the heap in release_path. Each port has its own elastic buffer from its
+receive clock to the core clock. One parser serves both ports word by word,
+with a context per port, and one frame writer packs the words into bank rows.
+The stream table (IDs, hash tags, sequence state) is kept in the group and
+served on the configuration bus.
+
+The following table lists the units of the group.
+
+================= ===================== ========================================
+Unit              Instance              Function
+================= ===================== ========================================
+rx_elastic        u_rx_elastic0, 1      Gray-pointer FIFO of 8 words, port
+                                        clock to core clock, flush handshake
+rx_parser         u_rx_parser           word stage, header, length and window
+                                        checks, stream lookup, sequence state,
+                                        counter events, stream table registers
+rx_id_tags        u_rx_id_tags          64 hash tags and enable bits in flops,
+                                        one-cycle compare
+rx_frame_writer   u_rx_frame_writer     free slot map, row registers, bank
+                                        access, heap insert queue
+================= ===================== ========================================
+
+The memories sit inside the units that use them, as the following table
+gives.
+
+=============== ================ ===================== ========================
+Instance        Wrapper          Unit                  Contents
+=============== ================ ===================== ========================
+u_rx_bank0..3   sram_256x128     u_rx_frame_writer     frame rows, slot s in
+                                                       bank s mod 4
+u_rx_id_mem     regfile_64x64    u_rx_parser           64-bit stream IDs
+u_rx_seq_mem    sram_64x28       u_rx_parser           sequence state
+=============== ================ ===================== ========================
+
+Every register is in the core domain except the write side of each elastic
+buffer, which runs on its port clock.
+
+2. Ports
+========
+
+The ports of rx_path follow the contract between the groups. The following
+table lists them.
+
+=================== ===== ======= ========== ==================================
+Port                Dir   Width   Clock      Description
+=================== ===== ======= ========== ==================================
+clk, rst_n          in    1       clk        core clock, synchronized reset
+test_enable         in    1       all        clock gate test enable
+gptp_now            in    64      clk        registered gPTP time, bits 31:0
+                                             used
+clk_rx0, rst_rx0_n  in    1       clk_rx0    port 0 clock, synchronized reset
+rx0_tdata           in    64      clk_rx0    port 0 data
+rx0_tkeep           in    8       clk_rx0    port 0 byte valid
+rx0_tlast           in    1       clk_rx0    port 0 last word
+rx0_tvalid          in    1       clk_rx0    port 0 word valid
+rx0_tready          out   1       clk_rx0    port 0 ready, from a flop
+rx1_*, clk_rx1      \-    \-      clk_rx1    port 1, the same as port 0
+cfg_req             in    1       clk        request pulse
+cfg_write           in    1       clk        write
+cfg_addr            in    16      clk        byte address, bits 11:2 used
+cfg_wdata           in    32      clk        write data
+cfg_done            out   1       clk        answer pulse
+cfg_error           out   1       clk        error with cfg_done
+cfg_rdata           out   32      clk        read data with cfg_done
+rx_events           out   8       clk        counter pulses 0 to 7
+ins_valid           out   1       clk        slot offered, from a flop
+ins_slot            out   7       clk        offered slot, from a flop
+ins_key             out   24      clk        presentation time bits 23:0
+ins_ready           in    1       clk        heap takes the offer
+bank_rd_valid       in    1       clk        frame row read in this cycle
+bank_rd_slot        in    7       clk        slot of the read
+bank_rd_row         in    3       clk        row of the read
+bank_rd_data        out   128     clk        row data in the next cycle
+free_valid          in    1       clk        slot returned
+free_slot           in    7       clk        returned slot
+=================== ===== ======= ========== ==================================
+
+3. Elastic buffer
+=================
+
+3.1 Write side
+--------------
+
+The port pins are registered directly, with no reset and no enable, in flops
+placed at the west edge. A word is taken when the registered tvalid and the
+registered copy of tready are both high, and it is written into the storage
+one port cycle later. Each of the 8 entries has its own clock gate, so an
+entry is clocked only when it is written. The stored word is 73 bits wide:
+tdata (64), tkeep (8) and tlast (1).
+
+The write side counts the fill as its write pointer less the synchronized
+read pointer. rxN_tready is registered and is set only when the fill, the
+word in the port register and a word in the current cycle still fit, that is
+fill + 2 <= 7. tready is therefore high while the fill is at most 5 words.
+
+3.2 Read side
+-------------
+
+The read side compares its Gray read pointer with the synchronized write
+pointer and loads the oldest word into a 74-bit output register, which is the
+stored word and a cut flag. The storage to output path is the data crossing
+and must stay within the 1.0 ns crossing bound, so the output register is
+placed beside the parser and nothing but the 8:1 select and the load enable
+lies on that path. A word with the cut flag set carries no data. It tells
+the parser that the port was reset and that every word written before the
+reset has been delivered.
+
+3.3 Depth
+---------
+
+A port delivers one word every 6.4 ns, which is 5.76 core cycles. A word
+stays in the write side fill for up to three port cycles after the core has
+taken it, because the read pointer passes two synchronizer flops and its own
+register, so at line rate the fill seen by the write side is at most 2.
+With tready held up to a fill of 5, the buffer absorbs 3 words, or 19.2 ns
+(17 core cycles), of parser stall before tready falls.
+
+A port stalls in the parser only at the first word of a frame while its
+previous frame waits for its lookup result or for the finish stage, and at
+an even word while its previous row waits for a bank. The longest case is two
+32-byte frames whose word 1 arrive one cycle apart and whose lookups each need
+8 confirmation reads. The second result is ready 19 cycles after its word 1,
+and the first word of that port's next frame arrives 17.3 cycles after word
+1, so it waits about 3 cycles. The finish stage can add at most 4 cycles and
+a bank conflict 1, which gives 8 cycles against the 17 that the buffer
+absorbs. A depth of 16 would add 584 flops without use. A heap that holds
+back ins_ready is absorbed first by the 4-entry insert queue (section 6.3).
+
+3.4 Flush and reset
+-------------------
+
+Both sides flush through a four-phase handshake on three levels, each passed
+through sync_bit. The write side drives writer_down and flush_ack, and the
+read side drives flush_request. The following table gives the sequence.
+
+===== ================================================ ==========================
+Step  Event                                            Levels
+===== ================================================ ==========================
+1     port reset: the write side stops and raises      writer_down = 1
+      writer_down, keeping its write pointer
+2     read side sees writer_down, waits 3 core         \-
+      cycles, delivers the remaining words
+3     read side delivers the cut marker and requests   flush_request = 1
+      a flush
+4     write side (out of reset) clears its pointer,    writer_down = 0,
+      then acknowledges one port cycle later           flush_ack = 1
+5     read side clears its pointer and withdraws the   flush_request = 0
+      request
+6     write side withdraws the acknowledge and opens   flush_ack = 0
+7     read side sees flush_ack low and starts reading  \-
+===== ================================================ ==========================
+
+A core reset sets flush_request directly and clears the read pointer, so the
+sequence starts at step 4. The write side then drops the rest of any frame
+that was open when it saw the request, up to and including its last word,
+so the parser never sees the tail of a frame as a new frame. rxN_tready is
+low from the first cycle of a port reset until step 6, and while the core is
+in reset from the moment the write side sees the request. The handshake takes
+about 6 port cycles after both resets have ended.
+
+A port reset takes effect at the first clk_rxN edge at which rst_rxN_n is
+low, and tready falls at that edge. Every word transferred while tready was
+high, including a transfer at that edge, is stored and reaches the parser. A
+frame is counted once in RX_CUT when the port accepted at least one of its
+words but not its last word before tready fell. A frame whose last word was
+accepted is checked normally, even when it is still in the buffer at the
+reset. The write side starts the next frame from a clean state, so the first
+frame after the reset is received normally.
+
+4. Parser
+=========
+
+4.1 Word stage and port contexts
+--------------------------------
+
+In each core cycle the word stage takes one word from one of the two output
+registers, round robin when both are eligible, and updates that port's
+context. A port is not eligible while its last frame waits for hand-off to
+the finish stage, or at an even word while its row register still holds a
+row (section 6.2). Each context holds the word count (saturating at 17),
+the header result, the full-keep flag, sequence_num, the 64-bit stream ID,
+the presentation time bits 23:0, 24 + stream_data_length, the byte count, the
+slot and the lookup and window results.
+
+The fields are taken from fixed words of the frame, as the following table
+gives.
+
+====== ============================================ ============================
+Word   Fields taken                                 Action
+====== ============================================ ============================
+0      subtype, sv, version, tv, sequence_num,      header check, slot taken
+       stream ID bits 63:32
+1      stream ID bits 31:0, avtp_timestamp          lookup requested if the
+                                                    header passed, window check
+2      stream_data_length                           24 + stream_data_length kept
+last   tkeep                                        byte count, frame done
+====== ============================================ ============================
+
+Words 0 to 15 of a frame with a slot are passed to the frame writer. Later
+words are not stored.
+
+4.2 Header and length checks
+----------------------------
+
+The header passes when byte 0 is 0x05, byte 1 bit 7 (sv) is 1, bits 6 to 4
+(version) are 0 and bit 0 (tv) is 1. The frame length is 8 times the number
+of words before the last word plus the number of ones in the last tkeep. The
+length check passes when the frame has 3 to 16 words, every word but the last
+has tkeep 0xFF, and the length equals 24 + stream_data_length.
+
+4.3 Admission window
+--------------------
+
+now is gptp_now bits 31:0 in the core cycle in which the parser takes word 1
+of the frame. The time and now are registered in that cycle, and in the next
+cycle the difference T - now is formed and compared. The frame is inside the
+window when -W <= T - now <= W as a signed 32-bit number, W = 4,190,208 ns.
+
+4.4 Stream lookup
+-----------------
+
+The lookup has three stages. The tag compare stage hashes the context's
+stream ID with acf_pkg::id_tag and presents the tag to rx_id_tags, which
+registers the 64-bit candidate map of enabled entries with that tag. The
+issue stage takes the lowest candidate each cycle, registers its index as
+the read address of u_rx_id_mem and removes it from the map. The confirm
+stage compares the read word with the context's ID one cycle later. The first
+match in index order ends the lookup, and the issue stage stops issuing for
+that port. A frame with no match is done when the last candidate has been
+compared.
+
+A lookup with k candidates takes k issue cycles, and the issue stage takes
+the next frame's map in the cycle after its last issue, so lookups of the two
+ports follow back to back. With at most 8 candidates and at most two 32-byte
+frames per 23 core cycles, the read port is busy for at most 16 of 23 cycles.
+A lookup request waits while the tag compare result of the previous request
+has not been taken by the issue stage.
+
+4.5 Finish stage and sequence state
+-----------------------------------
+
+A frame is handed to the finish stage when its last word (or a cut marker)
+has been taken, its lookup has ended and its window result is in. Its
+results are copied into the finish stage, so the port context can start the
+next frame at once. The finish stage handles one frame at a time in the
+states of the following table.
+
+========== ====== ============================================================
+State      Cycles Action
+========== ====== ============================================================
+F_READ     1      read u_rx_seq_mem at the stream index
+F_MODIFY   1      form the new sequence word from the read data
+F_WRITE    1      write the new word, offer or free the slot when possible
+F_COMMIT   1 +    offer or free the slot, waiting for room or a pending row
+========== ====== ============================================================
+
+A frame skips the first three states unless it matched a stream and passed
+the header and length checks. The sequence word holds the expected number in
+bits 7:0, the gap count in bits 23:8 and the seen flag in bit 24. Bits 27:25
+are spare and are written back unchanged. The first frame after enabling sets
+the seen flag and the expected number. A later frame whose sequence_num is
+not the expected number adds 1 to the gap count, which saturates at 0xFFFF.
+The expected number becomes sequence_num + 1 (mod 256) in both cases.
+
+The result is the first failed check in the order header, length, stream ID,
+window, slot. A frame that passes every check is pushed into the insert
+queue. A frame that fails frees its slot. A frame cut by a port reset is
+counted only in RX_CUT and frees its slot.
+
+4.6 Counter events
+------------------
+
+The finish stage raises exactly one bit of rx_events per frame, for one cycle
+from a flop, with bit i for counter i of acf_pkg (RX0_ACCEPTED to RX_CUT).
+The event of an accepted frame appears in the same cycle as its entry in the
+insert queue.
+
+5. Stream table registers
+=========================
+
+rx_path answers the configuration bus for the offsets 0x000 to 0xFFF of its
+region. Stream n occupies the four words at 0x1000 + 16n for n from 0 to 63.
+The following table gives what each access does.
+
+=============== ====== ==================================================== =======
+Register        Access Action                                               Error
+=============== ====== ==================================================== =======
+RX_ID_LO        write  u_rx_id_mem[n] bits 31:0, by the write mask          stream
+                                                                            enabled
+RX_ID_HI        write  u_rx_id_mem[n] bits 63:32, by the write mask         stream
+                                                                            enabled
+RX_ID_LO, HI    read   u_rx_id_mem[n] read port                             \-
+RX_CTRL         write  bit 0 = 1 on a disabled stream: enable (below);      ninth
+                       bit 0 = 0 on an enabled stream: disable; otherwise   on one
+                       no change                                            tag
+RX_CTRL         read   bit 0 = enable flag                                  \-
+RX_SEQ          read   u_rx_seq_mem[n] bits 24:0                            \-
+RX_SEQ          write  ignored                                              \-
+0x1400 to 1FFF  any    none                                                 always
+=============== ====== ==================================================== =======
+
+Enabling reads the ID from u_rx_id_mem, computes its tag, compares the tag
+with the 64 entries in rx_id_tags and counts the candidates in two pipeline
+steps. With 8 or more enabled entries on the tag it answers with cfg_error
+and leaves the entry disabled. Otherwise it clears RX_SEQ[n], then writes the
+tag and sets the enable flag in the same cycle.
+
+The parser has priority on every shared resource. A configuration read of
+u_rx_id_mem takes a cycle without a confirmation read, which comes at the
+latest after 16 consecutive reads. An ID write waits until no lookup lies
+between its tag compare and its last read. A u_rx_seq_mem access takes a
+cycle outside F_READ to F_WRITE, so it waits at most 3 cycles. The compare
+of an enable waits at most 2 cycles for the tag compare stage. Every request
+is therefore answered within 32 core cycles.
+
+After a core reset u_rx_seq_mem is cleared, one entry per cycle for 64
+cycles. In that time an RX_SEQ read answers 0 without a read, an enable skips
+its own clear because the sweep clears the entry, and a finish stage update
+waits in F_READ. No stream can be enabled before the reset, so no update can
+be lost this way.
+
+6. Frame writer
+===============
+
+6.1 Slot allocation
+-------------------
+
+The free map holds one bit per slot, all set by the core reset. A frame takes
+the lowest free slot when the parser takes its first word. The lowest set
+bit is found by a two-level priority tree over 16 groups of 8 bits straight
+from the map register, so a slot is ready in every cycle. A frame that finds
+no free slot is not stored and is counted in RX_NO_SLOT unless an earlier
+check fails. A slot returns to the map on free_valid or when the finish stage
+frees a failed frame, and both can happen in one cycle.
+
+6.2 Rows and bank access
+------------------------
+
+Each port has a 128-bit row register. An even word fills bits 63:0 and an
+odd word bits 127:64, each half behind its own clock gate. A row is complete
+at an odd word or at the last word, and is then written at address
+8 · (s div 4) + word div 2 of bank s mod 4. Bits 127:64 of a row ending on
+an even word hold the previous row's data and are beyond the frame.
+
+A release read is served in the cycle in which it is asked. The bank that it
+names is not written in that cycle, and the read data select is registered
+with the request. One row is written per cycle, into any bank without a read.
+When both row registers can be written, the port that lost the previous
+conflict goes first. A read takes a bank at most every second cycle, so a
+row waits at most one cycle, and a port waits at most one cycle at its next
+even word.
+
+6.3 Heap insert queue and slot return
+-------------------------------------
+
+Accepted frames wait in a shift queue of 4 entries of slot and key. Entry 0
+drives ins_valid, ins_slot and ins_key straight from flops, and the entry
+leaves the queue in a cycle with ins_ready high. The queue takes a new entry
+only while its last entry is empty. Four entries cover four heap inserts of 8
+cycles, which is longer than the 11.5 cycles between frames at the highest
+frame rate, before the finish stage waits.
+
+A frame is offered, or its slot freed, only when neither row register holds
+a row of its slot, so the last row is in the bank before the heap can read it
+and a late row cannot land in a slot that has already been given out again.
+
+7. Hazards
+==========
+
+The following table lists the hazards of the group and how each is avoided.
+
+============================================ ===================================
+Hazard                                       Avoidance
+============================================ ===================================
+the write pointer and writer_down resolve    writer_down rises at the edge of
+up to one cycle apart after a port reset     the last store, and the read side
+                                             waits 3 cycles before it trusts an
+                                             empty buffer
+a flush moves a Gray pointer by more than    neither side uses the other's
+one step                                     pointer during a flush, and each
+                                             side acts only on a level raised
+                                             one cycle after its pointer was
+                                             cleared
+tail of a frame after a core reset           dropped by the write side up to its
+                                             last word
+stray confirm results after an early stop    ignored once the port's lookup is
+                                             done; the port's next lookup starts
+                                             at least 2 cycles after the last
+                                             one
+ID write while its entry is a candidate      the write waits until no lookup is
+                                             between compare and last read
+sequence update between a configuration      no configuration access to
+read or clear                                u_rx_seq_mem from F_READ to F_WRITE
+two frames of one stream in the finish       the finish stage serializes the
+stage                                        read-modify-write of each frame
+tag write and compare in one cycle           the compare sees the table before
+                                             the write
+release read and row write on one bank       the read goes first, the row waits
+                                             in its register
+late row write into a reused slot            offer and free wait until no row
+                                             register holds the slot
+============================================ ===================================
+
+8. Ordering
+===========
+
+Where two requests meet on one resource, the outcome is as the following
+table gives.
+
+============================================ ===================================
+Case                                         Outcome
+============================================ ===================================
+words of both ports in one cycle             round robin, one word per cycle
+lookups of both ports                        round robin at the tag compare
+frames of both ports ready for the finish    round robin
+stage
+frames of one stream on both ports           sequence state updated in hand-off
+                                             order, which follows the order in
+                                             which their last words reach the
+                                             parser
+release read and row write on one bank       read first, write in a later cycle
+rows of both ports in one cycle              one written, the other next
+free_valid and a discard in one cycle        both slots return
+stream disabled during its frame             checked against the table as it
+                                             was at the tag compare
+stream enabled during its frame              as above, so a compare before the
+                                             enable gives RX_UNKNOWN_ID
+RX_SEQ read during a sequence update         value before or after the update
+configuration and parser on one memory       parser first
+============================================ ===================================
+
+9. Size and timing
+==================
+
+The figures come from a quick synthesis of each unit at 1111 ps with ASAP7
+SS LVT cells, fanout buffering, an ideal clock and no wires. They are
+estimates until placement. The following table gives them.
+
+================= ======= ============ ===============================================
+Unit              Cells   Worst slack  Worst path
+================= ======= ============ ===============================================
+rx_elastic        1,509   782 ps       read pointer to output register select
+rx_id_tags        2,603   868 ps       tag compare into the candidate map
+rx_parser         4,230   404 ps       issue stage candidate map loop
+rx_frame_writer   3,203   445 ps       free map priority tree to slot map
+rx_path           13,013  337 ps       issue stage candidate map loop
+================= ======= ============ ===============================================
+
+The group holds 3,688 flops, 86 clock gates and the six memories. The clock
+gates are 8 storage entries and the output register of each elastic buffer,
+64 tag entries and 4 row halves.
