@@ -1,0 +1,253 @@
+==================================
+ACF Stream Bridge Verification
+==================================
+
+1. Testbench
+============
+
+The top-level testbench ``acf_bridge_tb`` (``tb/acf_bridge_tb.sv``) holds
+one ``acf_bridge`` instance with the default ``NUM_CHANNELS`` and drives
+every port through models of the parts around it. It is written from the
+interface specification alone. It reads no internal signal, overrides no
+parameter and writes no file. Each run reads one command file from
+``tests/cases`` that the reference model has written, plays its stimulus
+and checks every output against the expectations in the same file.
+
+The following table lists the models.
+
+======================= ======================================================
+File                    Model
+======================= ======================================================
+``axis_source.sv``      receive MAC, one per port, back to back at line rate
+``axis_sink.sv``        transmit MAC, one per port, with tready patterns
+``hub_model.sv``        hub on ``msg_in_`` and ``msg_out_``, credits, levels
+``ahb_master.sv``       AHB-Lite master, pipelined, with response monitor
+``gptp_source.sv``      gPTP time at a set rate per core cycle, steps
+``egress_scoreboard.sv`` expected hub messages per channel, release timing
+``frame_scoreboard.sv`` expected frames per transmit stream, capture times
+``acf_tb_pkg.sv``       item types and helpers
+======================= ======================================================
+
+The clocks run at the periods of the specification: ``clk_core`` at the
+``+period_ns`` that the sign-off run appends (1.111 ns), ``clk_rx0`` and
+``clk_rx1`` at 6.3994 ns, ``clk_tx`` at 6.4 ns and ``clk_ahb`` at 4.0 ns,
+with start phases taken from ``+seed``. gPTP time advances by a set amount
+in every core cycle, normally 1 ns. It may advance by up to 1,024 ns per
+cycle without a step, which lets a run cover milliseconds of gPTP time in a
+few thousand cycles.
+
+2. Reference Model and Cases
+============================
+
+``model/acf_model.py`` is a transaction-level model in Python (standard
+library only). On receive it takes each AVTPDU with its port and the gPTP
+time of its header check and gives the counters, the sequence state, the
+order of release and the hub messages of each channel, including the drops
+of a full egress queue. On transmit it takes hub messages in order and gives
+the frames of each stream: packing, closes at 104 bytes of ACF data or when a
+message does not fit, timeouts, sequence numbers and headers. It also models
+the register map and its access rules.
+
+``model/gen_cases.py`` builds each run with the model and writes
+``tests/cases/NAME.txt``. The command ``python3 model/gen_cases.py``
+rewrites all of them from fixed seeds, byte for byte. The first line of
+each file says that it is generated and by which command.
+
+The model has no clock. The generator therefore estimates the gPTP time at
+which each frame arrives and sets presentation times with a margin, and the
+bench checks at the last word of every accepted frame that gPTP time is
+still before the frame's deadline (presentation time less 400 cycles). A
+frame is thus always queued before it is due, so the release order is the
+key order and the expected outputs do not depend on the design's timing.
+Where the specification leaves an outcome free, the file says so: an item
+can be optional (a reset may cut it), a group of hub messages can arrive in
+either order (equal keys), a transmit stream can be checked message by
+message instead of frame by frame (a timeout and a message in one cycle),
+and counters can be checked against a range or a sum.
+
+The following table lists the commands of the case files.
+
+=============== ==============================================================
+Command         Meaning
+=============== ==============================================================
+``rx``          queue an AVTPDU on a receive port, with its deadline
+``msg``         queue a hub message on ``msg_in_``, after a gap in cycles
+``out``         expected hub message on ``msg_out_``, with frame and flags
+``due``         presentation time of a queued frame
+``frame``       expected transmit frame, with message indices and offsets
+``seq``, ``amsg`` expected ACF messages of a stream checked message by message
+``w``, ``r``    register write and read with expected response or value
+``re``, ``ra``  access expecting ERROR, read expecting one of two values
+``sum``         sum of counters within a range
+``burst``       back-to-back transfers, with BUSY, IDLE and unselected ones
+``reset``       resets asserted together for a length in ns
+``cut``         a reset at an event: a word on a port, a hub word, a delay
+``ahbcut``      a register access with a reset at a delay into it
+``firstw``      a write in the first AHB cycle after the next reset
+``hubcut``      a hub level dropped at an event
+``gptp``, ``jump``, ``rate`` gPTP time set, moved in one cycle, or its rate
+``hold``        hub grants no credit on a channel
+``ready``       tready pattern of a transmit port
+``drain``       wait until every expected output has arrived
+``flush``       drop optional expectations after a reset
+``balance``     frames closed equal frames received, discarded and flushed
+=============== ==============================================================
+
+3. Checks
+=========
+
+The following table gives the checks that every run makes, in addition to
+the expectations of its case file.
+
+================ =============================================================
+Interface        Check
+================ =============================================================
+receive          ``tready`` low within 4 port cycles of the port reset and
+                 8 port cycles of the core reset, and never low while both
+                 are out of reset once it has risen
+transmit         ``tvalid`` low in ``rst_tx_n``, word held while tready is low,
+                 no gap inside a frame, ``tuser`` constant, ``tkeep`` all
+                 ones but on the last word (0x0F or 0xFF), at most 16 words,
+                 no frame started 8 port cycles into a core reset
+frames           content byte for byte, sequence number, stream ID and length;
+                 each capture time between the gPTP time at which the hub
+                 sent the descriptor and the frame's first word, in order
+                 within a stream; ``avtp_timestamp`` equal to the first
+                 capture plus ``TRANSIT``; a timeout close not before the
+                 deadline
+``msg_in_``      no credit while a level is low, at most 32 credits held
+``msg_out_``     no word without credit, a message started only with credit
+                 for all its words, words one per cycle, descriptor keep all
+                 ones, nothing sent while a level is low
+hub messages     per channel order and content under ``keep``, no release
+                 before gPTP time reaches the presentation time, latency of
+                 at most 8 core cycles where it is measured
+levels           both bridge levels low 6 core cycles into ``rst_core_n``
+AHB-Lite         zero-wait OKAY for IDLE, BUSY and unselected transfers, no
+                 wait state without a transfer, two-cycle ERROR, OKAY and
+                 ``hreadyout`` high in ``rst_ahb_n``, no transfer held in wait
+                 states for 20,000 cycles
+================ =============================================================
+
+A run fails at the first failed check with an ``$error`` naming the case,
+and ends with ``BENCH PASS`` only if every check passed and nothing
+expected is missing. A watchdog ends a run after 4 ms of simulated time.
+
+4. Runs
+=======
+
+Each run is chosen by ``+test=NAME`` and reads ``tests/cases/NAME.txt``.
+``+seed=N`` changes the clock phases, the random tready pattern and the
+random reset points. The following table lists the runs, what each covers
+and the findings of the design review (R1 to R16, S1 to S5) that it checks.
+
+=============================================== ================================================= ==========
+Run                                             Content                                           Findings
+=============================================== ================================================= ==========
+``+test=workload``                              both receive ports back to back with mixed        R1
+                                                lengths and error frames, 1,400 hub messages on
+                                                32 streams at line rate on both transmit ports,
+                                                counters, sequence state, all four figures
+``+test=latency``                               release latency of 104-byte CAN, FlexRay and LIN  R1
+                                                messages in 128-byte frames on both ports
+``+test=frames``                                128-byte frames and 129 to 136-byte frames on     R3
+                                                both ports, header checks and unchecked fields,
+                                                bad ACF messages, sequence gaps and wrap
+``+test=lookup``                                64 IDs with 8 on one tag, frames on all 64 fill   R2
+                                                the 128 slots and one more finds none, a ninth
+                                                ID refused then accepted, duplicate IDs,
+                                                register access rules
+``+test=egress``                                one channel without credit for 10 ms of gPTP      R6
+                                                time while all others release
+``+test=window``                                window edges at +/-W and one ns beyond, keys      R7, R15,
+                                                across wraps of bit 23, 24 and 32 and over the    S4
+                                                whole window, all channels stalled past the
+                                                overdue limit, equal keys on one and two ports,
+                                                steps of 10 ms forward, 1 ms back, 1,025 ns and
+                                                -1 ns, with 1,024 ns not a step
+``+test=ahb_resets``                            back-to-back transfers with 0 to 3 IDLE cycles,   R8, S3
+                                                BUSY and unselected transfers, wait states, each
+                                                reset alone during a write and a read after odd
+                                                and even counts, a write in the first cycle
+                                                after each reset
+``+test=links``                                 hub level dropped in mid-message on each link,    R9
+                                                core reset in mid-message on each link, STATUS
+``+test=transmit``                              two 20-byte LIN messages then CAN on one stream,  R4, R10,
+                                                other packing cases and drops, disable of an      S2, S3
+                                                open stream, a message in each of 14 cycles
+                                                after a size close and every second cycle across
+                                                a timeout close with tx0_tready low, tready
+                                                toggling and random, port 0 stalled past
+                                                ``TX_STALL_LIMIT`` while port 1 sends
+``+test=resets``                                each reset alone in mid-traffic, rst_core_n with  S1, S5
+                                                tx0 in mid-frame, all five together, first-cycle
+                                                accesses, register state after the core reset
+``+test=reset_min +verilator+rand+reset+2``     all resets at 100 ns from a random start state,   S5
+                                                then each alone and all together at 100 ns at a
+                                                random point in traffic
+``+test=reset_sweep``                           rst_rx0_n swept over a word crossing, rst_tx_n    R8, S1
+                                                and rst_core_n over a frame's copy to its port,
+                                                rst_ahb_n and rst_core_n over a register access
+=============================================== ================================================= ==========
+
+R5, R11 to R14 and R16 are storage, area, floorplan and clock-tree budgets
+that the bench does not see.
+
+5. Figures
+==========
+
+The workload run prints the figures of the performance table of the
+interface specification, and the latency run prints the latency again. The
+following table gives how each is measured.
+
+=========================== ==================================================
+Figure                      Measurement
+=========================== ==================================================
+``rx_line_rate_pct``        words accepted of words offered, both receive
+                            ports, whole workload
+``tx_line_rate_pct``        words sent of the cycles with tready high in which
+                            a word is valid or the hub still holds messages,
+                            both transmit ports, from each port's first word
+``release_latency_cycles``  largest count of core edges from the first edge
+                            that samples gPTP time at or past the presentation
+                            time to the edge that samples the first hub word,
+                            over frames spaced so that the unpacker is idle
+``heap_op_cycles``          ``HEAP_MAX_OP`` read over AHB at the end
+=========================== ==================================================
+
+6. Four-State Check
+===================
+
+``scripts/xcheck.sh`` compiles the RTL, the macro models in ``sram/`` and
+``sim/asap7_cells.sv`` with ``tb/xcheck_tb.sv`` in Icarus Verilog
+(``iverilog -g2012``) and runs 2 us after a 200 ns reset with idle inputs
+and one register read. At every edge of every clock it fails if any control
+output is unknown: both ``tready``, both ``tvalid`` and ``tlast``,
+``msg_in_credit``, both bridge levels, ``msg_out_valid``, ``first``,
+``last``, ``ahb_hreadyout`` and ``ahb_hresp``. It also fails if the tools
+are missing, the design does not compile, the run prints no verdict, or the
+bridge does not come up. An argument names another RTL directory, which is
+how a planted fault is run.
+
+7. Not Covered
+==============
+
+The following are not checked by the bench.
+
+* ``OVERDUE`` is never reached. Release does not wait for egress, and at
+  1,024 ns per cycle the 128 slots drain long before any frame is later
+  than W, so no legal input makes a frame overdue. The stalled-egress case
+  checks that the count stays at zero.
+* A frame that is already being released when gPTP time steps is not
+  placed on purpose, so the rule that it is finished is not checked.
+* ``TX_STALL_DISCARD`` and ``TX_FLUSHED`` are checked through the balance of
+  frames, and the exact frames lost to a stall or a reset are not
+  predicted, because the transmit FIFO depth is not specified.
+* After a reset that cuts traffic, the counters that the cut words may move
+  (header, length, unknown ID and cut frames, ``TX_DROPPED``) are checked
+  as a sum within a range.
+* The scan ports are tied off, and ``test_mode`` and ``scan_en`` stay at 0.
+* Every run uses the default ``NUM_CHANNELS`` of 16, which the case files
+  and the bench constant ``NUM_CHANNELS`` in ``tb/acf_tb_pkg.sv`` both
+  assume. The file says which value it was written for, and a design
+  with another default fails the CHANNEL_DROPS register checks.
