@@ -273,8 +273,10 @@ bridge takes the header fields from the hub as they are.
 4.1 Words
 ---------
 
-A hub message is a descriptor word followed by ceil(P/8) payload words, at
-most 12 words. Each word carries the message's channel. The descriptor has
+A hub message is a descriptor word followed by ceil(P/8) payload words. On
+``msg_in_`` a message has at most 12 words (P at most 88), and a longer one
+is dropped. On ``msg_out_`` a LIN message with 89 to 92 payload bytes, which
+still fits a 128-byte frame, takes 13 words. Each word carries the message's channel. The descriptor has
 ``first`` high. The last word of the message has ``last`` high, so a
 message without payload has both on its one word.
 
@@ -413,7 +415,11 @@ Release latency is counted from the first core clock edge at which the
 sampled ``gptp_time`` is at or past T (the frame at the front, the
 unpacker idle) to the edge at which the frame's first hub word is on
 ``msg_out_`` with ``msg_out_valid`` high, when its channel has credit. It
-is at most 8 core cycles.
+is at most 8 core cycles when the frame's first ACF message is valid and
+its queue has room. Each message skipped or dropped ahead of the first one
+sent adds at least one cycle. The bridge sees ``msg_out_hub_up`` one cycle
+after the pin, so a word can still appear up to 2 cycles after the hub
+lowers it.
 
 Each insert into the ordering heap and each removal from it takes at most
 8 core cycles. ``HEAP_MAX_OP`` holds the longest one since the core reset.

@@ -1,0 +1,450 @@
+=========================================
+ACF Stream Bridge Release Path
+=========================================
+
+The release path (``release_path``, instance ``u_release``) holds every
+accepted receive frame in a min-heap ordered by presentation time, releases
+the front frame when gPTP time reaches it, splits its ACF messages into hub
+messages, queues them per egress channel and sends them on ``msg_out_``
+under the hub's credits. Everything runs on the core clock. What is seen at
+the bridge ports and registers is given in the ACF Stream Bridge Interface
+Specification, and the numbers below refer to its sections.
+
+1. Structure
+============
+
+1.1 Units
+---------
+
+The group contains the following units, one module per file.
+
+================ ======================== =====================================
+Unit             Instance                 Function
+================ ======================== =====================================
+heap_ctrl        u_heap_ctrl              128-entry min-heap, root and tail in
+                                          flops, nodes 2 to 128 in u_heap_mem
+release_engine   u_release_engine         gPTP port register, time-step
+                                          detector, front compare, pop and
+                                          insert scheduling, slot frees
+unpacker         u_unpacker               row fetch from the frame store, ACF
+                                          walk, hub message build, room check
+egress_queue     g_channel[c].            16-word flip-flop FIFO per channel,
+                 u_egress_queue           one clock gate per entry
+egress_arbiter   u_egress_arbiter         credit counters, round robin,
+                                          ``msg_out_`` registers, link level,
+                                          CHANNEL_DROPS registers
+================ ======================== =====================================
+
+1.2 Group ports
+---------------
+
+The following table lists the ports of ``release_path`` apart from the
+bridge ports ``gptp_time`` and ``msg_out_*``, which keep the names of the
+top level.
+
+===================== ===== ============ ==========================================
+Port                  Dir   Width        Use
+===================== ===== ============ ==========================================
+clk, rst_n            in    1            core clock, synchronized core reset
+test_enable           in    1            clock gate test enable
+gptp_now              out   64           gPTP time port register
+ins_valid, ins_ready  in,   1            heap insert handshake, ``ins_ready``
+                      out                low in reset
+ins_slot, ins_key     in    7, 24        slot and low 24 bits of its time
+bank_rd_valid         out   1            frame row read, from flops
+bank_rd_slot,         out   7, 3         slot and row of the read
+bank_rd_row
+bank_rd_data          in    128          row, one cycle after the read
+free_valid, free_slot out   1, 7         slot free, at most one per cycle
+cfg_req, cfg_write,   in    1, 1, 16, 32 configuration request
+cfg_addr, cfg_wdata
+cfg_done, cfg_error,  out   1, 1, 32     answer, one cycle after the request
+cfg_rdata
+release_events        out   5            counters 8 to 12, one-cycle pulses
+heap_count            out   8            frames in the heap (STATUS [7:0])
+heap_max_op           out   4            HEAP_MAX_OP
+msg_out_hub_up_sync   out   1            registered hub level (STATUS [9])
+===================== ===== ============ ==========================================
+
+The port registers of ``gptp_time``, ``msg_out_credit`` and
+``msg_out_hub_up`` have no reset, so that no gate stands between a pin and
+its flop. Every ``msg_out_`` output comes from a flop that is cleared by
+the reset.
+
+2. Ordering heap
+================
+
+2.1 Organization
+----------------
+
+Heap nodes are numbered from 1 (the root) to 128. The root is held in
+flops. Node i (i from 2 to 128) is stored in row (i div 2) mod 64 of
+u_heap_mem, in the upper half when i is odd, so two siblings share one row
+and node 128 uses row 0. The children of node p are then in row p mod 64,
+and the row of the chosen child's children is the current row shifted left
+by one with the sibling choice as bit 0. The following table gives the
+layout of a half row.
+
+======== ================================================
+Bits     Contents
+======== ================================================
+23 to 0  key, the low 24 bits of the presentation time
+30 to 24 slot
+31       spare, written as 0
+======== ================================================
+
+Key a is ahead of key b when bit 23 of (a - b) mod 2^24 is set, as in
+section 5.4. A tail register holds a copy of the last node, so a removal
+has its moving entry in the first cycle. Writes go through a write
+register and use the per-bit mask to change one half row.
+
+2.2 Removal
+-----------
+
+A removal takes the root, moves the tail entry to the root position and
+sifts it down one level per cycle. With n entries before the removal, the
+heap of n - 1 entries has at most 7 levels (nodes 1 to 127), so the sift
+reads at most 6 rows. The following table gives the cycles of the longest
+removal.
+
+======= ===================================================================
+Cycle   Action
+======= ===================================================================
+0       accepted, row 1 (children of the root) on the read port
+1       siblings compared, root written, row of the next pair read
+2 to 6  one level per cycle, promoted entry written one cycle later
+6       tail row read in place of a row that no level needs
+7       promotion write, tail captured
+8       moving entry written into the leaf, next operation accepted
+======= ===================================================================
+
+After a removal the tail is the entry at node n - 1. That node is a leaf
+of the smaller heap, so only the final placement can change it. Its row is
+read once the sift needs no further rows, and the moving entry is used
+instead when the sift ends on that node.
+
+2.3 Insert
+----------
+
+An insert walks top-down along the path from the root to the new leaf
+n + 1. The path rows do not depend on the data, so they are read one per
+cycle ahead of the compare. The new entry is compared with each node on
+the path until it is ahead of one. It is written there and every later
+path node moves down one level, which keeps the heap order because a
+parent is never behind its child. The root compare is made in the cycle of
+acceptance, so the front is final from the next cycle. A heap of 128
+entries has its last leaf on level 7, so the longest insert is accepted in
+cycle 0, compares levels 1 to 6 in cycles 1 to 6, writes level 6 in cycle
+7 and the leaf in cycle 8.
+
+2.4 Operation length
+--------------------
+
+``heap_max_op`` holds the longest operation since reset, counted from the
+edge that accepts an operation to the first cycle in which the heap
+accepts the next one. The longest removal and the longest insert both take
+8 cycles. Draining all 128 entries therefore takes at most 1,024 cycles,
+1.14 us at 900 MHz, which is under the 2^12 ns margin of the admission
+window.
+
+2.5 Sift loop
+-------------
+
+The sibling compare drives read address bit 0 through a single AO21 gate,
+and address bits 5 to 1 and both gate controls come from flops. The loop
+is therefore one SRAM access, one 24-bit compare and one gate. The two
+compares of the children with the moving entry run in parallel with the
+sibling compare and are combined in AND-OR form, because a multiplexed
+form lets synthesis share one subtractor behind the sibling select.
+
+2.6 Hazards
+-----------
+
+The following table lists the heap hazards and how they are avoided.
+
+======================================== ====================================
+Hazard                                   Avoidance
+======================================== ====================================
+the next operation reads row 1 in the    the heap is not ready while a write
+cycle in which a write of row 1 is       of row 1 is presented
+presented, and would read the old word
+a right sibling beyond the heap size     right-valid flag, computed one cycle
+holds a stale entry                      ahead for both candidates
+the tail changes during a removal        tail read after the sift, or the
+                                         moving entry when it lands there
+row 1 read while idle                    read once after the last write,
+                                         then held with the read disabled
+======================================== ====================================
+
+3. Release engine
+=================
+
+3.1 Time and front compare
+--------------------------
+
+``gptp_time`` is registered at the pin into ``gptp_now``. The time-step
+detector takes the advance from one sample to the next in two 32-bit
+halves, and the second stage tests the whole advance against 1,024 ns. A
+move back wraps to a large advance, so the same test finds it. The front
+compare is held back by the same stage: the lateness (now - key) mod 2^24
+is registered in the first stage, and due and overdue are decided in the
+second. A step is therefore always seen no later than a release that the
+step itself would have made due. The compare carries the slot it was made
+for, and a decision is taken only while the front still holds that slot.
+
+3.2 Decisions
+-------------
+
+One pop at a time is pending. The following table gives the decisions in
+order of priority, evaluated in every cycle.
+
+=========================================== ==================================
+Condition                                   Action
+=========================================== ==================================
+time step seen                              TIME_STEPS, every queued entry
+                                            not already taken is marked for
+                                            discard
+entries marked for discard                  pop, free the slot, STEP_DISCARDS
+front due, lateness above W                 pop, free the slot, OVERDUE
+front due, lateness at most W, unpacker     unpacker starts the frame, pop,
+idle with the first rows of the front       RELEASED
+insert held, no pop pending or decided, no  insert
+drain, no release possible this cycle
+=========================================== ==================================
+
+W is 4,190,208 ns (section 5.3). An insert that reached the root at the
+edge where the front is taken would be popped in its place, so inserts
+wait while a pop is pending or a release is possible. Discards do not
+depend on the unpacker or the egress queues. Inserts wait during a step
+drain, so a frame that arrives during the drain is kept.
+
+3.3 Inserts and frees
+---------------------
+
+An insert is taken into a holding register, so that the root compare of
+the heap starts from a flop. ``ins_ready`` is low while the register is
+full and during reset. A discarded slot is freed when the heap accepts its
+pop. A released slot is freed by the unpacker when the frame is finished.
+When both fall in one cycle, the discard goes first and the other follows
+in the next cycle.
+
+4. Unpacker
+===========
+
+4.1 Row fetch and window
+------------------------
+
+The unpacker reads the slot's rows in order, from row 1 (bytes 16 to 31,
+which hold stream_data_length and the first message), into a buffer of 4
+rows. A read requested in one cycle is presented from flops in the next
+and its row is stored at the end of the cycle after, so a row is usable 3
+cycles after the decision to read it. The buffer size follows from that
+latency. A descriptor needs 4 quadlets, which may straddle 2 rows, and a
+payload word takes 2 quadlets per cycle, so a message is started only
+when 2 rows are present and a third is present or on its way. The fourth
+row lets the fetch run one row ahead of the pointer. Rows are fetched
+until the last row of the frame (from stream_data_length) and never past
+row 7.
+
+While idle, the unpacker fetches the rows of the front slot, so that a
+frame is ready to start when it becomes due. A change of the front slot,
+or its loss, flushes the buffer and drops rows still in flight, because a
+slot freed by a discard can be written again with another frame.
+
+4.2 Steps
+---------
+
+The unpacker makes one step per cycle. The following table gives the
+steps of a message.
+
+=========== ===============================================================
+Step        Action
+=========== ===============================================================
+header      decode type, length, pad and bus ID from the window, check the
+            message, keep the descriptor, move the pointer to the payload
+descriptor  check the channel queue for room for all words, then push the
+            descriptor, or drop the message and count it
+payload     push one 64-bit word from 2 quadlets, one word per cycle
+            without a gap, lanes beyond ``keep`` cleared
+realign     drop one row from the window after a skip or a drop
+=========== ===============================================================
+
+A message of k hub words therefore takes k + 1 cycles. A skipped or
+dropped message takes one cycle and one more for each row that its end
+crosses. The window moves one row at a time, and the row shift is decided
+from registers only, so the header decode and the room check stay off the
+512 row-buffer enables.
+
+4.3 Message outcomes
+--------------------
+
+The following table gives the outcome of each message, checked in this
+order (section 5.5).
+
+============================================== ===============================
+Message                                        Outcome
+============================================== ===============================
+acf_msg_length 0, or end past the frame's      frame ends, RX_BAD_MESSAGE
+24 + stream_data_length bytes
+type not FlexRay, CAN or LIN, bus ID of        skipped, RX_BAD_MESSAGE
+NUM_CHANNELS or more, or P below 0
+queue of its channel without room for 1 +      dropped, CHANNEL_DROPS[c]
+ceil(P/8) words
+otherwise                                      written to the queue
+============================================== ===============================
+
+The descriptor entry carries the message's word count in its keep field
+inside the queue, since a descriptor's keep is always all ones on the
+port. The arbiter reads the count from there and sends all ones.
+
+5. Egress queues
+================
+
+Each queue is a flip-flop FIFO of 16 entries of 74 bits (64 data, 8 keep,
+first, last) with one-hot read and write pointers. Each entry is clocked
+through its own clock gate, enabled only in the cycle that writes it, so
+an entry has no load multiplexer and idle entries draw no clock power.
+
+The largest message of a 128-byte frame has 104 bytes. A CAN or FlexRay
+message of that size has 88 payload bytes and 12 hub words, and a LIN
+message has 92 payload bytes and 13 words. A depth of 16 holds either,
+with room for a short message behind it.
+
+The queue keeps the first flag and word count of its head entry in flops,
+so the arbiter's grant does not start behind the 16:1 read mux. The head
+data leave through the read mux. The unpacker checks room against the
+level before the pop of the same cycle.
+
+6. Egress arbiter
+=================
+
+6.1 Grant and cut-through
+-------------------------
+
+A channel is eligible when its head is a descriptor and its credit counter
+covers the whole message. Between messages the arbiter grants the first
+eligible channel after the last one granted, sends the descriptor in the
+same cycle and subtracts the message's word count from that channel's
+credit. The remaining words follow one per cycle. A new grant is possible
+in the cycle after a last word, so the port carries one word per cycle
+while credits allow, also for messages of one word.
+
+The unpacker pushes the words of a message in consecutive cycles after the
+descriptor, and the arbiter reads a word at the earliest one cycle after
+its push, so the queue never runs empty inside a message.
+
+6.2 Credits and link level
+--------------------------
+
+Each channel has a 6-bit credit counter, because the hub holds at most 63
+words of credit per channel (section 4.2). ``msg_out_credit`` and
+``msg_out_hub_up`` are registered at the pins. While the registered hub
+level is low, every counter is held at zero and nothing is sent. A message
+that was being sent is read out of its queue to its last word without
+being sent and is counted once in that channel's CHANNEL_DROPS. The
+bridge level ``msg_out_bridge_up`` is low in reset and high from the first
+cycle after it.
+
+6.3 CHANNEL_DROPS
+-----------------
+
+The counters are 16 bits wide and saturate. The following table gives the
+register access, answered one cycle after the request.
+
+================================ ==============================================
+Access                           Answer
+================================ ==============================================
+read of 0x0100 + 4c,             counter c in bits 15 to 0, value before any
+c below NUM_CHANNELS             increment in the same cycle
+write of 0x0100 + 4c,            ignored, OKAY
+c below NUM_CHANNELS
+any other address of the region  ERROR
+================================ ==============================================
+
+7. Latency and throughput
+=========================
+
+Release latency is counted as in section 5.4. The following table gives
+the pipeline of a frame whose first rows are already in the unpacker, in
+cycles after the edge at which ``gptp_now`` reaches its time.
+
+====== =============================================================
+Cycle  Stage
+====== =============================================================
+0      lateness subtract
+1      due and overdue compare
+2      release decision and header step
+3      descriptor pushed into the empty queue
+4      grant, first word into the ``msg_out_`` registers (edge 5)
+====== =============================================================
+
+When the frame has to be fetched first, because the unpacker has just
+finished the frame before it or because the frame has just become the
+front, row 1 is stored 2 cycles after the fetch starts and row 2 one
+cycle later. The header step follows when row 3 is on its way, so the
+first word is registered 7 edges after the start. The following table
+gives the measured figures.
+
+============================================= =========== =========
+Case                                          Bound       Measured
+============================================= =========== =========
+front frame prefetched, unpacker idle         8 cycles    5
+frame due behind another, from unpacker free  8 cycles    6
+frame due when it becomes the front           8 cycles    7
+longest heap insert or removal                8 cycles    8
+egress words per cycle, queues full, credit   1           1.00
+============================================= =========== =========
+
+These bounds hold for a frame whose first ACF message is valid and has
+room. Each skipped or dropped message ahead of the first valid one adds
+one cycle, and one more for each row that its end crosses.
+
+8. Ordering
+===========
+
+The following table gives the outcome where requests meet inside the
+group.
+
+=============================================== ================================
+Case                                            Outcome
+=============================================== ================================
+two frames with equal keys                      release order free
+overdue discard and an insert in one cycle      discard first, the insert waits
+release of the front and an insert              release first while the
+                                                unpacker is idle
+time step and a due front                       step first; a frame already
+                                                started is finished
+discard free and unpacker free in one cycle     discard first, the other in the
+                                                next cycle
+unpacker push and arbiter pop on one queue      both in the same cycle
+unpacker drop and a link cut on one channel     both counted
+credit pulse and grant on one channel           both applied
+=============================================== ================================
+
+9. Implementation figures
+=========================
+
+Each unit was synthesized alone with the project's quick timing script at
+1,111 ps (ASAP7 SS, LVT, ideal clock, no wires), and the same netlist was
+then repaired for fanout and slew by OpenROAD without placement. The quick
+script inserts no buffers, so its worst paths are high-fanout nets (the
+512 row-buffer enables of the unpacker, the 64 write-mask pins of the heap
+memory and the one-hot grant into the 74-bit output multiplexer). The
+following table gives the results at 16 channels. Figures on SRAM paths
+rest on the typical-only macro model and are estimates.
+
+================= ========= ========= ============ ================
+Unit              Cells     Area um2  Slack quick  Slack buffered
+================= ========= ========= ============ ================
+heap_ctrl         2,006     226       -581 ps      356 ps
+release_engine    1,059     171       391 ps       393 ps
+unpacker          2,644     432       -3,402 ps    443 ps
+egress_queue      2,097     535       819 ps       826 ps
+egress_arbiter    3,229     429       -535 ps      397 ps
+release_path      42,472    9,766     -3,154 ps    292 ps
+================= ========= ========= ============ ================
+
+The heap and group areas include u_heap_mem. The egress queues take about
+33,500 cells of the group at 16 channels, 2,100 each, so the group grows
+by that amount per channel. The worst buffered path of the group runs from
+a credit counter through the grant to the head tag of a queue. No placement, clock tree or wire load was applied.
