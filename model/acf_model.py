@@ -219,7 +219,7 @@ class TxFrame:
 # Bridge model
 # -----------------------------------------------------------------------------
 class Bridge:
-    def __init__(self, channels=16):
+    def __init__(self, channels=8):
         self.channels = channels
         self.rx_id = [0] * RX_STREAMS
         self.tx_id = [0] * TX_STREAMS

@@ -38,6 +38,8 @@ RESET_ALL = 31
 
 OUT_LATENCY = 1
 OPTIONAL = 2
+MEASURE_RX = 1
+MEASURE_TX = 2
 TIMEOUT_CLOSE = 1
 
 EVENT_NOW = 0
@@ -65,7 +67,7 @@ def hex_words(words):
 class Script:
     """One command file and the model state behind it."""
 
-    def __init__(self, name, seed, channels=16):
+    def __init__(self, name, seed, channels=8):
         self.name = name
         self.rng = random.Random(seed)
         self.channels = channels
@@ -80,6 +82,8 @@ class Script:
         self.egress_done = 0
         self.frames_done = 0
         self.optional = False
+        self.optional_tags = set()
+        self.optional_messages = set()
         self.group = 0
         self.last_time = None
         self.sequence = {}
@@ -105,7 +109,7 @@ class Script:
             time = max([frame.time for frame in self.model.queue] + [self.now]) + 1
         self.model.release(time)
         for message in self.model.egress[self.egress_done:]:
-            flags = OPTIONAL if self.optional else 0
+            flags = OPTIONAL if self.optional or message.tag in self.optional_tags else 0
             if message.first and message.tag in self.isolated:
                 flags |= OUT_LATENCY
             words = message.words
@@ -115,7 +119,8 @@ class Script:
 
     def frames(self):
         for frame in self.model.tx_frames[self.frames_done:]:
-            flags = (TIMEOUT_CLOSE if frame.by_timeout else 0) | (OPTIONAL if self.optional else 0)
+            optional = self.optional or any(index in self.optional_messages for index in frame.messages)
+            flags = (TIMEOUT_CLOSE if frame.by_timeout else 0) | (OPTIONAL if optional else 0)
             self.emit("frame", frame.stream, frame.sequence, frame.port,
                       hex8(frame.transit), hex8(frame.timeout), flags,
                       len(frame.data), len(frame.messages),
@@ -302,6 +307,8 @@ class Script:
             tag = self.next_tag
             self.next_tag += 1
             tags.append(tag)
+            if self.optional:
+                self.optional_tags.add(tag)
             nbytes = len(spec["raw"]) if "raw" in spec else 24 + len(spec["acf"])
             nwords = (nbytes + 7) // 8
             start = max(self.now, self.port_free[port])
@@ -363,6 +370,8 @@ class Script:
                 words = self.junk_lanes(acf, words)
         index = self.next_message
         self.next_message += 1
+        if self.optional:
+            self.optional_messages.add(index)
         self.emit("msg", channel, gap, len(words), "%02x" % words[-1][1],
                   hex_words(word for word, _ in words))
         self.model.hub_message(HubMessage(channel, words, index))
@@ -542,7 +551,7 @@ def case_workload(scale=1.0):
     script.sync()
 
     script.case("traffic")
-    script.emit("measure", 1)
+    script.emit("measure", MEASURE_RX)
     start = script.now
     specs = []
     for number in range(int(2 * 300 * scale)):
@@ -588,6 +597,21 @@ def case_workload(scale=1.0):
     script.until(max(script.now, last_due + 3000))
     script.timeouts(timeout)
     script.drain()
+
+    # Every message fills a frame, so frames are ready while the hub holds
+    # messages. Both ports are held for a while first to fill their FIFOs.
+    script.case("line_rate")
+    for port in (0, 1):
+        script.emit("ready", port, 1)
+    for number in range(int(300 * scale)):
+        kind = rng.choice([ACF_CAN, ACF_FLEXRAY])
+        script.hub(number % script.channels, make_acf(rng, kind, 0, 88))
+    script.wait(600)
+    script.emit("measure", MEASURE_RX | MEASURE_TX)
+    for port in (0, 1):
+        script.emit("ready", port, 0)
+    script.msgidle()
+    script.drain()
     script.emit("measure", 0)
 
     script.case("checks")
@@ -619,7 +643,7 @@ def case_latency():
     specs = []
     for repeat in range(3):
         for port in (0, 1):
-            for kind, size in ((ACF_CAN, 88), (ACF_FLEXRAY, 88), (ACF_LIN, 92)):
+            for kind, size in ((ACF_CAN, 88), (ACF_FLEXRAY, 88), (ACF_LIN, 88)):
                 acf = make_acf(rng, kind, rng.randrange(script.channels), size).to_bytes()
                 specs.append(frame_spec(script, port, port, rx_ids[port], acf,
                                         isolated=True, spacing=300))
@@ -972,6 +996,7 @@ def case_window():
         acf = make_acf(rng, ACF_CAN, 4, 4).to_bytes()
         specs.append(frame_spec(script, port, port, rx_ids[port], acf, time=span_base + delta))
     script.rx_frames(specs, margin=200)
+    script.rxwait()
     script.set_rate(1024)
     script.until(span_base + WINDOW_NS)
     script.set_rate(1)
@@ -1010,12 +1035,12 @@ def case_window():
     script.sync()
     shared = script.now + 6000
     script.group = 1
-    specs = [frame_spec(script, port, port, rx_ids[port], make_acf(rng, ACF_CAN, 9, 8).to_bytes(),
+    specs = [frame_spec(script, port, port, rx_ids[port], make_acf(rng, ACF_CAN, 5, 8).to_bytes(),
                         time=shared) for port in (0, 1)]
     script.rx_frames(specs)
     script.settle(shared)
     script.group = 2
-    specs = [frame_spec(script, 0, 0, rx_ids[0], make_acf(rng, ACF_LIN, 10, 8).to_bytes(),
+    specs = [frame_spec(script, 0, 0, rx_ids[0], make_acf(rng, ACF_LIN, 6, 8).to_bytes(),
                         time=shared + 2000) for number in range(2)]
     script.rx_frames(specs)
     script.settle(shared + 2000)
@@ -1053,6 +1078,32 @@ def case_window():
         script.jump(delta)
         script.wait(50)
     script.counters(["TIME_STEPS", "STEP_DISCARDS", "RELEASED", "OVERDUE"])
+
+    # A frame admitted just inside -W while time stands still. Time then runs
+    # at 1,000 ns per cycle, so the frame is more than W late once its last
+    # word is in, and it is discarded as overdue. A frame after it releases.
+    script.case("overdue")
+    script.sync()
+    script.set_rate(0)
+    frozen = script.now
+    late = make_acf(rng, ACF_CAN, 2, 88).to_bytes()
+    tag = script.rx_frames([frame_spec(script, 0, 0, rx_ids[0], late, time=frozen - WINDOW_NS + 100,
+                                       no_deadline=True)])[0]
+    frame = next(item for item in script.model.queue if item.tag == tag)
+    script.model.queue.remove(frame)
+    script.model.count("OVERDUE")
+    script.emit("event", EVENT_RX_WORD, 0, tag, 3)
+    script.emit("wait", 20)
+    script.set_rate(1000)
+    script.emit("wait", 300)
+    script.now = frozen + 302 * 1000
+    script.set_rate(1)
+    script.rxwait()
+    script.counters(["OVERDUE", "RELEASED", "RX0_ACCEPTED", "RX_WINDOW_ERROR"])
+    script.sync()
+    script.rx_frames([frame_spec(script, 0, 0, rx_ids[0], make_acf(rng, ACF_CAN, 2, 8).to_bytes())])
+    script.until(script.last_time + 500)
+    script.drain()
 
     final_checks(script, range(4))
     script.block("end")
@@ -1130,15 +1181,15 @@ def case_ahb_resets():
     # A write in the first AHB cycle after each reset ends
     script.case("first_cycle")
     for mask in (RESET_AHB, RESET_CORE):
-        target = 8 + rng.randrange(8)
-        old = script.model.channel_map[target]
-        new = (1 << 31) | rng.getrandbits(5)
-        script.emit("firstw", "%04x" % map_addr[target], hex8(new))
+        target = tx_addr(8 + rng.randrange(8), 2)
+        old = script.model.ahb_read(target)
+        new = rng.getrandbits(32)
+        script.emit("firstw", "%04x" % target, hex8(new))
         script.reset(mask, 100)
         script.up()
-        script.access("rfirst", "%04x" % map_addr[target], hex8(0 if mask == RESET_CORE else old), hex8(new))
-        script.w(map_addr[target], 7)
-        script.r(map_addr[target])
+        script.access("rfirst", "%04x" % target, hex8(0 if mask == RESET_CORE else old), hex8(new))
+        script.w(target, 7)
+        script.r(target)
 
     script.counters()
     script.block("end")
@@ -1266,7 +1317,7 @@ def case_transmit(sweep_step=2):
     script.hub(2, make_acf(rng, ACF_CAN, 0, 88))
     script.hub(2, make_acf(rng, ACF_CAN, 0, 44))
     script.hub(2, make_acf(rng, ACF_CAN, 0, 32))
-    script.hub(3, make_acf(rng, ACF_LIN, 0, 92))
+    script.hub(3, make_acf(rng, ACF_LIN, 0, 88))
     script.hub(3, make_acf(rng, ACF_LIN, 0, 0))
     for number in range(9):
         script.hub(4, make_acf(rng, ACF_LIN, 0, 0))
@@ -1448,13 +1499,12 @@ def case_resets():
             specs.append(long_frame(script, other, other, rx_ids))
         specs[2]["cut"] = True
         tags = script.rx_frames(specs)
-        script.block("cut", EVENT_RX_WORD, port, tags[2], 5, 0, mask, 150)
+        script.block("cut", EVENT_RX_WORD, port, tags[2], 3, 0, mask, 150)
         script.until(script.last_time + 500)
         script.drain()
         script.counters()
-        expected = script.model.ahb_read(rx_addr(port, 3))
-        script.ra(rx_addr(port, 3), expected, expected - 0x100)
-        script.counters()
+        script.r(rx_addr(port, 3))
+        script.r(rx_addr(other, 3))
 
     # rst_tx_n in mid-frame
     script.case("tx_alone")
@@ -1479,10 +1529,10 @@ def case_resets():
     script.sync()
     background(script, rx_ids, frames=6, messages=10)
     script.block("cut", EVENT_NOW, 0, 0, 0, 3000, RESET_AHB, 100)
-    script.emit("firstw", "%04x" % (REG_CHANNEL_MAP + 4 * 12), hex8(0x80000003))
+    script.emit("firstw", "%04x" % tx_addr(20, 2), hex8(0x80000003))
     script.reset(RESET_AHB, 100)
-    script.access("rfirst", "%04x" % (REG_CHANNEL_MAP + 4 * 12), hex8(0), hex8(0x80000003))
-    script.w(REG_CHANNEL_MAP + 4 * 12, 0)
+    script.access("rfirst", "%04x" % tx_addr(20, 2), hex8(0), hex8(0x80000003))
+    script.w(tx_addr(20, 2), 0)
     script.until(script.last_time + 500)
     script.timeouts(20000)
     script.drain()
@@ -1557,12 +1607,14 @@ def case_reset_min():
         script.case("min_%s" % name)
         script.sync()
         background(script, rx_ids, frames=6, messages=10, optional=True)
+        latest = script.last_time
         script.cut(EVENT_NOW, 0, 0, 0, -1, mask, 100)
         if mask & RESET_CORE:
             script.up()
         script.rxwait()
         script.msgidle()
         script.wait(600)
+        script.until(latest + 500)
         script.block("flush")
         if mask & RESET_CORE:
             script.leftover_checks(6 + 10)
@@ -1652,11 +1704,11 @@ def case_reset_sweep(points=16):
 
     # Both resets swept over one register access
     script.case("ahb_crossing")
-    target = REG_CHANNEL_MAP + 4 * 9
+    target = REG_CHANNEL_MAP + 4 * 7
     for mask in (RESET_AHB, RESET_CORE):
         for point in range(points):
             value = (1 << 31) | rng.getrandbits(5)
-            old = script.model.channel_map[9]
+            old = script.model.channel_map[7]
             write = point % 2
             script.block("ahbcut", write, "%04x" % target, hex8(value if write else old),
                          mask, point * 2222, 100)

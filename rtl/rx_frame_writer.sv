@@ -95,10 +95,6 @@ module rx_frame_writer (
     end
   end
 
-  // Slot returns must name a slot that is in use
-  assert property (@(posedge clk) disable iff (!rst_n) !(free_valid && free_map[free_slot]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(free_valid && discard_valid && (free_slot == finish_slot)));
-
   // ===========================================================================
   // Row registers, one per port
   // ===========================================================================

@@ -31,7 +31,9 @@ for file in "$rtl"/lib/*.sv "$rtl"/*.sv; do
 done
 files+=("$root"/sram/*.sv "$root/sim/asap7_cells.sv" "$root/tb/xcheck_tb.sv")
 
-iverilog -g2012 -o "$out/xcheck.vvp" -s xcheck_tb "${files[@]}" >"$out/compile.log" 2>&1 \
+# Concurrent assertions in the RTL are skipped, because Icarus cannot compile
+# them and they are not what this check is about.
+iverilog -g2012 -gsupported-assertions -o "$out/xcheck.vvp" -s xcheck_tb "${files[@]}" >"$out/compile.log" 2>&1 \
   || { cat "$out/compile.log"; fail "iverilog could not compile the design"; }
 
 timeout 600 vvp -n "$out/xcheck.vvp" >"$out/run.log" 2>&1

@@ -33,14 +33,29 @@ module acf_bridge_tb;
   logic clk_tx   = 1'b0;
   logic clk_ahb  = 1'b0;
 
-  logic rst_core_n = 1'b0;
-  logic rst_rx0_n  = 1'b0;
-  logic rst_rx1_n  = 1'b0;
-  logic rst_tx_n   = 1'b0;
-  logic rst_ahb_n  = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_rx0_n  = 1'b1;
+  logic rst_rx1_n  = 1'b1;
+  logic rst_tx_n   = 1'b1;
+  logic rst_ahb_n  = 1'b1;
+
+  // Power-on reset falls before the first clock edge. A level that is low
+  // from time zero has no edge, so flops with an asynchronous reset would
+  // keep their random start value until their first clock edge.
+  initial begin
+    #0.05ns;
+    rst_core_n = 1'b0;
+    rst_rx0_n = 1'b0;
+    rst_rx1_n = 1'b0;
+    rst_tx_n = 1'b0;
+    rst_ahb_n = 1'b0;
+    #60ns;
+    judging = 1;
+  end
 
   logic [31:0] core_epoch = '0;
-  logic        measure = 1'b0;
+  logic        measure_rx = 1'b0;
+  logic        measure_tx = 1'b0;
 
   // ---------------------------------------------------------------------------
   // Port signals
@@ -177,7 +192,7 @@ module acf_bridge_tb;
     .rst_n      (rst_rx0_n),
     .core_rst_n (rst_core_n),
     .gptp_time  (gptp_time),
-    .measure    (measure),
+    .measure    (measure_rx),
     .tdata      (rx0_tdata),
     .tkeep      (rx0_tkeep),
     .tlast      (rx0_tlast),
@@ -190,7 +205,7 @@ module acf_bridge_tb;
     .rst_n      (rst_rx1_n),
     .core_rst_n (rst_core_n),
     .gptp_time  (gptp_time),
-    .measure    (measure),
+    .measure    (measure_rx),
     .tdata      (rx1_tdata),
     .tkeep      (rx1_tkeep),
     .tlast      (rx1_tlast),
@@ -206,7 +221,7 @@ module acf_bridge_tb;
     .core_rst_n (rst_core_n),
     .core_epoch (core_epoch),
     .gptp_time  (gptp_time),
-    .measure    (measure),
+    .measure    (measure_tx),
     .backlog    (hub_backlog),
     .tdata      (tx0_tdata),
     .tkeep      (tx0_tkeep),
@@ -222,7 +237,7 @@ module acf_bridge_tb;
     .core_rst_n (rst_core_n),
     .core_epoch (core_epoch),
     .gptp_time  (gptp_time),
-    .measure    (measure),
+    .measure    (measure_tx),
     .backlog    (hub_backlog),
     .tdata      (tx1_tdata),
     .tkeep      (tx1_tkeep),
@@ -342,7 +357,7 @@ module acf_bridge_tb;
   // ---------------------------------------------------------------------------
   // Checks across the models
   // ---------------------------------------------------------------------------
-  always @(posedge clk_core) begin
+  always @(posedge clk_core) if (judging) begin
     egress_scoreboard::tick(longint'(cycle), gptp_time);
     core_reset_cycles = rst_core_n ? 0 : core_reset_cycles + 1;
     if (core_reset_cycles > 6 && (msg_in_bridge_up || msg_out_bridge_up)) begin
@@ -423,20 +438,41 @@ module acf_bridge_tb;
   // ---------------------------------------------------------------------------
   // Resets
   // ---------------------------------------------------------------------------
+  // Each reset input moves on a falling edge of its own clock, so that its
+  // synchronizer never samples it in the same step as it changes.
+  task automatic drive_reset(input int which, input logic level);
+    case (which)
+      RESET_CORE: begin @(negedge clk_core); rst_core_n = level; end
+      RESET_RX0:  begin @(negedge clk_rx0);  rst_rx0_n = level;  end
+      RESET_RX1:  begin @(negedge clk_rx1);  rst_rx1_n = level;  end
+      RESET_TX:   begin @(negedge clk_tx);   rst_tx_n = level;   end
+      default:    begin @(negedge clk_ahb);  rst_ahb_n = level;  end
+    endcase
+  endtask
+
+  task automatic drive_resets(input int mask, input logic level);
+    fork
+      if ((mask & RESET_CORE) != 0) drive_reset(RESET_CORE, level);
+      if ((mask & RESET_RX0) != 0)  drive_reset(RESET_RX0, level);
+      if ((mask & RESET_RX1) != 0)  drive_reset(RESET_RX1, level);
+      if ((mask & RESET_TX) != 0)   drive_reset(RESET_TX, level);
+      if ((mask & RESET_AHB) != 0)  drive_reset(RESET_AHB, level);
+    join
+  endtask
+
   task automatic apply_reset(input int mask, input int length_ns);
-    if ((mask & RESET_CORE) != 0) rst_core_n = 1'b0;
-    if ((mask & RESET_RX0) != 0)  rst_rx0_n = 1'b0;
-    if ((mask & RESET_RX1) != 0)  rst_rx1_n = 1'b0;
-    if ((mask & RESET_TX) != 0)   rst_tx_n = 1'b0;
-    if ((mask & RESET_AHB) != 0)  rst_ahb_n = 1'b0;
+    drive_resets(mask, 1'b0);
     #(real'(length_ns) * 1ns);
-    rst_core_n = 1'b1;
-    rst_rx0_n = 1'b1;
-    rst_rx1_n = 1'b1;
-    rst_tx_n = 1'b1;
-    rst_ahb_n = 1'b1;
+    drive_resets(mask, 1'b1);
     if ((mask & RESET_CORE) != 0) begin
       core_epoch = core_epoch + 1;
+    end
+
+    // The AHB domain may ignore address phases for 4 cycles after its reset
+    // rises, with an OKAY that cannot be told from a completed access, so the
+    // next access waits unless the first cycle is the point of the case.
+    if ((mask & RESET_AHB) != 0 && !first_armed) begin
+      repeat (6) @(negedge clk_ahb);
     end
 
     // An access on AHB in the first cycle after the reset ends
@@ -445,6 +481,9 @@ module acf_bridge_tb;
       first_pending = 1;
       first_mask = mask;
       u_ahb.push(1, first_addr, first_data, 2, 0);
+      if (mask != RESET_AHB) begin
+        @(negedge clk_ahb);
+      end
       u_ahb.start_now();
     end
   endtask
@@ -777,7 +816,7 @@ module acf_bridge_tb;
     logic [31:0] counter_value;
     if (op == "case") begin
       void'($fscanf(fd, "%s", case_name));
-      $display("[%0t] case %s", $realtime, case_name);
+      $display("[%0t] case %s, gPTP %0h", $realtime, case_name, gptp_time);
     end else if (op == "channels") begin
       if (read_int() != NUM_CHANNELS) begin
         $fatal(1, "case file written for another NUM_CHANNELS than the bench's %0d", NUM_CHANNELS);
@@ -820,6 +859,11 @@ module acf_bridge_tb;
       end
       #(real'(delay_ps) * 1ps);
       apply_reset(mask, length_ns);
+    end else if (op == "event") begin
+      int kind = read_int();
+      int first = read_int();
+      int second = read_int();
+      wait_for(kind, first, second, read_int());
     end else if (op == "hubcut") begin
       int link = read_int();
       int kind = read_int();
@@ -885,7 +929,9 @@ module acf_bridge_tb;
                frames0, frames1, seen, stalled, flushed, case_name);
       end
     end else if (op == "measure") begin
-      measure = 1'(read_int());
+      int mask = read_int();
+      measure_rx = mask[0];
+      measure_tx = mask[1];
     end else if (op == "latency") begin
       print_latency = 1'(read_int());
     end else if (op == "heapop") begin

@@ -7,11 +7,15 @@ package acf_tb_pkg;
   // ---------------------------------------------------------------------------
   // Sizes
   // ---------------------------------------------------------------------------
-  localparam int NUM_CHANNELS   = 16;
+  localparam int NUM_CHANNELS   = 8;
   localparam int TX_STREAMS     = 32;
   localparam int INGRESS_WORDS  = 32;
   localparam int MAX_CREDIT     = 63;
   localparam int LATENCY_LIMIT  = 8;
+
+  // Outputs are judged only once the power-on reset has acted, because they
+  // hold random start values until then in runs with a random start.
+  bit judging = 0;
 
   // ---------------------------------------------------------------------------
   // Item flags from the case files

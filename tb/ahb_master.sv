@@ -36,6 +36,13 @@ module ahb_master
   int         started = 0;
   int         stuck_cycles = 0;
 
+  logic        hsel_next = 1'b1;
+  logic [15:0] haddr_next = '0;
+  logic [1:0]  htrans_next = IDLE;
+  logic        hwrite_next = 1'b0;
+  logic [2:0]  hsize_next = 3'd2;
+  logic [31:0] hwdata_next = '0;
+
   initial begin
     hsel = 1'b1;
     haddr = '0;
@@ -62,6 +69,15 @@ module ahb_master
     return requests.size() == 0 && !address_valid && !data_valid;
   endfunction
 
+  function automatic void apply_next();
+    hsel = hsel_next;
+    haddr = haddr_next;
+    htrans = htrans_next;
+    hwrite = hwrite_next;
+    hsize = hsize_next;
+    hwdata = hwdata_next;
+  endfunction
+
   // Drives the address phase of the next request, or IDLE
   task automatic drive_next();
     if (idle_count > 0 || requests.size() == 0 || !rst_n) begin
@@ -69,43 +85,44 @@ module ahb_master
         idle_count--;
       end
       address_valid = 0;
-      hsel <= 1'b1;
-      htrans <= IDLE;
-      hwrite <= 1'b0;
+      hsel_next = 1'b1;
+      htrans_next = IDLE;
+      hwrite_next = 1'b0;
     end else begin
       address_item = requests.pop_front();
       address_valid = 1;
       idle_count = int'(address_item.idle_after);
-      hsel <= (address_item.kind != 3'd4);
-      haddr <= address_item.addr;
-      hsize <= address_item.size;
-      hwrite <= (address_item.kind == 3'd1 || address_item.kind == 3'd4);
+      hsel_next = (address_item.kind != 3'd4);
+      haddr_next = address_item.addr;
+      hsize_next = address_item.size;
+      hwrite_next = (address_item.kind == 3'd1 || address_item.kind == 3'd4);
       case (address_item.kind)
-        3'd2:    htrans <= BUSY;
-        3'd3:    htrans <= IDLE;
-        default: htrans <= NONSEQ;
+        3'd2:    htrans_next = BUSY;
+        3'd3:    htrans_next = IDLE;
+        default: htrans_next = NONSEQ;
       endcase
       started++;
     end
   endtask
 
   // Puts the next request on the bus at once, for an access in the first
-  // cycle after a reset ends
+  // cycle after a reset ends. The caller waits for a falling edge first.
   function automatic void start_now();
     if (requests.size() != 0 && !address_valid && !data_valid) begin
       address_item = requests.pop_front();
       address_valid = 1;
       idle_count = int'(address_item.idle_after);
-      hsel = 1'b1;
-      haddr = address_item.addr;
-      hsize = address_item.size;
-      hwrite = (address_item.kind == 3'd1);
-      htrans = NONSEQ;
+      hsel_next = 1'b1;
+      haddr_next = address_item.addr;
+      hsize_next = address_item.size;
+      hwrite_next = (address_item.kind == 3'd1);
+      htrans_next = NONSEQ;
+      apply_next();
       started++;
     end
   endfunction
 
-  always @(posedge clk) begin
+  always @(posedge clk) if (judging) begin
     ahb_response_t response;
     reset_cycles = rst_n ? 0 : reset_cycles + 1;
 
@@ -138,8 +155,8 @@ module ahb_master
       data_valid = 0;
       address_valid = 0;
       idle_count = 0;
-      hsel <= 1'b1;
-      htrans <= IDLE;
+      hsel_next = 1'b1;
+      htrans_next = IDLE;
     end else if (hready) begin
       if (data_valid) begin
         response.error = hresp;
@@ -156,7 +173,7 @@ module ahb_master
         data_valid = 1;
         data_real = (address_item.kind == 3'd0 || address_item.kind == 3'd1);
         waits = 0;
-        hwdata <= address_item.wdata;
+        hwdata_next = address_item.wdata;
       end
       drive_next();
       stuck_cycles = 0;
@@ -170,6 +187,11 @@ module ahb_master
         $error("ahb: transfer to %04h held in wait states for %0d cycles", data_item.addr, stuck_cycles);
       end
     end
+  end
+
+  // The bus changes on the falling edge, away from the edge that samples it
+  always @(negedge clk) begin
+    apply_next();
   end
 
 endmodule

@@ -47,6 +47,7 @@ module axis_sink #(
   bit                measure_started = 0;
   longint            word_cycles = 0;
   longint            ready_cycles = 0;
+  logic              ready_next = 1'b1;
 
   initial begin
     tready = 1'b1;
@@ -57,7 +58,7 @@ module axis_sink #(
     random_state = seed | 64'd1;
   endfunction
 
-  always @(posedge clk) begin
+  always @(posedge clk) if (judging) begin
     reset_cycles = rst_n ? 0 : reset_cycles + 1;
     core_reset_cycles = core_rst_n ? 0 : core_reset_cycles + 1;
 
@@ -140,14 +141,19 @@ module axis_sink #(
     end
 
     case (mode)
-      MODE_READY:  tready <= 1'b1;
-      MODE_HOLD:   tready <= 1'b0;
-      MODE_TOGGLE: tready <= !tready;
+      MODE_READY:  ready_next = 1'b1;
+      MODE_HOLD:   ready_next = 1'b0;
+      MODE_TOGGLE: ready_next = !tready;
       default: begin
         random_word = next_random(random_state);
-        tready <= random_word[17];
+        ready_next = random_word[17];
       end
     endcase
+  end
+
+  // tready changes on the falling edge, away from the edge that samples it
+  always @(negedge clk) begin
+    tready = ready_next;
   end
 
 endmodule

@@ -17,6 +17,8 @@ module axis_source #(
   input  logic        tready
 );
 
+  import acf_tb_pkg::*;
+
   typedef struct packed {
     logic [63:0] data;
     logic [7:0]  keep;
@@ -36,6 +38,11 @@ module axis_source #(
   int     frames_cut = 0;
   longint offered = 0;
   longint accepted = 0;
+
+  logic        valid_next = 1'b0;
+  logic [63:0] data_next = '0;
+  logic [7:0]  keep_next = '0;
+  logic        last_next = 1'b0;
 
   initial begin
     tdata = '0;
@@ -57,10 +64,10 @@ module axis_source #(
   endfunction
 
   function automatic bit idle();
-    return queue.size() == 0 && !tvalid;
+    return queue.size() == 0 && !tvalid && !valid_next;
   endfunction
 
-  always @(posedge clk) begin
+  always @(posedge clk) if (judging) begin
     word_t word;
 
     // Reset levels seen in this domain
@@ -112,15 +119,24 @@ module axis_source #(
         in_frame = 0;
         frames_cut++;
       end
-      tvalid <= 1'b0;
+      valid_next = 1'b0;
     end else if (queue.size() > 0) begin
-      tvalid <= 1'b1;
-      tdata <= queue[0].data;
-      tkeep <= queue[0].keep;
-      tlast <= queue[0].last;
+      valid_next = 1'b1;
+      data_next = queue[0].data;
+      keep_next = queue[0].keep;
+      last_next = queue[0].last;
     end else begin
-      tvalid <= 1'b0;
+      valid_next = 1'b0;
     end
+  end
+
+  // Inputs of the design change on the falling edge. A flop behind a clock
+  // gate would otherwise see a value set at the same rising edge.
+  always @(negedge clk) begin
+    tvalid = valid_next;
+    tdata = data_next;
+    tkeep = keep_next;
+    tlast = last_next;
   end
 
 endmodule

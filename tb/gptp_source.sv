@@ -23,7 +23,7 @@ module gptp_source (
     rate = 64'(value);
   endfunction
 
-  // Loaded at the next edge, so the move happens between two core cycles
+  // Loaded at the next falling edge, so the move falls between two samples
   function automatic void set_time(input logic [63:0] value);
     set_value = value;
     set_pending = 1;
@@ -34,16 +34,17 @@ module gptp_source (
     jump_pending = 1;
   endfunction
 
-  always @(posedge clk) begin
-    cycle <= cycle + 64'd1;
+  // Time moves on the falling edge, so the rising edge samples a settled value
+  always @(negedge clk) begin
+    cycle = cycle + 64'd1;
     if (set_pending) begin
-      gptp_time <= set_value;
+      gptp_time = set_value;
       set_pending = 0;
     end else if (jump_pending) begin
-      gptp_time <= gptp_time + jump_value;
+      gptp_time = gptp_time + jump_value;
       jump_pending = 0;
     end else begin
-      gptp_time <= gptp_time + rate;
+      gptp_time = gptp_time + rate;
     end
   end
 

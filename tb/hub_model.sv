@@ -55,6 +55,9 @@ module hub_model
   int        in_down_cycles = 0;
   int        in_sent_index = -1;
   bit        in_level = 1'b1;
+  bit        in_level_next = 1'b1;
+  in_word_t  in_word_next;
+  bit        in_valid_next = 1'b0;
 
   // ---------------------------------------------------------------------------
   // Bridge to hub state
@@ -74,6 +77,8 @@ module hub_model
   int                 out_seen_channel = -1;
   int                 out_seen_words = 0;
   int                 out_dropped = 0;
+  bit                 out_level_next = 1'b1;
+  logic [NUM_CHANNELS-1:0] credit_next = '0;
 
   initial begin
     in_data = '0;
@@ -112,18 +117,17 @@ module hub_model
     held[channel] = value;
   endfunction
 
+  // Applied at the next falling edge with the other outputs
   function automatic void set_level(input int link, input bit value);
     if (link == 0) begin
-      in_level = value;
-      in_hub_up = value;
+      in_level_next = value;
     end else begin
-      out_level = value;
-      out_hub_up = value;
+      out_level_next = value;
     end
   endfunction
 
   function automatic bit in_idle();
-    return in_queue.size() == 0 && !in_valid;
+    return in_queue.size() == 0 && !in_valid && !in_valid_next;
   endfunction
 
   function automatic bit backlog();
@@ -133,7 +137,7 @@ module hub_model
   // ---------------------------------------------------------------------------
   // Hub to bridge
   // ---------------------------------------------------------------------------
-  always @(posedge clk) begin
+  always @(posedge clk) if (judging) begin
     in_word_t word;
 
     in_down_cycles = in_level ? 0 : in_down_cycles + 1;
@@ -176,12 +180,8 @@ module hub_model
         !(in_queue[0].first && in_gap > 0)) begin
       word = in_queue.pop_front();
       in_credits--;
-      in_valid <= 1'b1;
-      in_data <= word.data;
-      in_keep <= word.keep;
-      in_channel <= word.channel;
-      in_first <= word.first;
-      in_last <= word.last;
+      in_valid_next = 1'b1;
+      in_word_next = word;
       in_partial = !word.last;
       if (word.first) begin
         in_index = int'(word.index);
@@ -196,14 +196,14 @@ module hub_model
         end
       end
     end else begin
-      in_valid <= 1'b0;
+      in_valid_next = 1'b0;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Bridge to hub
   // ---------------------------------------------------------------------------
-  always @(posedge clk) begin
+  always @(posedge clk) if (judging) begin
     int channel;
 
     out_down_cycles = out_level ? 0 : out_down_cycles + 1;
@@ -282,12 +282,33 @@ module hub_model
     // Credits, one word per channel and cycle up to the cap
     for (int index = 0; index < NUM_CHANNELS; index++) begin
       if (out_level && out_bridge_up && !held[index] && outstanding[index] < cap) begin
-        out_credit[index] <= 1'b1;
+        credit_next[index] = 1'b1;
         outstanding[index]++;
       end else begin
-        out_credit[index] <= 1'b0;
+        credit_next[index] = 1'b0;
       end
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Outputs change on the falling edge
+  // ---------------------------------------------------------------------------
+  // A flop behind a clock gate would see a value set at the rising edge that
+  // samples it, so every input of the design moves half a cycle later.
+  always @(negedge clk) begin
+    in_valid = in_valid_next;
+    if (in_valid_next) begin
+      in_data = in_word_next.data;
+      in_keep = in_word_next.keep;
+      in_channel = in_word_next.channel;
+      in_first = in_word_next.first;
+      in_last = in_word_next.last;
+    end
+    out_credit = credit_next;
+    in_level = in_level_next;
+    in_hub_up = in_level_next;
+    out_level = out_level_next;
+    out_hub_up = out_level_next;
   end
 
 endmodule

@@ -6,7 +6,7 @@
 
 module xcheck_tb;
 
-  localparam integer NUM_CHANNELS = 16;
+  localparam integer NUM_CHANNELS = 8;
 
   // ---------------------------------------------------------------------------
   // Clocks and resets
@@ -31,7 +31,7 @@ module xcheck_tb;
   reg  [15:0] haddr = 16'h0000;
   reg  [1:0]  htrans = 2'b00;
 
-  always @(posedge clk_core) gptp_time <= gptp_time + 64'd1;
+  always @(negedge clk_core) gptp_time <= gptp_time + 64'd1;
 
   wire                    rx0_tready, rx1_tready;
   wire [63:0]             tx0_tdata, tx1_tdata;
@@ -159,11 +159,11 @@ module xcheck_tb;
 
     // One read of ID once the core is up
     #400;
-    @(posedge clk_ahb);
-    haddr <= 16'h0000;
-    htrans <= 2'b10;
-    @(posedge clk_ahb);
-    htrans <= 2'b00;
+    @(negedge clk_ahb);
+    haddr = 16'h0000;
+    htrans = 2'b10;
+    @(negedge clk_ahb);
+    htrans = 2'b00;
 
     #1400;
     if (samples == 0) begin
