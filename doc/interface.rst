@@ -564,9 +564,9 @@ cycles after a core reset while the sequence memory is cleared. Addresses
 0x1400 to 0x1FFF get an ERROR response. Enabling an enabled receive stream
 changes nothing, and disabling one keeps its ``RX_SEQ``. The ID of a receive
 or transmit stream can be written only while the stream is
-disabled, and a write while it is enabled gets an ERROR response, as does a
-write of ``TX_TRANSIT`` or of ``TX_CTRL`` bits 24 to 0 to an enabled
-transmit stream, unless the write leaves those bits unchanged. A write of
+disabled, and a write while it is enabled gets an ERROR response. So does
+any write of ``TX_TRANSIT`` to an enabled transmit stream, and a write of
+``TX_CTRL`` to an enabled stream that changes its bits 24 to 0. A write of
 ``TX_CTRL`` with bit 31 clear disables the stream. Enabling a receive stream
 clears its ``RX_SEQ``. Enabling a transmit stream sets its sequence number
 to 0. Disabling a transmit stream closes its open frame, which is sent as

@@ -15,18 +15,18 @@ and checks every output against the expectations in the same file.
 
 The following table lists the models.
 
-======================= ======================================================
-File                    Model
-======================= ======================================================
-``axis_source.sv``      receive MAC, one per port, back to back at line rate
-``axis_sink.sv``        transmit MAC, one per port, with tready patterns
-``hub_model.sv``        hub on ``msg_in_`` and ``msg_out_``, credits, levels
-``ahb_master.sv``       AHB-Lite master, pipelined, with response monitor
-``gptp_source.sv``      gPTP time at a set rate per core cycle, steps
+======================== ======================================================
+File                     Model
+======================== ======================================================
+``axis_source.sv``       receive MAC, one per port, back to back at line rate
+``axis_sink.sv``         transmit MAC, one per port, with tready patterns
+``hub_model.sv``         hub on ``msg_in_`` and ``msg_out_``, credits, levels
+``ahb_master.sv``        AHB-Lite master, pipelined, with response monitor
+``gptp_source.sv``       gPTP time at a set rate per core cycle, steps
 ``egress_scoreboard.sv`` expected hub messages per channel, release timing
-``frame_scoreboard.sv`` expected frames per transmit stream, capture times
-``acf_tb_pkg.sv``       item types and helpers
-======================= ======================================================
+``frame_scoreboard.sv``  expected frames per transmit stream, capture times
+``acf_tb_pkg.sv``        item types and helpers
+======================== ======================================================
 
 The clocks run at the periods of the specification: ``clk_core`` at the
 ``+period_ns`` that the sign-off run appends (1.111 ns), ``clk_rx0`` and
@@ -74,32 +74,34 @@ and counters can be checked against a range or a sum.
 
 The following table lists the commands of the case files.
 
-=============== ==============================================================
-Command         Meaning
-=============== ==============================================================
-``rx``          queue an AVTPDU on a receive port, with its deadline
-``msg``         queue a hub message on ``msg_in_``, after a gap in cycles
-``out``         expected hub message on ``msg_out_``, with frame and flags
-``due``         presentation time of a queued frame
-``frame``       expected transmit frame, with message indices and offsets
-``seq``, ``amsg`` expected ACF messages of a stream checked message by message
-``w``, ``r``    register write and read with expected response or value
-``re``, ``ra``  access expecting ERROR, read expecting one of two values
-``sum``         sum of counters within a range
-``burst``       back-to-back transfers, with BUSY, IDLE and unselected ones
-``reset``       resets asserted together for a length in ns
-``cut``         a reset at an event: a word on a port, a hub word, a delay
-``ahbcut``      a register access with a reset at a delay into it
-``firstw``      a write in the first AHB cycle after the next reset
-``hubcut``      a hub level dropped at an event
+============================ ==============================================================
+Command                      Meaning
+============================ ==============================================================
+``rx``                       queue an AVTPDU on a receive port, with its deadline
+``msg``                      queue a hub message on ``msg_in_``, after a gap in cycles
+``out``                      expected hub message on ``msg_out_``, with frame and flags
+``due``                      presentation time of a queued frame
+``frame``                    expected transmit frame, with message indices and offsets
+``seq``, ``amsg``            expected ACF messages of a stream checked message by message
+``w``, ``r``                 register write and read with expected response or value
+``re``, ``ra``               access expecting ERROR, read expecting one of two values
+``sum``                      sum of counters within a range
+``burst``                    back-to-back transfers, with BUSY, IDLE and unselected ones
+``reset``                    resets asserted together for a length in ns
+``cut``                      a reset at an event: a word on a port, a hub word, a delay
+``ahbcut``                   a register access with a reset at a delay into it
+``firstw``                   a write in the first AHB cycle after the next reset
+``hubcut``                   a hub level dropped at an event
 ``gptp``, ``jump``, ``rate`` gPTP time set, moved in one cycle, or its rate
-``hold``        hub grants no credit on a channel
-``ready``       tready pattern of a transmit port
-``drain``       wait until every expected output has arrived
-``flush``       drop optional expectations after a reset
-``event``       wait for a word on a port or on a hub link
-``balance``     frames closed equal frames received, discarded and flushed
-=============== ==============================================================
+``hold``                     hub grants no credit on a channel
+``ready``                    tready pattern of a transmit port: high, held low, toggling,
+                             random, or slow (each word taken a cycle late, the last
+                             word of a frame held 5 cycles)
+``drain``                    wait until every expected output has arrived
+``flush``                    drop optional expectations after a reset
+``event``                    wait for a word on a port or on a hub link
+``balance``                  frames closed equal frames received, discarded and flushed
+============================ ==============================================================
 
 3. Checks
 =========
@@ -162,13 +164,20 @@ Run                                             Content                         
                                                 ports
 ``+test=frames``                                128-byte frames and 129 to 136-byte frames on     R3
                                                 both ports, header checks and unchecked fields,
-                                                bad ACF messages, sequence gaps and wrap
+                                                bad ACF messages, sequence gaps and wrap,
+                                                48 frames of 24 to 128 bytes with the lengths
+                                                of the two ports out of step, checked through
+                                                RX_SEQ
 ``+test=lookup``                                64 IDs with 8 on one tag, frames on all 64 fill   R2
                                                 the 128 slots and one more finds none, a ninth
                                                 ID refused then accepted, duplicate IDs,
-                                                register access rules
+                                                register access rules, each of haddr[1:0] = 1,
+                                                2 and 3 on five registers, an unchanged
+                                                ``TX_TRANSIT`` write to an enabled stream
 ``+test=egress``                                one channel without credit for 10 ms of gPTP      R6
-                                                time while all others release
+                                                time while all others release, messages of every
+                                                channel queued back to back, with every queue
+                                                filled while held and then with credit
 ``+test=window``                                window edges at +/-W and one ns beyond, keys      R7, R15,
                                                 across wraps of bit 23, 24 and 32 and over the    S4
                                                 whole window, all channels stalled past the
@@ -183,17 +192,26 @@ Run                                             Content                         
                                                 and even counts, a write in the first cycle
                                                 after each reset
 ``+test=links``                                 hub level dropped in mid-message on each link,    R9
-                                                core reset in mid-message on each link, STATUS
+                                                core reset in mid-message on each link, STATUS,
+                                                ``msg_out_hub_up`` dropped inside a message of
+                                                channel 3 and of channel 7 with whole messages
+                                                of the channel queued behind it
 ``+test=transmit``                              two 20-byte LIN messages then CAN on one stream,  R4, R10,
                                                 other packing cases and drops, disable of an      S2, S3
                                                 open stream, a message in each of 14 cycles
                                                 after a size close and every second cycle across
                                                 a timeout close with tx0_tready low, tready
-                                                toggling and random, port 0 stalled past
-                                                ``TX_STALL_LIMIT`` while port 1 sends
+                                                toggling, random and slow, port 0 stalled past
+                                                ``TX_STALL_LIMIT`` while port 1 sends, message
+                                                starts at every quadlet of a 16-byte row,
+                                                distinct ``TRANSIT`` on all 32 streams with
+                                                frames and read-back, enable and disable around
+                                                open frames
 ``+test=resets``                                each reset alone in mid-traffic, rst_core_n with  S1, S5
-                                                tx0 in mid-frame, all five together, first-cycle
-                                                accesses, register state after the core reset
+                                                tx0 in mid-frame and with slow tx1 in mid-frame,
+                                                rst_tx_n while tx1 holds a last word, all five
+                                                together, first-cycle accesses, register state
+                                                after the core reset
 ``+test=reset_min +verilator+rand+reset+2``     all resets at 100 ns from a random start state,   S5
                                                 then each alone and all together at 100 ns at a
                                                 random point in traffic
@@ -257,36 +275,72 @@ reset``.
 7. Results
 ==========
 
-The following table gives the result and the wall time of each run on the
-RTL, built as the sign-off bench is built (Verilator 5.046, one thread).
-The runs take about 15 s together, within the 40 s budget, so no run was
-scaled down from its case file. The egress run keeps the full 10 ms hold
-because gPTP time runs at 1,024 ns per core cycle there.
+The following table gives the result and the wall time of each run in the
+sign-off bench (``signoff run signoff/acf_bridge.toml --only
+lock,design,bench``, Verilator 5.046, one thread). The runs take about 27 s
+together, within the 40 s budget, so no run was scaled down from its case
+file. The egress run keeps the full 10 ms hold because gPTP time runs at
+1,024 ns per core cycle there.
 
 =============================================== ======== ========
 Run                                             Result   Time (s)
 =============================================== ======== ========
-``+test=workload``                              pass     2.4
-``+test=latency``                               pass     0.5
-``+test=frames``                                pass     0.5
-``+test=lookup``                                pass     1.3
-``+test=egress``                                pass     0.6
-``+test=window``                                pass     3.2
-``+test=ahb_resets``                            pass     0.3
-``+test=links``                                 pass     0.5
-``+test=transmit``                              pass     2.2
-``+test=resets``                                pass     1.8
-``+test=reset_min +verilator+rand+reset+2``     fail     0.0
-``+test=reset_sweep``                           pass     1.8
+``+test=workload``                              pass     2.5
+``+test=latency``                               pass     0.8
+``+test=frames``                                pass     1.5
+``+test=lookup``                                pass     2.2
+``+test=egress``                                pass     1.1
+``+test=window``                                pass     3.1
+``+test=ahb_resets``                            pass     0.4
+``+test=links``                                 pass     1.5
+``+test=transmit``                              pass     3.8
+``+test=resets``                                pass     2.6
+``+test=reset_min +verilator+rand+reset+2``     pass     2.9
+``+test=reset_sweep``                           pass     4.1
 =============================================== ======== ========
 
-The reset_min run stops at 1,768 ps on the design's own concurrent
-assertion at ``rtl/rx_frame_writer.sv`` line 99, which is evaluated while
-``rst_core_n`` is low on state that the reset has not cleared yet. With
-other random starts (``+verilator+seed+2`` to ``5``, ``7`` to ``11``) and
-with a zero start the run passes. The workload figures are
-``rx_line_rate_pct 100``, ``tx_line_rate_pct 100``,
-``release_latency_cycles 6`` and ``heap_op_cycles 8``.
+The workload figures are ``rx_line_rate_pct 100``, ``tx_line_rate_pct
+100``, ``release_latency_cycles 6`` and ``heap_op_cycles 8``.
+
+The sign-off mutant check (``signoff run signoff/acf_bridge.toml -j 6
+--only mutants``, 671 s) gives the following scores, before and after the
+cases that answer the survivors of the first check.
+
+================== ========== ========== ==========
+Draw               Limit      Before     After
+================== ========== ========== ==========
+all modules        26 of 30   25         26
+control logic      14 of 20   17         18
+================== ========== ========== ==========
+
+The misaligned addresses in the lookup run catch the stuck ``ahb_haddr[0]``
+of the alignment check, and ``rst_tx_n`` while tx1 holds a last word
+catches the stuck ``tx_tready`` of the port 1 sent-last logic. The
+following survivors remain. Each was also run alone against the run aimed
+at it, with the same result.
+
+========= ========================================= ============================
+Mutant    Change                                    Why no run reaches it
+========= ========================================= ============================
+1         clock of the ``TRANSIT`` register of      a write lands half a cycle
+          transmit stream 22 inverted               early with the same data,
+                                                    and a frame reads the
+                                                    register many cycles later
+2, 29     a bit of the head tag of the egress       ``msg_out_channel`` was
+          queues of channels 7 and 3                identical to the design's in
+                                                    every cycle of the egress
+                                                    run, valid or not
+9         the +1 of a byte-offset difference in     every quadlet start in a row
+          the transmit packer                       and merges across rows give
+                                                    the same frames
+105       transmit stream enable written while a    enables, disables and
+          command is waiting                        refused writes with traffic
+                                                    after each give the same
+                                                    drops and frames
+107       receive port context select of the        interleaved short and long
+          parser                                    frames give the same
+                                                    messages and ``RX_SEQ``
+========= ========================================= ============================
 
 8. Not Covered
 ==============
@@ -303,13 +357,13 @@ The following are not checked by the bench.
 * After a reset that cuts traffic, the counters that the cut words may move
   (header, length, unknown ID and cut frames, ``TX_DROPPED``) are checked
   as a sum within a range.
-* No hub message of 13 words is sent, although a LIN message of 104 bytes
-  (P = 92) would need one. Section 4.1 of the interface specification
-  allows at most 12 words, and the design drops such a message. Longest
-  LIN messages in the cases are 100 bytes.
-* A write of an unchanged value to ``TX_TRANSIT`` of an enabled stream is
-  not made. The bench takes every ``TX_TRANSIT`` write to an enabled
-  stream to be refused and checks only a changed value.
+* No message of 13 words is sent on ``msg_out_``, although a received LIN
+  message with 89 to 92 payload bytes takes 13 words there. The hub model
+  takes at most 12 words, so the longest LIN message in the receive cases
+  has 88 payload bytes.
+* ``msg_out_channel`` and the other ``msg_out_`` data outputs are not
+  judged in cycles without ``msg_out_valid``, where the specification
+  gives them no value.
 * The scan ports are tied off, and ``test_mode`` and ``scan_en`` stay at 0.
 * Every run uses the default ``NUM_CHANNELS`` of 8, which the case files
   and the bench constant ``NUM_CHANNELS`` in ``tb/acf_tb_pkg.sv`` both

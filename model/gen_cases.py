@@ -428,6 +428,13 @@ def make_acf(rng, kind, bus, size, pad=None):
                       mtv=rng.getrandbits(1), pad=pad)
 
 
+def sized_acf(rng, size, bus=0, pad=0):
+    """A message of exactly size bytes, of a type whose header fits."""
+    kinds = [ACF_LIN] if size < 16 else [ACF_CAN, ACF_FLEXRAY, ACF_LIN]
+    kind = rng.choice(kinds)
+    return make_acf(rng, kind, bus, size - ACF_HEADER[kind] - pad, pad=pad)
+
+
 def random_acf(rng, bus, room, largest=64, kinds=(ACF_CAN, ACF_CAN, ACF_LIN, ACF_FLEXRAY)):
     """A well-formed ACF message of at most room bytes, or None."""
     choices = [kind for kind in kinds if ACF_HEADER[kind] <= room]
@@ -739,6 +746,24 @@ def case_frames():
     for stream in range(8):
         script.r(rx_addr(stream, 3))
 
+    # Short frames behind long ones, the lengths of the two ports out of step
+    script.case("contexts")
+    script.sync()
+    specs = []
+    for number in range(48):
+        port = number % 2
+        stream = 2 if number % 4 == 0 else port
+        if (number // 2) % 3 == port:
+            acf = random_frame_acf(rng, script.channels, 104, early_stop=0.0, largest=32)
+        else:
+            acf = rng.choice([b"", make_acf(rng, ACF_LIN, rng.randrange(8), 0).to_bytes(),
+                              make_acf(rng, ACF_CAN, rng.randrange(8), 4).to_bytes(),
+                              make_acf(rng, ACF_LIN, rng.randrange(8), 12).to_bytes()])
+        specs.append(frame_spec(script, port, stream, rx_ids[stream], acf, spacing=12))
+    script.rx_frames(specs)
+    script.until(script.last_time + 500)
+    script.drain()
+
     final_checks(script, range(8))
     script.block("end")
     return script
@@ -767,6 +792,18 @@ def case_lookup():
                  REG_CHANNEL_DROPS + 4 * script.channels, 0x0002, 0x0FFC, 0x4000,
                  0x1400, 0x2200, 0xFFFC):
         script.re(addr)
+
+    # Each low address pattern alone, on registers that exist
+    script.w(rx_addr(9, 0), 0x600DF00D)
+    for low in (1, 2, 3):
+        script.re(REG_ID + low)
+        script.re(REG_TX_STALL_LIMIT + low)
+        script.re(REG_CHANNEL_MAP + low, write=1)
+        script.re(tx_addr(5, 2) + low, write=1)
+        script.re(rx_addr(9, 0) + low, write=1)
+    script.r(REG_TX_STALL_LIMIT)
+    script.r(tx_addr(5, 2))
+    script.r(rx_addr(9, 0))
     script.re(0x4000, write=1)
     script.re(REG_CHANNEL_MAP, write=1, size=1)
     script.re(REG_CHANNEL_MAP, write=0, size=0)
@@ -868,6 +905,9 @@ def case_lookup():
         if script.w(addr, value) != ERROR:
             raise ValueError("lookup: enabled write accepted by the model")
     script.w(tx_addr(0, 3), script.model.tx_ctrl[0])
+    script.w(tx_addr(0, 3), script.model.tx_ctrl[0] | 0x7E000000)
+    if script.w(tx_addr(31, 2), script.model.tx_transit[31]) != ERROR:
+        raise ValueError("lookup: unchanged TX_TRANSIT write accepted by the model")
     script.r(tx_addr(0, 3))
     script.r(tx_addr(31, 1))
     script.r(tx_addr(31, 2))
@@ -923,9 +963,43 @@ def case_egress():
     script.case("release_hold")
     script.emit("hold", held, 0)
     script.model.hold(held, False)
+    script.drain()
+    channel_tags(script, rx_ids)
     final_checks(script, range(8))
     script.block("end")
     return script
+
+
+def channel_tags(script, rx_ids):
+    """Messages of every channel queued back to back, first with every
+    channel held so that the queues fill, then with credit."""
+    rng = script.rng
+    for held in (True, False):
+        script.case("channel_tags_%s" % ("held" if held else "free"))
+        if held:
+            hold_all(script, True)
+        script.sync()
+        specs = []
+        for number in range(12):
+            port = number % 2
+            stream = port + 2 * ((number // 2) % 4)
+            acf = b""
+            channel = (3 * number) % script.channels
+            while True:
+                size = rng.choice([0, 0, 4, 8, 16, 40, 64])
+                message = make_acf(rng, rng.choice([ACF_CAN, ACF_LIN, ACF_FLEXRAY]), channel, size)
+                if len(acf) + len(message.to_bytes()) > ACF_MAX_BYTES:
+                    break
+                acf += message.to_bytes()
+                if rng.random() < 0.4:
+                    channel = (channel + 1) % script.channels
+            specs.append(frame_spec(script, port, stream, rx_ids[stream], acf, spacing=20))
+        script.rx_frames(specs)
+        script.until(script.last_time + 500)
+        if held:
+            script.drops()
+            hold_all(script, False)
+        script.drain()
 
 
 # -----------------------------------------------------------------------------
@@ -1234,6 +1308,25 @@ def case_links():
     script.until(script.last_time + 1000)
     script.drain()
     script.r(REG_CHANNEL_DROPS + 4 * 4, 0xFFFF)
+
+    # The same with whole messages of the cut channel queued behind it
+    for channel in (3, 7):
+        script.case("r9_hub_out_queued_%d" % channel)
+        script.sync()
+        acf = make_acf(rng, ACF_CAN, channel, 40).to_bytes()
+        for size in (4, 0):
+            acf += make_acf(rng, ACF_LIN, channel, size).to_bytes()
+        acf += make_acf(rng, ACF_CAN, (channel + 2) % 8, 0).to_bytes()
+        script.rx_frames([frame_spec(script, 0, 2, rx_ids[2], acf)])
+        script.model.release(script.last_time + 1)
+        cut = next(m for m in script.model.egress[script.egress_done:] if m.channel == channel)
+        script.model.egress.remove(cut)
+        script.model.drops[channel] += 1
+        script.block("hubcut", 1, EVENT_OUT_WORD, channel, 3, 0, 200)
+        script.until(script.last_time + 1000)
+        script.drain()
+        script.r(REG_CHANNEL_DROPS + 4 * channel, 0xFFFF)
+
     script.emit("hublevel", 1, 0)
     script.wait(20)
     script.r(REG_STATUS, 0x300, 0x100)
@@ -1394,7 +1487,9 @@ def case_transmit(sweep_step=2):
 
     # tready toggling every cycle, then in a random pattern
     script.case("backpressure")
-    for mode in (2, 3):
+    # Mode 4 takes each word a cycle late and holds every last word for
+    # five cycles.
+    for mode in (2, 3, 4):
         script.emit("ready", 0, mode)
         script.emit("ready", 1, mode)
         for number in range(60):
@@ -1435,10 +1530,108 @@ def case_transmit(sweep_step=2):
     script.block("balance")
     script.w(REG_TX_STALL_LIMIT, 0xFFFF)
 
+    # Message starts at every quadlet of a 16-byte row, merged across rows
+    script.case("offsets")
+    for first in (12, 16, 20, 24, 28):
+        for second in (12, 16, 20, 24, 28, 32, 40, 52, 64, 76):
+            channel = rng.choice([0, 3])
+            rest = ACF_MAX_BYTES - first - second
+            sizes = [first, second, rest if rest >= 12 else rng.randrange(12, 64, 4)]
+            for size in sizes:
+                pad = rng.randrange(4) if size >= 20 else 0
+                script.hub(channel, sized_acf(rng, size, pad=pad))
+    script.msgidle()
+    script.timeouts(large)
+    script.drain()
+
+    transit_all(script, large)
+    enables_in_flight(script, large)
+
     script.counters(["TX_ACCEPTED", "TX_DROPPED", "TX0_FRAMES", "TX1_FRAMES", "TX_TIMEOUTS",
                      "TX_FLUSHED"])
     script.block("end")
     return script
+
+
+def transit_all(script, timeout):
+    """Every transmit stream set up with its own TRANSIT and sent on."""
+    rng = script.rng
+    script.case("transit_all")
+    transits = rng.sample(range(1 << 32), TX_STREAMS)
+    for stream in range(TX_STREAMS):
+        if script.model.tx_ctrl[stream] >> 31:
+            script.w(tx_addr(stream, 3), script.model.tx_ctrl[stream] & 0x01FFFFFF)
+        port = (stream ^ (stream >> 3)) & 1
+        script.tx_stream(stream, random_id(rng), transits[stream], timeout, port)
+        if script.model.tx_transit[stream] != transits[stream]:
+            raise ValueError("transmit: stream %d setup refused by the model" % stream)
+    for stream in range(TX_STREAMS):
+        for field in range(4):
+            script.r(tx_addr(stream, field))
+
+    # TRANSIT of an enabled stream is refused even when unchanged
+    for stream in (0, 22, 31):
+        script.w(tx_addr(stream, 2), transits[stream])
+        script.w(tx_addr(stream, 2), transits[stream] ^ (1 << stream))
+        script.r(tx_addr(stream, 2))
+
+    for group in range(TX_STREAMS // script.channels):
+        for channel in range(script.channels):
+            script.map_channel(channel, group * script.channels + channel)
+        for channel in range(script.channels):
+            for number in range(1 + channel % 3):
+                script.hub(channel, random_acf(rng, 0, 104, largest=40))
+        script.msgidle()
+    script.timeouts(timeout)
+    script.drain()
+
+
+def enables_in_flight(script, timeout):
+    """Enable and disable around open frames, and writes that leave the
+    enables alone, each followed by traffic to every stream."""
+    rng = script.rng
+    script.case("enables")
+    for channel in range(script.channels):
+        script.map_channel(channel, 4 * channel + 2)
+    disabled = [2, 14, 26]
+    for stream in disabled:
+        script.w(tx_addr(stream, 3), script.model.tx_ctrl[stream] & 0x01FFFFFF)
+
+    # Open frames on every mapped stream, then a disable closes two of them
+    for channel in range(script.channels):
+        script.hub(channel, random_acf(rng, 0, 60, largest=24))
+    script.msgidle()
+    for stream in (6, 18):
+        script.w(tx_addr(stream, 3), script.model.tx_ctrl[stream] & 0x01FFFFFF)
+    for channel in range(script.channels):
+        script.hub(channel, random_acf(rng, 0, 40, largest=16))
+    script.msgidle()
+
+    # Writes whose bit 31 differs from the stream's enable
+    for stream in disabled:
+        script.w(tx_addr(stream, 0), 0x80000000 | rng.getrandbits(31))
+        script.w(tx_addr(stream, 2), 0x80000000 | rng.getrandbits(31))
+        script.w(tx_addr(stream, 3), (script.model.tx_ctrl[stream] & 0x00FFFFFF) | (rng.getrandbits(1) << 24))
+    for stream in (10, 22, 30):
+        script.w(tx_addr(stream, 1), rng.getrandbits(31))
+        script.w(tx_addr(stream, 2), rng.getrandbits(31))
+        script.w(tx_addr(stream, 3), script.model.tx_ctrl[stream] ^ 0x80000001)
+        script.r(tx_addr(stream, 3))
+    for channel in range(script.channels):
+        script.hub(channel, random_acf(rng, 0, 40, largest=16))
+    script.msgidle()
+
+    # Streams enabled again start from sequence 0
+    for stream in (2, 6, 18):
+        script.w(tx_addr(stream, 3), script.model.tx_ctrl[stream] | 0x80000000)
+    for stream in range(0, TX_STREAMS, 4):
+        script.r(tx_addr(stream + 2, 3))
+    for channel in range(script.channels):
+        for number in range(2):
+            script.hub(channel, random_acf(rng, 0, 40, largest=16))
+    script.msgidle()
+    script.timeouts(timeout)
+    script.drain()
 
 
 # -----------------------------------------------------------------------------
@@ -1524,6 +1717,25 @@ def case_resets():
     script.counters(["TX0_FRAMES", "TX1_FRAMES", "TX_ACCEPTED"])
     script.unknown.add("TX_FLUSHED")
 
+    # rst_tx_n while tx1 holds the last word of a frame, with more waiting
+    script.case("tx1_alone")
+    script.emit("ready", 1, 4)
+    script.optional = True
+    for number in range(8):
+        script.hub(2 * (number % 4) + 1, make_acf(rng, ACF_CAN, 0, 88))
+    script.optional = False
+    script.block("cut", EVENT_TX_WORDS, 1, 15, 0, 6400, RESET_TX, 150)
+    script.msgidle()
+    script.wait(2000)
+    script.block("flush")
+    for channel in range(8):
+        script.hub(channel, make_acf(rng, ACF_CAN, 0, 88))
+    script.msgidle()
+    script.drain()
+    script.emit("ready", 1, 0)
+    script.block("balance")
+    script.counters(["TX0_FRAMES", "TX1_FRAMES", "TX_ACCEPTED"])
+
     # rst_ahb_n in mid-traffic leaves the core and its traffic alone
     script.case("ahb_alone")
     script.sync()
@@ -1565,6 +1777,22 @@ def case_resets():
         script.hub(channel, make_acf(rng, ACF_CAN, 0, 88))
     script.msgidle()
     script.drain()
+    script.block("balance")
+
+    # The same on tx1, which takes each word late and holds its last words
+    script.case("core_tx1_mid_frame")
+    script.emit("ready", 1, 4)
+    script.optional = True
+    for number in range(12):
+        script.hub(2 * (number % 4) + 1, make_acf(rng, ACF_CAN, 0, 88))
+    script.optional = False
+    script.cut(EVENT_TX_WORDS, 1, 4, 0, 0, RESET_CORE, 150)
+    rx_ids, tx_ids = after_core_reset(script, leftovers=12)
+    for channel in range(8):
+        script.hub(channel, make_acf(rng, ACF_CAN, 0, 88))
+    script.msgidle()
+    script.drain()
+    script.emit("ready", 1, 0)
     script.block("balance")
 
     # All five resets together in mid-traffic

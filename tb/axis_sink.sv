@@ -26,6 +26,8 @@ module axis_sink #(
   localparam int MODE_HOLD   = 1;
   localparam int MODE_TOGGLE = 2;
   localparam int MODE_RANDOM = 3;
+  localparam int MODE_SLOW   = 4;
+  localparam int LAST_HOLD   = 5;
 
   int                mode = MODE_READY;
   logic [63:0]       random_state = 64'h9E37_79B9_7F4A_7C15;
@@ -44,6 +46,7 @@ module axis_sink #(
   int                frames = 0;
   int                frames_cut = 0;
   int                words_in_frame = 0;
+  int                hold_count = 0;
   bit                measure_started = 0;
   longint            word_cycles = 0;
   longint            ready_cycles = 0;
@@ -144,6 +147,18 @@ module axis_sink #(
       MODE_READY:  ready_next = 1'b1;
       MODE_HOLD:   ready_next = 1'b0;
       MODE_TOGGLE: ready_next = !tready;
+
+      // Each word waits a cycle before it is taken, the last word LAST_HOLD
+      MODE_SLOW: begin
+        if (tvalid && !tready && rst_n) begin
+          hold_count++;
+          ready_next = !tlast || hold_count >= LAST_HOLD;
+        end else begin
+          hold_count = 0;
+          ready_next = 1'b0;
+        end
+      end
+
       default: begin
         random_word = next_random(random_state);
         ready_next = random_word[17];
