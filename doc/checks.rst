@@ -1,0 +1,187 @@
+==================================
+ACF Stream Bridge Layout Checks
+==================================
+
+1. Scope
+========
+
+The bridge is signed off flat as ``acf_bridge`` at SS 0.63 V 100 C and FF.
+The sign-off command measures timing, layout and the testbench. Four
+targets of the bridge requirements (section Targets) are measured by the
+project's own scripts, which read the flow's databases and netlists. Each
+script prints its figure, exits with 0 on a pass, 1 on a missed target and
+2 when it cannot measure, and writes its outputs under ``build/checks/``.
+
+The following table lists the scripts with their limits.
+
+========================== ============================== ======================================
+Script                     Figure                         Limit
+========================== ============================== ======================================
+check_hold_buffers.tcl     ``hold_buffer_area_pct``       under 8% of standard-cell area
+check_vt_share.tcl         ``slvt_cell_pct``              at most 32% of standard cells
+clock_report.tcl           ``clock_insertion_ps_CLOCK``   350 ps per domain, offsets included
+                           ``clock_skew_ps_CLOCK``        80 ps, apart from scheduled offsets
+                           offset of each listed sink     150 ps at most
+scan_shift.sh              every chain of ``scan_in``     exact length and polarity
+========================== ============================== ======================================
+
+Every limit comes from the bridge requirements, section Targets, except
+the scan shift, which the sign-off rules of the same document ask for. The
+design specification, section 6 (Clock tree, power and closure), derives the
+hold budget and the tree targets.
+
+2. Usage
+========
+
+The scripts are run from the project root, because the SDC sources its
+files by relative path. OpenROAD takes no script arguments, so the Tcl
+checks read their inputs from the environment.
+
+.. code-block:: sh
+
+   ODB=build/flow/4_cts.odb openroad -exit -no_init -threads 4 scripts/check_hold_buffers.tcl
+   ODB=build/flow/4_cts.odb openroad -exit -no_init -threads 4 scripts/check_vt_share.tcl
+   ODB=build/flow/4_cts.odb [SPEF=FILE] [OFFSETS=FILE] [OUT=DIR] \
+     openroad -exit -no_init -threads 4 scripts/clock_report.tcl
+   [OUT=DIR] scripts/scan_shift.sh build/flow/4_cts.odb build/flow/reports/scan_chains.rpt
+
+3. Hold buffer area
+===================
+
+Hold repair in OpenROAD names each inserted buffer ``hold<N>``. The HB
+delay cells are barred from every other repair, so an HB cell is counted as
+hold repair whatever its name. The share is the area of those cells over the
+area of all standard cells, without macros, taps, fill and decap.
+
+A share of zero is reported only for a database that holds a clock tree
+(``clkbuf*`` cells) with every cell placed, since hold repair follows the
+tree. A database before the tree, an unreadable file or a cell named like
+hold repair in another pattern stops the check with exit code 2.
+
+4. SLVT share
+=============
+
+The flavour is read from the ASAP7 cell suffix (``_SL``, ``_L``, ``_R``,
+``_SRAM``). The share counts cells, not area, over the same population as
+section 3. A cell without one of these suffixes stops the check.
+
+5. Clock insertion, skew and offsets
+====================================
+
+5.1 Measurement
+---------------
+
+The session reads the SS Liberty of LVT, RVT and SLVT cells and the four
+macro views, the database, and ``constraints/acf_bridge_func.sdc`` with
+``::clock_tree_built`` set, and propagates every clock. Parasitics come from
+a SPEF when ``SPEF`` is set. Otherwise they are estimated from placement,
+with clock wires at the M5 resistance as in the flow.
+
+The sinks of a domain are the register and macro clock pins that
+``all_registers -clock_pins`` finds for it. Clock gates are part of the tree
+and are left out. The latency of a sink is its rising clock arrival from the
+port, which includes the port's driving cell as the SDC sets it.
+Insertion and skew are read with the timing derates removed, because the
+5% early and late derates would widen every spread by a tenth of the
+latency. Skew is the spread of latency minus the scheduled offset of each
+sink. A database without a clock tree stops the check.
+
+5.2 Offset table
+----------------
+
+Scheduled offsets are listed in ``constraints/clock_offsets.csv``, one row
+per instance after the header ``instance,offset_ps,reason``. A negative
+offset is early. The instance must exist and have a clock pin in one of the
+five domains, and every field must be present. The table is empty until the
+first path report asks for an offset.
+
+5.3 Hand-off table
+------------------
+
+The script writes ``clock_domains.csv`` and ``clock_offsets_handoff.csv``
+under ``OUT`` (default ``build/checks/clock``) and prints both. The hand-off
+table holds every scheduled offset with its clock, offset, measured latency,
+the worst setup and hold slack at SS of the paths launched or captured at
+that instance (derates included), and the reason.
+
+6. Scan shift
+=============
+
+The script writes the Verilog netlist from the database, or takes one as
+given, and reads the chain list that ``flow/scripts/scan_stitch.tcl``
+writes. Without a list, the chains are traced from each ``scan_in[i]``
+through buffers and the SI and QN pins of the SDFH flops. The trace runs in
+either case, and a trace that disagrees with the list is a failure.
+
+Cell models are written under ``OUT`` from the SS Liberty functions of the
+cells that the netlist uses. Flops update 1 ps after the clock edge, so the
+zero-delay clock tree cannot race the scan data. The clock gate model is
+written from its state table, and the macros are tied-off black boxes.
+
+The testbench ``tb/scan_shift_tb.sv`` holds ``scan_en`` and ``test_mode``
+at 1 and runs all five clocks at 10 ns in phase. Each chain receives
+alternating bits, a walking one and a walking zero, with the single bits at
+a place of its own. The output is compared with the input after every shift
+count and both polarities. A chain passes when the pattern appears after
+exactly its listed length with no unknown bits. Because every SDFH cell has
+only QN and the stitch adds no correction, the expected polarity is
+inverted for a chain of odd length.
+
+Icarus took 3 minutes for the trial netlist (64,000 cells, 1,362 shifts)
+and 30 minutes for the real one (123,000 cells, 4,733 shifts).
+
+7. Results
+==========
+
+The trial design has been through clock tree synthesis and hold repair.
+The real design had reached global placement with chains stitched, so its
+scan shift ran on the netlist before the tree and hold repair. The
+following table gives the figures measured.
+
+======================= ============================= ============================
+Check                   Trial, ``4_cts.odb``           Real, ``3_1_global.odb``
+======================= ============================= ============================
+hold buffer area        2.86% (3,809 BUFx2, 278 um²)  not measured, no clock tree
+SLVT share              0.00% of 64,266 cells         0.00% of 122,975 cells
+clk_core insertion      417.5 ps, fail                not measured, no clock tree
+clk_core skew           106.4 ps, fail                not measured
+clk_rx0, clk_rx1        145.9 and 182.7 ps, skew 9    not measured
+clk_tx, clk_ahb         207.7 and 202.7 ps, skew 36   not measured
+scheduled offsets       none listed                   none listed
+scan shift              12 chains pass (328 to 1234)  12 chains pass (151 to 4605)
+======================= ============================= ============================
+
+The latest clk_core sink on the trial is the clock pin of
+``u_tx_packer.u_tx_asm_mem.u_macro`` at 417.5 ps, and the earliest
+registers arrive at 311.2 ps. The trial clock figures rest on placement
+estimates and on the typical-only SRAM views.
+
+8. Failure runs
+===============
+
+Each script was run once on a damaged copy under ``build/checks/damaged/``.
+The following table gives the input and the lines that were printed.
+
+=================== ========================================== ===================================================================
+Check               Damaged input                              Printed (exit code)
+=================== ========================================== ===================================================================
+hold buffer area    every ``hold<N>`` swapped to BUFx24        ``FIGURE hold_buffer_area_pct 15.03``, ``FAIL 15.03% is not under 8.0%`` (1)
+hold buffer area    ``3_place.odb``, before the tree           ``cannot measure: no clock tree buffers`` (2)
+SLVT share          two cells in five swapped to ``_SL``       ``FIGURE slvt_cell_pct 40.00``, ``FAIL 40.00% is over 32.0%`` (1)
+clock report        heap macro listed at -180 ps               ``FAIL offset of u_heap_ctrl.u_heap_mem.u_macro is -180 ps, over 150.0 ps`` (1)
+scan shift          chain 5 flop 601 fed from flop 600's input ``chain  5  length  1233  FAIL pattern appears after 1232 shifts`` (1)
+scan shift          chain 9 flop 501 scan input left open      ``chain  9  length  1128  FAIL broken: no delay matches the pattern`` (1)
+=================== ========================================== ===================================================================
+
+The damaged scan netlist also failed the trace, with two continuations
+after flop 599 of chain 5 and none after flop 500 of chain 9. The clock
+report on the real database stopped with exit code 2 because no tree was
+built yet.
+
+9. Not checked
+==============
+
+Insertion and skew are measured at SS only, and hold slack in the hand-off
+table is the SS figure. Hold at FF is judged by the sign-off command. No
+SPEF has been read yet, because no routed database exists. The scan
+simulation uses zero-delay models and checks shift only, not capture.
