@@ -10,7 +10,7 @@ BUILD        := build
 
 .PHONY: all ci bench mutants coverage xcheck early check-floorplan signoff views clean
 
-all: place
+all: final
 
 # -----------------------------------------------------------------------------
 # Function
@@ -25,23 +25,24 @@ coverage:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only coverage --out $(BUILD)/signoff/coverage
 
 xcheck:
-	scripts/xcheck.sh $(BUILD)/xcheck
+	scripts/xcheck.sh
 
 # -----------------------------------------------------------------------------
 # Flow
 # -----------------------------------------------------------------------------
 include flow/flow.mk
 
-early: place
+early: global_place
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
-check-floorplan: place
+check-floorplan: global_place
 	$(CHECK_FLOORPLAN)
 
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-ci: bench xcheck place early check-floorplan
+ci:
+	scripts/ci.sh bench mutants coverage xcheck global_place early check-floorplan
 
 # -----------------------------------------------------------------------------
 # Sign-off

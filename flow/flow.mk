@@ -1,0 +1,107 @@
+# ==============================================================================
+# flow.mk : synthesis and physical design stages
+# ==============================================================================
+
+FLOW_ROOT        := $(CURDIR)
+FLOW_BUILD       := $(FLOW_ROOT)/build/flow
+FLOW_SCRIPTS     := $(FLOW_ROOT)/flow/scripts
+FLOW_THREADS     ?= 8
+FLOW_GPL_TIMING  ?= 1
+
+FLOW_DESIGN      ?= $(filter-out %/acf_pkg.sv,$(wildcard $(FLOW_ROOT)/rtl/*.sv))
+FLOW_VERILOG     := $(FLOW_ROOT)/rtl/acf_pkg.sv $(wildcard $(FLOW_ROOT)/rtl/lib/*.sv) $(FLOW_DESIGN)
+FLOW_CONSTRAINTS := $(wildcard $(FLOW_ROOT)/constraints/*.sdc $(FLOW_ROOT)/constraints/*.tcl)
+
+# ------------------------------------------------------------------------------
+# Synthesis through ORFS
+# ------------------------------------------------------------------------------
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command
+# line. DFFHQx4 is barred because it has no scan twin. The SDC is not a
+# prerequisite here: synthesis takes only the core period from config.mk.
+FLOW_DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+FLOW_RESULTS     := $(FLOW_BUILD)/orfs/results/asap7/acf_bridge/base
+FLOW_ORFS        := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                    DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+                    WORK_HOME=$(FLOW_BUILD)/orfs \
+                    FLOW_ROOT=$(FLOW_ROOT) \
+                    FLOW_VERILOG="$(FLOW_VERILOG)" \
+                    DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+# ------------------------------------------------------------------------------
+# Own OpenROAD stages
+# ------------------------------------------------------------------------------
+FLOW_OPENROAD    := FLOW_BUILD=$(FLOW_BUILD) FLOW_SCRIPTS=$(FLOW_SCRIPTS) QT_QPA_PLATFORM=offscreen \
+                    FLOW_SDC=constraints/acf_bridge_func.sdc FLOW_GPL_TIMING=$(FLOW_GPL_TIMING) \
+                    openroad -threads $(FLOW_THREADS) -exit -no_init
+
+# $(call flow_stage,output,input,script): one session, its log and its time.
+define flow_stage
+$(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(2).odb $(FLOW_SCRIPTS)/$(3).tcl $(FLOW_SCRIPTS)/setup.tcl $(FLOW_CONSTRAINTS) $(4)
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	@start=$$$$(date +%s); \
+	FLOW_INPUT=$(2).odb FLOW_STAGE=$(1) $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/$(3).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 \
+	  || { tail -n 30 $(FLOW_BUILD)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" | tee -a $(FLOW_BUILD)/logs/times.txt
+endef
+
+.PHONY: synth floorplan global_place place cts route final
+
+synth: $(FLOW_BUILD)/1_synth.odb
+floorplan: $(FLOW_BUILD)/2_3_pdn.odb
+global_place: $(FLOW_BUILD)/3_1_global.odb
+place: $(FLOW_BUILD)/3_place.odb
+cts: $(FLOW_BUILD)/4_cts.odb
+route: $(FLOW_BUILD)/5_2_route.odb
+final: $(FLOW_BUILD)/6_final.gds
+
+$(FLOW_BUILD)/1_synth.odb: $(FLOW_VERILOG) $(FLOW_ROOT)/flow/config.mk
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	rm -f $(FLOW_RESULTS)/1_*
+	$(FLOW_ORFS) synth
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/1_synth.v
+	cp $(FLOW_RESULTS)/1_synth.odb $@
+	cp $(FLOW_BUILD)/orfs/reports/asap7/acf_bridge/base/synth_stat.txt $(FLOW_BUILD)/reports/synth_stat.txt
+
+$(eval $(call flow_stage,2_1_scan,1_synth,scan_swap))
+$(eval $(call flow_stage,2_2_floorplan,2_1_scan,floorplan))
+$(eval $(call flow_stage,2_3_pdn,2_2_floorplan,pdn))
+$(eval $(call flow_stage,3_1_global,2_3_pdn,global_place,$(FLOW_SCRIPTS)/scan_stitch.tcl))
+$(eval $(call flow_stage,3_place,3_1_global,place,$(FLOW_SCRIPTS)/reports.tcl))
+$(eval $(call flow_stage,4_cts,3_place,cts,$(FLOW_SCRIPTS)/reports.tcl))
+$(eval $(call flow_stage,5_1_grt,4_cts,global_route,$(FLOW_SCRIPTS)/reports.tcl))
+$(eval $(call flow_stage,5_2_route,5_1_grt,detail_route))
+$(eval $(call flow_stage,6_final,5_2_route,final,$(FLOW_SCRIPTS)/reports.tcl))
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+# KLayout finds LEF files relative to the DEF's folder, so its technology
+# file is written for build/flow, with a run-time copy of the kit's LEF.
+# The fakeram and fakeregfile macros have no GDS and stay empty cells.
+FLOW_PLATFORM    := $(FLOW_HOME)/platforms/asap7
+FLOW_LEFS        := $(FLOW_BUILD)/klayout_tech.lef \
+                    $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                    $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                    $(foreach macro,fakeram_256x128 fakeregfile_64x64 fakeram7_64x28 fakeregfile_32x46,$(FLOW_PLATFORM)/lef/$(macro).lef)
+FLOW_GDS_CELLS   := $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
+                    $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
+
+$(FLOW_BUILD)/klayout.lyt: $(FLOW_PLATFORM)/KLayout/asap7.lyt
+	cp $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FLOW_BUILD)/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $< --output $@ --lef-files $(FLOW_LEFS) --reference-dir $(FLOW_BUILD)
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=acf_bridge \
+	  -rd in_def=$(FLOW_BUILD)/6_final.def -rd in_files="$(FLOW_GDS_CELLS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/logs/6_gds.log 2>&1 \
+	  || { tail -n 30 $(FLOW_BUILD)/logs/6_gds.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Hand-over to the checks
+# ------------------------------------------------------------------------------
+# The early sign-off run and the floorplan check both read the database
+# after global placement, where continuous integration stops.
+PLACED_ODB       := build/flow/3_1_global.odb
+CHECK_FLOORPLAN  := CHECK_DB=$(PLACED_ODB) openroad -exit -no_init scripts/check_floorplan.tcl

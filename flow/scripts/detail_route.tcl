@@ -1,0 +1,21 @@
+# ==============================================================================
+# detail_route.tcl : detailed routing on the global guides
+# ==============================================================================
+
+set clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/setup.tcl
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+read_guides $build/5_1_grt.guide
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
+  -output_drc $build/reports/5_2_route_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+
+write_db $build/5_2_route.odb
