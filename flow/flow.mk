@@ -34,9 +34,25 @@ FLOW_OPENROAD    := FLOW_BUILD=$(FLOW_BUILD) FLOW_SCRIPTS=$(FLOW_SCRIPTS) QT_QPA
                     FLOW_SDC=constraints/acf_bridge_func.sdc FLOW_GPL_TIMING=$(FLOW_GPL_TIMING) \
                     openroad -threads $(FLOW_THREADS) -exit -no_init
 
+# A stage is redone when the content of its scripts or constraints changes,
+# not their dates. Each stage keeps a digest of its inputs, rewritten only
+# when it differs. A digest written for the first time is dated at the
+# epoch, so that a new stamp alone never redoes a built stage.
+define content_stamp
+mkdir -p $(dir $@); sha1sum $(1) > $@.new; \
+if [ ! -f $@ ]; then mv $@.new $@; touch -d @0 $@; \
+elif cmp -s $@.new $@; then rm $@.new; \
+else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+
 # $(call flow_stage,output,input,script): one session, its log and its time.
 define flow_stage
-$(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(2).odb $(FLOW_SCRIPTS)/$(3).tcl $(FLOW_SCRIPTS)/setup.tcl $(FLOW_CONSTRAINTS) $(4)
+$(FLOW_BUILD)/stamps/$(1).sha1: FORCE
+	@$$(call content_stamp,$(FLOW_SCRIPTS)/$(3).tcl $(FLOW_SCRIPTS)/setup.tcl $(FLOW_CONSTRAINTS) $(4))
+
+$(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(2).odb $(FLOW_BUILD)/stamps/$(1).sha1
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	@start=$$$$(date +%s); \
 	FLOW_INPUT=$(2).odb FLOW_STAGE=$(1) $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/$(3).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 \
@@ -54,7 +70,10 @@ cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 final: $(FLOW_BUILD)/6_final.gds
 
-$(FLOW_BUILD)/1_synth.odb: $(FLOW_VERILOG) $(FLOW_ROOT)/flow/config.mk
+$(FLOW_BUILD)/stamps/1_synth.sha1: FORCE
+	@$(call content_stamp,$(FLOW_VERILOG) $(FLOW_ROOT)/flow/config.mk)
+
+$(FLOW_BUILD)/1_synth.odb: $(FLOW_BUILD)/stamps/1_synth.sha1
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	rm -f $(FLOW_RESULTS)/1_*
 	$(FLOW_ORFS) synth

@@ -1,0 +1,17 @@
+=====================
+ACF Stream Bridge Runs
+=====================
+
+Each row is one run of the flow that decided something. Timing is in ps at
+the stage reached, setup at SS and hold at FF, with ideal clocks before the
+clock tree. Area is standard-cell area without macros. The records beside
+this file give the cause and the fix of each.
+
+The following table lists the runs.
+
+===== ============================= ============ ======== ========= ========= ========== ===== ==========
+Run   Design                        Stage        WNS      TNS       Hold WNS  Overflow   DRC   Area um2
+===== ============================= ============ ======== ========= ========= ========== ===== ==========
+001   whole RTL, 16 and 8 channels  synthesis    n/a      n/a       n/a       n/a        n/a   22,899 (8)
+003   whole RTL, 16 channels        placement    +9.7     0         -11.1     0          n/a   23,354
+===== ============================= ============ ======== ========= ========= ========== ===== ==========
