@@ -124,3 +124,14 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/klayout.lyt
 # after global placement, where continuous integration stops.
 PLACED_ODB       := build/flow/3_1_global.odb
 CHECK_FLOORPLAN  := CHECK_DB=$(PLACED_ODB) openroad -exit -no_init scripts/check_floorplan.tcl
+
+# ------------------------------------------------------------------------------
+# Layout picture
+# ------------------------------------------------------------------------------
+# make picture PICTURE_STAGE=3_place writes doc/layout.png from that stage.
+PICTURE_STAGE    ?= 3_place
+
+.PHONY: picture
+picture: $(FLOW_BUILD)/$(PICTURE_STAGE).odb
+	PICTURE_ODB=$< PICTURE_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -threads $(FLOW_THREADS) $(FLOW_SCRIPTS)/picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1

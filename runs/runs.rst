@@ -14,4 +14,5 @@ Run   Design                        Stage        WNS      TNS       Hold WNS  Ov
 ===== ============================= ============ ======== ========= ========= ========== ===== ==========
 001   whole RTL, 16 and 8 channels  synthesis    n/a      n/a       n/a       n/a        n/a   22,899 (8)
 003   whole RTL, 16 channels        placement    +9.7     0         -11.1     0          n/a   23,354
+004   whole RTL, 8 channels         placement    -5.5     -5.5      -10.8     0          n/a   18,033
 ===== ============================= ============ ======== ========= ========= ========== ===== ==========
