@@ -32,17 +32,17 @@ xcheck:
 # -----------------------------------------------------------------------------
 include flow/flow.mk
 
-early: global_place
+early: place
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
-check-floorplan: global_place
+check-floorplan: place
 	$(CHECK_FLOORPLAN)
 
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 ci:
-	scripts/ci.sh bench mutants coverage xcheck global_place early check-floorplan
+	scripts/ci.sh bench mutants coverage xcheck place early check-floorplan
 
 # -----------------------------------------------------------------------------
 # Sign-off

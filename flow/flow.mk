@@ -39,10 +39,10 @@ FLOW_OPENROAD    := FLOW_BUILD=$(FLOW_BUILD) FLOW_SCRIPTS=$(FLOW_SCRIPTS) QT_QPA
 # when it differs. A digest written for the first time is dated at the
 # epoch, so that a new stamp alone never redoes a built stage.
 define content_stamp
-mkdir -p $(dir $@); sha1sum $(1) > $@.new; \
-if [ ! -f $@ ]; then mv $@.new $@; touch -d @0 $@; \
-elif cmp -s $@.new $@; then rm $@.new; \
-else mv $@.new $@; fi
+mkdir -p $(dir $@); digest=$$(mktemp $@.XXXXXX); sha1sum $(1) > $$digest; \
+if [ ! -f $@ ]; then mv $$digest $@; touch -d @0 $@; \
+elif cmp -s $$digest $@; then rm $$digest; \
+else mv $$digest $@; fi
 endef
 
 .PHONY: FORCE
@@ -120,9 +120,9 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/klayout.lyt
 # ------------------------------------------------------------------------------
 # Hand-over to the checks
 # ------------------------------------------------------------------------------
-# The early sign-off run and the floorplan check both read the database
-# after global placement, where continuous integration stops.
-PLACED_ODB       := build/flow/3_1_global.odb
+# The early sign-off run and the floorplan check both read the legalized
+# placement, because keep-outs mean nothing before legalization.
+PLACED_ODB       := build/flow/3_place.odb
 CHECK_FLOORPLAN  := CHECK_DB=$(PLACED_ODB) openroad -exit -no_init scripts/check_floorplan.tcl
 
 # ------------------------------------------------------------------------------
