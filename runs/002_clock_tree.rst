@@ -88,7 +88,7 @@ Setting                                          Max ps    Min ps    Skew ps
 gates 8 in 40 um, SRAM leaf ``BUFx12``           489.6     372.0     117.6
 gates 16 in 50 um, registers 40 in 50 um         478.9     355.1     123.7
 gates 24 in 60 um, registers 80 in 60 um         576.5     345.1     231.3
-gates 8 in 40 um, SRAM pin ``BUFx24`` (kept)     FINAL_MAX FINAL_MIN FINAL_SK
+gates 8 in 40 um, SRAM pin ``BUFx24`` (kept)     473.0     372.0     101.0  
 ================================================ ========= ========= ========
 
 In the first three rows the latest sink is the ``u_rx_id_mem`` clock pin,
@@ -98,19 +98,21 @@ whose shared ``BUFx12`` leaf buffer took 101 ps for its two pins (51 fF).
 ==========
 
 The following table compares the stub's tree with the whole RTL's. The
-stub figures are from its own run of the tree step. Timing is in ps.
+stub figures are from its own run of the tree step, after repair. The
+whole RTL's timing is the first line of setup repair after the tree,
+because repair had not ended when the run was stopped. Timing is in ps.
 
 ================================ ====================== ======================
 Figure                           Stub, before           Whole RTL, after
 ================================ ====================== ======================
-clk_core insertion (min to max)  165 to 438             AFTER_RANGE
-clk_core skew                    273                    AFTER_SKEW
-other domains, insertion         146 to 218             AFTER_OTHERS
-hold buffer area                 2.86% (278 um2)        AFTER_HOLD
-SS setup WNS / TNS               +9.5 / 0               AFTER_SS_SETUP
-SS hold WNS                      +9.6                   AFTER_SS_HOLD
-FF hold WNS / TNS                -2.3 / -2.3            AFTER_FF_HOLD
-global route overflow            not run                AFTER_OVERFLOW
+clk_core insertion (min to max)  165 to 438             372 to 473
+clk_core skew                    273                    101
+other domains, latest sink       146 to 208             105 to 186
+hold buffer area                 2.86% (278 um2)        not measured
+SS setup WNS / TNS               +9.5 / 0               -214.7 / -405,802
+SS hold WNS                      +9.6                   not measured
+FF hold WNS / TNS                -2.3 / -2.3            not measured
+global route overflow            not run                not reached
 ================================ ====================== ======================
 
 5. Open items
@@ -123,11 +125,18 @@ fewer and larger clock gates in the RTL wrapper or a tree of the team's own
 above the gates, and both are still to be tried. The port's driving cell is
 part of the measured latency, as the sign-off clock arrival counts it.
 
-The clock-gate enables lost setup after the tree (SS WNS -215 ps over
-13,338 endpoints on the first attempt, worst at
+The clock-gate enables lost setup after the tree (SS WNS -214.7 ps over
+13,376 endpoints before repair, worst at
 ``u_release.g_channel[0].u_egress_queue.g_entry[0].u_entry_gate.u_icg/ENA``),
 because each gate is clocked about 100 ps ahead of the registers that drive
 its enable.
+
+Global routing was run on the tree alone, without repair. It was still
+removing overflow after 16 of its 50 extra iterations when it was stopped,
+where the estimate after placement had needed 14, so overflow after the
+tree is not known. Repair after the tree had not passed its first setup
+pass at the same time, so hold buffers and hold slack at both corners are
+not known either.
 
 Not checked: detailed routing was not started on the 16-channel database,
 so ``flow/scripts/detail_route.tcl`` and ``flow/scripts/final.tcl`` were

@@ -6,6 +6,7 @@ source $::env(FLOW_SCRIPTS)/setup.tcl
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins off the tree
@@ -31,18 +32,66 @@ foreach inst [$block getInsts] {
 # more against the 350 ps limit. The platform estimates clock wires at
 # 51 ohm/um, where the M5 that carries them has 19.
 set_wire_rc -clock -layer M5
+
+# The tree builder treats the clock gates as macro sinks. By default it
+# groups them four at a time over up to 168 um, which left the gated egress
+# queue registers 240 ps ahead of the ungated ones. Clusters of eight gates
+# within 40 um bring the gated branches to within about 100 ps of the rest.
 clock_tree_synthesis \
-  -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
   -sink_clustering_enable \
+  -macro_clustering_size 8 \
+  -macro_clustering_max_diameter 40 \
   -apply_ndr none
 
 # ------------------------------------------------------------------------------
-# SRAM clock pins onto the register tree
+# Tree queries
 # ------------------------------------------------------------------------------
-# Each pin joins the leaf net whose driver is nearest, so the macro is
-# clocked with the registers around it. Scheduled offsets come later from
-# path reports and move pins to higher nets.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# The net that feeds the buffer or gate driving this net, or nothing at
+# the clock port.
+proc parent_net {net} {
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    return ""
+  }
+  foreach name {A CLK} {
+    set input [$driver findITerm $name]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+      return [$input getNet]
+    }
+  }
+  return ""
+}
+
+# The clock port at the root of a net, or nothing where the net lies behind
+# a clock gate, since a macro must not stop with a gated branch.
+proc ungated_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [parent_net $net]
+    if {$net eq ""} {
+      return ""
+    }
+  }
+  return ""
+}
+
 # Nets that a tree buffer drives and that reach register clock pins.
 proc leaf_nets {} {
   set leaves {}
@@ -64,47 +113,28 @@ proc leaf_nets {} {
   return $leaves
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-# The clock port at the root of a net, or nothing where the net lies behind
-# a clock gate, since a macro must not stop with a gated branch.
-proc ungated_root {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver [driver_of $net]
-    if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
-      return ""
-    }
-    set input [$driver findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
-
+# ------------------------------------------------------------------------------
+# SRAM clock pins onto the register tree
+# ------------------------------------------------------------------------------
+# Each macro clock pin gets a leaf buffer of its own, fed from the net
+# above the nearest register leaf. A pin loads 25 fF, as much as fifty
+# flops, and hung directly on a register leaf it made that leaf the latest
+# of the domain (438 ps at u_tx_asm_mem).
 set leaves [leaf_nets]
+set macro_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set macro_leaves [dict create]
+set index 0
 set report [open $build/reports/sram_clocks.rpt w]
 foreach entry $macro_clocks {
   lassign $entry iterm old_net
+  set name [[$iterm getInst] getName]
   set port [ungated_root $old_net]
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 1e30
   foreach net $leaves {
     if {[ungated_root $net] ne $port} continue
-    set driver [driver_of $net]
-    lassign [$driver getLocation] driver_x driver_y
+    lassign [[driver_of $net] getLocation] driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     if {$distance < $best_distance} {
       set best $net
@@ -112,13 +142,24 @@ foreach entry $macro_clocks {
     }
   }
   if {$best eq ""} {
-    error "cts: no leaf net of $port for [[$iterm getInst] getName]"
+    error "cts: no leaf net of $port for $name"
   }
-  $iterm connect $best
-  puts $report [format "%-48s %-5s %-24s %8.1f um" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
+  set leaf   [odb::dbNet_create $block clknet_macro_$index]
+  incr index
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect [parent_net $best]
+  [$buffer findITerm Y] connect $leaf
+  $iterm connect $leaf
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  dict lappend macro_leaves $name $leaf
+  puts $report [format "%-48s %-5s %-18s %-32s %8.1f um" $name [[$iterm getMTerm] getName] [$buffer getName] \
+    [[parent_net $best] getName] [expr {$best_distance / double($dbu)}]]
 }
 close $report
+global_connect
 
 # ------------------------------------------------------------------------------
 # Constraints against the built tree
@@ -127,6 +168,66 @@ close $report
 # built tree gives, so the SDC is read again with the tree marked built.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Scheduled offsets
+# ------------------------------------------------------------------------------
+# Each listed instance is hung higher in its tree, on the ancestor net whose
+# arrival comes nearest to its own latency plus the offset. Only early
+# offsets are built here. A macro moves with its own leaf buffer.
+proc clock_arrival {net} {
+  set driver [driver_of $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins -quiet [$driver getName]/[[$iterm getMTerm] getName]]
+      return [get_property $pin arrival_max_rise]
+    }
+  }
+  return 0.0
+}
+
+set offsets [open constraints/clock_offsets.csv]
+set offset_report [open $build/reports/clock_offsets.rpt w]
+foreach line [split [read $offsets] "\n"] {
+  set text [string trim $line]
+  if {$text eq "" || [string index $text 0] eq "#" || [string match instance,* $text]} continue
+  lassign [split $text ,] name offset
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || $offset >= 0.0} {
+    error "cts: offset of '$name' is not an early offset on an instance"
+  }
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK clk rclk wclk}} {
+      lappend pins $iterm
+    }
+  }
+  set net [[lindex $pins 0] getNet]
+  set moved $pins
+  if {[dict exists $macro_leaves $name]} {
+    set moved {}
+    foreach leaf [dict get $macro_leaves $name] {
+      lappend moved [[driver_of $leaf] findITerm A]
+    }
+    set net [parent_net $net]
+  }
+  set target [expr {[clock_arrival $net] + $offset}]
+  set best $net
+  for {set above [parent_net $net]} {$above ne "" && [ungated_root $above] ne ""} {set above [parent_net $above]} {
+    if {abs([clock_arrival $above] - $target) < abs([clock_arrival $best] - $target)} {
+      set best $above
+    }
+  }
+  foreach iterm $moved {
+    $iterm connect $best
+  }
+  puts $offset_report [format "%-48s %8.1f ps  %-32s %8.1f ps" $name $offset [$best getName] \
+    [expr {[clock_arrival $best] - [clock_arrival $net]}]]
+}
+close $offsets
+close $offset_report
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
@@ -143,6 +244,7 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 
 detailed_placement
 check_placement -verbose
+global_connect
 
 write_db $build/4_cts.odb
 

@@ -1,5 +1,5 @@
 # ==============================================================================
-# detail_route.tcl : detailed routing on the global guides
+# detail_route.tcl : decap and detailed routing on the global guides
 # ==============================================================================
 
 set clock_tree_built 1
@@ -7,6 +7,17 @@ source $::env(FLOW_SCRIPTS)/setup.tcl
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 read_guides $build/5_1_grt.guide
+
+# ------------------------------------------------------------------------------
+# Decap
+# ------------------------------------------------------------------------------
+# Decap cells go in ahead of the router, because their M1 shapes placed
+# after routing can break spacing to the wires that reach the pins beside
+# them. Fillers follow in the final stage.
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+                  DECAPx1_ASAP7_75t_L}
+global_connect
+check_placement -verbose
 
 # ------------------------------------------------------------------------------
 # Routing

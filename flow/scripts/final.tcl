@@ -1,5 +1,5 @@
 # ==============================================================================
-# final.tcl : fill, supplies, parasitics and hand-off views
+# final.tcl : fillers, supplies, parasitics and hand-off views
 # ==============================================================================
 
 set clock_tree_built 1
@@ -8,10 +8,9 @@ source $::env(FLOW_SCRIPTS)/setup.tcl
 # ------------------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------------------
-# Decap cells go in before the fillers, so that the rails get what gaps the
-# logic leaves.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-                  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Decap went in before routing, so only the fillers without metal
+# beyond the rails are placed on the routed layout.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
 check_placement -verbose
 

@@ -13,8 +13,7 @@ source $::env(FLOW_SCRIPTS)/setup.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-global_route -guide_file $build/5_1_grt.guide \
-  -congestion_iterations 50 \
+global_route -congestion_iterations 50 \
   -congestion_report_file $build/reports/5_1_grt_congestion.rpt \
   -verbose
 
@@ -29,9 +28,11 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 8 -max_buffer_percent 20
 detailed_placement
-global_route -end_incremental -guide_file $build/5_1_grt.guide
+global_route -end_incremental
 
 check_placement -verbose
+global_connect
+write_guides $build/5_1_grt.guide
 write_db $build/5_1_grt.odb
 
 # ------------------------------------------------------------------------------
