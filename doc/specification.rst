@@ -42,6 +42,14 @@ only through the wrappers in ``rtl/lib``. The number of egress channels,
 ``NUM_CHANNELS``, is the only sizing parameter. It sets the egress queues,
 the channel credit counters, the channel drop counters and the channel map.
 
+The first synthesis counted 99,749 cells at 16 channels and 79,241 at 8
+with quick mapping, and the flow's synthesis gives 102,722 cells and
+22,899 um2 at 8 (run 001). Most of it is storage that the function needs in
+flip-flops: 1,184 per egress queue, and about 12,900 in the transmit
+FIFOs, ingress buffer and stream table. ``NUM_CHANNELS`` is therefore set
+to 8, the accepted value nearest the planned 48,000 instances, and the
+planned size is corrected to the measured one.
+
 1.2 Memories
 ------------
 
@@ -246,8 +254,22 @@ written while the other is sent and the port sends back to back.
 
 The outline is a 3:2 rectangle, long side east-west, at 56% starting
 utilization of cells and macros over the core. The macros take 7,680 um2.
-The core is sized from the first synthesis, and the outline is fixed at
-RTL freeze. Taps, the clock tree and repair add 7 to 10 points of
+The core is sized from the measured standard-cell area after the scan
+swap, so scan flip-flops count. The following table gives the figures of
+the production placement (run 004), which fix the outline until RTL
+freeze.
+
+============================== ===========================================
+Figure                         Value
+============================== ===========================================
+standard cells after scan swap 17,482 um2
+macros                         7,680 um2
+core                           260.01 um x 173.34 um (3.0 : 2.0)
+utilization at floorplan       55.8%
+utilization after placement    57.1%
+bank channel                   17.28 um (60 M4 tracks at 0.288 um)
+============================== ===========================================
+ Taps, the clock tree and repair add 7 to 10 points of
 utilization on ASAP7, so 56% at the start leaves a routable 63 to 66% at
 the end.
 
@@ -258,12 +280,13 @@ Long distances are crossed in the slow port clocks, and core-clock logic is
 kept compact around the macros it uses. The four frame banks stand in a
 row on the south core edge, west of centre, with the parser, tag array,
 frame writer, u_rx_id_mem and u_rx_seq_mem at the west end of the row.
-heap_ctrl with u_heap_mem and the release engine sit north of the banks
-near the centre, and the unpacker east of them. The egress queues and the
-arbiter fill the east band beside ``msg_out_`` on the south half of the
-east edge. The ingress buffer, tx_packer, tx_stream_table, u_tx_asm_mem and
-u_tx_state_mem sit in the north-east beside ``msg_in_``, with the framer
-west of them. The AHB registers and the gPTP port register are on the north
+u_heap_mem stands on bank 3 with its pins west, so that heap_ctrl and the
+release engine sit on its pin edge above the middle of the row, and the
+unpacker east of them. The egress queues and the arbiter fill the east band
+beside ``msg_out_`` on the south half of the east edge. u_tx_asm_mem is
+flush with the north edge east of the bank row, pins east toward the
+ingress buffer, tx_packer and tx_stream_table beside ``msg_in_``, with
+u_tx_state_mem below it and the framer west of them. The AHB registers and the gPTP port register are on the north
 edge.
 
 Macros keep their pins on an east or west edge (R0 or MY), because their
