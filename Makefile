@@ -8,7 +8,7 @@ SIGNOFF      := signoff
 SIGNOFF_JOBS ?= 8
 BUILD        := build
 
-.PHONY: all ci bench mutants coverage xcheck early check-floorplan signoff views clean
+.PHONY: all ci bench mutants coverage xcheck early check-floorplan signoff signoff-run own-checks own-hold own-vt own-clock own-scan clean
 
 all: final
 
@@ -47,7 +47,27 @@ ci:
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
+FINAL_ODB := $(BUILD)/flow/6_final.odb
+
+own-checks: final
+	scripts/ci.sh xcheck own-hold own-vt own-clock own-scan
+
+own-hold:
+	ODB=$(FINAL_ODB) openroad -exit -no_init -threads 4 scripts/check_hold_buffers.tcl
+
+own-vt:
+	ODB=$(FINAL_ODB) openroad -exit -no_init -threads 4 scripts/check_vt_share.tcl
+
+own-clock:
+	ODB=$(FINAL_ODB) OUT=$(BUILD)/checks/clock openroad -exit -no_init -threads 4 scripts/clock_report.tcl
+
+own-scan:
+	OUT=$(BUILD)/checks/scan scripts/scan_shift.sh $(FINAL_ODB) $(BUILD)/flow/reports/scan_chains.rpt
+
 signoff: final
+	scripts/ci.sh own-checks signoff-run
+
+signoff-run:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/acf_bridge
 
 clean:
