@@ -1,6 +1,6 @@
-==================================
+===============================
 ACF Stream Bridge Design Review
-==================================
+===============================
 
 The plan was reviewed twice against the bridge requirements by working
 concrete cases through it. The first review (R1 to R16) covered ordinary
@@ -88,10 +88,10 @@ S2    One stalled transmit port stopped  serious  A port with no FIFO room for  
       the other, because messages                 ``TX_STALL_LIMIT`` core cycles
       queued behind a draining stream             is stalled, and its frames are
       of the stalled port.                        discarded and counted.
-S3    With every input registered at the serious  ``tx0_tready``, ``tx1_tready``  testbench runs ``transmit`` and
-      pin, a transmit output could not            and the AHB address-phase      ``ahb_resets`` (backpressure and
-      react to ``tready`` and an AHB              inputs feed next-state logic   wait states)
-      slave could not lower                       directly.
+S3    With every input registered at the serious  Transmit ``tready`` and the    testbench runs ``transmit`` and
+      pin, a transmit output could not            AHB address-phase inputs feed  ``ahb_resets`` (backpressure and
+      react to ``tready`` and an AHB              next-state logic directly.     wait states)
+      slave could not lower
       ``hreadyout`` in time.
 S4    A step of gPTP time put a queued   serious  A step of more than 1,024 ns,  testbench run ``window``
       frame 9 ms overdue outside the              or any step back, discards and

@@ -1,6 +1,6 @@
-==================================
+===================================
 ACF Stream Bridge Integration Notes
-==================================
+===================================
 
 The bridge is delivered as one hardened block, ``acf_bridge``, placed flat
 with its nine SRAMs inside. This document gives what the chip needs to
@@ -53,16 +53,17 @@ edge, the hub ports on the east edge (``msg_in_`` on the north half,
 and test ports on the south edge east of the frame banks. The following table gives the budgets that the chip
 must meet outside the block.
 
-=================== ============== =========================================
-Ports               Clock          Input and output delay outside the block
-=================== ============== =========================================
-rx0_, rx1_          clk_rx0/1      2.9 ns
-tx0_, tx1_          clk_tx         2.9 ns
-msg_in_, msg_out_   clk_core       0.5 ns
-ahb_                clk_ahb        2.0 ns
-gptp_time           clk_core       0.61 ns (input)
-scan_, test_mode    chain clock    40% of the period, 4.0 ns in scan shift
-=================== ============== =========================================
+=========================== ============== =================================
+Ports                       Clock          Delay outside the block
+=========================== ============== =================================
+``rx0_``, ``rx1_``          clk_rx0/1      2.9 ns
+``tx0_``, ``tx1_``          clk_tx         2.9 ns
+``msg_in_``, ``msg_out_``   clk_core       0.5 ns
+``ahb_``                    clk_ahb        2.0 ns
+``gptp_time``               clk_core       0.61 ns (input)
+``scan_``, ``test_mode``    chain clock    40% of the period, 4.0 ns in
+                                           scan shift
+=========================== ============== =================================
 
 Every port that is timed against ``clk_core`` is registered at the pin. The
 transmit ``tready`` inputs and the AHB address-phase inputs feed logic

@@ -1,6 +1,6 @@
-=======================================
+=========================================
 ACF Stream Bridge Interface Specification
-=======================================
+=========================================
 
 The ACF stream bridge (``acf_bridge``) connects two Ethernet MAC ports to
 the bus-controller hub of a zonal gateway. On transmit it packs CAN, CAN FD,

@@ -1,6 +1,6 @@
-=====================================
+======================================
 ACF Stream Bridge Design Specification
-=====================================
+======================================
 
 The ACF stream bridge joins two Ethernet MAC ports to the bus-controller hub
 of an automotive zonal gateway. On transmit it packs CAN, CAN FD, LIN and
@@ -158,18 +158,18 @@ Clock gates are ASAP7 ICG cells whose test enable is ``test_mode | scan_en``.
 
 The following table gives where each interface sits and its budget.
 
-======= ===================== =========== ====================================
-Edge    Ports                 Clock       Input and output delay (func)
-======= ===================== =========== ====================================
-West    rx0_, rx1_, tx0_,     clk_rx0,    2.9 ns
-        tx1_                  clk_rx1,
-                              clk_tx
-East    msg_in_ (north half), clk_core    0.5 ns
-        msg_out_ (south half)
-North   ahb_                  clk_ahb     2.0 ns
-North   gptp_time             clk_core    0.61 ns (input)
-South   scan_, test_mode      all         40% of the period
-======= ===================== =========== ====================================
+======= ========================= =========== ================================
+Edge    Ports                     Clock       Input and output delay (func)
+======= ========================= =========== ================================
+West    ``rx0_``, ``rx1_``,       clk_rx0,    2.9 ns
+        ``tx0_``, ``tx1_``        clk_rx1,
+                                  clk_tx
+East    ``msg_in_`` (north half), clk_core    0.5 ns
+        ``msg_out_`` (south half)
+North   ``ahb_``                  clk_ahb     2.0 ns
+North   ``gptp_time``             clk_core    0.61 ns (input)
+South   ``scan_``, ``test_mode``  all         40% of the period
+======= ========================= =========== ================================
 
 Clock and reset pins sit beside their interface. In ``scan`` every port is
 budgeted at 4.0 ns of the 10 ns clock. Every input is driven by
@@ -269,7 +269,8 @@ utilization at floorplan       55.8%
 utilization after placement    57.1%
 bank channel                   17.28 um (60 M4 tracks at 0.288 um)
 ============================== ===========================================
- Taps, the clock tree and repair add 7 to 10 points of
+
+Taps, the clock tree and repair add 7 to 10 points of
 utilization on ASAP7, so 56% at the start leaves a routable 63 to 66% at
 the end.
 

@@ -1,6 +1,6 @@
-===========================================
+=========================================
 Run 001: first synthesis and NUM_CHANNELS
-===========================================
+=========================================
 
 The whole RTL was synthesized for the first time at 16 and at 8 channels to
 count cells before the floorplan was sized. Two syntheses were run: a quick

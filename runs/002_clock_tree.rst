@@ -1,6 +1,6 @@
-==================================================
+====================================
 Run 002: clock tree of the whole RTL
-==================================================
+====================================
 
 The clock tree was first built on the stub design (68,800 cells), where
 clk_core missed both tree targets of the bridge requirements (section

@@ -1,6 +1,6 @@
-=================================================
+=========================================
 Run 003: first placement of the whole RTL
-=================================================
+=========================================
 
 The first complete RTL was taken through the team's stages to placement
 before ``NUM_CHANNELS`` had been lowered, so it ran at 16 channels

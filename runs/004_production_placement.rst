@@ -1,6 +1,6 @@
-==================================================
+====================================
 Run 004: placement at eight channels
-==================================================
+====================================
 
 The production run takes the RTL at ``NUM_CHANNELS`` = 8 from synthesis
 through placement with the team's stages, 8 threads. Synthesis gave 102,722

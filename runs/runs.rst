@@ -1,6 +1,6 @@
-=====================
+======================
 ACF Stream Bridge Runs
-=====================
+======================
 
 Each row is one run of the flow that decided something. Timing is in ps at
 the stage reached, setup at SS and hold at FF, with ideal clocks before the
