@@ -15,13 +15,14 @@ The picture shows run 004 after placement: core 260.01 um by 173.34 um, the
 four frame banks on the south edge in facing pairs, the heap memory north of
 them and the transmit assembly memory above it, standard cells in red.
 
-**Status: not signed off.** The RTL, the testbench and the placement at
-900 MHz are in. The clock tree misses its targets, and routing, GDS, the
-hand-off views and the whole sign-off run have not been done (see Open
-items). The figures below come from the tree at commit af72853: the bench
+**Status: not signed off.** The RTL, the testbench, the placement and a
+first clock tree at 900 MHz are in. clk_core misses its tree targets and
+setup after the tree, and routing, GDS, the hand-off views and the whole
+sign-off run have not been done (see Open items). The figures below come
+from the tree at commit RESULT_COMMIT: the bench
 figures from `signoff run --only lock,design,bench`, mutants and coverage
 from `signoff run --only mutants` and `--only coverage`, the layout figures
-from runs 004 and 002.
+from runs 004 and 005 (flow at 8 threads).
 
 ## Targets and results
 
@@ -30,17 +31,17 @@ measured figure and the run that measured it.
 
 | Target (bridge requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| clock at SS 0.63 V 100 C | 900 MHz (1.111 ns) | placed, ideal clocks: SS setup WNS -5.5 ps, TNS -5.5 ps | run 004 |
+| clock at SS 0.63 V 100 C | 900 MHz (1.111 ns) | placed: WNS -5.5 ps; after the tree: WNS -54.6 ps, TNS -6,457 ps (estimated wires) | runs 004, 005 |
 | instances | about 48,000 | 102,722 after synthesis, 107,865 placed with taps (plan corrected, run 001) | runs 001, 004 |
 | SRAMs | 9 | 9 | run 004 |
 | starting utilization | 56% | 55.8% at floorplan, 57.1% after placement | run 004 |
 | outline | 3:2, long side east-west | core 260.01 um x 173.34 um | run 004 |
-| insertion delay per domain | at most 350 ps | clk_core 372 to 473 ps (16-channel trial), other domains 105 to 186 ps | run 002 |
-| skew within a domain | at most 80 ps | clk_core 101 ps (16-channel trial), other domains pass | run 002 |
+| insertion delay per domain | at most 350 ps | clk_core 344.7 to 496.3 ps (misses), clk_rx0 191.4, clk_rx1 187.3, clk_tx 153.4, clk_ahb 101.9 ps | run 005 |
+| skew within a domain | at most 80 ps | clk_core 151.5 ps (misses), others 6.4 to 27.5 ps | run 005 |
 | scheduled offsets | at most 150 ps | none scheduled yet | constraints/clock_offsets.csv |
-| hold at SS and FF | met | FF hold WNS -10.8 ps before the tree | run 004 |
-| hold buffers | under 8% of cell area | not measured on the design | open |
-| SLVT share | at most 32% | 0% | scripts/check_vt_share.tcl on run 004 |
+| hold at SS and FF | met | met after the tree: SS +21.8 ps, FF +1.1 ps (estimated wires) | run 005 |
+| hold buffers | under 8% of cell area | 2.64% | scripts/check_hold_buffers.tcl on run 005 |
+| SLVT share | at most 32% | 0% | scripts/check_vt_share.tcl on run 005 |
 | static IR drop per rail | 3% | not measured | open |
 | release latency | at most 8 core cycles | 6 | bench, all runs |
 | heap insert or pop | at most 8 core cycles | 8 (HEAP_MAX_OP) | bench, workload |
@@ -108,22 +109,23 @@ What is closed:
 
 What is open, each with its figure in `signoff/pending`:
 
-- Clock tree: clk_core insertion is 372 to 473 ps and skew 101 ps against
-  350 ps and 80 ps on the 16-channel trial (run 002). A gated register sits
-  ten buffer stages from the port; fewer, larger clock gates or an own tree
-  above the gates is the next step. The gates' enables also miss setup by
-  up to 215 ps after the tree.
-- Not yet run on the design: hold repair after the tree and the hold-buffer
-  share, global and detailed routing, antennas, fill, GDS, IR drop, the
+- Clock tree: clk_core insertion is 344.7 to 496.3 ps and skew 151.5 ps
+  against 350 ps and 80 ps (run 005). A gated register sits about ten
+  buffer stages from the port; fewer, larger clock gates or an own tree
+  above the gates is the next step. Setup after the tree is -54.6 ps on the
+  heap sift loop with 564 endpoints failing.
+- No scheduled offset is placed yet, so the offset table is empty.
+- Not yet run on the design: detailed routing, antennas, fill, GDS, IR drop, the
   hand-off views (GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC), the
   offset table, gate-level simulation, equivalence and the whole sign-off
   run. `make signoff` has not been run to the end.
 - The planned 48,000 instances: the function needs 102,722 cells after
   synthesis at the lowest accepted NUM_CHANNELS (run 001). The plan is
   corrected to the measured size; nothing was cut or added.
-- The heap sift loop misses setup by 5.5 ps at placement (run 004); an early
-  clock on u_heap_mem, weighed against hold on its inputs at FF, is the
-  candidate fix.
+- The heap sift loop misses setup by 5.5 ps at placement (run 004) and
+  54.6 ps after the tree (run 005); an early clock on u_heap_mem, weighed
+  against hold on its inputs at FF, is the candidate fix once the base tree
+  is within its limit.
 - Four mutants survive in the all-module draw and two in the control draw
   (doc/verification.rst gives why each is hard to reach).
 - CI takes about 70 minutes on this machine (most of it placement and the
