@@ -19,7 +19,7 @@ them and the transmit assembly memory above it, standard cells in red.
 first clock tree at 900 MHz are in. clk_core misses its tree targets and
 setup after the tree, and routing, GDS, the hand-off views and the whole
 sign-off run have not been done (see Open items). The figures below come
-from the tree at commit RESULT_COMMIT: the bench
+from the tree at commit 92a0c6b (RTL unchanged since 45391fa): the bench
 figures from `signoff run --only lock,design,bench`, mutants and coverage
 from `signoff run --only mutants` and `--only coverage`, the layout figures
 from runs 004 and 005 (flow at 8 threads).
