@@ -48,6 +48,15 @@ the tag array at 496 ps. The worst setup path is again the heap sift loop,
 now 54.6 ps short with propagated clocks. Setup repair stopped with 564
 endpoints still failing.
 
+Global routing of this tree (``global_route.tcl``, 12 minutes) ended with
+no overflow::
+
+  Total          6085034       2313064           38.01%             0 /  0 /  0
+
+M2 is the busiest layer at 56.7%. The repair on global-route parasitics
+that follows in the same stage had not finished when this record was
+written, so no slack after global routing is given.
+
 No offset was scheduled, because the base tree is already over its
 insertion limit and an offset would only add to it. Detailed routing was
 not started, since setup is not nearly met. The next run must reduce the

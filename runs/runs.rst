@@ -16,5 +16,5 @@ Run   Design                        Stage        WNS      TNS       Hold WNS  Ov
 002   16-channel trial database     clock tree   -214.7   -405,802  n/a       unknown    n/a   n/a
 003   whole RTL, 16 channels        placement    +9.7     0         -11.1     0          n/a   23,354
 004   whole RTL, 8 channels         placement    -5.5     -5.5      -10.8     0          n/a   18,033
-005   whole RTL, 8 channels         clock tree   -54.6    -6,457    +1.1      n/a        n/a   20,553
+005   whole RTL, 8 channels         clock tree   -54.6    -6,457    +1.1      0 (GRT)    n/a   20,553
 ===== ============================= ============ ======== ========= ========= ========== ===== ==========
