@@ -253,20 +253,21 @@ written while the other is sent and the port sends back to back.
 -----------
 
 The outline is a 3:2 rectangle, long side east-west, at 56% starting
-utilization of cells and macros over the core. The macros take 7,680 um2.
-The core is sized from the measured standard-cell area after the scan
-swap, so scan flip-flops count. The following table gives the figures of
-the production placement (run 004), which fix the outline until RTL
-freeze.
+utilization of cells and macros over the core. The core is sized from the
+measured standard-cell area after the scan swap, so scan flip-flops count.
+Its height is rounded to a whole number of 2.16 um (eight rows and 45 M4
+tracks), so that every SRAM stands on the M4 track pitch, and its width to
+the placement site. A margin of 2.16 um surrounds the core. The following
+table gives the figures of the frozen RTL (run 010), which fix the outline.
 
 ============================== ===========================================
 Figure                         Value
 ============================== ===========================================
-standard cells after scan swap 17,482 um2
-macros                         7,680 um2
-core                           260.01 um x 173.34 um (3.0 : 2.0)
-utilization at floorplan       55.8%
-utilization after placement    57.1%
+standard cells after scan swap 17,481.5 um2
+macros                         7,680.5 um2
+core                           259.25 um x 172.80 um (3.0 : 2.0)
+die                            263.57 um x 177.12 um
+utilization at floorplan       56.2%
 bank channel                   17.28 um (60 M4 tracks at 0.288 um)
 ============================== ===========================================
 

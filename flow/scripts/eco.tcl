@@ -12,9 +12,10 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 # Extracted parasitics
 # ------------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+
 proc extract {name} {
   global build platform
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/$name.spef
   read_spef -corner ss $build/$name.spef
@@ -60,12 +61,27 @@ if {[tcl::mathfunc::min {*}$worst] >= 0.0 && $electrical == 0} {
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
-# Every cell is recorded with its master and place, so that the nets of
-# whatever the repair adds, resizes or moves lose their wires and are
-# routed again. The routed layout carries no filler yet.
-set before [dict create]
+# Every net is recorded with its pins, and every cell with its master and
+# place, so that the nets whose pins the repair adds, removes, resizes or
+# moves lose their wires and are routed again. The routed layout carries
+# no filler yet.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
+set before_cells [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before_nets [$net getName] [net_pins $net]
+  }
 }
 
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -82,12 +98,19 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
   set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq $now} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
     }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+    dict set touched $name $net
   }
 }
 dict for {name net} $touched {

@@ -41,10 +41,11 @@ set core_area   [expr {($cell_area + $macro_area) / $utilization}]
 # The SRAM pins are 24 nm squares on the M4 track pitch (48 nm) counted from
 # the macro's origin, so a macro must stand on that pitch. The height is a
 # whole number of 2.16 um (8 rows, 45 M4 tracks), which keeps the macros that
-# are flush with the north edge on it.
+# are flush with the north edge on it. It is rounded to the nearest step, as
+# rounding up lost 1.2 points of the starting utilization (run 009).
 set m4_pitch    0.048
 set core_step   2.160
-set core_height [expr {ceil(sqrt($core_area / $aspect) / $core_step) * $core_step}]
+set core_height [expr {round(sqrt($core_area / $aspect) / $core_step) * $core_step}]
 set core_width  [expr {ceil($aspect * $core_height / $site_width) * $site_width}]
 set core_left   $margin
 set core_bottom $margin

@@ -56,6 +56,17 @@ measured figure and the run that measured it.
 | mutants | 85% of 30, 70% of 20 control | 26 of 30, 18 of 20 | signoff mutants |
 | scan chains | 12, by domain | 12 chains, 28,515 flip-flops, every chain shifts | scan_shift.sh, check_floorplan.tcl |
 
+## RTL freeze
+
+The RTL is frozen as of commit 45391fa (rtl/, sram/ and design.json, unchanged
+since). None of the layout runs called for an RTL change, and coverage (99.2% of
+lines, 97.7% of branches) is above the 90% limits and runs in CI. A later
+RTL change needs a reason from a report, a review finding or a failing test.
+The outline that 56% starting utilization gives with the frozen RTL is given in
+section 5.1 of the design specification: 17,481.5 um2 of standard cells after
+the scan swap and 7,680.5 um2 of macros on a core of 259.25 um x 172.80 um
+and a die of 263.57 um x 177.12 um (run 010).
+
 ## Documents
 
 | Document | Contents |
@@ -154,7 +165,6 @@ What is open, each with its figure in `signoff/pending`:
   limits call 96,000 cells a ceiling, which the netlist exceeds, while the
   size check (1.5 times) passes.
 - Four mutants survive in the all-module draw and two in the control draw
-  (doc/verification.rst gives why each is hard to reach).
+  (the verification plan gives why each is hard to reach).
 - CI takes about 55 to 70 minutes on this machine (most of it placement and
   the mutant check), over the 20 minutes aimed at.
-- RTL freeze has not been declared.
