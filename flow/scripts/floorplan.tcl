@@ -255,6 +255,16 @@ tapcell -distance 25 \
   -halo_width_x $halo -halo_width_y $halo
 
 # ------------------------------------------------------------------------------
+# Tie cells
+# ------------------------------------------------------------------------------
+# Synthesis leaves one TIEHI for the whole block, which drove the set and
+# data pins of the five reset synchronizers across the die with 3.1 ns of
+# slew at SS (run 010). Each load gets a tie of its own. The TIELO cells
+# stay as they are, because scan stitching replaces those on the scan
+# outputs.
+repair_tie_fanout -separation 0 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
+
+# ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
 set report [open $build/reports/floorplan.rpt w]
