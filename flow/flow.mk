@@ -140,8 +140,8 @@ CHECK_FLOORPLAN  := CHECK_DB=$(PLACED_ODB) openroad -exit -no_init scripts/check
 # ------------------------------------------------------------------------------
 # Layout picture
 # ------------------------------------------------------------------------------
-# make picture PICTURE_STAGE=3_place writes doc/layout.png from that stage.
-PICTURE_STAGE    ?= 3_place
+# make picture writes doc/layout.png from the final layout, or from PICTURE_STAGE.
+PICTURE_STAGE    ?= 6_final
 
 .PHONY: picture
 picture: $(FLOW_BUILD)/$(PICTURE_STAGE).odb

@@ -5,7 +5,9 @@ ACF Stream Bridge Runs
 Each row is one run of the flow that decided something. Timing is in ps at
 the stage reached, setup at SS and hold at FF, with ideal clocks before the
 clock tree. Run 006 gives the slack on its global routes before repair, and
-its area after the tree. Area is standard-cell area without macros. The records beside
+its area after the tree. Run 010 gives the slack on extracted parasitics
+of the routed layout, without the ECO stage, which stopped, and the
+detailed router's violation count. Area is standard-cell area without macros. The records beside
 this file give the cause and the fix of each.
 
 The following table lists the runs.
@@ -22,4 +24,6 @@ Run   Design                        Stage        WNS      TNS       Hold WNS  Ov
 007   run 006 with cloned gates     clock tree   +2.3     0         -2.3      n/a        n/a   19,799
 008   run 006                       detailed     stopped  n/a       n/a       n/a        n/a   n/a
 009   corrected floorplan, clones   placement    -8.7     -33.0     -14.4     n/a        n/a   18,046
+010   frozen RTL, 56.2% floorplan   final, GDS   -33.8     -938.8    -28.9     0          0     19,748
+011   run 010 placement, new tree   clock tree   +8.8      0         -19.9     n/a        n/a   19,854
 ===== ============================= ============ ======== ========= ========= ========== ===== ==========

@@ -9,25 +9,24 @@ messages to per-channel egress queues when gPTP time reaches the presentation
 time. SystemVerilog, ASAP7, one flat level `acf_bridge` with nine SRAM
 macros, 900 MHz at SS 0.63 V 100 C.
 
-![Layout after the clock tree](doc/layout.png)
+![Final layout](doc/layout.png)
 
-The picture shows run 006 after the clock tree: core 260.01 um by 173.34 um,
+The picture shows the routed layout of run 010: core 259.25 um by 172.80 um,
 the four frame banks on the south edge in facing pairs, the heap memory
-north of them and the transmit assembly memory against the north edge,
-standard cells in red and the M5 to M7 straps of the grid.
+north of them and the transmit assembly memory against the north edge.
 
-**Status: not signed off.** The RTL, the testbench, the placement, the
-clock tree with one scheduled offset and global routing at 900 MHz are in.
-Detailed routing stopped on SRAM pins that the floorplan had left off the
-M4 track pitch (run 008); the floorplan is fixed and the tree stage now
-clones the clock gates, but the layout has been built again with them only
-up to the clock tree (run 009), so there is no routed layout, GDS, hand-off view or whole
-sign-off run yet (see Open items). The figures below come from these runs:
-the bench, coverage and mutant figures from `signoff run --only
-lock,design,bench,coverage,mutants,size` at commit 7034a0a (RTL unchanged
-since 45391fa), the layout figures from runs 004 (placement), 006 (tree at
-commit 75409bd, global routing at 7034a0a) and 009 (commit b578b64) at 8
-threads, and 007 at 4 threads.
+**Status: not signed off.** The layout has been taken through placement,
+the clock tree, global and detailed routing, fill and GDS (run 010, flow at
+commit 11bc199), and the whole sign-off ran on it with `--record`. Timing,
+slew and IR drop miss, because the ECO stage that repairs the routed layout
+stopped in its detailed routing and the power grid is fed at too few
+points. Three via spacing markers remain in DRC, and the comparison of the
+routed netlist with the RTL is open. The run ended SIGNOFF FAIL, the rest
+of it because rows of signoff/pending had nothing left to fail under them;
+those rows are removed, and the open items below stand in that file. The
+figures below come from run 010 and that sign-off run unless a row names
+another run. Commit 60a6932, after run 010, adds tie cells at the
+floorplan and has not yet been run past the floorplan stage.
 
 ## Targets and results
 
@@ -36,25 +35,25 @@ measured figure and the run that measured it.
 
 | Target (bridge requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| clock at SS 0.63 V 100 C | 900 MHz (1.111 ns) | after the tree: WNS -7.0 ps, TNS -7.9 ps (estimated wires); on global routes before repair: WNS -40.0 ps | runs 006 |
-| instances | about 48,000 | 102,713 after synthesis, 118,562 with taps and tree (plan corrected, run 001) | runs 001, 006 |
-| SRAMs | 9 | 9 | run 004 |
-| starting utilization | 56% | 55.8% at floorplan, 57.1% after placement, 62.2% after the tree | runs 004, 006 |
-| outline | 3:2, long side east-west | core 260.01 um x 173.34 um (262.44 x 174.96 um in the fixed floorplan, not yet placed) | runs 004, 008 |
-| insertion delay per domain | at most 350 ps | clk_core 344.7 to 469.1 ps (misses), clk_rx0 191.4, clk_rx1 187.3, clk_tx 153.4, clk_ahb 101.9 ps | run 006 |
-| skew within a domain | at most 80 ps | clk_core 124.4 ps (misses; 88.6 ps with cloned gates, run 007), others 6.4 to 27.5 ps | run 006 |
-| scheduled offsets | at most 150 ps | u_heap_mem -90 ps (-83.8 built), its paths: setup +42.2 ps, hold +85.9 ps | run 006 |
-| hold at SS and FF | met | after the tree: SS +22.4 ps, FF +1.9 ps (estimated wires) | run 006 |
-| hold buffers | under 8% of cell area | 1.67% | scripts/check_hold_buffers.tcl on run 006 |
-| SLVT share | at most 32% | 0% | scripts/check_vt_share.tcl on run 006 |
-| static IR drop per rail | 3% | not measured | open |
+| clock at SS 0.63 V 100 C | 900 MHz (1.111 ns) | routed, extracted, no ECO: setup WNS -33.8 ps on 115 endpoints (misses) | run 010, signoff slack |
+| hold at SS and FF | met | SS +11.8 ps; FF -28.9 ps on 277 endpoints, TT -10.6 ps (miss) | run 010, signoff slack |
+| instances | about 48,000 | 102,713 after synthesis, 117,623 cells and taps after routing (plan corrected, run 001) | runs 001, 010 |
+| SRAMs | 9 | 9 | run 010 |
+| starting utilization | 56% | 56.2% at floorplan, 57.4% after placement, 61.2% after the tree | run 010 |
+| outline | 3:2, long side east-west | core 259.25 um x 172.80 um, die 263.57 um x 177.12 um | run 010 |
+| insertion delay per domain | at most 350 ps | clk_core 391.2 ps (misses), clk_rx0 169.5, clk_rx1 179.1, clk_tx 141.8, clk_ahb 94.4 ps | scripts/clock_report.tcl, run 010 |
+| skew within a domain | at most 80 ps | clk_core 116.5 ps (misses), clk_rx0 21.8, clk_rx1 46.2, clk_tx 8.7, clk_ahb 6.0 ps | scripts/clock_report.tcl, run 010 |
+| scheduled offsets | at most 150 ps | u_heap_mem -90 ps, its paths: setup +14.1 ps, hold +69.3 ps | scripts/clock_report.tcl, run 010 |
+| hold buffers | under 8% of cell area | 2.85% | scripts/check_hold_buffers.tcl, run 010 |
+| SLVT share | at most 32% | 0% | scripts/check_vt_share.tcl, run 010 |
+| static IR drop per rail | 3% | VDD 7.2%, VSS 6.4% (misses) | run 010, signoff ir |
 | release latency | at most 8 core cycles | 6 | bench, all runs |
 | heap insert or pop | at most 8 core cycles | 8 (HEAP_MAX_OP) | bench, workload |
 | receive line rate | 100% | 100% | bench, workload |
 | transmit line rate | at least 99% | 100% | bench, workload |
-| coverage | 90% lines and branches | 99.2% lines, 97.7% branches | signoff coverage |
-| mutants | 85% of 30, 70% of 20 control | 26 of 30, 18 of 20 | signoff mutants |
-| scan chains | 12, by domain | 12 chains, 28,515 flip-flops, every chain shifts | scan_shift.sh, check_floorplan.tcl |
+| coverage | 90% lines and branches | 99.2% lines, 97.7% branches | signoff coverage, run 010 |
+| mutants | 85% of 30, 70% of 20 control | 26 of 30, 18 of 20 | signoff mutants, run 010 |
+| scan chains | 12, by domain | 12 chains, 28,515 flip-flops, every chain shifts on the final netlist | scripts/scan_shift.sh, scripts/check_floorplan.tcl, run 010 |
 
 ## RTL freeze
 
@@ -112,53 +111,55 @@ outside the checkout.
 What is closed:
 
 - The RTL of every unit of the plan, at NUM_CHANNELS = 8, with the nine
-  SRAMs behind wrappers and the project's own macro models.
-- The reference model, the generated cases and the twelve-run testbench:
-  `signoff run --only lock,design,bench` passes, coverage passes (99.2% of
-  lines, 97.7% of branches), and the mutant check passes (26 of 30, 18 of
-  20 in control logic). The gate-level runs pass on the synthesized
-  netlist. The four-state X check passes and was seen to fail on a copy
-  with an unreset output register.
-- Constraints for `func` and `scan`, the crossings list (the crossings check
-  passed on the synthesized netlist), and sign-off's early run on the placed
-  database (lock, placement taps, sdc, constrained, exceptions all pass).
-- The floorplan, grid, scan swap and stitching (12 chains), placement within
-  5.5 ps of the period at SS (run 004), the floorplan check.
-- The clock tree with SRAM clock pins hung on the register tree, own drivers
-  for leaf clusters beyond the SRAM row, and the heap SRAM scheduled 90 ps
-  early: setup after the tree within 7.0 ps, hold met at SS and FF (run 006).
-- Global routing without overflow, routing the worst nets first and by
-  layer resistance: -40.0 ps of setup and -3.1 ps of hold on the routes
-  before repair, against -661 ps and -159 ps without (run 006).
-- Scripts for the ECO stage on the routed layout and for the hand-off views
-  (tried on a copy of the tree database only).
+  SRAMs behind wrappers and the project's own macro models. RTL freeze is
+  declared (see above).
+- The reference model, the generated cases and the twelve-run testbench.
+  In the whole sign-off run of run 010, lock, design, bench, coverage,
+  mutants and size pass, and gate-level simulation and equivalence pass
+  on the routed netlist. The four-state X check passes and was seen to
+  fail on a copy with an unreset output register.
+- Constraints for `func` and `scan` and the crossings list: sdc,
+  constrained, exceptions and crossings pass on the routed layout.
+- Floorplan, grid, scan swap and stitching (12 chains, none ending on a
+  synchronizer first stage), placement, the floorplan check.
+- The clock tree with SRAM clock pins hung on the register tree, cloned
+  clock gates and the heap SRAM scheduled 90 ps early. Sign-off's clocks
+  check passes, clock-pin slew at TT included.
+- Global routing without overflow and detailed routing with no violation
+  and no antenna violation. Sign-off's placement, macros, grid, routing,
+  antenna, parasitics, corners, power and LVS checks pass on run 010.
+- GDS, and the hand-off views (`make views`: LEF, SS and FF Liberty each
+  from a session of its own, netlist, SDC of each mode), written from the
+  final database of run 010.
+- The project's own checks on the final layout: the four-state X check,
+  hold buffers 2.85%, SLVT 0%, scan shift through all 12 chains, the
+  offset hand-off table. runs/signoff.csv holds the figures of run 010.
 
 What is open, each with its figure in `signoff/pending`:
 
-- Detailed routing: the first pass stopped with DRT-0255 on 15 pins of the
-  transmit assembly and stream state SRAMs, which, like the sequence
-  memory, stood off the 48 nm M4 track pitch (run 008). The floorplan now
-  puts every SRAM on it. A rebuild with it and the cloned gates (run 009)
-  placed at 56.0% with -8.7 ps of setup and met setup (+11.1 ps) and hold
-  (FF +3.2 ps) after the tree, with clk_core at 412.3 ps of insertion and
-  121.0 ps of skew. Its chains were stitched before a fix to the
-  stitching, so placement, tree and routing must be run again from the
-  committed flow.
-- Not yet run on a routed layout: ECO, fill, GDS, antennas, IR drop, the
-  hand-off views, gate-level simulation of the final netlist, equivalence,
-  the offset hand-off table on extracted parasitics and the whole sign-off
-  run. `make signoff` has not been run to the end, and runs/signoff.csv is
-  not recorded.
-- Clock tree: clk_core insertion is 344.7 to 469.1 ps and skew 124.4 ps
-  against 350 ps and 80 ps (run 006), the third tree to miss them. Cloning
-  each clock gate next to its registers gave 389.0 ps and 88.6 ps on the
-  same placement (run 007), and 412.3 ps and 121.0 ps on the corrected
-  floorplan (run 009). The tree stage now clones the gates; a shallower
-  upper tree is still needed, and the tag array's registers are the latest. 387 clock
-  pins were over the sign-off's 60 ps typical-corner slew limit at the tree
-  of run 006, and 93 with cloned gates.
-- The global-route repair stopped with GRT-0229 (run 006), so setup, hold
-  and slew repair wait for the ECO stage on extracted parasitics.
+- The ECO stage: on the routed layout it repaired slew, setup and hold,
+  and then its detailed routing reported unreached pins on 24,401 nets
+  and stopped with a segmentation fault (run 010). The cause is not yet
+  known. The final layout of run 010 was made without it, by copying the
+  routed database into the ECO stage's place by hand, so `make signoff`
+  from a clean checkout stops at the ECO stage.
+- Timing on the routed layout without ECO: SS setup -33.8 ps, FF hold
+  -28.9 ps, TT hold -10.6 ps, and 1,903 slew misses. The worst slew
+  (3.1 ns) is one TIEHI cell that drives the 16 set and data pins of the
+  five reset synchronizers across the die; the flow needs a tie fanout
+  repair. Most other misses are scan-enable and test-enable pins.
+- IR drop: 7.2% on VDD and 6.4% on VSS against 3%, worst at the stream
+  state SRAM, with each rail fed only at 12 pin shapes on M7.
+- DRC: three V1.S.2 via corner-spacing markers in the windows drawn.
+- The RTL comparison of the routed netlist: 13 outputs, 10,866 register
+  next states and 11 macro inputs differ in the random cycles, and 493 RTL
+  registers found no partner, among them registers that synthesis merged.
+  Gate-level simulation and equivalence pass on the same netlist. Not yet
+  analysed.
+- Clock targets: clk_core insertion 391.2 ps and skew 116.5 ps on the
+  final layout against 350 ps and 80 ps. A reworked upper tree reached
+  364.8 ps and 96.9 ps on the same placement (run 011) but left FF hold
+  19.9 ps short and is not yet in the flow. Every tree so far misses both.
 - The planned 48,000 instances: the function needs 102,713 cells after
   synthesis at the lowest accepted NUM_CHANNELS (run 001). The plan is
   corrected to the measured size; nothing was cut or added. The locked
@@ -166,5 +167,5 @@ What is open, each with its figure in `signoff/pending`:
   size check (1.5 times) passes.
 - Four mutants survive in the all-module draw and two in the control draw
   (the verification plan gives why each is hard to reach).
-- CI takes about 55 to 70 minutes on this machine (most of it placement and
-  the mutant check), over the 20 minutes aimed at.
+- CI takes about an hour on this machine (most of it placement and the
+  mutant check), over the 20 minutes aimed at.
