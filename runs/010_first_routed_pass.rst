@@ -104,10 +104,15 @@ session stopped with a segmentation fault::
 The routed database holds route guides for 112,496 of its 112,512 signal
 nets. A round of global_route -start_incremental and -end_incremental with
 no change in between, run on it in a new session, left every guide in
-place, so an incremental round alone does not lose them. The cause of the
-unreached pins is not yet known. The candidates are the cells that
-detailed_placement moved beside the new buffers and the guides written for
-the 3,140 nets routed again.
+place, so an incremental round alone does not lose them. A second probe
+repeated the repair up to the end of the incremental round, without
+detailed routing, and stopped there. It moved 399 cells and marked the
+same 3,140 nets. By a rough test (a pin centre inside one of the net's
+guide boxes) the nets left alone had 6,797 nets with a pin outside their
+guides, against 7,091 in the routed database, so their guides were no
+worse. The cause of the unreached pins is not known, and most probably
+lies in the detailed router's incremental start rather than in the
+guides.
 
 The final stage of this run was therefore made on the detailed-routed
 database without the ECO, by copying 5_2_route.odb to 5_3_eco.odb by hand.
@@ -137,6 +142,12 @@ rtl         13 outputs, 10,866 register next states and 11 macro inputs
             differ in random cycles; 493 RTL and 428 netlist registers
             without a partner
 =========== ==============================================================
+
+Two of the registers that the RTL comparison left without a partner were
+looked up, and both stand in the routed netlist under their RTL names
+(u_tx.u_tx_packer.mem_wdata[0]$_SDFFE_PP1P_ and
+u_tx.u_tx_ingress.credits_out[0]$_SDFF_PN0_). Why the comparison found
+no partner for them was not analysed.
 
 The worst slew, 3.1 ns, is on the set and data pins of the reset
 synchronizers, which one TIEHI cell drives across the die. Synthesis

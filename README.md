@@ -153,9 +153,9 @@ What is open, each with its figure in `signoff/pending`:
 - DRC: three V1.S.2 via corner-spacing markers in the windows drawn.
 - The RTL comparison of the routed netlist: 13 outputs, 10,866 register
   next states and 11 macro inputs differ in the random cycles, and 493 RTL
-  registers found no partner, among them registers that synthesis merged.
-  Gate-level simulation and equivalence pass on the same netlist. Not yet
-  analysed.
+  registers found no partner, although the two of them looked at stand in
+  the netlist under their RTL names. Gate-level simulation and equivalence pass on the same
+  netlist. Not yet analysed.
 - Clock targets: clk_core insertion 391.2 ps and skew 116.5 ps on the
   final layout against 350 ps and 80 ps. A reworked upper tree reached
   364.8 ps and 96.9 ps on the same placement (run 011) but left FF hold
