@@ -114,6 +114,18 @@ worse. The cause of the unreached pins is not known, and most probably
 lies in the detailed router's incremental start rather than in the
 guides.
 
+A third probe made only the hold repair (358 buffers, 1,361 nets marked)
+and ran the detailed router, 12 threads. It stopped after about two
+minutes of its first pass on a pin of a cell that the repair had not
+touched::
+
+  [ERROR DRT-1231] Pin u_release.g_channel\[2\].u_egress_queue.g_entry\[13\].u_entry_gate.u_icg/SE does not have access point
+
+A new or moved cell beside an untouched one can take the access points
+of the untouched cell's pins. The next ECO stage must also route again
+the nets on the neighbours of every new or moved cell, and route again
+once more with any net that DRT-1231 names.
+
 The final stage of this run was therefore made on the detailed-routed
 database without the ECO, by copying 5_2_route.odb to 5_3_eco.odb by hand.
 The final layout carries the timing and slew misses above.
