@@ -264,6 +264,18 @@ tapcell -distance 25 \
 # outputs.
 repair_tie_fanout -separation 0 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
 
+# repair_tie_fanout puts each new tie on its load's pin, which for an SRAM
+# input is over the macro, off the rows and the power grid (the grid's
+# connectivity check stopped on them). Global placement places them.
+set unplaced_ties 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "TIEHIx1_ASAP7_75t_L" && [$inst isPlaced]} {
+    $inst setPlacementStatus NONE
+    incr unplaced_ties
+  }
+}
+puts "floorplan: $unplaced_ties tie cells left for global placement"
+
 # ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------

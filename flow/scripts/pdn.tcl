@@ -17,24 +17,30 @@ source $::env(FLOW_SCRIPTS)/setup.tcl
 #   M1 and M2 rails, 28 ohm/um together, 0.54 uA/um each (J x 0.27 um),
 #   fed every 10.8 um from M5:                 0.54 x 28 x 10.8^2 / 8 = 0.2 mV
 #   V2 to V4 stack, 46 ohm, 5.8 uA a crossing:                         0.3 mV
-#   M5 at 0.12 um (3.9 ohm/um), 10.8 um pitch, fed every 10.8 um:      1.2 mV
-#   V5, 233 uA a crossing over about six cuts:                         0.5 mV
-#   M6 at 0.288 um (1.3 ohm/um), 10.8 um pitch, fed every 21.6 um:     1.7 mV
-#   V6, 467 uA a crossing over 28 cuts at 0.078 um pitch:              0.1 mV
+#   M5 at 0.12 um (3.9 ohm/um), 10.8 um pitch, fed every 5.4 um:       0.3 mV
+#   V5, 117 uA a crossing over about six cuts:                         0.2 mV
+#   M6 at 0.288 um (1.3 ohm/um), 5.4 um pitch, fed every 10.8 um:      0.2 mV
+#   V6, 117 uA a crossing over 28 cuts at 0.078 um pitch:             0.03 mV
 #
-# That is about 4 mV (0.6%), which leaves room for register clusters at
-# three times the mean density. M7 straps of 0.544 um every 21.6 um carry
-# the block pins, so the drop along them is not counted here. A 256x128
-# macro draws 4.3 mA over 1,404 um2, which is near J, and its own M5 straps
-# every 5.4 um cross its M4 rails.
+# That is about 1 mV (0.2%) for the logic on average. The SRAMs are the harder load:
+# the workload gives each about 6 mW, and a 32x46 register file draws that
+# over 102 um2, through its eleven M4 rails a net. With the macro straps
+# every 2.7 um, M6 every 10.8 um and M7 every 21.6 um, the whole sign-off
+# read 7.2% on VDD at u_tx_state_mem (run 010). OpenROAD's static analysis
+# of the power-grid database with only the nine macros' workload (run 012)
+# read 50.2 mV there with that grid, 28.2 mV with macro straps every
+# 1.08 um, 18.7 mV with M7 every 10.8 um as well, and 12.4 mV with M6
+# every 5.4 um on top, which this grid takes. That leaves 8 mV of the 21
+# for the logic around the macro. M6 then takes 11% of its tracks and M7
+# 10%. The M7 straps are the block's supply pins.
 set followpin_width 0.018
 set m5_width        0.120
 set m5_pitch        10.8
 set m6_width        0.288
-set m6_pitch        10.8
+set m6_pitch        5.4
 set m7_width        0.544
-set m7_pitch        21.6
-set macro_m5_pitch  2.7
+set m7_pitch        10.8
+set macro_m5_pitch  1.08
 
 # ------------------------------------------------------------------------------
 # Supplies
