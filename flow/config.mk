@@ -29,7 +29,14 @@ export ASAP7_USE_VT           = LVT RVT
 # The stock adder map (FAx1, HAxp5) and Yosys's own ABC pass give slow logic
 # at this size, so both are left out and ORFS's ABC speed script maps alone.
 export ADDER_MAP_FILE         =
-export SYNTH_ARGS             = -noabc
+export SYNTH_ARGS             = -noabc -nofsm
+
+# Register arrays are mapped word by word before synthesis, and state
+# machines keep their written encoding. Otherwise synthesis joins array
+# words under one word's name and re-encodes the state registers, and the
+# sign-off's comparison with the RTL pairs registers by name wrongly
+# (10,866 register next states differed on run 010).
+export SYNTH_CANONICALIZE_TCL = $(FLOW_ROOT)/flow/scripts/synth_canonicalize.tcl
 export SYNTH_HIERARCHICAL     = 0
 export SYNTH_MEMORY_MAX_BITS  = 4096
 

@@ -78,7 +78,7 @@ eco: $(FLOW_BUILD)/5_3_eco.odb
 final: $(FLOW_BUILD)/6_final.gds
 
 $(FLOW_BUILD)/stamps/1_synth.sha1: FORCE
-	@$(call content_stamp,$(FLOW_VERILOG) $(FLOW_ROOT)/flow/config.mk)
+	@$(call content_stamp,$(FLOW_VERILOG) $(FLOW_ROOT)/flow/config.mk $(FLOW_SCRIPTS)/synth_canonicalize.tcl)
 
 $(FLOW_BUILD)/1_synth.odb: $(FLOW_BUILD)/stamps/1_synth.sha1
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports

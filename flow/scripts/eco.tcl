@@ -61,74 +61,50 @@ if {[tcl::mathfunc::min {*}$worst] >= 0.0 && $electrical == 0} {
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
-# Every net is recorded with its pins, and every cell with its master and
-# place, so that the nets whose pins the repair adds, removes, resizes or
-# moves lose their wires and are routed again. The routed layout carries
-# no filler yet.
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return [lsort $pins]
-}
-
-set before_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set before_nets [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set before_nets [$net getName] [net_pins $net]
-  }
-}
-
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 4 -max_buffer_percent 5
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 detailed_placement
 global_connect
-
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
+# Every signal wire is taken up and routed again on the guides. With only
+# the repaired nets taken up, the router reported unreached pins on 41,765
+# nets and crashed (run 010), and with the hold repair alone it stopped
+# with DRT-1231 on an untouched clock gate beside a new buffer, whose pin
+# access the old wires blocked. The margins above cover the change of
+# parasitics that a new route brings.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: $destroyed nets to route again"
+
 detailed_route \
   -output_drc $build/reports/5_3_eco_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
+
+for {set round 1} {$round <= 2} {incr round} {
+  set violations [check_antennas -report_file $build/reports/5_3_eco_antenna.rpt]
+  if {$violations eq "" || $violations == 0} break
+  repair_antennas -iterations 5 -ratio_margin 20
+  detailed_route \
+    -output_drc $build/reports/5_3_eco_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+}
 puts "antenna violations after the repair: [check_antennas -report_file $build/reports/5_3_eco_antenna.rpt]"
 check_placement -verbose
 
