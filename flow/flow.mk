@@ -95,8 +95,8 @@ $(eval $(call flow_stage,3_1_global,2_3_pdn,global_place,$(FLOW_SCRIPTS)/scan_st
 $(eval $(call flow_stage,3_place,3_1_global,place,$(FLOW_SCRIPTS)/reports.tcl))
 $(eval $(call flow_stage,4_cts,3_place,cts,$(FLOW_SCRIPTS)/reports.tcl))
 $(eval $(call flow_stage,5_1_grt,4_cts,global_route,$(FLOW_SCRIPTS)/reports.tcl))
-$(eval $(call flow_stage,5_2_route,5_1_grt,detail_route))
-$(eval $(call flow_stage,5_3_eco,5_2_route,eco))
+$(eval $(call flow_stage,5_2_route,5_1_grt,detail_route,$(FLOW_SCRIPTS)/v1_keepouts.tcl))
+$(eval $(call flow_stage,5_3_eco,5_2_route,eco,$(FLOW_SCRIPTS)/v1_keepouts.tcl))
 $(eval $(call flow_stage,6_final,5_3_eco,final,$(FLOW_SCRIPTS)/reports.tcl))
 
 # The final stage writes its DEF, netlist and SPEF beside the database.

@@ -9,6 +9,10 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 read_guides $build/5_1_grt.guide
 
+source $::env(FLOW_SCRIPTS)/v1_keepouts.tcl
+set block [ord::get_db_block]
+add_v1_keepouts $block
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
@@ -33,5 +37,6 @@ for {set round 1} {$round <= 2} {incr round} {
     -verbose 1
 }
 puts "antenna violations after routing: [check_antennas -report_file $build/reports/5_2_route_antenna.rpt]"
+remove_v1_keepouts $block
 
 write_db $build/5_2_route.odb

@@ -91,6 +91,9 @@ foreach net [$block getNets] {
 }
 puts "eco: $destroyed nets to route again"
 
+source $::env(FLOW_SCRIPTS)/v1_keepouts.tcl
+add_v1_keepouts $block
+
 detailed_route \
   -output_drc $build/reports/5_3_eco_drc.rpt \
   -droute_end_iter 64 \
@@ -106,6 +109,7 @@ for {set round 1} {$round <= 2} {incr round} {
     -verbose 1
 }
 puts "antenna violations after the repair: [check_antennas -report_file $build/reports/5_3_eco_antenna.rpt]"
+remove_v1_keepouts $block
 check_placement -verbose
 
 write_db $build/5_3_eco.odb
