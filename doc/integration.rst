@@ -38,7 +38,8 @@ loaded the fast model takes the slow corner's clock-to-output. The models are
 written from the functional SDC with its input drive left out, because
 ``write_timing_model`` counts the driving cell into every arc. The abstract
 blocks M1 to M7 over the whole outline, with the supply straps on M7 as
-pins, so the chip routes over the block on M8 and M9.
+pins (0.544 um wide, VDD and VSS each every 10.8 um), so the chip routes
+over the block on M8 and M9 and joins every M7 strap from M8.
 
 2. Clocks and resets
 ====================

@@ -319,8 +319,10 @@ too. Clocking the SRAMs early against their driving registers trades setup
 slack on register-to-SRAM paths, which have most of the cycle, for hold.
 
 Signals route on M1 to M7. The grid has M1 rails with M2 followpins, M5
-and M6 straps, and M7 straps that carry the block's supply pins. Static IR
-drop is at most 3% per rail with 3 mW on each 256x128 macro and 1 mW on
-each other macro. Logic uses LVT and RVT, and SLVT on at most 32% of cells.
+straps every 10.8 um, M6 straps every 5.4 um and M7 straps every 10.8 um,
+which carry the block's supply pins. Over each SRAM, M5 straps every
+1.08 um join its M4 rails to the M6 straps, because a small register file
+draws its power from about 100 um2. Static IR drop is at most 3% per rail
+with 3 mW on each 256x128 macro and 1 mW on each other macro. Logic uses LVT and RVT, and SLVT on at most 32% of cells.
 Timing is judged at SS and FF with 5% OCV on cells and nets and 10% on the
 typical-only SRAM views, in both modes.
