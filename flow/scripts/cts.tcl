@@ -273,6 +273,241 @@ proc leaf_nets {} {
 }
 
 # ------------------------------------------------------------------------------
+# Core tree levels
+# ------------------------------------------------------------------------------
+# The tree builder puts a BUFx24 at every branch point of the gate tree, and
+# levels 1 and 3 drive two branches of 12 to 14 fF each in about 35 ps, most
+# of it the cell's own delay. Both levels are removed and their branches hung
+# on the level above, with the dummy loads that balanced them. The register
+# tree loses its single-load top buffer to match. This took the median gate
+# output from 341 to 310 ps and the register leaves from 325 to 297 ps
+# (run 013).
+proc remove_buffer {buffer} {
+  set input  [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+proc center_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+foreach inst [$block getInsts] {
+  if {![string match clkload* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set driver [driver_of [$iterm getNet]]
+      if {$driver ne "" && [regexp {^clkbuf_.*_clk_core$} [$driver getName]]} {
+        odb::dbInst_destroy $inst
+        break
+      }
+    }
+  }
+}
+
+set removed {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_[13]_[0-9]+_[0-9]+_clk_core$} [$inst getName]]} {
+    lappend removed $inst
+  }
+}
+foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
+  if {[string match clkbuf_regs_* [[$iterm getInst] getName]]} {
+    lappend removed [$iterm getInst]
+  }
+}
+foreach inst $removed {
+  remove_buffer $inst
+}
+
+# Gates off the branch nets
+# A gate that the tree builder hung on a branch net runs a whole leaf stage
+# ahead of the others, so it moves to the nearest gate leaf.
+set gate_leaves {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_[0-9]+_clk_core$} [$inst getName]]} {
+    lappend gate_leaves $inst
+  }
+}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set clock [$gate findITerm CLK]
+  if {[$clock getNet] eq "NULL"} continue
+  set driver [driver_of [$clock getNet]]
+  if {$driver eq "" || ![regexp {^clkbuf_[0-9]+_.*clk_core$} [$driver getName]]} continue
+  lassign [center_of $gate] x y
+  set best ""
+  set best_distance 1e30
+  foreach leaf $gate_leaves {
+    lassign [center_of $leaf] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $clock connect [[$best findITerm Y] getNet]
+}
+
+# ------------------------------------------------------------------------------
+# Lowest branches by region
+# ------------------------------------------------------------------------------
+# Branch points that fall on the frame banks are moved into the channels.
+# In run 013, one gate branch at (56, 86) drove twelve leaves from the
+# pocket south-west of bank0 to the channel east of it, and its gates
+# switched up to 70 ps after the median. Register branches in the channel between bank0 and bank1
+# drove leaves up to 100 um away, beyond bank2. Lowest branches are grouped
+# again by region, at most ten leaves and about 50 fF each, with a buffer at
+# the centre of each group. A gate tree group stays on its branch's parent
+# net, because after the cut a few upper nets serve wide areas, and the
+# nearest of them took every western group, 40 to 60 ps late. A register
+# tree group hangs on the nearest net one level up.
+set branch_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set branch_pin_cap 2.3
+set branch_count_limit 10
+set branch_load_limit  50.0
+
+# As split_sinks, but a group is cut at its widest gap where that exceeds
+# 20 um, so that no group straddles a bank.
+proc split_branch {points} {
+  global branch_count_limit branch_load_limit branch_pin_cap gate_wire_cap
+  if {[llength $points] == 1 || ([llength $points] <= $branch_count_limit
+                                 && [group_load $points $branch_pin_cap $gate_wire_cap] <= $branch_load_limit)} {
+    return [list $points]
+  }
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 1]
+    lappend ys [lindex $point 2]
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis   [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $points]
+  set cut    [expr {[llength $sorted] / 2}]
+  set widest 20.0
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set cut    $i
+      set widest $gap
+    }
+  }
+  return [concat [split_branch [lrange $sorted 0 [expr {$cut - 1}]]] [split_branch [lrange $sorted $cut end]]]
+}
+
+proc load_points {net} {
+  global dbu
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [center_of [$iterm getInst]] x y
+      lappend points [list $iterm [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    }
+  }
+  return $points
+}
+
+proc group_center {points} {
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 1]
+    lappend ys [lindex $point 2]
+  }
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+               [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
+}
+
+proc place_center {inst points} {
+  global dbu
+  lassign [group_center $points] x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {int($x * $dbu - [$master getWidth] / 2)}] [expr {int($y * $dbu - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc lowest_branches {leaf_pattern} {
+  set branches [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $leaf_pattern [$inst getName]]} {
+      set driver [driver_of [[$inst findITerm A] getNet]]
+      dict set branches [$driver getName] $driver
+    }
+  }
+  return [dict values $branches]
+}
+
+set region_index 0
+proc new_branch {parent points} {
+  global block branch_master region_index
+  set buffer [odb::dbInst_create $block $branch_master clkbuf_region_$region_index]
+  set net    [odb::dbNet_create $block clknet_region_$region_index]
+  incr region_index
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach point $points {
+    [lindex $point 0] connect $net
+  }
+  place_center $buffer $points
+}
+
+# Gate tree
+foreach branch [lowest_branches {^clkbuf_leaf_[0-9]+_clk_core$}] {
+  set points [load_points [[$branch findITerm Y] getNet]]
+  set groups [split_branch $points]
+  place_center $branch [lindex $groups 0]
+  foreach group [lrange $groups 1 end] {
+    new_branch [[$branch findITerm A] getNet] $group
+  }
+}
+
+# Register tree
+set points  {}
+set parents {}
+foreach branch [lowest_branches {^clkbuf_leaf_[0-9]+_clk_core_regs$}] {
+  set net [[$branch findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[string match clkload* [[$iterm getInst] getName]]} {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+  }
+  lappend points {*}[load_points $net]
+  set parent [[$branch findITerm A] getNet]
+  if {[lsearch -exact $parents $parent] < 0} {
+    lappend parents $parent
+  }
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $branch
+  odb::dbNet_destroy $net
+}
+foreach group [split_branch $points] {
+  lassign [group_center $group] x y
+  set best ""
+  set best_distance 1e30
+  foreach parent $parents {
+    lassign [center_of [driver_of $parent]] parent_x parent_y
+    set distance [expr {abs($parent_x / $dbu - $x) + abs($parent_y / $dbu - $y)}]
+    if {$distance < $best_distance} {
+      set best $parent
+      set best_distance $distance
+    }
+  }
+  new_branch $best $group
+}
+
+# ------------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
 # ------------------------------------------------------------------------------
 # Each macro clock pin gets a leaf buffer of its own, fed from the net
@@ -491,6 +726,15 @@ foreach line [split [read $offsets] "\n"] {
 }
 close $offsets
 close $offset_report
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Legalisation of the tree
+# ------------------------------------------------------------------------------
+# Branch and macro buffers go in at the centre of their loads and are
+# legalized before repair. Legalized only after repair, they left FF hold at
+# -8.6 ps on a scan path that repair had closed (run 013).
+detailed_placement
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------

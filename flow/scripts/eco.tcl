@@ -54,6 +54,7 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 # violation.
 if {[tcl::mathfunc::min {*}$worst] >= 0.0 && $electrical == 0} {
   puts "eco: no violation on the routed layout, database passed on unchanged"
+  file copy -force $build/5_3_eco_routed.spef $build/5_3_eco_repaired.spef
   write_db $build/5_3_eco.odb
   exit
 }
