@@ -156,21 +156,21 @@ The latest clk_core sink on the trial is the clock pin of
 registers arrive at 311.2 ps. The trial clock figures rest on placement
 estimates and on the typical-only SRAM views.
 
-The scripts ran again on the final layout of run 010, the clock report
+The scripts ran again on the final layout of run 012, the clock report
 with the extracted SPEF of the final stage. The following table gives the
 figures.
 
 ======================= ==============================================
-Check                   Run 010, ``6_final.odb``
+Check                   Run 012, ``6_final.odb``
 ======================= ==============================================
-hold buffer area        2.85%, pass
+hold buffer area        3.41%, pass
 SLVT share              0.00%, pass
-clk_core insertion      391.2 ps, fail
-clk_core skew           116.5 ps, fail
-clk_rx0, clk_rx1        169.5 and 179.1 ps, skew 21.8 and 46.2 ps
-clk_tx, clk_ahb         141.8 and 94.4 ps, skew 8.7 and 6.0 ps
-scheduled offsets       u_heap_mem -90 ps: setup +14.1 ps, hold +69.3 ps
-scan shift              12 chains pass, 3,475 shift cycles (Icarus)
+clk_core insertion      401.7 ps, fail
+clk_core skew           126.9 ps, fail
+clk_rx0, clk_rx1        168.9 and 173.4 ps, skew 20.4 and 42.0 ps
+clk_tx, clk_ahb         138.2 and 110.0 ps, skew 10.8 and 4.3 ps
+scheduled offsets       u_heap_mem -90 ps: setup +21.2 ps, hold +82.0 ps
+scan shift              12 chains pass, 3,471 shift cycles (Icarus)
 ======================= ==============================================
 
 8. Failure runs

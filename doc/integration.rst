@@ -62,9 +62,9 @@ Instance                                     Offset    Reason
                                                        controller's registers
 ============================================ ========= ==============================================
 
-On the final layout of run 010, with extracted parasitics at SS, the
-macro's clock arrives at 235.0 ps, against 391.2 ps at the latest register
-of clk_core, and its paths keep +14.1 ps of setup and +69.3 ps of hold
+On the final layout of run 012, with extracted parasitics at SS, the
+macro's clock arrives at 236.3 ps, against 401.7 ps at the latest register
+of clk_core, and its paths keep +21.2 ps of setup and +82.0 ps of hold
 (``make own-clock``).
 
 The clock ports take an input driven by ``BUFx4_ASAP7_75t_R`` in the block's

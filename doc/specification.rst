@@ -258,12 +258,12 @@ measured standard-cell area after the scan swap, so scan flip-flops count.
 Its height is rounded to a whole number of 2.16 um (eight rows and 45 M4
 tracks), so that every SRAM stands on the M4 track pitch, and its width to
 the placement site. A margin of 2.16 um surrounds the core. The following
-table gives the figures of the frozen RTL (run 010), which fix the outline.
+table gives the figures of the frozen RTL (run 012), which fix the outline.
 
 ============================== ===========================================
 Figure                         Value
 ============================== ===========================================
-standard cells after scan swap 17,481.5 um2
+standard cells after scan swap 17,477.9 um2
 macros                         7,680.5 um2
 core                           259.25 um x 172.80 um (3.0 : 2.0)
 die                            263.57 um x 177.12 um

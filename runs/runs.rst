@@ -7,7 +7,8 @@ the stage reached, setup at SS and hold at FF, with ideal clocks before the
 clock tree. Run 006 gives the slack on its global routes before repair, and
 its area after the tree. Run 010 gives the slack on extracted parasitics
 of the routed layout, without the ECO stage, which stopped, and the
-detailed router's violation count. Area is standard-cell area without macros. The records beside
+detailed router's violation count. Run 012 gives the slack on extracted
+parasitics after its ECO stage. Area is standard-cell area without macros. The records beside
 this file give the cause and the fix of each.
 
 The following table lists the runs.
@@ -26,4 +27,6 @@ Run   Design                        Stage        WNS      TNS       Hold WNS  Ov
 009   corrected floorplan, clones   placement    -8.7     -33.0     -14.4     n/a        n/a   18,046
 010   frozen RTL, 56.2% floorplan   final, GDS   -33.8     -938.8    -28.9     0          0     19,748
 011   run 010 placement, new tree   clock tree   +8.8      0         -19.9     n/a        n/a   19,854
+012   synthesis names, denser grid  final, GDS   -52.8     -791.5    +6.4      0          0     19,666
+013   run 012 placement, regions    clock tree   +5.9      0         +9.6      n/a        n/a   n/a
 ===== ============================= ============ ======== ========= ========= ========== ===== ==========

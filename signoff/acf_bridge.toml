@@ -74,6 +74,11 @@ reason = "Gray-coded FIFO pointers and frame counts, one bit changing per step"
 
 [[crossing]]
 scheme = "synchroniser"
+from   = ["u_tx.u_tx_fifo0.read_ptr[5]", "u_tx.u_tx_fifo0.sent[3]", "u_tx.u_tx_fifo1.sent[3]"]
+reason = "top bits of the Gray-coded read pointer and sent count, which equal the binary count's top bit, so synthesis keeps one register under the binary name"
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["u_rx.u_rx_elastic0.flush_ack", "u_rx.u_rx_elastic0.flush_request", "u_rx.u_rx_elastic0.writer_down",
           "u_rx.u_rx_elastic1.flush_ack", "u_rx.u_rx_elastic1.flush_request", "u_rx.u_rx_elastic1.writer_down",
           "u_tx.u_tx_fifo0.close_request", "u_tx.u_tx_fifo0.read_flushed",

@@ -11,22 +11,24 @@ macros, 900 MHz at SS 0.63 V 100 C.
 
 ![Final layout](doc/layout.png)
 
-The picture shows the routed layout of run 010: core 259.25 um by 172.80 um,
+The picture shows the routed layout of run 012: core 259.25 um by 172.80 um,
 the four frame banks on the south edge in facing pairs, the heap memory
 north of them and the transmit assembly memory against the north edge.
 
-**Status: not signed off.** The layout has been taken through placement,
-the clock tree, global and detailed routing, fill and GDS (run 010, flow at
-commit 11bc199), and the whole sign-off ran on it with `--record`. Timing,
-slew and IR drop miss, because the ECO stage that repairs the routed layout
-stopped in its detailed routing and the power grid is fed at too few
-points. Three via spacing markers remain in DRC, and the comparison of the
-routed netlist with the RTL is open. The run ended SIGNOFF FAIL, the rest
-of it because rows of signoff/pending had nothing left to fail under them;
-those rows are removed, and the open items below stand in that file. The
-figures below come from run 010 and that sign-off run unless a row names
-another run. Commit 60a6932, after run 010, adds tie cells at the
-floorplan and has not yet been run past the floorplan stage.
+**Status: not signed off.** Run 012 rebuilt the layout from synthesis with
+the flow at commit e93aeeb, through placement, the clock tree, global and
+detailed routing, the ECO stage, fill and GDS, and the whole sign-off ran
+on it with `--record` (SIGNOFF FAIL). Hold, IR drop, DRC, LVS and the
+crossings are met. Setup at SS misses by 52.8 ps, 612 pins miss the slew
+limit, four registers of the RTL comparison stay unpaired, and clk_core
+misses its insertion and skew targets. The run failed under the pending
+rows for IR drop and DRC, because nothing failed there any more, and under
+crossings, whose three new Gray-pointer names are now listed
+(`signoff run --only crossings` then passed, 10 of 10). The figures below
+come from run 012 and that sign-off run unless a row names another run.
+Commit 75b6c45, after run 012, adds a threshold-swap stage after the ECO
+(tried on run 012's ECO database only) and a new upper clock tree (run
+013, tried at the tree stage only).
 
 ## Targets and results
 
@@ -35,36 +37,37 @@ measured figure and the run that measured it.
 
 | Target (bridge requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| clock at SS 0.63 V 100 C | 900 MHz (1.111 ns) | routed, extracted, no ECO: setup WNS -33.8 ps on 115 endpoints (misses) | run 010, signoff slack |
-| hold at SS and FF | met | SS +11.8 ps; FF -28.9 ps on 277 endpoints, TT -10.6 ps (miss) | run 010, signoff slack |
-| instances | about 48,000 | 102,713 after synthesis, 117,623 cells and taps after routing (plan corrected, run 001) | runs 001, 010 |
-| SRAMs | 9 | 9 | run 010 |
-| starting utilization | 56% | 56.2% at floorplan, 57.4% after placement, 61.2% after the tree | run 010 |
-| outline | 3:2, long side east-west | core 259.25 um x 172.80 um, die 263.57 um x 177.12 um | run 010 |
-| insertion delay per domain | at most 350 ps | clk_core 391.2 ps (misses), clk_rx0 169.5, clk_rx1 179.1, clk_tx 141.8, clk_ahb 94.4 ps | scripts/clock_report.tcl, run 010 |
-| skew within a domain | at most 80 ps | clk_core 116.5 ps (misses), clk_rx0 21.8, clk_rx1 46.2, clk_tx 8.7, clk_ahb 6.0 ps | scripts/clock_report.tcl, run 010 |
-| scheduled offsets | at most 150 ps | u_heap_mem -90 ps, its paths: setup +14.1 ps, hold +69.3 ps | scripts/clock_report.tcl, run 010 |
-| hold buffers | under 8% of cell area | 2.85% | scripts/check_hold_buffers.tcl, run 010 |
-| SLVT share | at most 32% | 0% | scripts/check_vt_share.tcl, run 010 |
-| static IR drop per rail | 3% | VDD 7.2%, VSS 6.4% (misses) | run 010, signoff ir |
+| clock at SS 0.63 V 100 C | 900 MHz (1.111 ns) | setup WNS -52.8 ps on 62 endpoints, TNS -791.5 ps (misses); -41.7 ps after the threshold-swap stage on the same database | run 012, signoff slack; flow report of the swap stage |
+| hold at SS, TT and FF | met | met in both modes (FF +6.4 ps in the flow's report) | run 012, signoff slack |
+| instances | about 48,000 | 103,165 after synthesis (plan corrected, run 001) | run 012 |
+| SRAMs | 9 | 9 | run 012 |
+| starting utilization | 56% | 56.2% at floorplan, 57.4% after placement, 61.3% after the tree | run 012 |
+| outline | 3:2, long side east-west | core 259.25 um x 172.80 um, die 263.57 um x 177.12 um | run 012 |
+| insertion delay per domain | at most 350 ps | clk_core 401.7 ps (misses), clk_rx0 168.9, clk_rx1 173.4, clk_tx 138.2, clk_ahb 110.0 ps; clk_core 340.4 ps at the tree with the stage of commit 75b6c45 | scripts/clock_report.tcl, run 012; run 013 |
+| skew within a domain | at most 80 ps | clk_core 126.9 ps (misses), clk_rx0 20.4, clk_rx1 42.0, clk_tx 10.8, clk_ahb 4.3 ps; clk_core 62.4 ps at the tree with the stage of commit 75b6c45 | scripts/clock_report.tcl, run 012; run 013 |
+| scheduled offsets | at most 150 ps | u_heap_mem -90 ps, its paths: setup +21.2 ps, hold +82.0 ps | scripts/clock_report.tcl, run 012 |
+| hold buffers | under 8% of cell area | 3.41% | scripts/check_hold_buffers.tcl, run 012 |
+| SLVT share | at most 32% | 0% | scripts/check_vt_share.tcl, run 012 |
+| static IR drop per rail | 3% | VDD 2.21%, VSS 2.25% | run 012, signoff ir |
 | release latency | at most 8 core cycles | 6 | bench, all runs |
 | heap insert or pop | at most 8 core cycles | 8 (HEAP_MAX_OP) | bench, workload |
 | receive line rate | 100% | 100% | bench, workload |
 | transmit line rate | at least 99% | 100% | bench, workload |
-| coverage | 90% lines and branches | 99.2% lines, 97.7% branches | signoff coverage, run 010 |
-| mutants | 85% of 30, 70% of 20 control | 26 of 30, 18 of 20 | signoff mutants, run 010 |
-| scan chains | 12, by domain | 12 chains, 28,515 flip-flops, every chain shifts on the final netlist | scripts/scan_shift.sh, scripts/check_floorplan.tcl, run 010 |
+| coverage | 90% lines and branches | 99.2% lines, 97.7% branches | signoff coverage, run 012 |
+| mutants | 85% of 30, 70% of 20 control | 26 of 30 (86.7%), 18 of 20 (90%) | signoff mutants, run 012 |
+| scan chains | 12, by domain | 12 chains, 28,475 flip-flops, every chain shifts on the final netlist | scripts/scan_shift.sh, scripts/check_floorplan.tcl, run 012 |
 
 ## RTL freeze
 
 The RTL is frozen as of commit 45391fa (rtl/, sram/ and design.json, unchanged
-since). None of the layout runs called for an RTL change, and coverage (99.2% of
-lines, 97.7% of branches) is above the 90% limits and runs in CI. A later
-RTL change needs a reason from a report, a review finding or a failing test.
-The outline that 56% starting utilization gives with the frozen RTL is given in
-section 5.1 of the design specification: 17,481.5 um2 of standard cells after
-the scan swap and 7,680.5 um2 of macros on a core of 259.25 um x 172.80 um
-and a die of 263.57 um x 177.12 um (run 010).
+since). None of the layout runs called for an RTL change, and coverage is
+above the 90% limits and runs in CI. A later RTL change needs a reason from
+a report, a review finding or a failing test. Synthesis changed in run 012
+(register arrays mapped word by word, no FSM re-encoding), which left the
+area as it was. The outline that 56% starting utilization gives with the
+frozen RTL is given in section 5.1 of the design specification: 17,477.9 um2
+of standard cells after the scan swap and 7,680.5 um2 of macros on a core of
+259.25 um x 172.80 um and a die of 263.57 um x 177.12 um (run 012).
 
 ## Documents
 
@@ -100,7 +103,7 @@ it timing-driven global placement and the early run, over the 20 minutes
 aimed at.
 
 Stage targets: `make synth floorplan global_place place cts global_route
-route eco final`, each writing its database under `build/flow/`, and `make
+route eco swap final`, each writing its database under `build/flow/`, and `make
 views` for the hand-off views (LEF, SS and FF Liberty, netlist, SDC of each
 mode). `make signoff` runs every stage to GDS, the views, the project's own
 checks and then the whole sign-off. `build/` should be a link to a folder
@@ -114,58 +117,61 @@ What is closed:
   SRAMs behind wrappers and the project's own macro models. RTL freeze is
   declared (see above).
 - The reference model, the generated cases and the twelve-run testbench.
-  In the whole sign-off run of run 010, lock, design, bench, coverage,
+  In the whole sign-off run of run 012, lock, design, bench, coverage,
   mutants and size pass, and gate-level simulation and equivalence pass
   on the routed netlist. The four-state X check passes and was seen to
   fail on a copy with an unreset output register.
-- Constraints for `func` and `scan` and the crossings list: sdc,
-  constrained, exceptions and crossings pass on the routed layout.
-- Floorplan, grid, scan swap and stitching (12 chains, none ending on a
-  synchronizer first stage), placement, the floorplan check.
-- The clock tree with SRAM clock pins hung on the register tree, cloned
-  clock gates and the heap SRAM scheduled 90 ps early. Sign-off's clocks
-  check passes, clock-pin slew at TT included.
-- Global routing without overflow and detailed routing with no violation
-  and no antenna violation. Sign-off's placement, macros, grid, routing,
-  antenna, parasitics, corners, power and LVS checks pass on run 010.
+- Constraints for `func` and `scan`: sdc, constrained and exceptions pass
+  on the routed layout. Crossings pass with the three Gray-pointer top
+  bits that synthesis now keeps under their binary names listed
+  (`--only crossings` after run 012; the recorded run failed on them).
+- Floorplan, scan swap and stitching (12 chains, none ending on a
+  synchronizer first stage), placement, the floorplan check, and a tie
+  cell for every TIEHI load.
+- The supply grid: static IR drop 2.21% on VDD and 2.25% on VSS against
+  3% (run 012), with M6 every 5.4 um, M7 pins every 10.8 um and macro
+  straps every 1.08 um.
+- Global routing without overflow, detailed routing with no violation and
+  no antenna violation, and an ECO stage that repairs slew, setup and hold
+  on the extracted routed layout and routes the block again. DRC passes
+  in the windows drawn, since the router keeps its vias off the clock
+  gates' pin cuts. Placement, macros, grid, routing, parasitics, corners,
+  power and LVS pass (run 012).
+- Hold at every corner in both modes (run 012).
 - GDS, and the hand-off views (`make views`: LEF, SS and FF Liberty each
   from a session of its own, netlist, SDC of each mode), written from the
-  final database of run 010.
+  final database of run 012.
 - The project's own checks on the final layout: the four-state X check,
-  hold buffers 2.85%, SLVT 0%, scan shift through all 12 chains, the
-  offset hand-off table. runs/signoff.csv holds the figures of run 010.
+  hold buffers 3.41%, SLVT 0%, scan shift through all 12 chains, the
+  offset hand-off table. runs/signoff.csv holds the figures of run 012.
 
 What is open, each with its figure in `signoff/pending`:
 
-- The ECO stage: on the routed layout it repaired slew, setup and hold,
-  and then its detailed routing reported unreached pins on 24,401 nets
-  and stopped with a segmentation fault (run 010). The cause is not yet
-  known. The final layout of run 010 was made without it, by copying the
-  routed database into the ECO stage's place by hand, so `make signoff`
-  from a clean checkout stops at the ECO stage.
-- Timing on the routed layout without ECO: SS setup -33.8 ps, FF hold
-  -28.9 ps, TT hold -10.6 ps, and 1,903 slew misses. The worst slew
-  (3.1 ns) is one TIEHI cell that drives the 16 set and data pins of the
-  five reset synchronizers across the die; the flow needs a tie fanout
-  repair. Most other misses are scan-enable and test-enable pins.
-- IR drop: 7.2% on VDD and 6.4% on VSS against 3%, worst at the stream
-  state SRAM, with each rail fed only at 12 pin shapes on M7.
-- DRC: three V1.S.2 via corner-spacing markers in the windows drawn.
-- The RTL comparison of the routed netlist: 13 outputs, 10,866 register
-  next states and 11 macro inputs differ in the random cycles, and 493 RTL
-  registers found no partner, although the two of them looked at stand in
-  the netlist under their RTL names. Gate-level simulation and equivalence pass on the same
-  netlist. Not yet analysed.
-- Clock targets: clk_core insertion 391.2 ps and skew 116.5 ps on the
-  final layout against 350 ps and 80 ps. A reworked upper tree reached
-  364.8 ps and 96.9 ps on the same placement (run 011) but left FF hold
-  19.9 ps short and is not yet in the flow. Every tree so far misses both.
-- The planned 48,000 instances: the function needs 102,713 cells after
-  synthesis at the lowest accepted NUM_CHANNELS (run 001). The plan is
-  corrected to the measured size; nothing was cut or added. The locked
+- Setup at SS: -52.8 ps on 62 endpoints after the ECO stage (run 012).
+  Its repair reached +6.2 ps on the old routes, and the full new route
+  that follows moved it by about 59 ps, the worst on clock-gate enables.
+  The threshold-swap stage added afterwards reached -41.7 ps on the same
+  database without touching the wires and has not yet run in a full pass.
+- Slew: 612 pins at SS, most of them test-enable pins of clock gates, where
+  one buffer drives over a hundred pins across the transmit ingress gates
+  and their clones. The flow needs a fanout bound on those nets before
+  routing.
+- The RTL comparison: four RTL registers have no partner, the three low
+  bits of u_rx_parser.cfg_sum, which nothing reads, and f_seq_word[24],
+  which is loaded with a constant and has no reset. Synthesis removes
+  them, and 23 next states and one SRAM input are undecided or differ
+  through them. Synthesis must keep them, or they must be listed for the
+  random runs.
+- Clock targets: clk_core insertion 401.7 ps and skew 126.9 ps on the
+  final layout of run 012 against 350 ps and 80 ps. The tree stage of
+  commit 75b6c45 reached 340.4 ps and 62.4 ps at the tree on run 012's
+  placement (run 013) and has not yet been routed.
+- The planned 48,000 instances: the function needs 103,165 cells after
+  synthesis at the lowest accepted NUM_CHANNELS (runs 001, 012). The plan
+  is corrected to the measured size; nothing was cut or added. The locked
   limits call 96,000 cells a ceiling, which the netlist exceeds, while the
   size check (1.5 times) passes.
-- Four mutants survive in the all-module draw and two in the control draw
-  (the verification plan gives why each is hard to reach).
+- Surviving mutants in the all-module and control draws (the verification
+  plan gives why each is hard to reach).
 - CI takes about an hour on this machine (most of it placement and the
   mutant check), over the 20 minutes aimed at.
