@@ -4,7 +4,10 @@ Run 012: second pass to the GDS
 
 The layout was rebuilt from synthesis with the flow at commit e93aeeb,
 which changes five things against run 010. Stages ran at 8 threads,
-detailed routing and the ECO stage at 12.
+detailed routing and the ECO stage at 12. The keep-out script joined the
+routing stage's input list while the run was at global routing, so that
+stage's content stamp was written by hand afterwards, from the same files
+that the stage had read.
 
 1. Changes
 ==========
