@@ -174,6 +174,13 @@ Of the four unpaired RTL registers, u_rx_parser.cfg_sum[2:0] are never
 read (cfg_sum is only compared with TAG_MAX_SHARE, 8), and
 f_seq_word[24] is always loaded with 1 and has no reset. Synthesis
 removes all four. Nothing else of run 010's 10,866 differences is left.
+Listed under ``[[retimed]]`` after the run, the four stopped ``signoff run
+--only rtl`` with an error, because the random cycles never changed the
+SRAM input behind them (u_rx_seq_mem wd_in[24])::
+
+  error run: nothing behind [[retimed]] changed in the random cycles (u_rx.u_rx_parser.u_rx_seq_mem.u_macro/wd_in[24])
+
+The listing was not kept. Synthesis has to keep the four registers.
 
 The project's own checks ran on the final database and its SPEF:
 
@@ -199,4 +206,4 @@ exceptions, constrained, sdc) and scripts/check_floorplan.tcl passed.
 Setup and slew stay open. The next pass takes the swap stage and the tree
 of run 013, and needs a fanout bound on the test-enable nets before
 routing, so that the ECO has less to repair. The four unpaired registers
-need keeping in synthesis or a listing for the random runs.
+need keeping in synthesis.

@@ -160,8 +160,10 @@ What is open, each with its figure in `signoff/pending`:
   bits of u_rx_parser.cfg_sum, which nothing reads, and f_seq_word[24],
   which is loaded with a constant and has no reset. Synthesis removes
   them, and 23 next states and one SRAM input are undecided or differ
-  through them. Synthesis must keep them, or they must be listed for the
-  random runs.
+  through them. Listed for the random runs under `[[retimed]]`, they
+  stopped the check with an error, because the random cycles never
+  changed the SRAM input behind them (`--only rtl` after run 012), so
+  synthesis must keep them.
 - Clock targets: clk_core insertion 401.7 ps and skew 126.9 ps on the
   final layout of run 012 against 350 ps and 80 ps. The tree stage of
   commit 75b6c45 reached 340.4 ps and 62.4 ps at the tree on run 012's
