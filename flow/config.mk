@@ -19,9 +19,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 # ------------------------------------------------------------------------------
 # Corner and threshold voltages
 # ------------------------------------------------------------------------------
-# The first flavour named gives the flops, taps and clock buffers.
+# The first flavour named gives the flops, taps and clock buffers. SLVT is
+# loaded so that its cells are in the database, but synthesis and every
+# stage up to routing bar it (flow.mk, setup.tcl): only the setup repair of
+# the ECO and threshold-swap stages may use it, against the bridge
+# requirements' bound of 32% of cells.
 export CORNER                 = WC
-export ASAP7_USE_VT           = LVT RVT
+export ASAP7_USE_VT           = LVT RVT SLVT
 
 # ------------------------------------------------------------------------------
 # Mapping

@@ -18,7 +18,7 @@ FLOW_CONSTRAINTS := $(wildcard $(FLOW_ROOT)/constraints/*.sdc $(FLOW_ROOT)/const
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command
 # line. DFFHQx4 is barred because it has no scan twin. The SDC is not a
 # prerequisite here: synthesis takes only the core period from config.mk.
-FLOW_DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+FLOW_DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
 FLOW_RESULTS     := $(FLOW_BUILD)/orfs/results/asap7/acf_bridge/base
 FLOW_ORFS        := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                     DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
@@ -115,9 +115,11 @@ FLOW_PLATFORM    := $(FLOW_HOME)/platforms/asap7
 FLOW_LEFS        := $(FLOW_BUILD)/klayout_tech.lef \
                     $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                     $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                    $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
                     $(foreach macro,fakeram_256x128 fakeregfile_64x64 fakeram7_64x28 fakeregfile_32x46,$(FLOW_PLATFORM)/lef/$(macro).lef)
 FLOW_GDS_CELLS   := $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
-                    $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
+                    $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds \
+                    $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 $(FLOW_BUILD)/klayout.lyt: $(FLOW_PLATFORM)/KLayout/asap7.lyt
 	cp $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FLOW_BUILD)/klayout_tech.lef

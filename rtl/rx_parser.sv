@@ -494,7 +494,7 @@ module rx_parser (
   logic [5:0]  f_stream;
   logic [7:0]  f_seq;
   logic [23:0] f_key;
-  logic [27:0] f_seq_word;
+  logic [26:0] f_seq_word;   // sequence word less its seen bit, which every write sets
   logic [27:0] seq_rdata;
   logic        f_update;
   logic        f_accept;
@@ -533,7 +533,7 @@ module rx_parser (
 
   always_ff @(posedge clk) begin
     if (f_state == F_MODIFY) begin
-      f_seq_word <= {seq_rdata[27:25], 1'b1, seq_gaps_next, f_seq + 8'd1};
+      f_seq_word <= {seq_rdata[27:25], seq_gaps_next, f_seq + 8'd1};
     end
   end
 
@@ -630,7 +630,7 @@ module rx_parser (
   logic [31:0] cfg_wdata_q;
   logic        cfg_enabled;
   logic [31:0] cfg_counts;
-  logic [6:0]  cfg_sum;
+  logic        cfg_share_full;   // enabled tags already at TAG_MAX_SHARE
   logic        lookup_active;
   logic        seq_free;
   logic        cfg_id_read_go;
@@ -671,10 +671,10 @@ module rx_parser (
       end
     end
     if (c_step == C_EN_SUM) begin
-      cfg_sum <= ({3'd0, cfg_counts[3:0]}   + {3'd0, cfg_counts[7:4]})
-               + ({3'd0, cfg_counts[11:8]}  + {3'd0, cfg_counts[15:12]})
-               + ({3'd0, cfg_counts[19:16]} + {3'd0, cfg_counts[23:20]})
-               + ({3'd0, cfg_counts[27:24]} + {3'd0, cfg_counts[31:28]});
+      cfg_share_full <= (({3'd0, cfg_counts[3:0]}   + {3'd0, cfg_counts[7:4]})
+                       + ({3'd0, cfg_counts[11:8]}  + {3'd0, cfg_counts[15:12]})
+                       + ({3'd0, cfg_counts[19:16]} + {3'd0, cfg_counts[23:20]})
+                       + ({3'd0, cfg_counts[27:24]} + {3'd0, cfg_counts[31:28]})) >= 7'(TAG_MAX_SHARE);
     end
   end
 
@@ -782,7 +782,7 @@ module rx_parser (
           c_step <= C_EN_CHECK;
         end
         C_EN_CHECK: begin
-          if (cfg_sum >= 7'(TAG_MAX_SHARE)) begin
+          if (cfg_share_full) begin
             cfg_done  <= 1'b1;
             cfg_error <= 1'b1;
             c_step    <= C_IDLE;
@@ -834,7 +834,7 @@ module rx_parser (
   assign seq_enable = sweep_active || (f_state == F_READ) || (f_state == F_WRITE) || cfg_seq_go;
   assign seq_write  = sweep_active || (f_state == F_WRITE) || (cfg_seq_go && cfg_seq_clear);
   assign seq_addr   = sweep_active ? sweep_index : (((f_state == F_READ) || (f_state == F_WRITE)) ? f_stream : cfg_index);
-  assign seq_wdata  = (f_state == F_WRITE) ? f_seq_word : 28'd0;
+  assign seq_wdata  = (f_state == F_WRITE) ? {f_seq_word[26:24], 1'b1, f_seq_word[23:0]} : 28'd0;
 
   sram_64x28 u_rx_seq_mem (
     .clk    (clk),

@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 96000                       # ceiling: twice the planned 48,000 instances
+cells = 96000                       # size setting: twice the first planned 48,000 instances; synthesis may reach 1.5 times it
 
 [limits]
 ir_drop_pct = 3                     # static drop per rail
@@ -142,3 +142,13 @@ max    = 8
 [[goal]]
 figure = "bench_max_heap_op_cycles"         # longest heap insert or pop, read from the status register
 max    = 8
+
+# ------------------------------------------------------------------------------
+# Outline at RTL freeze
+# ------------------------------------------------------------------------------
+# 17,478 um2 of standard cells after the scan swap and 7,680 um2 of macros at
+# 56% starting utilization give a 3:2 core of 259.6 um x 173.1 um; with the
+# 2.16 um core margin on each side the die is 263.9 um x 177.4 um.
+[[goal]]
+figure = "die_area_um2"
+max    = 46820

@@ -168,7 +168,7 @@ foreach gate $gates {
   puts $gate_report [format "%-64s %5d %6.1f %6d  %s" [$gate getName] [llength $points] $span \
     [expr {[llength $groups] - 1}] [lsort -unique $masters]]
 }
-puts $gate_report [format "%d gates, %d split, %d clones" [llength $gates] $split_count $clone_count]
+puts $gate_report [format "%d gates, %d split, %d clones, %d SE pins added to the test nets" [llength $gates] $split_count $clone_count $clone_count]
 close $gate_report
 
 # Legalisation
@@ -740,14 +740,15 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 # Repair at both corners
 # ------------------------------------------------------------------------------
-# Hold repair may use the HB delay cells, which give about 2.4 times the
-# delay per area of BUFx2; the platform's bar on *xp* cells is lifted for
-# them alone.
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+# Gate clones take their SE pins from the original gate's test net, which
+# adds loads beyond the fanout bound; electrical repair frees the test nets
+# again to split them.
+repair_design_with_test_nets -slew_margin 10 -cap_margin 10
+# Setup lost 26 ps (run 010) and 34 ps (run 012) from this stage's
+# estimate to the global routes, and the extraction of the routed layout
+# then read within 1 ps of the global routes. The margin covers that step.
+repair_timing -setup -setup_margin 35 -repair_tns 100
+repair_hold -hold_margin 10 -max_buffer_percent 20
 
 detailed_placement
 check_placement -verbose

@@ -62,12 +62,11 @@ if {[tcl::mathfunc::min {*}$worst] >= 0.0 && $electrical == 0} {
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+repair_design_with_test_nets -slew_margin 20 -cap_margin 10
+repair_setup_with_slvt -setup_margin 20 -repair_tns 100
+repair_hold -hold_margin 10 -max_buffer_percent 5
 detailed_placement
 global_connect
 global_route -end_incremental

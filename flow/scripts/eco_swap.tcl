@@ -34,12 +34,12 @@ slack_table "Repaired layout, extracted"
 # ------------------------------------------------------------------------------
 # The full new route of the ECO stage moves setup by tens of ps (-26.3 to
 # -52.8 ps at SS on run 012), so setup gets a last pass here that only
-# swaps RVT cells for their LVT twins. The twins share every pin and
-# obstruction shape, so the wires stay as they are.
+# swaps cells for their faster twins (RVT to LVT, LVT to SLVT). The twins
+# share every pin and obstruction shape, so the wires stay as they are.
 # Without an incremental round open, the global router's callback on a
 # cell swap crashes the session (addDirtyNet, signal 11).
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_last_gasp -repair_tns 100
+repair_setup_with_slvt -setup_margin 5 -sequence vt_swap -skip_last_gasp -repair_tns 100
 
 slack_table "After threshold swaps, same parasitics"
 write_db $build/5_4_swap.odb

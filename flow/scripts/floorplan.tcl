@@ -29,28 +29,30 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
-# Cells and macros fill 56% of a 3:2 core, long side east-west. Taps, the
-# clock tree and repair add 7 to 10 points by the end of routing.
-set utilization 0.56
-set aspect      1.5
+# The outline is frozen with the RTL and taken as given, so that a repair
+# or an RTL change cannot move it. It was sized once from the netlist of
+# run 012: standard cells and macros at 56% of a 3:2 core, long side
+# east-west, rounded to the steps below.
+#
+# The SRAM pins are 24 nm squares on the M4 track pitch (48 nm) counted from
+# the macro's origin, so a macro must stand on that pitch. The core height
+# is a whole number of 2.16 um (8 rows, 45 M4 tracks), which keeps the
+# macros that are flush with the north edge on it, and its width a whole
+# number of sites.
 set row_height  0.270
 set site_width  0.054
 set margin      2.160
-
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-# The SRAM pins are 24 nm squares on the M4 track pitch (48 nm) counted from
-# the macro's origin, so a macro must stand on that pitch. The height is a
-# whole number of 2.16 um (8 rows, 45 M4 tracks), which keeps the macros that
-# are flush with the north edge on it. It is rounded to the nearest step, as
-# rounding up lost 1.2 points of the starting utilization (run 009).
 set m4_pitch    0.048
 set core_step   2.160
-set core_height [expr {round(sqrt($core_area / $aspect) / $core_step) * $core_step}]
-set core_width  [expr {ceil($aspect * $core_height / $site_width) * $site_width}]
+set core_height [expr {80 * $core_step}]
+set core_width  [expr {4801 * $site_width}]
+set core_area   [expr {$core_width * $core_height}]
 set core_left   $margin
 set core_bottom $margin
 set core_right  [expr {$margin + $core_width}]
 set core_top    [expr {$margin + $core_height}]
+puts [format "floorplan: frozen core %.3f x %.3f um, starting utilization %.1f%%" \
+  $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 [expr {$core_right + $margin}] [expr {$core_top + $margin}]] \

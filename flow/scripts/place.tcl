@@ -9,19 +9,16 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
-# Both sign-off modes hold scan_en and test_mode by case analysis, which
-# hides them from port buffering and electrical repair. They are freed for
-# those steps, so that the enable trees are built, and held again before
-# timing repair, so that no setup path is chased that no mode times. Shift
-# paths into SI are timed with the enable held, so hold repair sees them.
+# Port buffers and electrical repair see scan_en and test_mode free (see
+# setup.tcl). Shift paths into SI are timed with the enable held, so hold
+# repair sees them.
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
-
 buffer_ports -inputs -outputs
-estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
-
 set_case_analysis 0 $test_ports
+estimate_parasitics -placement
+repair_design_with_test_nets -slew_margin 10 -cap_margin 10
+
 repair_timing -setup -setup_margin 20 -repair_tns 100
 
 # ------------------------------------------------------------------------------

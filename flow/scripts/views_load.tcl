@@ -14,7 +14,7 @@ define_corners {*}$corners
 
 foreach corner $corners {
   set tag [string toupper $corner]
-  foreach vt {LVT RVT} {
+  foreach vt {LVT RVT SLVT} {
     foreach group {AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SIMPLE_211120.lib.gz SEQ_220123.lib} {
       lassign [split $group _] kind version
       read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}_${tag}_nldm_$version
