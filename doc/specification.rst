@@ -252,13 +252,17 @@ written while the other is sent and the port sends back to back.
 5.1 Outline
 -----------
 
-The outline is a 3:2 rectangle, long side east-west, at 56% starting
-utilization of cells and macros over the core. The core is sized from the
-measured standard-cell area after the scan swap, so scan flip-flops count.
-Its height is rounded to a whole number of 2.16 um (eight rows and 45 M4
-tracks), so that every SRAM stands on the M4 track pitch, and its width to
-the placement site. A margin of 2.16 um surrounds the core. The following
-table gives the figures of the frozen RTL (run 012), which fix the outline.
+The outline is a 3:2 rectangle, long side east-west, sized once at RTL
+freeze for 56% starting utilization of cells and macros over the core,
+from the measured standard-cell area after the scan swap. Its height is a
+whole number of 2.16 um (eight rows and 45 M4 tracks), so that every SRAM
+stands on the M4 track pitch, and its width a whole number of placement
+sites. A margin of 2.16 um surrounds the core. The outline is frozen with
+the RTL: the floorplan takes the core and die below as given, and a
+repair or an RTL change under freeze never moves them. The die area is
+46,684 um2, within the outline goal of the locked limits (46,820 um2). The
+following table gives the figures of the frozen RTL (run 012), which fixed
+the outline.
 
 ============================== ===========================================
 Figure                         Value

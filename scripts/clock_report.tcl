@@ -1,5 +1,5 @@
 # ==============================================================================
-# clock_report.tcl : insertion delay, skew and scheduled offsets at SS
+# clock_report.tcl : insertion delay, skew and scheduled offsets
 # ==============================================================================
 
 set insertion_limit 350.0
@@ -21,9 +21,18 @@ proc setting {name default} {
 
 set odb     [setting ODB ""]
 set spef    [setting SPEF ""]
-set sdc     [setting SDC constraints/acf_bridge_func.sdc]
+set mode    [setting MODE func]
+set corner  [setting CORNER SS]
+set sdc     [setting SDC constraints/acf_bridge_$mode.sdc]
 set offsets [setting OFFSETS constraints/clock_offsets.csv]
-set out     [setting OUT build/checks/clock]
+set out     [setting OUT build/checks/clock_${mode}_$corner]
+
+if {$mode ni {func scan}} {
+  give_up "MODE is '$mode', not func or scan"
+}
+if {$corner ni {SS FF}} {
+  give_up "CORNER is '$corner', not SS or FF"
+}
 
 foreach file [list $odb $sdc $offsets] {
   if {$file eq "" || ![file readable $file]} {
@@ -36,14 +45,14 @@ if {$spef ne "" && ![file readable $spef]} {
 file mkdir $out
 
 # ------------------------------------------------------------------------------
-# Slow corner libraries
+# Libraries of the corner
 # ------------------------------------------------------------------------------
 # Standard cells are read first, so that the session keeps their ps and fF.
 set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {LVT RVT SLVT} {
   foreach group {AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SIMPLE_211120.lib.gz SEQ_220123.lib} {
     lassign [split $group _] kind version
-    read_liberty $nldm/asap7sc7p5t_${kind}_${vt}_SS_nldm_$version
+    read_liberty $nldm/asap7sc7p5t_${kind}_${vt}_${corner}_nldm_$version
   }
 }
 foreach macro {fakeram_256x128 fakeregfile_64x64 fakeram7_64x28 fakeregfile_32x46} {
@@ -186,9 +195,17 @@ foreach instance [dict keys $offset_of] {
 # ------------------------------------------------------------------------------
 # Insertion delay and skew
 # ------------------------------------------------------------------------------
-# Insertion and skew describe the tree, so they are read at nominal SS,
-# without the 5% derates that would widen every spread by a tenth.
+# Insertion and skew describe the tree, so they are read at the nominal
+# corner, without the 5% derates that would widen every spread by a tenth.
 unset_timing_derate
+
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so
+# in the scan mode, where test_mode and scan_en both hold the gates' test
+# enable at 1, the gated registers read no arrival. Both holds are lifted
+# for the latencies alone, which do not depend on them.
+if {$mode eq "scan"} {
+  unset_case_analysis [get_ports {test_mode scan_en}]
+}
 
 set latency_of [dict create]
 foreach pin [dict keys $sink_domain] {
@@ -264,7 +281,7 @@ foreach domain $domains {
 # Domain table
 # ------------------------------------------------------------------------------
 puts "database    $odb"
-puts "constraints $sdc, mode func, SS 0.63 V 100 C"
+puts "constraints $sdc, mode $mode, corner $corner"
 puts "parasitics  $parasitics"
 puts "offsets     $offsets ([dict size $offset_of] listed)"
 puts ""
@@ -280,8 +297,8 @@ close $handle
 puts ""
 foreach row $rows {
   lassign $row domain sinks scheduled latest earliest skew
-  puts [format "FIGURE clock_insertion_ps_%s %.1f" $domain $latest]
-  puts [format "FIGURE clock_skew_ps_%s %.1f" $domain $skew]
+  puts [format "FIGURE clock_insertion_ps_%s_%s_%s %.1f" $mode $corner $domain $latest]
+  puts [format "FIGURE clock_skew_ps_%s_%s_%s %.1f" $mode $corner $domain $skew]
 }
 
 # ------------------------------------------------------------------------------
@@ -297,7 +314,7 @@ proc shown {value} {
 set handle [open $out/clock_offsets_handoff.csv w]
 puts $handle "instance,clock,offset_ps,latency_ps,setup_slack_ps,hold_slack_ps,reason"
 puts ""
-puts "Scheduled offsets (slack at SS with derates)"
+puts "Scheduled offsets (slack at $corner with derates)"
 puts [format "%-48s %-9s %9s %10s %9s %9s  %s" instance clock "offset" "latency" "setup" "hold" reason]
 if {[dict size $offset_of] == 0} {
   puts "  none scheduled"

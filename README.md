@@ -59,15 +59,19 @@ measured figure and the run that measured it.
 
 ## RTL freeze
 
-The RTL is frozen as of commit 45391fa (rtl/, sram/ and design.json, unchanged
-since). None of the layout runs called for an RTL change, and coverage is
-above the 90% limits and runs in CI. A later RTL change needs a reason from
-a report, a review finding or a failing test. Synthesis changed in run 012
-(register arrays mapped word by word, no FSM re-encoding), which left the
-area as it was. The outline that 56% starting utilization gives with the
-frozen RTL is given in section 5.1 of the design specification: 17,477.9 um2
-of standard cells after the scan swap and 7,680.5 um2 of macros on a core of
-259.25 um x 172.80 um and a die of 263.57 um x 177.12 um (run 012).
+The RTL was frozen at commit 45391fa (rtl/, sram/ and design.json). One
+change has been made under the freeze, at commit 4df4d90, for the rtl item
+of the run 012 sign-off: the receive parser kept two registers that serve
+no function, which synthesis removes and the RTL comparison then cannot
+pair. The tag-share sum `cfg_sum` (7 bits, of which only the comparison
+with TAG_MAX_SHARE was read) is replaced by the one-bit result of that
+comparison, `cfg_share_full`, and the sequence word `f_seq_word` loses its
+seen bit, which every write sets, so the write data takes a constant 1
+there. The function is unchanged, and the testbench passes as before
+(`make bench`). The outline was fixed at the freeze and is taken as given
+by the floorplan (section 5.1 of the design specification): 17,477.9 um2
+of standard cells after the scan swap and 7,680.5 um2 of macros on a core
+of 259.25 um x 172.80 um and a die of 263.57 um x 177.12 um (run 012).
 
 ## Documents
 
