@@ -83,6 +83,9 @@ Command                      Meaning
 ``due``                      presentation time of a queued frame
 ``frame``                    expected transmit frame, with message indices and offsets
 ``seq``, ``amsg``            expected ACF messages of a stream checked message by message
+``omsg``                     an ACF message of such a stream that the bridge may drop
+``taken``                    ``TX_ACCEPTED`` and ``TX_DROPPED`` against the ``omsg`` items
+                             that no frame carried
 ``w``, ``r``                 register write and read with expected response or value
 ``re``, ``ra``               access expecting ERROR, read expecting one of two values
 ``sum``                      sum of counters within a range
@@ -94,6 +97,7 @@ Command                      Meaning
 ``hubcut``                   a hub level dropped at an event
 ``gptp``, ``jump``, ``rate`` gPTP time set, moved in one cycle, or its rate
 ``hold``                     hub grants no credit on a channel
+``grant``                    hub grants a set number of credits on a held channel
 ``ready``                    tready pattern of a transmit port: high, held low, toggling,
                              random, or slow (each word taken a cycle late, the last
                              word of a frame held 5 cycles)
@@ -167,7 +171,8 @@ Run                                             Content                         
                                                 bad ACF messages, sequence gaps and wrap,
                                                 48 frames of 24 to 128 bytes with the lengths
                                                 of the two ports out of step, checked through
-                                                RX_SEQ
+                                                RX_SEQ, long frames of port 1 written while
+                                                release reads hit the same bank
 ``+test=lookup``                                64 IDs with 8 on one tag, frames on all 64 fill   R2
                                                 the 128 slots and one more finds none, a ninth
                                                 ID refused then accepted, duplicate IDs,
@@ -177,7 +182,9 @@ Run                                             Content                         
 ``+test=egress``                                one channel without credit for 10 ms of gPTP      R6
                                                 time while all others release, messages of every
                                                 channel queued back to back, with every queue
-                                                filled while held and then with credit
+                                                filled while held and then with credit, full
+                                                queues of 1, 4 and 5-word messages given exactly
+                                                their words of credit
 ``+test=window``                                window edges at +/-W and one ns beyond, keys      R7, R15,
                                                 across wraps of bit 23, 24 and 32 and over the    S4
                                                 whole window, all channels stalled past the
@@ -206,7 +213,9 @@ Run                                             Content                         
                                                 starts at every quadlet of a 16-byte row,
                                                 distinct ``TRANSIT`` on all 32 streams with
                                                 frames and read-back, enable and disable around
-                                                open frames
+                                                open frames, timeouts closed with gPTP time held
+                                                at exactly the deadline, a stream enabled while
+                                                its channel sends back to back
 ``+test=resets``                                each reset alone in mid-traffic, rst_core_n with  S1, S5
                                                 tx0 in mid-frame and with slow tx1 in mid-frame,
                                                 rst_tx_n while tx1 holds a last word, all five
@@ -277,76 +286,116 @@ reset``.
 
 The following table gives the result and the wall time of each run in the
 sign-off bench (``signoff run signoff/acf_bridge.toml --only
-lock,design,bench``, Verilator 5.046, one thread). The runs take about 27 s
+lock,design,bench``, Verilator 5.046, one thread). The runs take about 26 s
 together, within the 40 s budget, so no run was scaled down from its case
-file. The egress run keeps the full 10 ms hold because gPTP time runs at
-1,024 ns per core cycle there.
+file. The times were taken while a layout run shared the machine. The egress
+run keeps the full 10 ms hold because gPTP time runs at 1,024 ns per core
+cycle there.
 
 =============================================== ======== ========
 Run                                             Result   Time (s)
 =============================================== ======== ========
-``+test=workload``                              pass     2.5
-``+test=latency``                               pass     0.8
-``+test=frames``                                pass     1.5
-``+test=lookup``                                pass     2.2
-``+test=egress``                                pass     1.1
-``+test=window``                                pass     3.1
-``+test=ahb_resets``                            pass     0.4
-``+test=links``                                 pass     1.5
-``+test=transmit``                              pass     3.8
-``+test=resets``                                pass     2.6
-``+test=reset_min +verilator+rand+reset+2``     pass     2.9
-``+test=reset_sweep``                           pass     4.1
+``+test=workload``                              pass     4.2
+``+test=latency``                               pass     0.7
+``+test=frames``                                pass     3.5
+``+test=lookup``                                pass     1.7
+``+test=egress``                                pass     0.8
+``+test=window``                                pass     2.5
+``+test=ahb_resets``                            pass     0.3
+``+test=links``                                 pass     1.1
+``+test=transmit``                              pass     4.2
+``+test=resets``                                pass     2.8
+``+test=reset_min +verilator+rand+reset+2``     pass     1.9
+``+test=reset_sweep``                           pass     2.6
 =============================================== ======== ========
 
 The workload figures are ``rx_line_rate_pct 100``, ``tx_line_rate_pct
 100``, ``release_latency_cycles 6`` and ``heap_op_cycles 8``.
 
-The sign-off mutant check (``signoff run signoff/acf_bridge.toml -j 6
---only mutants``, 671 s) gives the following scores, before and after the
-cases that answer the survivors of the first check.
+7.1 Mutants
+-----------
+
+The sign-off mutant check (``signoff run signoff/acf_bridge.toml -j 3
+--only mutants``) drew the same 30 and 20 mutants after the receive parser
+lost its unused registers. The following table gives the scores before and
+after the cases that answer its survivors.
 
 ================== ========== ========== ==========
 Draw               Limit      Before     After
 ================== ========== ========== ==========
-all modules        26 of 30   25         26
-control logic      14 of 20   17         18
+all modules        26 of 30   26         29
+control logic      14 of 20   18         20
 ================== ========== ========== ==========
 
-The misaligned addresses in the lookup run catch the stuck ``ahb_haddr[0]``
-of the alignment check, and ``rst_tx_n`` while tx1 holds a last word
-catches the stuck ``tx_tready`` of the port 1 sent-last logic. The
-following survivors remain. Each was also run alone against the run aimed
-at it, with the same result.
+Mutant 25 (an address bit of the sequence memory inverted at every access)
+is set aside by the check itself and redrawn. The following table gives each
+survivor of the first check and the case that now catches it. Each mutant
+was run alone against its case, and each case was also seen to fail on a
+copy of the RTL with the same fault.
 
-========= ========================================= ============================
-Mutant    Change                                    Why no run reaches it
-========= ========================================= ============================
-1         clock of the ``TRANSIT`` register of      a write lands half a cycle
-          transmit stream 22 inverted               early with the same data,
-                                                    and a frame reads the
-                                                    register many cycles later
-2, 29     a bit of the head tag of the egress       ``msg_out_channel`` was
-          queues of channels 7 and 3                identical to the design's in
-                                                    every cycle of the egress
-                                                    run, valid or not
-9         the +1 of a byte-offset difference in     every quadlet start in a row
-          the transmit packer                       and merges across rows give
-                                                    the same frames
-105       transmit stream enable written while a    enables, disables and
-          command is waiting                        refused writes with traffic
-                                                    after each give the same
-                                                    drops and frames
-107       receive port context select of the        interleaved short and long
-          parser                                    frames give the same
-                                                    messages and ``RX_SEQ``
-========= ========================================= ============================
+========= ========================================= ===============================
+Mutant    Change                                    Caught by
+========= ========================================= ===============================
+2, 29     bit 1 (forced high) or bit 2 (inverted)   ``exact_credit`` in the egress
+          of the word count that an egress queue    run: each queue holds messages
+          of channel 7 or 3 takes for its next      of 1, 4 and 5 words and gets
+          head after a pop                          exactly their words of credit,
+                                                    so an inflated count leaves
+                                                    messages behind
+9         the +1 of the low byte of ``TRANSIT``     ``timeout_at_deadline`` in the
+          less ``TIMEOUT`` in the transmit packer,  transmit run: gPTP time is held
+          which closes a timeout one ns late        at exactly the capture time plus
+                                                    ``TIMEOUT``, and the frame must
+                                                    still close
+105       a transmit stream enable written in       ``enable_under_load`` in the
+          every cycle but the one in which the      transmit run: a message taken
+          packer takes the command                  before the enable command is
+                                                    then lost, so ``TX_ACCEPTED``
+                                                    exceeds the messages sent by one
+107       the receive parser holds odd words        ``bank_pressure`` in the frames
+          instead of even ones while the port's     run: an even word taken while
+          previous row waits for a bank             the previous row waits replaces
+                                                    that row, and a hub message
+                                                    differs
+1         clock of the ``TRANSIT`` register of      equivalent, see below
+          transmit stream 22 inverted
+========= ========================================= ===============================
+
+Mutant 1 cannot be told from the design by any input. The inverted clock
+opens the gate's latch while ``clk_core`` is high and raises the gated clock
+at the falling edge, so the register loads in the middle of the cycle in
+which its enable is high instead of at its end. The enable is high only in
+reset, where both load 0, and in the one cycle of an accepted
+``TX_TRANSIT`` write, across which ``cfg_wdata`` does not change. The two
+registers therefore differ only at the rising edge that ends the write
+cycle, and only two flops sample the register there. The register response
+of a write is 0. The packer copies the ``TRANSIT`` of the stream of the
+operation in its R stage, and uses the copy only for the presentation time
+of an accepted message and the timeout check of an open frame. A
+``TX_TRANSIT`` write is accepted only while the stream is disabled, and no
+enable command can start before the write has been answered. A message of
+the stream in R at that edge is therefore dropped, and a disabled stream has
+no open frame: the disable command closes it, every later message is
+dropped, and a core reset clears the open flags.
+
+The bank-pressure case relies on timing. With the present RTL it reaches a
+row write that waits for a bank while the next even word of the port is
+ready, past the first row, in two of its six rounds (seen with a monitor
+outside the bench). An RTL change to the release reads or the row writes can
+move these points, so the case should then be checked against mutant 107
+again.
 
 8. Not Covered
 ==============
 
 The following are not checked by the bench.
 
+* The receive line rate is measured on the workload's mix of lengths. Runs
+  outside the bench showed ``rx1_tready`` falling, which section 2.2 of the
+  interface specification does not allow, when both ports receive 24-byte
+  frames that are due on arrival while 100 frames are queued, and
+  ``rx0_tready`` falling when gPTP time steps back with 60 frames queued
+  while both ports receive. No run contains these loads.
 * Only one frame reaches ``OVERDUE``, and the stalled-egress case checks
   that the count stays at zero while release goes on into full queues.
 * A frame that is already being released when gPTP time steps is not

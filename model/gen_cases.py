@@ -764,9 +764,39 @@ def case_frames():
     script.until(script.last_time + 500)
     script.drain()
 
+    bank_pressure(script, rx_ids)
     final_checks(script, range(8))
     script.block("end")
     return script
+
+
+def bank_pressure(script, rx_ids, rounds=((3, 0), (3, 8), (1, 0), (2, 0), (0, 0), (3, 16))):
+    """Frame writes of port 1 against release reads of the same bank. A
+    frame at the front of the queue is read again after every release of a
+    past-due short frame of port 0, so its bank is read in bursts while the
+    long frames of port 1 are written."""
+    rng = script.rng
+    for number, (fillers, payload) in enumerate(rounds):
+        script.case("bank_pressure_%d" % number)
+        script.sync()
+        far = script.now + 5000
+        specs = [frame_spec(script, 0, 2, rx_ids[2], b"", time=far + index, free=True)
+                 for index in range(1 + fillers)]
+        script.rx_frames(specs)
+        script.rxwait()
+        specs = []
+        for index in range(40):
+            acf = make_acf(rng, ACF_LIN, 8 + rng.randrange(24), payload).to_bytes() if payload else b""
+            specs.append(frame_spec(script, 0, 0, rx_ids[0], acf, time=script.now - 100000 + index,
+                                    free=True, no_deadline=True))
+        for index in range(8):
+            acf = make_acf(rng, ACF_LIN, rng.randrange(script.channels), 88).to_bytes()
+            specs.append(frame_spec(script, 1, 1, rx_ids[1], acf, time=far + 2000 + 400 * index,
+                                    free=True))
+        script.rx_frames(specs)
+        script.rxwait()
+        script.until(far + 2000 + 400 * 8 + 500)
+        script.drain()
 
 
 # -----------------------------------------------------------------------------
@@ -965,6 +995,7 @@ def case_egress():
     script.model.hold(held, False)
     script.drain()
     channel_tags(script, rx_ids)
+    exact_credit(script, rx_ids)
     final_checks(script, range(8))
     script.block("end")
     return script
@@ -1000,6 +1031,36 @@ def channel_tags(script, rx_ids):
             script.drops()
             hold_all(script, False)
         script.drain()
+
+
+def exact_credit(script, rx_ids):
+    """Full queues on every channel, then exactly as many credits as words.
+    Messages of 1, 4 and 5 words follow each other in each queue, so the
+    word count of every head after the first is taken from the queue."""
+    rng = script.rng
+    script.case("exact_credit")
+    hold_all(script, True)
+    script.sync()
+    plan = []
+    for channel in range(script.channels):
+        first = [make_acf(rng, rng.choice([ACF_CAN, ACF_LIN]), channel, 0) for _ in range(5)]
+        second = [make_acf(rng, ACF_LIN, channel, size) for size in (24, 32, 0, 0)]
+        plan.append(first + second)
+    specs = []
+    for number in range(2 * script.channels):
+        port = number % 2
+        stream = port + 2 * ((number // 2) % 4)
+        channel = number // 2
+        messages = plan[channel][:5] if number % 2 == 0 else plan[channel][5:]
+        acf = b"".join(message.to_bytes() for message in messages)
+        specs.append(frame_spec(script, port, stream, rx_ids[stream], acf, spacing=20))
+    script.rx_frames(specs)
+    script.until(script.last_time + 500)
+    for channel in range(script.channels):
+        words = sum(len(hub_words(message)) for message in plan[channel])
+        script.emit("grant", channel, words)
+    script.drain(4000)
+    hold_all(script, False)
 
 
 # -----------------------------------------------------------------------------
@@ -1549,6 +1610,9 @@ def case_transmit(sweep_step=2):
 
     script.counters(["TX_ACCEPTED", "TX_DROPPED", "TX0_FRAMES", "TX1_FRAMES", "TX_TIMEOUTS",
                      "TX_FLUSHED"])
+    timeout_at_deadline(script)
+    enable_under_load(script)
+    script.block("balance")
     script.block("end")
     return script
 
@@ -1632,6 +1696,76 @@ def enables_in_flight(script, timeout):
     script.msgidle()
     script.timeouts(timeout)
     script.drain()
+
+
+def timeout_at_deadline(script):
+    """gPTP time is held still at exactly the capture time plus TIMEOUT, so
+    the frame must close by its timeout without time moving on."""
+    rng = script.rng
+    script.case("timeout_at_deadline")
+    stream = 13
+    channel = 2
+    ctrl = script.model.tx_ctrl[stream]
+    if ctrl >> 31:
+        script.w(tx_addr(stream, 3), ctrl & 0x01FFFFFF)
+    script.timeouts(ctrl & 0xFFFFFF)
+    script.drain()
+    script.map_channel(channel, stream)
+    port = (ctrl >> 24) & 1
+    for transit, timeout in ((0, 0), (1000, 1000), (rng.getrandbits(32), 1000)):
+        script.w(tx_addr(stream, 3), script.model.tx_ctrl[stream] & 0x01FFFFFF)
+        script.w(tx_addr(stream, 2), transit)
+        script.w(tx_addr(stream, 3), (1 << 31) | (port << 24) | timeout)
+        script.set_rate(0)
+        script.hub(channel, make_acf(rng, ACF_CAN, 0, 8))
+        script.model.timeout_all()
+        script.frames()
+        script.msgidle()
+        if timeout:
+            script.jump(timeout)
+        script.drain(3000)
+        script.set_rate(1)
+
+
+def enable_under_load(script, flood=60, after=10):
+    """A stream enabled while its channel sends one-word messages back to
+    back. Which message is the first one taken is free, so the stream is
+    checked message by message and every message left out must be counted
+    as dropped."""
+    rng = script.rng
+    script.case("enable_under_load")
+    stream = 9
+    channel = 1
+    ctrl = script.model.tx_ctrl[stream]
+    if ctrl >> 31:
+        script.w(tx_addr(stream, 3), ctrl & 0x01FFFFFF)
+    script.timeouts(ctrl & 0xFFFFFF)
+    script.drain()
+    script.map_channel(channel, stream)
+    script.emit("seq", stream, 0, hex16(script.model.tx_id[stream]))
+    port = (ctrl >> 24) & 1
+    transit = script.model.tx_transit[stream]
+    for number in range(flood + after):
+        if number == flood:
+            script.w(tx_addr(stream, 3), ctrl | 0x80000000)
+        acf = make_acf(rng, rng.choice([ACF_CAN, ACF_LIN]), 0, 0)
+        words = script.junk_lanes(acf, hub_words(acf))
+        index = script.next_message
+        script.next_message += 1
+        script.emit("msg", channel, 0, len(words), "%02x" % words[-1][1],
+                    hex_words(word for word, _ in words))
+        data = acf_from_hub(words)
+        script.emit("omsg" if number < flood else "amsg", stream, port, hex8(transit), index,
+                    len(data), hex_words(words_of(data)))
+        script.model.count("TX_ACCEPTED")
+    script.msgidle()
+    script.set_rate(1024)
+    script.until(script.now + (ctrl & 0xFFFFFF) + 300 * 1024)
+    script.set_rate(1)
+    script.drain()
+    script.emit("seq", stream, -1, hex16(0))
+    script.emit("taken", script.model.counters[COUNTER["TX_ACCEPTED"]],
+                script.model.counters[COUNTER["TX_DROPPED"]])
 
 
 # -----------------------------------------------------------------------------

@@ -789,10 +789,11 @@ module acf_bridge_tb;
         item.words[index] = read_hex();
       end
       frame_scoreboard::expect_frame(stream, item);
-    end else if (op == "amsg") begin
+    end else if (op == "amsg" || op == "omsg") begin
       acf_item_t item;
       int stream;
       item = '0;
+      item.optional = op == "omsg";
       stream = read_int();
       item.port = 1'(read_int());
       item.transit = 32'(read_hex());
@@ -883,6 +884,10 @@ module acf_bridge_tb;
       int held = read_int();
       held_mask[channel] = 1'(held);
       u_hub.set_hold(channel, 1'(held));
+    end else if (op == "grant") begin
+      int channel = read_int();
+      held_mask[channel] = 1'b0;
+      u_hub.grant(channel, read_int());
     end else if (op == "ready") begin
       int port = read_int();
       int mode = read_int();
@@ -916,6 +921,19 @@ module acf_bridge_tb;
           $error("status: port %0d stalled bit never became %0d in case %s", port, state, case_name);
         end
       end while (int'(counter_value[10 + port]) != state);
+    end else if (op == "taken") begin
+      logic [31:0] accepted, dropped;
+      int all_taken = read_int();
+      int none_taken = read_int();
+      read_counter(13, accepted);
+      read_counter(14, dropped);
+      $display("tx: %0d optional messages left out of the frames", frame_scoreboard::skipped);
+      if (int'(accepted[15:0]) != all_taken - frame_scoreboard::skipped ||
+          int'(dropped[15:0]) != none_taken + frame_scoreboard::skipped) begin
+        $error("tx: TX_ACCEPTED %0d and TX_DROPPED %0d, but %0d optional messages are missing from the frames, so %0d and %0d were expected in case %s",
+               accepted[15:0], dropped[15:0], frame_scoreboard::skipped,
+               all_taken - frame_scoreboard::skipped, none_taken + frame_scoreboard::skipped, case_name);
+      end
     end else if (op == "balance") begin
       logic [31:0] frames0, frames1, stalled, flushed;
       int seen;

@@ -57,6 +57,7 @@ package acf_tb_pkg;
   // Expected ACF message of a stream checked message by message
   // ---------------------------------------------------------------------------
   typedef struct packed {
+    logic               optional;
     logic               port;
     logic [31:0]        transit;
     logic [31:0]        msg_index;

@@ -15,6 +15,7 @@ package frame_scoreboard;
   logic [63:0]    sent_time [int];
   int             received [int];
   int             frames_seen = 0;
+  int             skipped = 0;
 
   function automatic void init();
     for (int stream = 0; stream < TX_STREAMS; stream++) begin
@@ -28,6 +29,7 @@ package frame_scoreboard;
     sent_time.delete();
     received.delete();
     frames_seen = 0;
+    skipped = 0;
   endfunction
 
   function automatic void expect_frame(input int stream, input frame_item_t item);
@@ -40,6 +42,10 @@ package frame_scoreboard;
 
   function automatic void set_message_mode(input int stream, input int seq, input logic [63:0] id);
     if (seq < 0) begin
+      while (messages[stream].size() != 0 && messages[stream][0].optional) begin
+        void'(messages[stream].pop_front());
+        skipped++;
+      end
       if (messages[stream].size() != 0) begin
         $error("tx: stream %0d still expects %0d ACF messages", stream, messages[stream].size());
       end
@@ -172,6 +178,20 @@ package frame_scoreboard;
   // ---------------------------------------------------------------------------
   // Frames checked message by message
   // ---------------------------------------------------------------------------
+  function automatic bit same_acf(input acf_item_t item, input int offset, input int nbytes,
+                                  input logic [15:0][63:0] words);
+    if (offset + int'(item.nbytes) > nbytes) begin
+      return 0;
+    end
+    for (int index = 0; index < int'(item.nbytes); index++) begin
+      if ((index < 4 || index >= 12) &&
+          frame_byte(words, offset + index) != item.words[index / 8][8 * (index % 8) +: 8]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
   function automatic void check_messages(input int port, input int stream, input int nbytes,
                                          input logic [15:0][63:0] words, input logic [63:0] now);
     int offset = 24;
@@ -199,6 +219,13 @@ package frame_scoreboard;
       if (messages[stream].size() == 0) begin
         $error("tx%0d: stream %0d frame carries more messages than were sent", port, stream);
         return;
+      end
+      // A message that the bridge may drop is passed over when the frame
+      // does not carry it. Only the front of the list may be passed over.
+      while (messages[stream].size() > 1 && messages[stream][0].optional &&
+             !same_acf(messages[stream][0], offset, nbytes, words)) begin
+        void'(messages[stream].pop_front());
+        skipped++;
       end
       item = messages[stream].pop_front();
       if (int'(item.port) != port) begin
@@ -264,7 +291,9 @@ package frame_scoreboard;
           count++;
         end
       end
-      count += messages[stream].size();
+      foreach (messages[stream][index]) begin
+        count += int'(!messages[stream][index].optional);
+      end
     end
     return count;
   endfunction

@@ -64,6 +64,7 @@ module hub_model
   // ---------------------------------------------------------------------------
   int                 outstanding [NUM_CHANNELS];
   bit                 held [NUM_CHANNELS];
+  int                 granted [NUM_CHANNELS];
   int                 cap = 32;
   bit                 out_level = 1'b1;
   int                 out_down_cycles = 0;
@@ -93,6 +94,7 @@ module hub_model
     for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
       outstanding[channel] = 0;
       held[channel] = 0;
+      granted[channel] = 0;
     end
   end
 
@@ -115,6 +117,11 @@ module hub_model
 
   function automatic void set_hold(input int channel, input bit value);
     held[channel] = value;
+  endfunction
+
+  // Credits given one per cycle on a held channel, and no more
+  function automatic void grant(input int channel, input int count);
+    granted[channel] += count;
   endfunction
 
   // Applied at the next falling edge with the other outputs
@@ -217,6 +224,7 @@ module hub_model
       out_busy = 0;
       for (int index = 0; index < NUM_CHANNELS; index++) begin
         outstanding[index] = 0;
+        granted[index] = 0;
       end
     end
 
@@ -281,9 +289,12 @@ module hub_model
 
     // Credits, one word per channel and cycle up to the cap
     for (int index = 0; index < NUM_CHANNELS; index++) begin
-      if (out_level && out_bridge_up && !held[index] && outstanding[index] < cap) begin
+      if (out_level && out_bridge_up && (!held[index] || granted[index] > 0) && outstanding[index] < cap) begin
         credit_next[index] = 1'b1;
         outstanding[index]++;
+        if (held[index]) begin
+          granted[index]--;
+        end
       end else begin
         credit_next[index] = 1'b0;
       end
