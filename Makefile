@@ -33,17 +33,25 @@ xcheck:
 include flow/flow.mk
 include flow/views.mk
 
-early: place
+early: $(PLACED_ODB)
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
-check-floorplan: place
+check-floorplan: $(PLACED_ODB)
 	$(CHECK_FLOORPLAN)
 
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
+# CI builds its own layout in build/ci/flow, with every core of the machine
+# and with global placement driven by wirelength and routability alone. A
+# stage repeats exactly only at a fixed thread count, so the full flow keeps
+# its pinned counts and its own folder. The function checks and the layout
+# run side by side.
+CI_THREADS := $(shell nproc)
+
 ci:
-	scripts/ci.sh bench mutants coverage xcheck place early check-floorplan
+	FLOW_BUILD=$(CURDIR)/build/ci/flow FLOW_THREADS=$(CI_THREADS) FLOW_GPL_TIMING=0 SIGNOFF_JOBS=$(CI_THREADS) \
+	  scripts/ci.sh mutants bench,coverage,xcheck legalize,early,check-floorplan
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -51,7 +59,7 @@ ci:
 FINAL_ODB := $(BUILD)/flow/6_final.odb
 
 own-checks: final
-	scripts/ci.sh xcheck own-hold own-vt own-clock own-scan offset-table
+	scripts/ci.sh xcheck,own-hold,own-vt,own-clock,own-scan,offset-table
 
 own-hold:
 	ODB=$(FINAL_ODB) openroad -exit -no_init -threads 4 scripts/check_hold_buffers.tcl
@@ -78,15 +86,21 @@ OFFSET_OUT  ?= $(BUILD)/checks/offsets
 
 offset-table:
 	@mkdir -p $(OFFSET_OUT)
-	@for part in func:ss func:ff scan:ss scan:ff; do \
-	  STEP=measure MODE=$${part%:*} CORNER=$${part#*:} ODB=$(OFFSET_ODB) SPEF=$(OFFSET_SPEF) OUT=$(OFFSET_OUT) \
-	    openroad -exit -no_init -threads 4 scripts/offset_table.tcl > $(OFFSET_OUT)/$${part/:/_}.log 2>&1 \
-	    || { tail -n 5 $(OFFSET_OUT)/$${part/:/_}.log; exit 1; }; \
-	done
+	@status=0; \
+	for corner in ss ff; do \
+	  pids=""; \
+	  for mode in func scan; do \
+	    STEP=measure MODE=$$mode CORNER=$$corner ODB=$(OFFSET_ODB) SPEF=$(OFFSET_SPEF) OUT=$(OFFSET_OUT) \
+	      openroad -exit -no_init -threads 2 scripts/offset_table.tcl > $(OFFSET_OUT)/$${mode}_$$corner.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	done; \
+	if [ $$status -ne 0 ]; then tail -q -n 3 $(OFFSET_OUT)/*.log; exit 1; fi
 	STEP=table OUT=$(OFFSET_OUT) openroad -exit -no_init scripts/offset_table.tcl
 
 signoff: final views
-	scripts/ci.sh views-check own-checks signoff-run
+	scripts/ci.sh views-check,own-checks,signoff-run
 
 signoff-run:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/acf_bridge

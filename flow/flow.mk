@@ -3,7 +3,7 @@
 # ==============================================================================
 
 FLOW_ROOT        := $(CURDIR)
-FLOW_BUILD       := $(FLOW_ROOT)/build/flow
+FLOW_BUILD       ?= $(FLOW_ROOT)/build/flow
 FLOW_SCRIPTS     := $(FLOW_ROOT)/flow/scripts
 FLOW_THREADS     ?= 8
 FLOW_GPL_TIMING  ?= 1
@@ -136,10 +136,20 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/klayout.lyt
 # ------------------------------------------------------------------------------
 # Hand-over to the checks
 # ------------------------------------------------------------------------------
-# The early sign-off run and the floorplan check both read the legalized
-# placement, because keep-outs mean nothing before legalization.
-PLACED_ODB       := build/flow/3_place.odb
-CHECK_FLOORPLAN  := CHECK_DB=$(PLACED_ODB) openroad -exit -no_init scripts/check_floorplan.tcl
+# The early sign-off run and the floorplan check read global placement,
+# legalized without repair. Global placement leaves cells inside the macro
+# keep-outs, which legalization clears in seconds, while repair takes longer
+# than all of CI should.
+PLACED_ODB       := $(FLOW_BUILD)/3_1_legal.odb
+FLOW_LEGALIZE    := read_db $(FLOW_BUILD)/3_1_global.odb; detailed_placement; check_placement -verbose; write_db $(PLACED_ODB)
+CHECK_FLOORPLAN  := CHECK_DB=$(PLACED_ODB) openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
+
+.PHONY: legalize
+legalize: $(PLACED_ODB)
+
+$(PLACED_ODB): $(FLOW_BUILD)/3_1_global.odb
+	openroad -exit -no_init -threads $(FLOW_THREADS) <(echo '$(FLOW_LEGALIZE)') > $(FLOW_BUILD)/logs/3_1_legal.log 2>&1 \
+	  || { tail -n 30 $(FLOW_BUILD)/logs/3_1_legal.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Layout picture

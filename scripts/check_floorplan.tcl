@@ -43,6 +43,8 @@ proc um {value} {
 # ------------------------------------------------------------------------------
 set start_utilization 0.56
 set aspect            1.5
+set frozen_width      259.254
+set frozen_height     172.800
 set halo              1.08
 set min_channel       17.0
 set chains            12
@@ -81,14 +83,9 @@ proc read_text {path} {
   return $text
 }
 
-set floorplan_text [read_text flow/scripts/floorplan.tcl]
-if {![regexp {set utilization\s+([0-9.]+)} $floorplan_text -> value] || $value != $start_utilization} {
-  fail "flow/scripts/floorplan.tcl does not start at utilization $start_utilization"
-} else {
-  pass "floorplan starts at utilization $start_utilization"
-}
-if {![regexp {set aspect\s+([0-9.]+)} $floorplan_text -> value] || $value != $aspect} {
-  fail "flow/scripts/floorplan.tcl does not set the 3:2 aspect"
+if {![regexp {figure\s*=\s*"die_area_um2"\s*\n\s*max\s*=\s*([0-9.]+)} $limits_text -> die_area_limit]} {
+  fail "signoff/acf_bridge.limits.toml gives no die_area_um2 goal"
+  finish
 }
 
 set layer_settings 0
@@ -119,8 +116,18 @@ set core_height [expr {$core_top - $core_bottom}]
 
 if {abs($core_width / $core_height - $aspect) > 0.01} {
   fail [format "core is %.2f x %.2f um, not 3:2 with the long side east-west" $core_width $core_height]
+} elseif {abs($core_width - $frozen_width) > $edge_tolerance || abs($core_height - $frozen_height) > $edge_tolerance} {
+  fail [format "core is %.3f x %.3f um, not the frozen %.3f x %.3f um" $core_width $core_height $frozen_width $frozen_height]
 } else {
-  pass [format "core %.2f x %.2f um" $core_width $core_height]
+  pass [format "core %.2f x %.2f um, the frozen outline" $core_width $core_height]
+}
+
+set die      [$block getDieArea]
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+if {$die_area > $die_area_limit} {
+  fail [format "die area %.0f um2, over %.0f um2" $die_area $die_area_limit]
+} else {
+  pass [format "die area %.0f um2 (at most %.0f um2)" $die_area $die_area_limit]
 }
 
 set area 0.0

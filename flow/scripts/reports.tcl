@@ -54,10 +54,19 @@ close $summary
 # ------------------------------------------------------------------------------
 # A global route that may overflow gives the estimate; its guides are not
 # kept, and the database was written before it.
+# The estimate routes the ideal clock nets as signals, and in run 014 its
+# congestion passes stopped with GRT-0229 (an edge usage of 65535). A
+# stopped estimate is written into the report as such, and the stage goes
+# on, since its database is already written.
 if {[info exists congestion_estimate] && $congestion_estimate} {
   set_global_routing_layer_adjustment M2-M7 0.25
-  global_route -allow_congestion -congestion_iterations 30 -verbose \
-    -congestion_report_file $build/reports/${stage}_congestion.rpt
+  if {[catch {global_route -allow_congestion -congestion_iterations 30 -verbose \
+                -congestion_report_file $build/reports/${stage}_congestion.rpt} message]} {
+    set handle [open $build/reports/${stage}_congestion.rpt a]
+    puts $handle "congestion estimate stopped: $message"
+    close $handle
+    puts "reports: congestion estimate stopped: $message"
+  }
 }
 
 # ------------------------------------------------------------------------------

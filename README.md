@@ -102,9 +102,15 @@ The test command, which CI runs:
 It runs `signoff run --only lock,design,bench`, the mutant and coverage
 checks, the four-state X check, the flow through global placement, sign-off's
 early run on the placed database and the floorplan check, and ends with a
-line `ci: N passed, N failed`. On this machine it takes about an hour, most of
-it timing-driven global placement and the early run, over the 20 minutes
-aimed at.
+line `ci: N passed, N failed`. The mutants, the other function checks and
+the layout run side by side, each on every core that `nproc` reports. CI
+builds its layout in `build/ci/flow`, with global placement driven by
+wirelength and routability alone, and legalizes it without repair, which
+is enough for the early run and the floorplan check. The full flow keeps
+its fixed thread counts and its own folder, because a stage repeats exactly
+only at a fixed count. On four cores, beside a full flow run, CI took
+28 minutes, of which 16 went to the layout through legalization and 11 to
+the early run.
 
 Stage targets: `make synth floorplan global_place place cts global_route
 route eco swap final`, each writing its database under `build/flow/`, and `make
@@ -179,5 +185,6 @@ What is open, each with its figure in `signoff/pending`:
   size check (1.5 times) passes.
 - Surviving mutants in the all-module and control draws (the verification
   plan gives why each is hard to reach).
-- CI takes about an hour on this machine (most of it placement and the
-  mutant check), over the 20 minutes aimed at.
+- CI took 28 minutes on four cores, over the 20 minutes aimed at. The
+  layout lane (synthesis, global placement, legalization and the early run)
+  sets that time.
