@@ -19,8 +19,8 @@ Script                     Figure                         Limit
 ========================== ============================== ======================================
 check_hold_buffers.tcl     ``hold_buffer_area_pct``       under 8% of standard-cell area
 check_vt_share.tcl         ``slvt_cell_pct``              at most 32% of standard cells
-clock_report.tcl           ``clock_insertion_ps_CLOCK``   350 ps per domain, offsets included
-                           ``clock_skew_ps_CLOCK``        80 ps, apart from scheduled offsets
+clock_report.tcl           ``clock_insertion_ps_M_C_K``   350 ps per domain, offsets included
+                           ``clock_skew_ps_M_C_K``        80 ps, apart from scheduled offsets
                            offset of each listed sink     150 ps at most
 scan_shift.sh              every chain of ``scan_in``     exact length and polarity
 ========================== ============================== ======================================
@@ -41,7 +41,7 @@ checks read their inputs from the environment.
 
    ODB=build/flow/4_cts.odb openroad -exit -no_init -threads 4 scripts/check_hold_buffers.tcl
    ODB=build/flow/4_cts.odb openroad -exit -no_init -threads 4 scripts/check_vt_share.tcl
-   ODB=build/flow/4_cts.odb [SPEF=FILE] [OFFSETS=FILE] [OUT=DIR] \
+   ODB=build/flow/4_cts.odb [SPEF=FILE] [MODE=func|scan] [CORNER=SS|FF] [OFFSETS=FILE] [OUT=DIR] \
      openroad -exit -no_init -threads 4 scripts/clock_report.tcl
    [OUT=DIR] scripts/scan_shift.sh build/flow/4_cts.odb build/flow/reports/scan_chains.rpt
 
@@ -71,9 +71,16 @@ section 3. A cell without one of these suffixes stops the check.
 5.1 Measurement
 ---------------
 
-The session reads the SS Liberty of LVT, RVT and SLVT cells and the four
-macro views, the database, and ``constraints/acf_bridge_func.sdc`` with
-``::clock_tree_built`` set, and propagates every clock. Parasitics come from
+The clock targets hold in both modes at both corners, and ``make
+own-clock`` runs the script four times (``MODE`` func or scan, ``CORNER`` SS
+or FF). Each figure is named by mode, corner and clock (``M_C_K``). The
+session reads the corner's Liberty of LVT, RVT and SLVT cells and the four
+macro views, the database, and the mode's SDC with ``::clock_tree_built``
+set, and propagates every clock. In the scan mode ``test_mode`` and
+``scan_en`` hold the test enable of every clock gate at 1, and OpenSTA then
+passes no clock edge through the gate, so both holds are lifted before the
+latencies are read. The offset slacks are read before that, with the
+mode's constraints as written. Parasitics come from
 a SPEF when ``SPEF`` is set. Otherwise they are estimated from placement,
 with clock wires at the M5 resistance as in the flow.
 
@@ -99,9 +106,9 @@ first path report asks for an offset.
 ------------------
 
 The script writes ``clock_domains.csv`` and ``clock_offsets_handoff.csv``
-under ``OUT`` (default ``build/checks/clock``) and prints both. The hand-off
+under ``OUT`` (default ``build/checks/clock_MODE_CORNER``) and prints both. The hand-off
 table holds every scheduled offset with its clock, offset, measured latency,
-the worst setup and hold slack at SS of the paths launched or captured at
+the worst setup and hold slack at the corner of the paths launched or captured at
 that instance (derates included), and the reason.
 
 6. Scan shift
@@ -188,6 +195,8 @@ SLVT share          two cells in five swapped to ``_SL``       ``FIGURE slvt_cel
 clock report        heap macro listed at -180 ps               ``FAIL offset of u_heap_ctrl.u_heap_mem.u_macro is -180 ps, over 150.0 ps`` (1)
 scan shift          chain 5 flop 601 fed from flop 600's input ``chain  5  length  1233  FAIL pattern appears after 1232 shifts`` (1)
 scan shift          chain 9 flop 501 scan input left open      ``chain  9  length  1128  FAIL broken: no delay matches the pattern`` (1)
+floorplan           run 009 placement, 262.44 x 174.96 um core ``FAIL: core is 262.440 x 174.960 um, not the frozen 259.254 x 172.800 um``, ``FAIL: die area 47825 um2, over 46820 um2``
+clock report        ``MODE=test``                              ``cannot measure: MODE is 'test', not func or scan`` (2)
 =================== ========================================== ===================================================================
 
 The damaged scan netlist also failed the trace, with two continuations
@@ -198,7 +207,6 @@ built yet.
 9. Not checked
 ==============
 
-Insertion and skew are measured at SS only, and hold slack in the hand-off
-table is the SS figure. Hold at FF is judged by the sign-off command. No
-SPEF has been read yet, because no routed database exists. The scan
-simulation uses zero-delay models and checks shift only, not capture.
+The scan simulation uses zero-delay models and checks shift only, not
+capture. Latencies in the scan mode are read with the test holds lifted,
+as 5.1 explains.
