@@ -3,107 +3,480 @@ ACF Stream Bridge Integration Notes
 ===================================
 
 The bridge is delivered as one hardened block, ``acf_bridge``, placed flat
-with its nine SRAMs inside. This document gives what the chip needs to
-know to place, clock, reset and time it. Ports and registers are in the
-interface specification.
+with its nine SRAMs inside. It is built in ASAP7 for 900 MHz at SS 0.63 V
+100 C, timed at SS and FF in two modes (``func`` and ``scan``), routes its
+signals on M1 to M7 and offers its supply pins on M7. Ports and registers
+are given in the interface specification, and the structure behind them in
+the design specification.
 
-1. Views
+The block is not signed off. Every figure below names the run that
+measured it. Run 012 is the last layout that went through the whole flow
+and sign-off, so its figures stand until the next full run replaces them.
+Where the next run gives a figure, its column reads *to fill*.
+
+1. Block
 ========
 
-The following table lists the hand-off views. ``make views`` writes those
-that come from the layout into ``build/flow/views/`` (``views/`` below),
-each in an OpenROAD session of its own, and ``make own-clock`` writes the
-offset table under ``build/``. Nothing below stands for a signed-off block
-until the README says so.
+The following table gives the outline and the main figures of the layout.
 
-=========================== ================================================ ==================
-View                        Source                                           Written by
-=========================== ================================================ ==================
-RTL                         ``rtl/``, ``rtl/lib/``                           committed
-constraints, functional     ``constraints/acf_bridge_func.sdc``              committed
-constraints, scan shift     ``constraints/acf_bridge_scan.sdc``              committed
-macro behavioural models    ``sram/``                                        committed
-GDS                         ``build/flow/6_final.gds``                       ``make final``
-abstract LEF                ``views/acf_bridge.lef``                         ``make views``
-SS and FF Liberty           ``views/acf_bridge_ss.lib``, ``_ff.lib``         ``make views``
-netlist                     ``views/acf_bridge.v``                           ``make views``
-SPEF                        ``build/flow/6_final.spef``                      ``make final``
-SDC per mode, as read       ``views/acf_bridge_func.sdc``, ``_scan.sdc``     ``make views``
-scheduled offsets           ``constraints/clock_offsets.csv``                committed
-offset hand-off table       ``checks/clock/clock_offsets_handoff.csv``       ``make own-clock``
-=========================== ================================================ ==================
+============================== ======================== ==========
+Figure                         Run 012                  Next run
+============================== ======================== ==========
+die                            263.574 um x 177.12 um   fixed
+core                           259.254 um x 172.80 um   fixed
+core margin                    2.16 um on every side    fixed
+macros                         9, 7,680.5 um2           fixed
+placed cells                   113,597                  *to fill*
+utilization after routing      61.4%                    *to fill*
+routing layers                 M1 to M7                 fixed
+setup slack, SS, func          -52.8 ps                 *to fill*
+hold slack, FF, func and scan  +6.4 ps                  *to fill*
+============================== ======================== ==========
 
-Each timing model is written with one corner loaded, because with both
-loaded the fast model takes the slow corner's clock-to-output. The models are
-written from the functional SDC with its input drive left out, because
-``write_timing_model`` counts the driving cell into every arc. The abstract
-blocks M1 to M7 over the whole outline, with the supply straps on M7 as
-pins (0.544 um wide, VDD and VSS each every 10.8 um), so the chip routes
-over the block on M8 and M9 and joins every M7 strap from M8.
+The outline is frozen with the RTL, so the die, the core and the macro
+positions do not move between runs. Pin positions along each edge are
+chosen by the pin placer and can move within their edge segment.
 
-2. Clocks and resets
-====================
+2. Pins
+=======
 
-The five clocks are asynchronous to each other. Each must run while its
-reset is low, because every register but those of the reset synchronizers
-resets synchronously. Each reset must stay low for at least 100 ns, and the
-resets may be asserted and released in any order. The block raises
-``msg_in_bridge_up`` and ``msg_out_bridge_up`` once the core has left reset,
-and the hub must restart each credit link from those levels as the
-interface specification says.
+2.1 Sides and layers
+--------------------
 
-One instance runs on a scheduled clock offset. The chip must leave the
-block's tree as it is, because the offset is built into it.
+Every signal pin is a 0.084 um by 0.024 um shape at the die edge, on M4 on
+the west and east edges and on M5 on the north and south edges. The
+following table gives each group's span along its edge, measured from the
+die's lower left corner, in the order in which the groups meet along the
+edge (south to north on the vertical edges, west to east on the others).
 
-============================================ ========= ==============================================
-Instance                                     Offset    Reason
-============================================ ========= ==============================================
-``u_release.u_heap_ctrl.u_heap_mem.u_macro`` -90 ps    heap sift loop, read data to the heap
-                                                       controller's registers
-============================================ ========= ==============================================
+===== ========================================== ===== ===== ============ ===========
+Edge  Pins                                       Layer Count Span, um     Source
+===== ========================================== ===== ===== ============ ===========
+West  ``rx0_``, ``rx1_``, ``clk_rx0``,            M4    154   73.8-88.5    run 012
+      ``clk_rx1``, ``rst_rx0_n``, ``rst_rx1_n``
+West  ``tx0_``, ``tx1_``, ``clk_tx``,             M4    162   88.6-104.1   run 012
+      ``rst_tx_n``
+East  ``msg_out_``                               M4    90    80.0-88.5    run 012
+East  ``msg_in_``                                M4    83    88.6-96.5    run 012
+North ``ahb_``, ``clk_ahb``, ``rst_ahb_n``        M5    92    123.0-131.7  run 012
+North ``gptp_time``                              M5    64    131.8-137.9  run 012
+South ``clk_core``                               M5    1     123.85       run 012
+South ``rst_core_n``                             M5    1     131.82       run 012
+South ``scan_in``, ``scan_out``, ``scan_en``,     M5    26    162.6-165.0  run 012
+      ``test_mode``
+===== ========================================== ===== ===== ============ ===========
 
-On the final layout of run 012, with extracted parasitics at SS, the
-macro's clock arrives at 236.3 ps, against 401.7 ps at the latest register
-of clk_core, and its paths keep +21.2 ps of setup and +82.0 ps of hold
-(``make own-clock``).
+Within a group the bits are not in index order. The exact position of
+every pin is in the abstract LEF, which the chip must take as the
+reference. The pin spans of the next run are *to fill* from its LEF.
 
-The clock ports take an input driven by ``BUFx4_ASAP7_75t_R`` in the block's
-timing, and the port budgets count from the mean clock arrival at the
-block's registers. The chip's clock tree must meet each port clock at the
-block's pin with the latency that the SDC's budgets assume.
+2.2 Routing over the block
+--------------------------
 
-3. Pins and budgets
-===================
+The abstract blocks M1 to M7 over the whole outline, so the chip routes
+over the block on M8 and M9 only and reaches each pin at the die edge on
+its own layer.
 
-The receive and transmit ports and their clocks and resets are on the west
-edge, the hub ports on the east edge (``msg_in_`` on the north half,
-``msg_out_`` on the south half), AHB and gPTP time on the north edge,
-``clk_core`` and ``rst_core_n`` at the middle of the south edge, and the scan
-and test ports on the south edge east of the frame banks. The following table gives the budgets that the chip
-must meet outside the block.
+3. Port budgets, drivers and loads
+==================================
 
-=========================== ============== =================================
-Ports                       Clock          Delay outside the block
-=========================== ============== =================================
-``rx0_``, ``rx1_``          clk_rx0/1      2.9 ns
-``tx0_``, ``tx1_``          clk_tx         2.9 ns
-``msg_in_``, ``msg_out_``   clk_core       0.5 ns
-``ahb_``                    clk_ahb        2.0 ns
-``gptp_time``               clk_core       0.61 ns (input)
-``scan_``, ``test_mode``    chain clock    40% of the period, 4.0 ns in
-                                           scan shift
-=========================== ============== =================================
+The following table gives the delay that each interface may use outside
+the block, as input and as output delay, in each mode.
 
-Every port that is timed against ``clk_core`` is registered at the pin. The
-transmit ``tready`` inputs and the AHB address-phase inputs feed logic
-before their registers, as the design specification explains.
+=========================== ============== ============= ==============
+Ports                       Clock          ``func``      ``scan``
+=========================== ============== ============= ==============
+``rx0_``, ``rx1_``          clk_rx0, 1     2.9 ns        4.0 ns
+``tx0_``, ``tx1_``          clk_tx         2.9 ns        4.0 ns
+``msg_in_``, ``msg_out_``   clk_core       0.5 ns        4.0 ns
+``ahb_``                    clk_ahb        2.0 ns        4.0 ns
+``gptp_time``               clk_core       0.61 ns       4.0 ns
+``scan_in``, ``scan_out``   chain clock    40% of period 4.0 ns
+``scan_en``, ``test_mode``  clk_core       held at 0     held at 1
+=========================== ============== ============= ==============
 
-4. Test
+Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every output
+as loading 5 fF, in both modes. The minimum input and output delay is 0 ns
+everywhere. Every port on clk_core is registered at the pin. On the slow
+clocks, ``tx0_tready``, ``tx1_tready`` and the AHB address-phase inputs
+feed logic ahead of their registers, as the design specification
+explains.
+
+The budgets count from the mean clock arrival at the block's registers,
+not from the clock pin. A chip that times the block by its Liberty model,
+whose arcs start at the clock pin, must therefore add the block's own
+clock arrival to every port delay: an input delay at the pin is the budget
+plus the late arrival (early for the minimum), and an output delay is the
+budget less the late arrival (early for the minimum). The following table
+gives the arrivals at the register that the budgets refer to, with the 5%
+derates, as the read-back of section 8 used them.
+
+=========== ======================= ======================= ==========
+Clock       SS late / early, ps     FF late / early, ps     Next run
+=========== ======================= ======================= ==========
+clk_core    344.8 / 292.8           217.5 / 184.5           *to fill*
+clk_rx0     160.7 / 137.4           97.3 / 80.8             *to fill*
+clk_rx1     165.4 / 137.5           97.3 / 81.0             *to fill*
+clk_tx      141.5 / 121.2           87.3 / 74.9             *to fill*
+clk_ahb     113.2 / 96.8            68.4 / 58.9             *to fill*
+=========== ======================= ======================= ==========
+
+These are the arrivals of run 012. The chip's clock tree must reach the
+block's clock pins so that its own registers at each interface see the
+clock at the same time as the block's registers, within the skew that its
+own budget allows.
+
+4. Clocks
+=========
+
+4.1 Sources
+-----------
+
+The following table gives the five clocks. Every pair is asynchronous.
+
+=========== ========================= ============ =============== =======
+Clock       Source                    ``func``     Uncertainty     Pin
+                                      period       setup / hold    edge
+=========== ========================= ============ =============== =======
+clk_core    SoC PLL                   1.111 ns     30 / 8 ps       south
+clk_rx0     MAC 0 recovered clock     6.3994 ns    150 / 8 ps      west
+clk_rx1     MAC 1 recovered clock     6.3994 ns    150 / 8 ps      west
+clk_tx      Ethernet reference        6.4 ns       150 / 8 ps      west
+clk_ahb     fabric                    4.0 ns       100 / 8 ps      north
+=========== ========================= ============ =============== =======
+
+The receive clocks are timed at 156.25 MHz plus 100 ppm. In ``scan``
+every clock runs at 10 ns.
+
+4.2 Crossings
+-------------
+
+All crossings are inside the block, and no port is timed against a clock
+other than its own. Single-bit levels cross through two-flop
+synchronizers, receive and transmit data through Gray-pointer FIFOs, and
+AHB accesses to core tables through a four-phase request and acknowledge
+handshake with qualified data. Each crossing path is bounded at 1.0 ns by
+``set_max_delay -ignore_clock_latency`` with its hold check removed. The
+raw reset inputs are bounded in the same way into their synchronizers.
+The chip must not declare clock groups or false paths between these
+clocks on the block, since that would remove the bounds.
+
+4.3 Tree
+--------
+
+The clock trees are built into the block, with every SRAM clock pin hung
+on the register tree, and the chip must not buffer them again. The
+following table gives insertion delay and skew at SS without derates,
+measured by ``scripts/clock_report.tcl``.
+
+=========== ============= ============ ============= ==========
+Clock       Insertion     Skew         Limit         Next run
+=========== ============= ============ ============= ==========
+clk_core    401.7 ps      126.9 ps     350 / 80 ps   *to fill*
+clk_rx0     168.9 ps      20.4 ps      350 / 80 ps   *to fill*
+clk_rx1     173.4 ps      42.0 ps      350 / 80 ps   *to fill*
+clk_tx      138.2 ps      10.8 ps      350 / 80 ps   *to fill*
+clk_ahb     110.0 ps      4.3 ps       350 / 80 ps   *to fill*
+=========== ============= ============ ============= ==========
+
+These are run 012's figures. clk_core misses both limits there (section
+10).
+
+4.4 Scheduled offsets
+---------------------
+
+One clock offset is scheduled, listed in ``constraints/clock_offsets.csv``
+and built into the tree. ``make offset-table`` writes the hand-off table
+(``build/checks/offsets/clock_offset_table.csv``) from the final database
+and its SPEF. For each offset it gives the listed value, the offset as
+built (the instance's mean clock arrival less the mean over its domain's
+registers, in ``func``), and the worst setup and hold slack of the paths
+that the instance launches or captures, at SS and FF in both modes. The
+following table gives run 012's figures.
+
+================================================ ======== ======== ======== ===============
+Instance                                         Listed   Built SS Built FF Next run
+================================================ ======== ======== ======== ===============
+``u_release.u_heap_ctrl.u_heap_mem.u_macro``     -90 ps   -86.1 ps -57.6 ps *to fill*
+================================================ ======== ======== ======== ===============
+
+The following table gives the worst slack of the paths that the heap
+memory launches or captures.
+
+=========== ================== ================== ==========
+Mode        SS setup / hold    FF setup / hold    Next run
+=========== ================== ================== ==========
+``func``    +21.2 / +82.0 ps   +410.3 / +26.8 ps  *to fill*
+``scan``    +8910.2 / +82.0 ps +9299.3 / +26.8 ps *to fill*
+=========== ================== ================== ==========
+
+The offset moves the heap memory's clock early, because its read data
+reach the heap controller's address and carry registers at the end of the
+cycle, while every path into the macro except its own read loop has time
+to spare. Its slacks rest on the typical-only SRAM model (section 9).
+
+5. Resets
+=========
+
+Each domain has its own active-low reset input. Assertion and release are
+both synchronized in the domain, so a domain enters reset at most 4 of its
+clock cycles after its input falls and leaves it at most 4 cycles after
+the input rises. Every clock must run while its reset is low. The resets
+may be asserted and released in any order. The following table gives each
+reset with its minimum length.
+
+=========== =========== ======== ========= ===================================
+Reset       Domain      Edge     Minimum   While low
+=========== =========== ======== ========= ===================================
+rst_core_n  clk_core    south    100 ns    all tables and queues clear, both
+                                           credit links down
+                                           (``msg_in_bridge_up`` and
+                                           ``msg_out_bridge_up`` low)
+rst_rx0_n   clk_rx0     west     100 ns    ``rx0_tready`` low, receive
+                                           buffer 0 flushed
+rst_rx1_n   clk_rx1     west     100 ns    ``rx1_tready`` low, receive
+                                           buffer 1 flushed
+rst_tx_n    clk_tx      west     100 ns    ``tx0_tvalid``, ``tx1_tvalid``
+                                           low, transmit FIFOs flushed
+rst_ahb_n   clk_ahb     north    100 ns    ``ahb_hreadyout`` high, address
+                                           phases ignored
+=========== =========== ======== ========= ===================================
+
+The 100 ns covers the synchronizer stages of the slowest peer domain
+(6.4 ns clocks), the flush handshake of each crossing FIFO, and the peer
+sampling the credit link levels. The hub must restart each credit link
+from the link levels as the interface specification says.
+
+6. Power
+========
+
+6.1 Supply pins and grid
+------------------------
+
+VDD and VSS are each 24 vertical M7 straps, 0.544 um wide and 10.8 um
+apart, running from y = 2.151 um to 174.969 um. The first VSS strap
+starts at x = 3.888 um and the first VDD strap at x = 4.504 um, so each
+pair stands 0.072 um apart. The chip joins every strap from M8. The
+following table gives the block's own grid.
+
+=============================== ============ ============
+Layer                           Width, um    Pitch, um
+=============================== ============ ============
+M1 and M2 rails (followpins)    0.018        row pitch
+M5 straps                       0.120        10.8
+M6 straps                       0.288        5.4
+M7 straps (supply pins)         0.544        10.8
+M5 straps over each SRAM        0.120        1.08
+=============================== ============ ============
+
+6.2 Power and static drop
+-------------------------
+
+The SRAM models carry no power, so each 256x128 macro is taken at 3 mW
+and each other macro at 1 mW, 19 mW for the nine. These are estimates.
+The following table gives the power and the static IR drop measured by
+sign-off on the workload run, with ideal supplies on the 24 M7 pin
+shapes of each rail.
+
+=============================== ======================== ==========
+Figure                          Run 012                  Next run
+=============================== ======================== ==========
+total power, TT, workload       73.3 mW                  *to fill*
+of which clock network          15.0 mW                  *to fill*
+of which leakage                1.3 mW                   *to fill*
+IR drop, VDD                    2.21% (15.5 mV)          *to fill*
+IR drop, VSS                    2.25% (15.7 mV)          *to fill*
+limit per rail                  3%                       3%
+=============================== ======================== ==========
+
+The drops of the block and of the chip grid add, so the chip's own drop
+to the block's M7 pins must stay within what the chip's budget leaves
+after the block's, 0.75% of the supply with run 012's figures if the chip
+holds 3% in all.
+
+7. Test
 =======
 
 Scan shift runs at 100 MHz on every clock with ``scan_en`` and
-``test_mode`` high. The twelve chains run from ``scan_in[i]`` to
-``scan_out[i]``: eight on clk_core and one each on clk_rx0, clk_rx1, clk_tx
-and clk_ahb, so no chain crosses a domain. ASAP7's scan flip-flops have an
-inverting output, so a chain of odd length inverts the shifted data. The
-reset synchronizers' asynchronous flip-flops are on no chain.
+``test_mode`` both high. ``test_mode`` opens every clock gate, whose test
+enable is ``test_mode | scan_en``, and ``scan_en`` selects the scan input
+of every scan flip-flop. In functional operation both must be held low.
+The following table gives the twelve chains, each from ``scan_in[i]`` to
+``scan_out[i]``.
+
+===== =========== ======== ========
+Chain Clock       Flops    Source
+===== =========== ======== ========
+0     clk_ahb     143      run 012
+1, 5  clk_core    3,342    run 012
+2-4,  clk_core    3,343    run 012
+6-8
+9     clk_rx0     684      run 012
+10    clk_rx1     684      run 012
+11    clk_tx      222      run 012
+===== =========== ======== ========
+
+No chain crosses a domain, so no lockup latch is needed. The flip-flops
+of the reset synchronizers are on no chain. ASAP7's scan flip-flops have
+an inverting output, so a chain of odd length (0, 2 to 4 and 6 to 8 above)
+inverts the shifted data. Every chain shifted through on run 012's final
+netlist (``scripts/scan_shift.sh``). The chain lengths of the next run are
+*to fill* from its ``scan_chains.rpt``.
+
+8. Views
+========
+
+8.1 Hand-off set
+----------------
+
+The following table lists the hand-off views. ``make views`` writes those
+that come from the layout into ``build/flow/views/``, each in an OpenROAD
+session of its own on the final database.
+
+=========================== ================================================ ==================
+View                        File                                             Written by
+=========================== ================================================ ==================
+GDS                         ``build/flow/6_final.gds``                       ``make final``
+abstract LEF                ``build/flow/views/acf_bridge.lef``              ``make views``
+SS and FF Liberty           ``build/flow/views/acf_bridge_ss.lib``,          ``make views``
+                            ``acf_bridge_ff.lib``
+netlist                     ``build/flow/views/acf_bridge.v``                ``make views``
+SPEF                        ``build/flow/6_final.spef``                      ``make final``
+SDC per mode, as read       ``build/flow/views/acf_bridge_func.sdc``,        ``make views``
+                            ``acf_bridge_scan.sdc``
+offset hand-off table       ``build/checks/offsets/clock_offset_table.csv``  ``make offset-table``
+constraints by mode         ``constraints/acf_bridge_func.sdc``,             committed
+                            ``acf_bridge_scan.sdc``
+=========================== ================================================ ==================
+
+The netlist leaves out taps, fill and decap. The SDC views are the mode's
+constraints as read on the built tree, so their port budgets name the
+block's reference registers.
+
+8.2 Timing models
+-----------------
+
+Each Liberty model is written by ``write_timing_model`` with one corner
+loaded, because with both loaded the fast model takes the slow corner's
+clock-to-output. It is written from the functional SDC with the input
+drive left out, because the tool counts a driving cell into every arc,
+and with the extracted SPEF. The models therefore cover ``func`` only, and
+scan shift at the chip is timed on the netlist and SPEF.
+
+``write_timing_model`` sets the SDC's derates aside. Its clock-to-output
+arcs are nominal and take the chip's 5% cell derates like any cell. Its
+setup and hold arcs would lose the block's own derates, which no derate at
+the chip can put back, so each is moved by the slack that the derates cost
+at its pin and edge in the same session. The chip must not derate the
+model's check arcs again (``set_timing_derate`` without ``-cell_check``
+leaves them alone). Each model also carries the block's clock insertion
+as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on its clock
+pins.
+
+8.3 Read-back
+-------------
+
+``make views-check``, which ``make signoff`` runs after the views, reads
+the views back and fails on any of the following:
+
+- the abstract LEF or either Liberty model does not load beside the
+  kit's technology, cell and SRAM files, or a pin of one has no partner of
+  the same name and direction in the other,
+- the flat block's port slacks or the context's cannot be read,
+- at any corner, an interface has no timed port, or a port is timed on
+  one side only,
+- at the worst input or output of an interface, or at any of its ports,
+  setup or hold slack through the model differs from the flat block's by
+  more than the bound.
+
+For each corner, the flat block is timed with its SPEF and the functional
+SDC, and a context netlist that instantiates the model with every pin on a
+port of the same name is timed with the same SDC, its port delays moved
+by the reference arrivals of section 3. The report,
+``build/flow/views/check/readback.rpt``, holds one section per corner.
+
+The bound is 8 ps. The model is built from the same extracted delays as
+the flat timing, so what remains at the inputs is what the model cannot
+carry: its check arcs are scalars taken at an ideal input slew, where the
+flat block sees the slew of the BUFx4 driver on the real net. On run 012
+that moves input slacks by up to 7 ps at SS and 5 ps at FF, and a larger
+difference is a fault of the model or of its constraints. The following
+table gives run 012's differences (model less flat, in ps) at each
+interface's worst port, with the largest over all its ports in
+parentheses.
+
+=========== ======= ================ ================ ================ ================
+Interface   Side    SS setup         SS hold          FF setup         FF hold
+=========== ======= ================ ================ ================ ================
+rx0         input   -0.9 (-1.9)      +5.6 (+6.2)      +1.0 (+1.1)      +0.4 (+0.6)
+rx0         output  -7.5 (-7.5)      +20.2 (+20.2)    -5.1 (-5.1)      +12.4 (+12.4)
+rx1         input   -2.0 (-2.8)      +6.9 (+7.0)      +0.9 (+1.0)      +0.7 (+0.7)
+rx1         output  -6.9 (-6.9)      +21.6 (+21.6)    -5.1 (-5.1)      +13.6 (+13.6)
+tx0         input   -2.5 (-2.5)      +5.6 (+5.6)      +0.4 (+0.4)      +0.4 (+0.4)
+tx0         output  -5.4 (-8.9)      +17.9 (+24.5)    -5.3 (-5.9)      +12.2 (+14.8)
+tx1         input   -2.1 (-2.1)      +5.1 (+5.1)      +0.5 (+0.5)      +0.4 (+0.4)
+tx1         output  -5.8 (-9.0)      +18.2 (+24.3)    -5.2 (-5.9)      +12.0 (+15.2)
+msg_in      input   +0.7 (+1.5)      +2.4 (+2.8)      +4.7 (+5.0)      -4.1 (-4.3)
+msg_in      output  -10.6 (-11.2)    +28.5 (+31.2)    -9.1 (-9.7)      +22.0 (+22.4)
+msg_out     input   +0.6 (+0.6)      +2.6 (+2.6)      +4.5 (+4.7)      -3.8 (-4.1)
+msg_out     output  -10.9 (-11.3)    +26.5 (+31.5)    -9.4 (-9.9)      +20.2 (+22.4)
+ahb         input   -0.2 (-0.9)      +3.4 (+4.2)      +0.5 (+0.5)      +0.7 (+1.1)
+ahb         output  -9.9 (-9.9)      +17.5 (+20.1)    -5.0 (-5.0)      +10.4 (+11.0)
+gptp        input   +0.4 (+1.5)      +2.3 (+2.8)      +4.5 (+4.9)      -3.9 (-4.2)
+=========== ======= ================ ================ ================ ================
+
+Every input passes. The outputs do not, so ``make views-check`` fails on
+run 012: the model reads up to 11.3 ps pessimistic for setup and up to
+31.5 ps optimistic for hold at SS. Two causes were seen. The tool builds
+one clock-to-output table per edge from the latest path, so a hold check
+at the chip reads the late arrival of the block's own path in place of
+the early one. And the model's clock pin is a lumped load, so the BUFx4 at
+the clock port drives it 8 to 10 ps faster than it drives the block's
+distributed clock root (clk_core at FF). Until this is closed, hold at the
+bridge's outputs must be taken from flat timing with the netlist and SPEF,
+or the model's output hold slack reduced by 32 ps at SS and 23 ps at FF.
+
+The check was seen to fail on two bad copies of run 012's views, each in
+a folder of its own. With the SS model cut to half its length, the SS
+session stopped at the model (``STA-0164 ... syntax error``), and the
+report had no rows and no verdict for SS. With one setup arc of
+``gptp_time[23]`` in the FF model raised by 20 ps, that port read
+-15.5 ps against the flat block at FF, where the true model reads
++4.5 ps.
+
+9. Figures on typical-only SRAM models
+======================================
+
+The SRAM timing views are typical only, so every figure that rests on
+them is an estimate, with a 10% derate on the SRAM cells at SS and FF.
+These are:
+
+- setup and hold slack on paths into and out of the nine SRAMs, which
+  include the worst setup paths of run 012 and the paths of the scheduled
+  offset (section 4.4),
+- the hold repair around the SRAM inputs and its share of cell area,
+- the SRAM power (section 6.2) and with it the static IR drop, since the
+  models carry no power and the macros are taken at 3 mW and 1 mW,
+- the arcs of the Liberty models only where a port path passes an SRAM,
+  which no port path does, since every port is registered.
+
+10. Open items
+==============
+
+The following table gives what is open for the hand-off, each with its
+figure from run 012. The first five also stand in ``signoff/pending``.
+
+=============================== =================================================== ==========
+Item                            Figure (run 012)                                    Next run
+=============================== =================================================== ==========
+setup at SS, ``func``           -52.8 ps on 62 endpoints, TNS -791.5 ps             *to fill*
+slew                            612 pins over the limit at SS, one capacitance      *to fill*
+clk_core insertion and skew     401.7 ps and 126.9 ps against 350 and 80 ps         *to fill*
+RTL comparison                  four RTL registers without a partner                *to fill*
+cell count                      103,165 after synthesis against the planned 48,000  *to fill*
+Liberty read-back               outputs over 8 ps, hold up to +31.5 ps at SS        *to fill*
+=============================== =================================================== ==========
+
+Hold is met at every corner in both modes, and IR drop, DRC, LVS and the
+crossings pass on run 012. The views of run 012 were built and read back
+on its final database. The views of the next run have not been built.

@@ -35,7 +35,7 @@ $(VIEWS_DIR)/stamps/$(1).sha1: FORCE $(FLOW_SCRIPTS)/$(2).tcl $(3)
 	@$$(call content_stamp,$(FLOW_SCRIPTS)/$(2).tcl $(3))
 
 $(VIEWS_DIR)/$(1): $(VIEWS_DIR)/stamps/$(1).sha1
-	@mkdir -p $(VIEWS_DIR)/logs
+	@mkdir -p $$(@D) $$(dir $(VIEWS_DIR)/logs/$(1))
 	@rm -f $$@
 	@log=$(VIEWS_DIR)/logs/$(1).log; \
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_OUTPUT=$$@ $(4) $(VIEWS_OPENROAD) $(FLOW_SCRIPTS)/$(2).tcl > $$$$log 2>&1 \
@@ -69,3 +69,47 @@ $(foreach corner,ss ff,$(eval $(call views_rule,acf_bridge_$(corner).lib,views_t
 $(foreach mode,func scan,$(eval $(call views_rule,acf_bridge_$(mode).sdc,views_sdc, \
   $(VIEWS_LOAD) $(VIEWS_SPEF_ss) $(VIEWS_SPEF_ff) $(FLOW_ROOT)/constraints/acf_bridge_$(mode).sdc $(VIEWS_CONSTRAINTS), \
   VIEWS_PARASITICS="ss $(VIEWS_SPEF_ss) ff $(VIEWS_SPEF_ff)" VIEWS_SDC=constraints/acf_bridge_$(mode).sdc)))
+
+# ------------------------------------------------------------------------------
+# Read-back
+# ------------------------------------------------------------------------------
+# Each model is read beside the kit's files, with the abstract, and timed in
+# a context netlist under the functional budgets. Its port slacks are held
+# to the flat block's, read with the same SDC and the block's own SPEF, at
+# every port of every interface. The bound covers the model's scalar check
+# arcs, taken at an ideal input slew where the flat block sees the slew of
+# the BUFx4 driver (up to 7 ps at SS on run 012).
+VIEWS_CHECK       := $(VIEWS_DIR)/check
+VIEWS_BOUND_PS    ?= 8.0
+VIEWS_INTERFACES  := rx0 rx1 tx0 tx1 msg_in msg_out ahb gptp
+
+$(foreach corner,ss ff,$(eval $(call views_rule,check/boundary_$(corner).csv,views_boundary, \
+  $(VIEWS_LOAD) $(VIEWS_SPEF_$(corner)) $(FLOW_ROOT)/constraints/acf_bridge_func.sdc $(VIEWS_CONSTRAINTS), \
+  VIEWS_PARASITICS="$(corner) $(VIEWS_SPEF_$(corner))" VIEWS_SDC=constraints/acf_bridge_func.sdc)))
+
+.PHONY: views-check
+views-check: $(VIEWS) $(VIEWS_CHECK)/boundary_ss.csv $(VIEWS_CHECK)/boundary_ff.csv
+	@mkdir -p $(VIEWS_DIR)/logs/check
+	@rm -f $(VIEWS_CHECK)/readback.rpt $(VIEWS_CHECK)/readback_*.rpt
+	@status=0; \
+	for corner in ss ff; do \
+	  log=$(VIEWS_DIR)/logs/check/readback_$$corner.log; \
+	  VIEWS_CORNER=$$corner VIEWS_LEF=$(VIEWS_DIR)/acf_bridge.lef VIEWS_LIBERTY=$(VIEWS_DIR)/acf_bridge_$$corner.lib \
+	  VIEWS_BOUNDARY=$(VIEWS_CHECK)/boundary_$$corner.csv VIEWS_BOUND_PS=$(VIEWS_BOUND_PS) \
+	  VIEWS_SDC=constraints/acf_bridge_func.sdc VIEWS_OUTPUT=$(VIEWS_CHECK)/readback_$$corner.rpt \
+	  $(VIEWS_OPENROAD) $(FLOW_SCRIPTS)/views_context.tcl > $$log 2>&1 \
+	    || { grep -h 'FAIL\|^\[ERROR\|^Error' $$log; status=1; }; \
+	  if grep -q '^\[ERROR' $$log; then grep '^\[ERROR' $$log; status=1; fi; \
+	  cat $(VIEWS_CHECK)/readback_$$corner.rpt >> $(VIEWS_CHECK)/readback.rpt 2>/dev/null; \
+	done; \
+	for corner in ss ff; do \
+	  for interface in $(VIEWS_INTERFACES); do \
+	    grep -q "^$$interface " $(VIEWS_CHECK)/readback_$$corner.rpt 2>/dev/null \
+	      || { echo "views-check: no rows for $$interface at $$corner"; status=1; }; \
+	  done; \
+	  grep -q "^section $$corner PASS" $(VIEWS_CHECK)/readback_$$corner.rpt 2>/dev/null \
+	    || { echo "views-check: section $$corner did not pass"; status=1; }; \
+	done; \
+	cat $(VIEWS_CHECK)/readback.rpt 2>/dev/null; \
+	if [ $$status -ne 0 ]; then echo "views-check: FAIL, see $(VIEWS_CHECK)/readback.rpt"; exit 1; fi; \
+	echo "views-check: PASS"
