@@ -121,12 +121,19 @@ FLOW_GDS_CELLS   := $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
                     $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds \
                     $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-$(FLOW_BUILD)/klayout.lyt: $(FLOW_PLATFORM)/KLayout/asap7.lyt
+# The technology file names the LEFs, so it is written again, and the GDS
+# streamed again, when the list of LEF or GDS files changes. Run 014 lost
+# its 236 SLVT cells from the GDS to a file written before SLVT was added.
+$(FLOW_BUILD)/stamps/klayout.sha1: FORCE
+	@mkdir -p $(dir $@); list=$$(mktemp $@.XXXXXX); echo $(FLOW_LEFS) $(FLOW_GDS_CELLS) > $$list; \
+	if [ -f $@ ] && cmp -s $$list $@; then rm $$list; else mv $$list $@; fi
+
+$(FLOW_BUILD)/klayout.lyt: $(FLOW_PLATFORM)/KLayout/asap7.lyt $(FLOW_BUILD)/stamps/klayout.sha1
 	cp $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FLOW_BUILD)/klayout_tech.lef
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $< --output $@ --lef-files $(FLOW_LEFS) --reference-dir $(FLOW_BUILD)
 
-$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/klayout.lyt
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/klayout.lyt $(FLOW_BUILD)/stamps/klayout.sha1
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=acf_bridge \
 	  -rd in_def=$(FLOW_BUILD)/6_final.def -rd in_files="$(FLOW_GDS_CELLS)" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
