@@ -10,9 +10,8 @@ are given in the interface specification, and the structure behind them in
 the design specification.
 
 The block is not signed off. Every figure below names the run that
-measured it. Run 012 is the last layout that went through the whole flow
-and sign-off, so its figures stand until the next full run replaces them.
-Where the next run gives a figure, its column reads *to fill*.
+measured it. Run 014 is the last layout that went through the whole flow
+and sign-off, and the tables give run 012 beside it for comparison.
 
 1. Block
 ========
@@ -20,17 +19,17 @@ Where the next run gives a figure, its column reads *to fill*.
 The following table gives the outline and the main figures of the layout.
 
 ============================== ======================== ==========
-Figure                         Run 012                  Next run
+Figure                         Run 012                  Run 014
 ============================== ======================== ==========
 die                            263.574 um x 177.12 um   fixed
 core                           259.254 um x 172.80 um   fixed
 core margin                    2.16 um on every side    fixed
 macros                         9, 7,680.5 um2           fixed
-placed cells                   113,597                  *to fill*
-utilization after routing      61.4%                    *to fill*
+placed cells                   113,597                  116,183
+utilization after routing      61.4%                    61.3%
 routing layers                 M1 to M7                 fixed
-setup slack, SS, func          -52.8 ps                 *to fill*
-hold slack, FF, func and scan  +6.4 ps                  *to fill*
+setup slack, SS, func          -52.8 ps                 +8.0 ps
+hold slack, FF, func and scan  +6.4 ps                  -6.0 ps
 ============================== ======================== ==========
 
 The outline is frozen with the RTL, so the die, the core and the macro
@@ -68,7 +67,8 @@ South ``scan_in``, ``scan_out``, ``scan_en``,     M5    26    162.6-165.0  run 0
 
 Within a group the bits are not in index order. The exact position of
 every pin is in the abstract LEF, which the chip must take as the
-reference. The pin spans of the next run are *to fill* from its LEF.
+reference. The spans above are run 012's; run 014 used the same pin
+placement steps, and its LEF gives the exact positions.
 
 2.2 Routing over the block
 --------------------------
@@ -112,13 +112,13 @@ gives the arrivals at the register that the budgets refer to, with the 5%
 derates, as the read-back of section 8 used them.
 
 =========== ======================= ======================= ==========
-Clock       SS late / early, ps     FF late / early, ps     Next run
+Clock       SS late / early, ps     FF late / early, ps     Run 014
 =========== ======================= ======================= ==========
-clk_core    344.8 / 292.8           217.5 / 184.5           *to fill*
-clk_rx0     160.7 / 137.4           97.3 / 80.8             *to fill*
-clk_rx1     165.4 / 137.5           97.3 / 81.0             *to fill*
-clk_tx      141.5 / 121.2           87.3 / 74.9             *to fill*
-clk_ahb     113.2 / 96.8            68.4 / 58.9             *to fill*
+clk_core    344.8 / 292.8           217.5 / 184.5           302.7 / 254.4, 194.7 / 165.9
+clk_rx0     160.7 / 137.4           97.3 / 80.8             161.9 / 133.2, 94.7 / 81.6
+clk_rx1     165.4 / 137.5           97.3 / 81.0             167.0 / 138.7, 99.3 / 82.4
+clk_tx      141.5 / 121.2           87.3 / 74.9             148.3 / 128.3, 90.8 / 78.2
+clk_ahb     113.2 / 96.8            68.4 / 58.9             108.7 / 93.0, 65.8 / 56.6
 =========== ======================= ======================= ==========
 
 These are the arrivals of run 012. The chip's clock tree must reach the
@@ -170,13 +170,13 @@ following table gives insertion delay and skew at SS without derates,
 measured by ``scripts/clock_report.tcl``.
 
 =========== ============= ============ ============= ==========
-Clock       Insertion     Skew         Limit         Next run
+Clock       Insertion     Skew         Limit         Run 014
 =========== ============= ============ ============= ==========
-clk_core    401.7 ps      126.9 ps     350 / 80 ps   *to fill*
-clk_rx0     168.9 ps      20.4 ps      350 / 80 ps   *to fill*
-clk_rx1     173.4 ps      42.0 ps      350 / 80 ps   *to fill*
-clk_tx      138.2 ps      10.8 ps      350 / 80 ps   *to fill*
-clk_ahb     110.0 ps      4.3 ps       350 / 80 ps   *to fill*
+clk_core    401.7 ps      126.9 ps     350 / 80 ps   328.5 / 79.9 ps
+clk_rx0     168.9 ps      20.4 ps      350 / 80 ps   168.1 / 25.6 ps
+clk_rx1     173.4 ps      42.0 ps      350 / 80 ps   175.0 / 46.1 ps
+clk_tx      138.2 ps      10.8 ps      350 / 80 ps   147.0 / 12.9 ps
+clk_ahb     110.0 ps      4.3 ps       350 / 80 ps   104.7 / 2.4 ps
 =========== ============= ============ ============= ==========
 
 These are run 012's figures. clk_core misses both limits there (section
@@ -192,22 +192,23 @@ and its SPEF. For each offset it gives the listed value, the offset as
 built (the instance's mean clock arrival less the mean over its domain's
 registers, in ``func``), and the worst setup and hold slack of the paths
 that the instance launches or captures, at SS and FF in both modes. The
-following table gives run 012's figures.
+following table gives the built offset of runs 012 (Built SS and FF
+columns) and 014.
 
 ================================================ ======== ======== ======== ===============
-Instance                                         Listed   Built SS Built FF Next run
+Instance                                         Listed   Built SS Built FF Run 014
 ================================================ ======== ======== ======== ===============
-``u_release.u_heap_ctrl.u_heap_mem.u_macro``     -90 ps   -86.1 ps -57.6 ps *to fill*
+``u_release.u_heap_ctrl.u_heap_mem.u_macro``     -90 ps   -86.1 ps -57.6 ps -85.2 ps SS, -58.0 ps FF
 ================================================ ======== ======== ======== ===============
 
 The following table gives the worst slack of the paths that the heap
 memory launches or captures.
 
 =========== ================== ================== ==========
-Mode        SS setup / hold    FF setup / hold    Next run
+Mode        SS setup / hold    FF setup / hold    Run 014
 =========== ================== ================== ==========
-``func``    +21.2 / +82.0 ps   +410.3 / +26.8 ps  *to fill*
-``scan``    +8910.2 / +82.0 ps +9299.3 / +26.8 ps *to fill*
+``func``    +21.2 / +82.0 ps   +410.3 / +26.8 ps  +33.0 / +91.2, +428.4 / +25.9 ps
+``scan``    +8910.2 / +82.0 ps +9299.3 / +26.8 ps +8922.0 / +91.2, +9317.4 / +25.9 ps
 =========== ================== ================== ==========
 
 The offset moves the heap memory's clock early, because its read data
@@ -279,19 +280,19 @@ sign-off on the workload run, with ideal supplies on the 24 M7 pin
 shapes of each rail.
 
 =============================== ======================== ==========
-Figure                          Run 012                  Next run
+Figure                          Run 012                  Run 014
 =============================== ======================== ==========
-total power, TT, workload       73.3 mW                  *to fill*
-of which clock network          15.0 mW                  *to fill*
-of which leakage                1.3 mW                   *to fill*
-IR drop, VDD                    2.21% (15.5 mV)          *to fill*
-IR drop, VSS                    2.25% (15.7 mV)          *to fill*
+total power, TT, workload       73.3 mW                  72.6 mW
+of which clock network          15.0 mW                  14.3 mW
+of which leakage                1.3 mW                   1.3 mW
+IR drop, VDD                    2.21% (15.5 mV)          2.08% (14.6 mV)
+IR drop, VSS                    2.25% (15.7 mV)          1.77% (12.4 mV)
 limit per rail                  3%                       3%
 =============================== ======================== ==========
 
 The drops of the block and of the chip grid add, so the chip's own drop
 to the block's M7 pins must stay within what the chip's budget leaves
-after the block's, 0.75% of the supply with run 012's figures if the chip
+after the block's, 0.92% of the supply with run 014's figures if the chip
 holds 3% in all.
 
 7. Test
@@ -319,9 +320,10 @@ Chain Clock       Flops    Source
 No chain crosses a domain, so no lockup latch is needed. The flip-flops
 of the reset synchronizers are on no chain. ASAP7's scan flip-flops have
 an inverting output, so a chain of odd length (0, 2 to 4 and 6 to 8 above)
-inverts the shifted data. Every chain shifted through on run 012's final
-netlist (``scripts/scan_shift.sh``). The chain lengths of the next run are
-*to fill* from its ``scan_chains.rpt``.
+inverts the shifted data. Every chain shifted through on the final
+netlists of runs 012 and 014 (``scripts/scan_shift.sh``). Run 014 has
+28,472 scan flip-flops, three fewer than run 012, all in chains 1 to 8
+of clk_core, and its ``scan_chains.rpt`` gives the exact lengths.
 
 8. Views
 ========
@@ -463,20 +465,22 @@ These are:
 10. Open items
 ==============
 
-The following table gives what is open for the hand-off, each with its
-figure from run 012. The first five also stand in ``signoff/pending``.
+The following table gives what is open for the hand-off, with its figure
+from run 012 and from run 014. Hold, slew, the RTL comparison and the
+Liberty read-back stand in ``signoff/pending``. The setup, clock and cell
+count items of run 012 are closed in run 014.
 
-=============================== =================================================== ==========
-Item                            Figure (run 012)                                    Next run
-=============================== =================================================== ==========
-setup at SS, ``func``           -52.8 ps on 62 endpoints, TNS -791.5 ps             *to fill*
-slew                            612 pins over the limit at SS, one capacitance      *to fill*
-clk_core insertion and skew     401.7 ps and 126.9 ps against 350 and 80 ps         *to fill*
-RTL comparison                  four RTL registers without a partner                *to fill*
-cell count                      103,165 after synthesis against the planned 48,000  *to fill*
-Liberty read-back               outputs over 8 ps, hold up to +31.5 ps at SS        *to fill*
-=============================== =================================================== ==========
+=============================== =================================================== ===============================================
+Item                            Run 012                                             Run 014
+=============================== =================================================== ===============================================
+setup at SS, ``func``           -52.8 ps on 62 endpoints, TNS -791.5 ps             met at SS, TT and FF (+8.0 ps in the flow)
+hold at FF                      met, +6.4 ps                                        two scan shift paths of u_tx_stream_table, -6.0 and -2.8 ps
+slew                            612 pins over the limit at SS, one capacitance      78 pins at SS, 28 at TT, 20 at FF, no capacitance
+clk_core insertion and skew     401.7 ps and 126.9 ps against 350 and 80 ps         328.5 ps and 79.9 ps at SS, met in both modes
+RTL comparison                  four RTL registers without a partner                81 RTL and 13 netlist registers without a partner
+Liberty read-back               outputs over 8 ps, hold up to +31.5 ps at SS        output hold 11 to 28 ps optimistic at SS, up to 19.7 ps at FF
+=============================== =================================================== ===============================================
 
-Hold is met at every corner in both modes, and IR drop, DRC, LVS and the
-crossings pass on run 012. The views of run 012 were built and read back
-on its final database. The views of the next run have not been built.
+IR drop, DRC, LVS, the crossings, the power grid and setup pass on run
+014. The views of run 014 were built and read back on its final
+database (``make views views-check``).

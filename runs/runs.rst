@@ -7,8 +7,8 @@ the stage reached, setup at SS and hold at FF, with ideal clocks before the
 clock tree. Run 006 gives the slack on its global routes before repair, and
 its area after the tree. Run 010 gives the slack on extracted parasitics
 of the routed layout, without the ECO stage, which stopped, and the
-detailed router's violation count. Run 012 gives the slack on extracted
-parasitics after its ECO stage. Area is standard-cell area without macros. The records beside
+detailed router's violation count. Runs 012 and 014 give the slack on
+extracted parasitics after their ECO stage. Area is standard-cell area without macros. The records beside
 this file give the cause and the fix of each.
 
 The following table lists the runs.
@@ -29,4 +29,5 @@ Run   Design                        Stage        WNS      TNS       Hold WNS  Ov
 011   run 010 placement, new tree   clock tree   +8.8      0         -19.9     n/a        n/a   19,854
 012   synthesis names, denser grid  final, GDS   -52.8     -791.5    +6.4      0          0     19,666
 013   run 012 placement, regions    clock tree   +5.9      0         +9.6      n/a        n/a   n/a
+014   HB and test-net repair, SLVT  final, GDS   +8.0      0         -6.0      0          0     19,778
 ===== ============================= ============ ======== ========= ========= ========== ===== ==========

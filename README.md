@@ -11,24 +11,21 @@ macros, 900 MHz at SS 0.63 V 100 C.
 
 ![Final layout](doc/layout.png)
 
-The picture shows the routed layout of run 012: core 259.25 um by 172.80 um,
-the four frame banks on the south edge in facing pairs, the heap memory
-north of them and the transmit assembly memory against the north edge.
+The picture shows the final layout of run 014 with signal and supply
+wiring hidden: core 259.25 um by 172.80 um, the four frame banks on the
+south edge in facing pairs, the heap memory north of them, the transmit
+assembly memory against the north edge, and the clock tree over the
+logic.
 
-**Status: not signed off.** Run 012 rebuilt the layout from synthesis with
-the flow at commit e93aeeb, through placement, the clock tree, global and
-detailed routing, the ECO stage, fill and GDS, and the whole sign-off ran
-on it with `--record` (SIGNOFF FAIL). Hold, IR drop, DRC, LVS and the
-crossings are met. Setup at SS misses by 52.8 ps, 612 pins miss the slew
-limit, four registers of the RTL comparison stay unpaired, and clk_core
-misses its insertion and skew targets. The run failed under the pending
-rows for IR drop and DRC, because nothing failed there any more, and under
-crossings, whose three new Gray-pointer names are now listed
-(`signoff run --only crossings` then passed, 10 of 10). The figures below
-come from run 012 and that sign-off run unless a row names another run.
-Commit 75b6c45, after run 012, adds a threshold-swap stage after the ECO
-(tried on run 012's ECO database only) and a new upper clock tree (run
-013, tried at the tree stage only).
+**Status: not signed off.** Run 014 rebuilt the layout from synthesis
+with the flow at commit 4df4d90 (final stage and GDS from commit 461bcb4)
+to GDS, and the whole sign-off ran on it with `--record` (SIGNOFF OPEN: 25 checks pass, and rtl, slack and electrical are open).
+Setup at every corner, LVS, DRC, IR drop, the crossings, the clock
+targets and every own script but the Liberty read-back pass. Hold at FF
+misses by 6.0 ps on two scan shift paths, 78 pins miss the slew limit at
+SS, and the RTL comparison leaves 81 RTL and 13 netlist registers without
+a partner. The figures below come from
+run 014 and that sign-off run unless a row names another run.
 
 ## Targets and results
 
@@ -37,25 +34,25 @@ measured figure and the run that measured it.
 
 | Target (bridge requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| clock at SS 0.63 V 100 C | 900 MHz (1.111 ns) | setup WNS -52.8 ps on 62 endpoints, TNS -791.5 ps (misses); -41.7 ps after the threshold-swap stage on the same database | run 012, signoff slack; flow report of the swap stage |
-| hold at SS, TT and FF | met | met in both modes (FF +6.4 ps in the flow's report) | run 012, signoff slack |
-| instances | about 48,000 | 103,165 after synthesis (plan corrected, run 001) | run 012 |
-| SRAMs | 9 | 9 | run 012 |
-| starting utilization | 56% | 56.2% at floorplan, 57.4% after placement, 61.3% after the tree | run 012 |
-| outline | 3:2, long side east-west | core 259.25 um x 172.80 um, die 263.57 um x 177.12 um | run 012 |
-| insertion delay per domain | at most 350 ps | clk_core 401.7 ps (misses), clk_rx0 168.9, clk_rx1 173.4, clk_tx 138.2, clk_ahb 110.0 ps; clk_core 340.4 ps at the tree with the stage of commit 75b6c45 | scripts/clock_report.tcl, run 012; run 013 |
-| skew within a domain | at most 80 ps | clk_core 126.9 ps (misses), clk_rx0 20.4, clk_rx1 42.0, clk_tx 10.8, clk_ahb 4.3 ps; clk_core 62.4 ps at the tree with the stage of commit 75b6c45 | scripts/clock_report.tcl, run 012; run 013 |
-| scheduled offsets | at most 150 ps | u_heap_mem -90 ps, its paths: setup +21.2 ps, hold +82.0 ps | scripts/clock_report.tcl, run 012 |
-| hold buffers | under 8% of cell area | 3.41% | scripts/check_hold_buffers.tcl, run 012 |
-| SLVT share | at most 32% | 0% | scripts/check_vt_share.tcl, run 012 |
-| static IR drop per rail | 3% | VDD 2.21%, VSS 2.25% | run 012, signoff ir |
+| clock at SS 0.63 V 100 C | 900 MHz (1.111 ns) | met at SS, TT and FF in both modes; SS +8.0 ps in the flow's report | run 014, signoff slack |
+| hold at SS, TT and FF | met | met at SS and TT; at FF two scan shift paths of u_tx_stream_table miss by 6.0 ps and 2.8 ps (TNS 8.8 ps) in both modes | run 014, signoff slack |
+| instances | about 48,000 (size setting 96,000, at most 1.5 times) | 103,140 after synthesis (plan corrected, run 001) | run 014, signoff size |
+| SRAMs | 9 | 9 | run 014 |
+| starting utilization | 56% | 56.2% at floorplan, 57.7% after placement, 61.4% after the tree | run 014 |
+| outline | 3:2, long side east-west, die at most 46,820 um2 | core 259.25 um x 172.80 um, die 263.57 um x 177.12 um (46,684 um2), frozen | run 014, scripts/check_floorplan.tcl |
+| insertion delay per domain | at most 350 ps | clk_core 328.5 ps, clk_rx0 168.1, clk_rx1 175.0, clk_tx 147.0, clk_ahb 104.7 ps at SS; clk_core 221.5 ps at FF; the same in both modes | scripts/clock_report.tcl, run 014 |
+| skew within a domain | at most 80 ps | clk_core 79.9 ps at SS and 68.0 ps at FF, clk_rx0 25.6, clk_rx1 46.1, clk_tx 12.9, clk_ahb 2.4 ps at SS; the same in both modes | scripts/clock_report.tcl, run 014 |
+| scheduled offsets | at most 150 ps | u_heap_mem -90 ps; its paths in func: setup +33.0 ps and hold +91.2 ps at SS, setup +428.4 ps and hold +25.9 ps at FF | scripts/clock_report.tcl, run 014 |
+| hold buffers | under 8% of cell area | 3.30% | scripts/check_hold_buffers.tcl, run 014 |
+| SLVT share | at most 32% | 0.20% (236 cells) | scripts/check_vt_share.tcl, run 014 |
+| static IR drop per rail | 3% | VDD 2.08%, VSS 1.77% | run 014, signoff ir |
 | release latency | at most 8 core cycles | 6 | bench, all runs |
 | heap insert or pop | at most 8 core cycles | 8 (HEAP_MAX_OP) | bench, workload |
-| receive line rate | 100% | 100% | bench, workload |
+| receive line rate | 100% | 100% in the bench workload; two heavier loads outside the bench drop tready (see open items) | bench, workload |
 | transmit line rate | at least 99% | 100% | bench, workload |
-| coverage | 90% lines and branches | 99.2% lines, 97.7% branches | signoff coverage, run 012 |
-| mutants | 85% of 30, 70% of 20 control | 26 of 30 (86.7%), 18 of 20 (90%) | signoff mutants, run 012 |
-| scan chains | 12, by domain | 12 chains, 28,475 flip-flops, every chain shifts on the final netlist | scripts/scan_shift.sh, scripts/check_floorplan.tcl, run 012 |
+| coverage | 90% lines and branches | 99.2% lines, 97.7% branches | signoff coverage, run 014 |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 20 of 20 (100%); the survivor is shown equivalent in the verification plan | signoff mutants, run 014 |
+| scan chains | 12, by domain | 12 chains, 28,472 flip-flops, every chain shifts on the final netlist | scripts/scan_shift.sh, scripts/check_floorplan.tcl, run 014 |
 
 ## RTL freeze
 
@@ -115,7 +112,8 @@ the early run.
 Stage targets: `make synth floorplan global_place place cts global_route
 route eco swap final`, each writing its database under `build/flow/`, and `make
 views` for the hand-off views (LEF, SS and FF Liberty, netlist, SDC of each
-mode). `make signoff` runs every stage to GDS, the views, the project's own
+mode), `make views-check` for their read-back against the flat block, and
+`make offset-table` for the hand-off table of scheduled clock offsets. `make signoff` runs every stage to GDS, the views, the project's own
 checks and then the whole sign-off. `build/` should be a link to a folder
 outside the checkout.
 
@@ -125,66 +123,66 @@ What is closed:
 
 - The RTL of every unit of the plan, at NUM_CHANNELS = 8, with the nine
   SRAMs behind wrappers and the project's own macro models. RTL freeze is
-  declared (see above).
+  declared, with one change under it (see above).
 - The reference model, the generated cases and the twelve-run testbench.
-  In the whole sign-off run of run 012, lock, design, bench, coverage,
-  mutants and size pass, and gate-level simulation and equivalence pass
-  on the routed netlist. The four-state X check passes and was seen to
-  fail on a copy with an unreset output register.
-- Constraints for `func` and `scan`: sdc, constrained and exceptions pass
-  on the routed layout. Crossings pass with the three Gray-pointer top
-  bits that synthesis now keeps under their binary names listed
-  (`--only crossings` after run 012; the recorded run failed on them).
-- Floorplan, scan swap and stitching (12 chains, none ending on a
-  synchronizer first stage), placement, the floorplan check, and a tie
-  cell for every TIEHI load.
-- The supply grid: static IR drop 2.21% on VDD and 2.25% on VSS against
-  3% (run 012), with M6 every 5.4 um, M7 pins every 10.8 um and macro
-  straps every 1.08 um.
-- Global routing without overflow, detailed routing with no violation and
-  no antenna violation, and an ECO stage that repairs slew, setup and hold
-  on the extracted routed layout and routes the block again. DRC passes
-  in the windows drawn, since the router keeps its vias off the clock
-  gates' pin cuts. Placement, macros, grid, routing, parasitics, corners,
-  power and LVS pass (run 012).
-- Hold at every corner in both modes (run 012).
-- GDS, and the hand-off views (`make views`: LEF, SS and FF Liberty each
-  from a session of its own, netlist, SDC of each mode), written from the
-  final database of run 012.
-- The project's own checks on the final layout: the four-state X check,
-  hold buffers 3.41%, SLVT 0%, scan shift through all 12 chains, the
-  offset hand-off table. runs/signoff.csv holds the figures of run 012.
+  In the sign-off of run 014, lock, design, bench, coverage, mutants and
+  size pass, and equivalence passes on the routed netlist. Mutants: 29 of
+  30 and 20 of 20 killed (`--only mutants` after the testbench additions);
+  the one survivor is shown equivalent in the verification plan. The
+  four-state X check passes.
+- Constraints for `func` and `scan`, the crossings (10 of 10, in the
+  recorded run), the floorplan and its frozen outline, scan swap and
+  stitching (12 chains), placement and the floorplan check.
+- The supply grid and static IR drop (VDD 2.08%, VSS 1.77%), routing without
+  overflow or DRC violation, DRC and LVS on the GDS, and setup at every
+  corner in both modes (run 014).
+- The clock targets in both modes at SS and FF: clk_core 328.5 ps and
+  79.9 ps at SS (run 014, scripts/clock_report.tcl).
+- Hold buffers 3.30% and SLVT 0.20% of cells (run 014).
+- The views (`make views`) and their read-back (`make views-check`), the
+  offset hand-off table (`make offset-table`) and the integration notes
+  (doc/integration.rst).
 
 What is open, each with its figure in `signoff/pending`:
 
-- Setup at SS: -52.8 ps on 62 endpoints after the ECO stage (run 012).
-  Its repair reached +6.2 ps on the old routes, and the full new route
-  that follows moved it by about 59 ps, the worst on clock-gate enables.
-  The threshold-swap stage added afterwards reached -41.7 ps on the same
-  database without touching the wires and has not yet run in a full pass.
-- Slew: 612 pins at SS, most of them test-enable pins of clock gates, where
-  one buffer drives over a hundred pins across the transmit ingress gates
-  and their clones. The flow needs a fanout bound on those nets before
-  routing.
-- The RTL comparison: four RTL registers have no partner, the three low
-  bits of u_rx_parser.cfg_sum, which nothing reads, and f_seq_word[24],
-  which is loaded with a constant and has no reset. Synthesis removes
-  them, and 23 next states and one SRAM input are undecided or differ
-  through them. Listed for the random runs under `[[retimed]]`, they
-  stopped the check with an error, because the random cycles never
-  changed the SRAM input behind them (`--only rtl` after run 012), so
-  synthesis must keep them.
-- Clock targets: clk_core insertion 401.7 ps and skew 126.9 ps on the
-  final layout of run 012 against 350 ps and 80 ps. The tree stage of
-  commit 75b6c45 reached 340.4 ps and 62.4 ps at the tree on run 012's
-  placement (run 013) and has not yet been routed.
-- The planned 48,000 instances: the function needs 103,165 cells after
-  synthesis at the lowest accepted NUM_CHANNELS (runs 001, 012). The plan
-  is corrected to the measured size; nothing was cut or added. The locked
-  limits call 96,000 cells a ceiling, which the netlist exceeds, while the
-  size check (1.5 times) passes.
-- Surviving mutants in the all-module and control draws (the verification
-  plan gives why each is hard to reach).
+- Hold at FF: two scan shift paths of u_tx_stream_table miss by 6.0 ps
+  and 2.8 ps in both modes (run 014). A second hold repair on the routed
+  database reached +10.0 ps with 152 buffers in a trial that was not
+  routed.
+- Slew: 78 pins at SS (28 at TT, 20 at FF), most of them SI and SE pins
+  of u_tx_stream_table registers and their feeding buffers, at up to
+  472 ps against 320 ps (run 014, against 612 in run 012). The ECO stage
+  mends them on the old routes, and its full new route lengthens the nets
+  again. The next step is an ECO that keeps every wire it does not change
+  and routes only the nets that its repair touches (489 instances and 887
+  nets in the trial), then repeats repair and route until nothing is left.
+- The RTL comparison: 2,979 of 28,379 register next states, 13 outputs
+  and 5 macro inputs differ, and 81 RTL and 13 netlist registers have no
+  partner, most of them in u_tx_fifo1 (run 014). Run 012 left only the
+  four parser registers that the RTL change under freeze removed. The
+  final netlists of both runs keep the same register names and
+  equivalence passes, so the cause lies between the RTL and synthesis or
+  in the comparison's pairing, and has not been found yet.
+- The Liberty models read hold at every output interface 11 to 28 ps
+  better than the flat block (run 014, `make views-check`), because
+  write_timing_model keeps one clock-to-output table from the latest
+  path. Until the models carry an early table, the chip must time hold
+  at the bridge's outputs on the flat netlist with its SPEF.
+- Receive line rate under two loads outside the bench: `rx1_tready` falls
+  when both ports receive 24-byte frames that are due on arrival with 100
+  frames queued, and `rx0_tready` falls on a backward gPTP step with 60
+  frames queued while both ports receive. The interface specification
+  says that the receive buffer never fills. Both loads are listed as not
+  covered in the verification plan, with no bench run yet.
+- Clock-gate enables are the block's tightest setup paths (u_cfg_decode
+  cfg_addr to the u_tx_stream_table gates and their clones, -28.7 ps on
+  the global routes of run 014 before the ECO closed them). A gate's
+  clock pin runs about 95 ps ahead of its launching register, and cloning
+  doubles the load of its enable.
+- The ECO stage still takes up every signal wire and routes the block
+  again (110,733 nets, 64 minutes in run 014). Setup moved by 12 ps
+  through it, against 59 ps in run 012.
 - CI took 28 minutes on four cores, over the 20 minutes aimed at. The
-  layout lane (synthesis, global placement, legalization and the early run)
-  sets that time.
+  layout lane (synthesis, global placement, legalization and the early
+  run) sets that time.
+- Release 1.0 is not declared, since the design is not signed off.
