@@ -180,6 +180,24 @@ scheduled offsets       u_heap_mem -90 ps: setup +21.2 ps, hold +82.0 ps
 scan shift              12 chains pass, 3,471 shift cycles (Icarus)
 ======================= ==============================================
 
+Run 014 ran every script on its final database and SPEF (``make
+own-hold own-vt own-clock own-scan offset-table``), and the floorplan check
+on its placement. The following table gives the figures.
+
+======================= ==============================================
+Check                   Run 014, ``6_final.odb``
+======================= ==============================================
+hold buffer area        3.30%, pass
+SLVT share              0.20% (236 cells), pass
+clk_core insertion      328.5 ps at SS, 221.5 ps at FF, both modes, pass
+clk_core skew           79.9 ps at SS, 68.0 ps at FF, both modes, pass
+clk_rx0, clk_rx1        168.1 and 175.0 ps, skew 25.6 and 46.1 ps (SS)
+clk_tx, clk_ahb         147.0 and 104.7 ps, skew 12.9 and 2.4 ps (SS)
+scheduled offsets       u_heap_mem -90 ps: setup +33.0 ps, hold +91.2 ps
+scan shift              12 chains pass
+floorplan               pass, frozen outline, 12 chains, 28,472 flops
+======================= ==============================================
+
 8. Failure runs
 ===============
 
