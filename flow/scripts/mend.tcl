@@ -11,9 +11,24 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set block  [ord::get_db_block]
 set stage  $::env(FLOW_STAGE)
 
-# Each round routes the block again, about an hour on 12 threads, so a run
-# makes one repair round and measures it.
-set rounds 2
+# Each round routes the block again, about 80 minutes on 12 threads. A run
+# makes at most two repair rounds: the second only where the extraction
+# after the first still finds a slew, capacitance, setup or hold miss
+# (run 015 made one round, which left 12 slew misses at SS).
+set rounds 3
+
+# Nets are buffered whose extracted slew comes within a tenth of the limit,
+# not only those over it. Of run 015's 12 misses after its round, five lay
+# within 32 ps of the limit before it (run 014's extraction) and crossed it
+# once the block was routed again.
+set slew_limit     320.0
+set slew_threshold 288.0
+
+# A new buffer stands at most this far from the driver, toward its far
+# loads. Run 015 put it halfway, and four of its 12 misses were the new
+# buffers' own inputs, 24 to 30 um from an SDFHx2 whose routed wire
+# detoured.
+set buffer_reach 10000  ;# 10 um in database units
 
 # ------------------------------------------------------------------------------
 # Parasitics and figures
@@ -81,13 +96,27 @@ proc changed_insts {} {
 # repair_design judges a net by its estimated Steiner wire, so it passes
 # nets whose routed wire detours and whose extracted slew misses the limit.
 # Most such nets on run 014 are scan hops of 30 to 70 um from a flop's QN
-# to the next SI. Each gets a buffer halfway to the centroid of its loads
-# farther than 10 um away, which takes those loads and leaves the near
-# ones on the driver.
+# to the next SI. Each gets a buffer toward the centroid of its loads
+# farther than 10 um away, halfway or at most buffer_reach from the driver,
+# which takes those loads and leaves the near ones on the driver.
+#
+# The SDC sets no max_transition: the limits are the libraries' (320 ps on
+# the standard cells, 227 ps on the SRAMs). For the list the design-wide
+# limit is lowered to the threshold, which binds only where it is tighter
+# than the library's, and then raised out of reach (1e6 ps), which leaves
+# the library's limits binding again. Set back to 320 ps instead, it gave
+# the ports a limit that the SDC doesn't give them, and the count of
+# misses went from 78 to 79; the count must come back unchanged.
 proc slew_violators {} {
-  global build stage
+  global build stage slew_threshold
   set file $build/reports/${stage}_slew_violators.rpt
+  set over [sta::max_slew_violation_count]
+  set_max_transition $slew_threshold [current_design]
   report_check_types -max_slew -violators -no_line_splits > $file
+  set_max_transition 1e6 [current_design]
+  if {[sta::max_slew_violation_count] != $over} {
+    error "mend: slew misses $over before the list and [sta::max_slew_violation_count] after it"
+  }
   set handle [open $file]
   set pins {}
   foreach line [split [read $handle] "\n"] {
@@ -142,13 +171,20 @@ proc buffer_routed_slews {round} {
       set sum_x [expr {$sum_x + $load_x}]
       set sum_y [expr {$sum_y + $load_y}]
     }
-    set at_x [expr {($x + $sum_x / [llength $far]) / 2000.0}]
-    set at_y [expr {($y + $sum_y / [llength $far]) / 2000.0}]
+    set to_x [expr {double($sum_x) / [llength $far]}]
+    set to_y [expr {double($sum_y) / [llength $far]}]
+    set span [expr {abs($to_x - $x) + abs($to_y - $y)}]
+    set share 0.5
+    if {$span > 0 && $span * $share > $::buffer_reach} {
+      set share [expr {$::buffer_reach / $span}]
+    }
+    set at_x [expr {($x + $share * ($to_x - $x)) / 1000.0}]
+    set at_y [expr {($y + $share * ($to_y - $y)) / 1000.0}]
     incr buffered
     insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pins -location [list $at_x $at_y] \
       -buffer_name mend${round}_slew_ -net_name mend${round}_slew_net_
   }
-  puts "mend: $buffered routed nets buffered toward their far loads"
+  puts "mend: $buffered routed nets within [expr {$::slew_limit - $::slew_threshold}] ps of the slew limit buffered toward their far loads"
 }
 
 # ------------------------------------------------------------------------------
