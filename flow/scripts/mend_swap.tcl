@@ -1,0 +1,75 @@
+# ==============================================================================
+# mend_swap.tcl : threshold swaps for setup after the repair rounds
+# ==============================================================================
+
+set clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/setup.tcl
+set_propagated_clock [all_clocks]
+
+set stage $::env(FLOW_STAGE)
+
+# ------------------------------------------------------------------------------
+# Extracted parasitics of the repair rounds' last route
+# ------------------------------------------------------------------------------
+# The repair-round stage extracts after each route and names each SPEF by
+# its round; its slack report, written afresh by each run of that stage,
+# heads each extraction "Round N, extracted". The last heading names the
+# SPEF of the wires in its database. This stage reads that SPEF and never
+# extracts, since an extraction rewrites every wire and a database written
+# after it loses the router's patches (run 015).
+set input_stem [file rootname $::env(FLOW_INPUT)]
+set handle [open $build/reports/${input_stem}_slack.rpt]
+set last ""
+foreach line [split [read $handle] "\n"] {
+  regexp {^Round ([0-9]+), extracted} $line -> last
+}
+close $handle
+if {$last eq ""} {
+  error "mend_swap: no extraction named in $build/reports/${input_stem}_slack.rpt"
+}
+set spef $build/${input_stem}_round$last.spef
+if {[file mtime $spef] < [file mtime $build/$::env(FLOW_INPUT)]} {
+  error "mend_swap: $spef is older than $::env(FLOW_INPUT)"
+}
+puts "mend_swap: parasitics from $spef"
+read_spef -corner ss $spef
+read_spef -corner ff $spef
+
+proc slack_table {title} {
+  global build stage
+  set report [open $build/reports/${stage}_slack.rpt a]
+  puts $report $title
+  puts $report [format "  slew violations %d, capacitance violations %d" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  foreach scene {ss ff} {
+    puts $report [format "  %-4s setup WNS %9.1f TNS %12.1f   hold WNS %9.1f TNS %12.1f" $scene \
+      [sta::worst_slack -scene $scene -max] [sta::total_negative_slack -scene $scene -max] \
+      [sta::worst_slack -scene $scene -min] [sta::total_negative_slack -scene $scene -min]]
+  }
+  close $report
+}
+
+file delete $build/reports/${stage}_slack.rpt
+slack_table "Repair rounds' layout, extracted"
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -format full_clock_expanded > $build/reports/${stage}_setup_before.rpt
+
+# ------------------------------------------------------------------------------
+# Threshold swaps
+# ------------------------------------------------------------------------------
+# Every repair round routes the block again, which moves setup by tens of
+# ps (run 016: +8.7 ps at SS after the first round, -13.8 ps after the
+# second). Setup therefore gets a last pass that only swaps cells for their
+# faster twins (RVT to LVT, LVT to SLVT), as the swap stage does after the
+# ECO stage. The twins share every pin and obstruction shape, so the wires
+# stay as they are. Without an incremental round open, the global router's
+# callback on a cell swap crashes the session (addDirtyNet, signal 11).
+if {[sta::worst_slack -scene ss -max] < 5.0 || [sta::worst_slack -scene ff -max] < 5.0} {
+  global_route -start_incremental
+  repair_setup_with_slvt -setup_margin 5 -sequence vt_swap -skip_last_gasp -repair_tns 100
+}
+
+slack_table "After threshold swaps, same parasitics"
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -format full_clock_expanded > $build/reports/${stage}_setup_after.rpt
+write_db $build/$stage.odb

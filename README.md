@@ -119,7 +119,7 @@ the early run. The CI run on the landing of commit 24689ab passed in
 1,252 s (21 minutes).
 
 Stage targets: `make synth floorplan global_place place cts global_route
-route eco swap mend final`, each writing its database under `build/flow/`, and `make
+route eco swap mend vt final`, each writing its database under `build/flow/`, and `make
 views` for the hand-off views (LEF, SS and FF Liberty, netlist, SDC of each
 mode), `make views-check` for their read-back against the flat block, and
 `make offset-table` for the hand-off table of scheduled clock offsets. `make signoff` runs every stage to GDS, the views, the project's own
