@@ -61,15 +61,51 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
 # ps (run 016: +8.7 ps at SS after the first round, -13.8 ps after the
 # second). Setup therefore gets a last pass that only swaps cells for their
 # faster twins (RVT to LVT, LVT to SLVT), as the swap stage does after the
-# ECO stage. The twins share every pin and obstruction shape, so the wires
-# stay as they are. Without an incremental round open, the global router's
-# callback on a cell swap crashes the session (addDirtyNet, signal 11).
+# ECO stage. The twins share every pin and obstruction shape (their LEF
+# differs only in the implant layers), so the wires can stay as they are.
+# Without an incremental round open, the global router's callback on a
+# cell swap crashes the session (addDirtyNet, signal 11); with one open,
+# the resizer's swaps took up the wires of every net on a swapped cell
+# (run 016: three nets of two swapped buffers, which the sign-off's LVS
+# found open). The resizer therefore only chooses the swaps here; a second
+# session applies them to the stage's input with odb's swapMaster, which
+# keeps every wire, and writes the stage's database.
+proc masters {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] [[$inst getMaster] getName]
+  }
+  return $names
+}
+
+set before [masters]
 if {[sta::worst_slack -scene ss -max] < 5.0 || [sta::worst_slack -scene ff -max] < 5.0} {
   global_route -start_incremental
   repair_setup_with_slvt -setup_margin 5 -sequence vt_swap -skip_last_gasp -repair_tns 100
 }
+set after [masters]
+
+if {[lsort [dict keys $before]] ne [lsort [dict keys $after]]} {
+  error "mend_swap: the threshold swaps added or removed cells"
+}
+set swaps $build/reports/${stage}_swaps.txt
+set handle [open $swaps w]
+set count 0
+dict for {name master} $after {
+  if {[dict get $before $name] ne $master} {
+    puts $handle "$name [dict get $before $name] $master"
+    incr count
+  }
+}
+close $handle
+puts "mend_swap: $count threshold swaps chosen, listed in $swaps"
 
 slack_table "After threshold swaps, same parasitics"
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
   -fields {slew cap fanout} -format full_clock_expanded > $build/reports/${stage}_setup_after.rpt
-write_db $build/$stage.odb
+
+set apply [list env SWAPS=$swaps openroad -exit -no_init -threads 1 $::env(FLOW_SCRIPTS)/mend_swap_apply.tcl]
+if {[catch {exec {*}$apply >& $build/logs/${stage}_apply.log} message]} {
+  error "mend_swap: applying the swaps failed, see $build/logs/${stage}_apply.log: $message"
+}
+puts "mend_swap: swaps applied, [file tail $build/$stage.odb] written"
