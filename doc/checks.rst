@@ -221,6 +221,28 @@ The repair round routed the clock nets again with every other net, and
 clk_core's skew at SS moved from 79.9 ps to 81.8 ps against the 80 ps
 target, with the latest sink unchanged within 2 ps.
 
+Run 016 ran the same scripts on its final database and SPEF, and the
+read-back of its views, beside its recorded sign-off. The following table
+gives the figures.
+
+======================= ==============================================
+Check                   Run 016, ``6_final.odb``
+======================= ==============================================
+hold buffer area        3.38%, pass
+SLVT share              0.20% (238 cells), pass
+four-state X check      pass, no control output unknown after reset
+clk_core insertion      329.4 ps at SS, 222.4 ps at FF, both modes, pass
+clk_core skew           80.8 ps at SS, fail, 68.5 ps at FF, both modes
+clk_rx0, clk_rx1        167.6 and 174.9 ps, skew 25.3 and 46.1 ps (SS)
+clk_tx, clk_ahb         147.4 and 104.7 ps, skew 13.0 and 2.8 ps (SS)
+scheduled offsets       u_heap_mem -90 ps: setup +42.3 ps, hold +91.0 ps
+scan shift              12 chains pass, 3,471 shift cycles
+views read-back         pass, within 5.6 ps at SS and 3.7 ps at FF
+======================= ==============================================
+
+Run 016 made two repair rounds, each routing the clock nets again, and
+clk_core's skew at SS stands 0.8 ps over the target.
+
 8. Failure runs
 ===============
 

@@ -9,11 +9,14 @@ signals on M1 to M7 and offers its supply pins on M7. Ports and registers
 are given in the interface specification, and the structure behind them in
 the design specification.
 
-The block is not signed off. Every figure below names the run that
-measured it. Run 014 is the last layout that went through the whole flow
-and sign-off, and the tables give run 012 beside it for comparison. Run
-015 took run 014's routed database through a repair round, and section 10
-gives what it changed.
+The sign-off passes on run 016 (SIGNOFF PASS, recorded at commit
+9bc4f7e), and the block is not released: one own target is open (clk_core
+skew 80.8 ps at SS against 80 ps) and the release run has not been made.
+Every figure below names the run that measured it. Run 014 is the last
+layout that went through the whole flow from synthesis, and the tables
+give run 012 beside it for comparison. Runs 015 and 016 took run 014's
+routed database through repair rounds, and section 10 gives what run 016
+changed.
 
 1. Block
 ========
@@ -493,26 +496,25 @@ These are:
 10. Open items
 ==============
 
-The following table gives what is open for the hand-off, with its figure
-from runs 014 and 015. Slew and the layout of run 015 stand in
-``signoff/pending`` or in the README. The setup, clock and cell count
+The following table gives what was open for the hand-off in run 014,
+with its figure from runs 014 and 016. Run 016 passes the whole sign-off
+(SIGNOFF PASS, recorded at commit 9bc4f7e); what stays open stands in
+``signoff/pending`` and in the README. The setup, clock and cell count
 items of run 012 were closed in run 014.
 
 =============================== =============================================== ===============================================
-Item                            Run 014                                         Run 015
+Item                            Run 014                                         Run 016
 =============================== =============================================== ===============================================
-hold at FF                      two scan shift paths of u_tx_stream_table,      met, +5.0 ps in the flow
-                                -6.0 and -2.8 ps
-slew                            78 pins at SS, 28 at TT, 20 at FF               12 pins at SS in the flow, at most 341.6 ps
-                                                                                against 320
-layout                          DRC and LVS pass                                the GDS misses 63 shapes of the database (LVS),
-                                                                                since the repair round wrote its database after
-                                                                                an extraction
-Liberty read-back               output hold up to 27.7 ps optimistic at SS      within 5.5 ps at SS and 3.6 ps at FF, pass
+hold at FF                      two scan shift paths of u_tx_stream_table,      met, +7.2 ps in the flow, +5.6 ps in the
+                                -6.0 and -2.8 ps                                sign-off
+slew                            78 pins at SS, 28 at TT, 20 at FF               none at SS, TT or FF
+layout                          DRC and LVS pass                                DRC, routing and LVS pass
+clk_core skew at SS             79.9 ps, pass                                   80.8 ps against 80 ps, open
+Liberty read-back               output hold up to 27.7 ps optimistic at SS      within 5.6 ps at SS and 3.7 ps at FF, pass
                                 (before the early models)
 =============================== =============================================== ===============================================
 
-Until the repair round runs again with its database written before the
-extraction, run 014's layout is the last whose GDS passes DRC and LVS.
-The views of run 015 were built and read back on its final database
-(``make views views-check``).
+Run 015's layout lost the router's patches in its repair round and fails
+DRC and LVS; it is no hand-off candidate. Run 016's layout is the
+hand-off candidate: its views were built and read back on its final
+database (``make views views-check``). It is not released (README).

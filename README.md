@@ -11,27 +11,24 @@ macros, 900 MHz at SS 0.63 V 100 C.
 
 ![Final layout](doc/layout.png)
 
-The picture shows the final layout of run 014 with signal and supply
+The picture shows the final layout of run 016 with signal and supply
 wiring hidden: core 259.25 um by 172.80 um, the four frame banks on the
 south edge in facing pairs, the heap memory north of them, the transmit
 assembly memory against the north edge, and the clock tree over the
 logic.
 
-**Status: not signed off.** Run 014 rebuilt the layout from synthesis
-with the flow at commit 4df4d90 (final stage and GDS from commit 461bcb4)
-to GDS, and the whole sign-off ran on it with `--record` (SIGNOFF OPEN: 25
-checks pass, and rtl, slack and electrical are open). Run 015 took run
-014's routed database through the new repair-round stage (commit f6e52dc)
-and the final stage, and the whole sign-off ran on it with `--record` at
-commit 5e25702 (SIGNOFF FAIL: 24 checks pass, routing, DRC and LVS fail
-and electrical is open). Its repair took hold at FF from -6.0 ps to
-+5.0 ps and the slew misses from 78 to 12, but the stage wrote its
-database after an extraction, which rewrote every wire and dropped the
-router's patches, so run 015's GDS misses 63 shapes of its database and
-fails LVS. The stage now writes the database before it extracts (commit
-3e2c635), which has not been run yet. Run 014 stays the best clean layout
-for the hand-off. The figures below come from run 015 and its sign-off
-run unless a row names another run.
+**Status: SIGNOFF PASS on run 016, not released.** Run 016 took run 014's
+routed database (synthesis to the first swap stage, flow at commit
+4df4d90) through two repair rounds (commit d40659e), the threshold-swap
+stage after them (commit 138df67) and the final stage, and the whole
+sign-off ran on it with `--record` at commit 9bc4f7e: SIGNOFF PASS, 28
+checks pass, the rest not applicable. One own script fails: the clock
+report gives clk_core a skew of 80.8 ps at SS against its 80 ps target,
+which stays in `signoff/pending`. The layout was not rebuilt from a clean
+checkout with `make signoff`, and the release run (`signoff run
+signoff/acf_bridge.toml --release`) has not been made, so release 1.0 is
+not declared. The figures below come from run 016 and its sign-off run
+unless a row names another run.
 
 ## Targets and results
 
@@ -40,27 +37,27 @@ measured figure and the run that measured it.
 
 | Target (bridge requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| clock at SS 0.63 V 100 C | 900 MHz (1.111 ns) | met at SS, TT and FF in both modes; SS +13.3 ps in the flow's report | run 015, signoff slack |
-| hold at SS, TT and FF | met | met at every corner in both modes, worst +3.1 ps in the sign-off and +5.0 ps at FF in the flow's report (run 014: -6.0 ps on two scan shift paths) | run 015, signoff slack |
-| slew, capacitance, fanout | within the Liberty and SDC limits | 12 pins over the slew limit at SS in both modes, worst 341.6 ps against 320; none at TT or FF; no capacitance miss (run 014: 78 at SS) | run 015, signoff electrical |
-| instances | about 48,000 (size setting 96,000, at most 1.5 times) | 103,140 after synthesis (plan corrected, run 001) | run 015, signoff size |
-| SRAMs | 9 | 9 | run 015 |
+| clock at SS 0.63 V 100 C | 900 MHz (1.111 ns) | met at SS, TT and FF in both modes; SS +10.6 ps in the sign-off | run 016, signoff slack |
+| hold at SS, TT and FF | met | met at every corner in both modes, worst +5.6 ps in the sign-off and +7.2 ps at FF in the flow's report (run 014: -6.0 ps on two scan shift paths) | run 016, signoff slack |
+| slew, capacitance, fanout | within the Liberty and SDC limits | no slew or capacitance miss at SS, TT or FF in either mode (run 015: 12 at SS, run 014: 78) | run 016, signoff electrical |
+| instances | about 48,000 (size setting 96,000, at most 1.5 times) | 103,131 after synthesis (plan corrected, run 001) | run 016, signoff size |
+| SRAMs | 9 | 9 | run 016 |
 | starting utilization | 56% | 56.2% at floorplan, 57.7% after placement, 61.4% after the tree | run 014 |
 | outline | 3:2, long side east-west, die at most 46,820 um2 | core 259.25 um x 172.80 um, die 263.57 um x 177.12 um (46,684 um2), frozen | run 014, scripts/check_floorplan.tcl |
-| insertion delay per domain | at most 350 ps | clk_core 330.1 ps, clk_rx0 167.4, clk_rx1 175.1, clk_tx 147.0, clk_ahb 104.6 ps at SS; clk_core 222.9 ps at FF; the same in both modes | scripts/clock_report.tcl, run 015 |
-| skew within a domain | at most 80 ps | clk_core 81.8 ps at SS (over, run 014: 79.9 ps) and 69.6 ps at FF; clk_rx0 25.1, clk_rx1 46.3, clk_tx 11.9, clk_ahb 2.4 ps at SS; the same in both modes | scripts/clock_report.tcl, run 015 |
-| scheduled offsets | at most 150 ps | u_heap_mem -90 ps; its paths in func: setup +39.6 ps and hold +91.3 ps at SS, setup +431.8 ps and hold +26.2 ps at FF | scripts/clock_report.tcl, run 015 |
-| hold buffers | under 8% of cell area | 3.35% | scripts/check_hold_buffers.tcl, run 015 |
-| SLVT share | at most 32% | 0.20% (236 cells) | scripts/check_vt_share.tcl, run 015 |
-| static IR drop per rail | 3% | VDD 2.08%, VSS 1.77% | run 015, signoff ir |
-| DRC and LVS | no class of error beyond a stock block's | fail on run 015: its GDS misses 63 shapes of the database, the deck finds 26,685 markers in five classes and the routing check 37,893 minimum-area and 19,948 corner-spacing markers (no open, no short), since the repair round wrote its database after an extraction that dropped every patch; pass on run 014 | run 015 and run 014, signoff drc and lvs |
+| insertion delay per domain | at most 350 ps | clk_core 329.4 ps, clk_rx0 167.6, clk_rx1 174.9, clk_tx 147.4, clk_ahb 104.7 ps at SS; clk_core 222.4 ps at FF; the same in both modes | scripts/clock_report.tcl, run 016 |
+| skew within a domain | at most 80 ps | clk_core 80.8 ps at SS (over; run 014: 79.9, run 015: 81.8) and 68.5 ps at FF; clk_rx0 25.3, clk_rx1 46.1, clk_tx 13.0, clk_ahb 2.8 ps at SS; the same in both modes | scripts/clock_report.tcl, run 016 |
+| scheduled offsets | at most 150 ps | u_heap_mem -90 ps; its paths in func: setup +42.3 ps and hold +91.0 ps at SS, setup +433.3 ps and hold +25.9 ps at FF | scripts/clock_report.tcl, run 016 |
+| hold buffers | under 8% of cell area | 3.38% | scripts/check_hold_buffers.tcl, run 016 |
+| SLVT share | at most 32% | 0.20% (238 cells) | scripts/check_vt_share.tcl, run 016 |
+| static IR drop per rail | 3% | VDD 2.08%, VSS 1.77% | run 016, signoff ir |
+| DRC and LVS | no class of error beyond a stock block's | pass (deck, routing check and LVS; run 015 failed, its repair round wrote its database after an extraction) | run 016, signoff drc, routing and lvs |
 | release latency | at most 8 core cycles | 6 | bench, all runs |
 | heap insert or pop | at most 8 core cycles | 8 (HEAP_MAX_OP) | bench, workload |
 | receive line rate | 100% | 100% in the bench workload; two heavier loads outside the bench drop tready (see open items) | bench, workload |
 | transmit line rate | at least 99% | 100% | bench, workload |
-| coverage | 90% lines and branches | 99.2% lines, 97.7% branches | signoff coverage, run 015 |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 20 of 20 (100%); the survivor is shown equivalent in the verification plan | signoff mutants, run 015 |
-| scan chains | 12, by domain | 12 chains, 28,472 flip-flops, every chain shifts on the final netlist | scripts/scan_shift.sh, scripts/check_floorplan.tcl, run 015 |
+| coverage | 90% lines and branches | 99.2% lines, 97.7% branches | signoff coverage, run 016 |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 20 of 20 (100%); the survivor is shown equivalent in the verification plan | signoff mutants, run 016 |
+| scan chains | 12, by domain | 12 chains, 28,472 flip-flops, every chain shifts on the final netlist | scripts/scan_shift.sh, scripts/check_floorplan.tcl, run 016 |
 
 ## RTL freeze
 
@@ -116,7 +113,8 @@ its fixed thread counts and its own folder, because a stage repeats exactly
 only at a fixed count. On four cores, beside a full flow run, CI took
 28 minutes, of which 16 went to the layout through legalization and 11 to
 the early run. The CI run on the landing of commit 24689ab passed in
-1,252 s (21 minutes).
+1,252 s (21 minutes), and on the landing of commit 21bc748 in 1,133 s
+(19 minutes).
 
 Stage targets: `make synth floorplan global_place place cts global_route
 route eco swap mend vt final`, each writing its database under `build/flow/`, and `make
@@ -134,44 +132,51 @@ What is closed:
   SRAMs behind wrappers and the project's own macro models. RTL freeze is
   declared, with one change under it (see above).
 - The reference model, the generated cases and the twelve-run testbench.
-  In the sign-off of run 015, lock, design, bench, coverage, mutants and
+  In the sign-off of run 016, lock, design, bench, coverage, mutants and
   size pass, and equivalence passes on the routed netlist. Mutants: 29 of
   30 and 20 of 20 killed; the one survivor is shown equivalent in the
   verification plan. The four-state X check passes.
-- The RTL comparison passes every item in the recorded run of run 015.
-- Constraints for `func` and `scan`, the crossings (10 of 10), the
-  floorplan and its frozen outline, scan swap and stitching (12 chains),
-  placement and the floorplan check.
-- Setup and hold at every corner in both modes (run 015, worst hold
-  +3.1 ps in the sign-off), the supply grid and static IR drop (VDD 2.08%,
-  VSS 1.77%).
-- Hold buffers 3.35% and SLVT 0.20% of cells, clock insertion in both
-  modes at SS and FF (run 015).
+- The sign-off on run 016: SIGNOFF PASS with `--record` at commit 9bc4f7e
+  (28 checks pass): setup and hold at every corner in both modes (setup
+  +10.6 ps, hold +5.6 ps), no slew or capacitance miss, RTL comparison,
+  crossings (10 of 10), DRC, routing and LVS, IR drop (VDD 2.08%, VSS
+  1.77%), power, clocks and the rest.
+- Constraints for `func` and `scan`, the floorplan and its frozen outline,
+  scan swap and stitching (12 chains), placement and the floorplan check.
+- Hold buffers 3.38% and SLVT 0.20% of cells, clock insertion in both
+  modes at SS and FF, scan shift through all 12 chains (run 016).
 - The views (`make views`), among them an early Liberty model at each
   corner for hold at the chip, and their read-back (`make views-check`,
-  within 5.5 ps at SS and 3.6 ps at FF on run 015), the offset hand-off
+  within 5.6 ps at SS and 3.7 ps at FF on run 016), the offset hand-off
   table (`make offset-table`) and the integration notes
   (doc/integration.rst).
+- CI passed in 1,133 s (19 minutes) on the landing of commit 21bc748,
+  within the 20 minutes aimed at (21 minutes on commit 24689ab). The
+  layout lane (synthesis, global placement, legalization and the early
+  run) sets that time.
 
-What is open, each with its figure in `signoff/pending`:
+What is open, each with its figure in `signoff/pending` where it has one:
 
-- Layout of run 015: routing, DRC and LVS fail, because the repair round
-  wrote its database after an extraction that rewrote every wire and
-  dropped the router's patches (37,893 minimum-area markers, 63 shapes
-  missing from the GDS). The stage now writes before it extracts (commit
-  3e2c635) and has not been run since. Run 014's layout passed all three.
-- Slew: 12 pins at SS in both modes, at most 341.6 ps against 320 ps,
-  none at TT or FF (run 015, against 78 at SS in run 014). Most lie on
-  scan hops of 27 to 73 um, since the stitching keeps the flops behind one
-  clock gate in netlist order. The repair round buffers them halfway
-  along, and a second round or stitching by location inside each cluster
-  is the next step.
-- clk_core skew 81.8 ps at SS against 80 ps (run 015, 79.9 ps in run
-  014), since the repair round routes the clock nets again with every
-  other net.
+- clk_core skew 80.8 ps at SS against 80 ps (run 016; 79.9 ps in run 014,
+  81.8 ps in run 015), 68.5 ps at FF. Each repair round routes the clock
+  nets again with every other net. A round that keeps the clock wires, or
+  a size step on the early leaf buffers ahead of the round, is the next
+  attempt (run 016 record, section 6).
+- Release 1.0 is not declared: the layout of run 016 rests on run 014's
+  databases up to the first swap stage and was not rebuilt from a clean
+  checkout with `make signoff`, the release run has not been made, and
+  the clock report fails.
+- The repair round gives a net with several listed loads one buffer for
+  each, in series: 41 of run 016's 167 repair-round buffers are fed by
+  another, and a chain of seven cost 22.5 ps of setup, which the
+  threshold swaps won back. The fix (one buffer a net) is not yet in the
+  flow, so that the flow at run 016's commit rebuilds its database.
+- The swap stage after the ECO stage (eco_swap.tcl) takes its swaps in the
+  resizer's session, which lost the wires of swapped cells in run 016's
+  first swap stage; it made no swap in runs 014 to 016.
 - The repair round takes up every wire and routes the block again (80
-  minutes). Keeping the untouched wires failed first, because global
-  routing gives the detailed router a guide for every net. With the
+  minutes a round). Keeping the untouched wires failed first, because
+  global routing gives the detailed router a guide for every net. With the
   guides of the untouched nets cleared, a probe converged (29,816, then
   2,173 violations) and stopped in its third pass with DRT-1231 on an SI
   pin (run 015 record, section 2).
@@ -181,12 +186,8 @@ What is open, each with its figure in `signoff/pending`:
   frames queued while both ports receive. The interface specification
   says that the receive buffer never fills. Both loads are listed as not
   covered in the verification plan, with no bench run yet.
-- Clock-gate enables are the block's tightest setup paths (u_cfg_decode
-  cfg_addr to the u_tx_stream_table gates and their clones, -28.7 ps on
-  the global routes of run 014 before the ECO closed them). A gate's
-  clock pin runs about 95 ps ahead of its launching register, and cloning
-  doubles the load of its enable.
-- CI took 21 minutes on the landing of commit 24689ab, just over the 20
-  minutes aimed at. The layout lane (synthesis, global placement,
-  legalization and the early run) sets that time.
-- Release 1.0 is not declared, since the design is not signed off.
+- Clock-gate enables are the block's tightest setup paths before the ECO
+  (u_cfg_decode cfg_addr to the u_tx_stream_table gates and their clones,
+  -28.7 ps on the global routes of run 014 before the ECO closed them). A
+  gate's clock pin runs about 95 ps ahead of its launching register, and
+  cloning doubles the load of its enable.
