@@ -197,23 +197,23 @@ and its SPEF. For each offset it gives the listed value, the offset as
 built (the instance's mean clock arrival less the mean over its domain's
 registers, in ``func``), and the worst setup and hold slack of the paths
 that the instance launches or captures, at SS and FF in both modes. The
-following table gives the built offset of runs 012 (Built SS and FF
+following table gives the built offset of runs 016 (Built SS and FF
 columns) and 014.
 
 ================================================ ======== ======== ======== ===============
 Instance                                         Listed   Built SS Built FF Run 014
 ================================================ ======== ======== ======== ===============
-``u_release.u_heap_ctrl.u_heap_mem.u_macro``     -90 ps   -86.1 ps -57.6 ps -85.2 ps SS, -58.0 ps FF
+``u_release.u_heap_ctrl.u_heap_mem.u_macro``     -90 ps   -86.1 ps -58.7 ps -85.2 ps SS, -58.0 ps FF
 ================================================ ======== ======== ======== ===============
 
 The following table gives the worst slack of the paths that the heap
-memory launches or captures.
+memory launches or captures, in run 016 and in run 014.
 
 =========== ================== ================== ==========
 Mode        SS setup / hold    FF setup / hold    Run 014
 =========== ================== ================== ==========
-``func``    +21.2 / +82.0 ps   +410.3 / +26.8 ps  +33.0 / +91.2, +428.4 / +25.9 ps
-``scan``    +8910.2 / +82.0 ps +9299.3 / +26.8 ps +8922.0 / +91.2, +9317.4 / +25.9 ps
+``func``    +42.3 / +91.0 ps   +433.3 / +25.9 ps  +33.0 / +91.2, +428.4 / +25.9 ps
+``scan``    +8931.3 / +91.0 ps +9322.3 / +25.9 ps +8922.0 / +91.2, +9317.4 / +25.9 ps
 =========== ================== ================== ==========
 
 The offset moves the heap memory's clock early, because its read data
