@@ -145,10 +145,13 @@ hold buffer area               3.30%          3.35%          3.38%
 
 - clk_core skew at SS is 0.8 ps over its target; it stays in the pending
   list. Each repair round routes the clock nets again, which moved it from
-  79.9 ps (run 014) to 81.8 ps and 80.8 ps. On run 015's layout the late
-  tail was 25 sinks above 325 ps behind the gated clusters of
-  u_tx_stream_table and the early tail 17 sinks below 250 ps on the leaf
-  buffers clkbuf_leaf_238 to 242 of u_unpacker. A repair round that keeps
+  79.9 ps (run 014) to 81.8 ps and 80.8 ps. On run 016's final layout
+  (clock arrivals of the 26,741 register clock pins at SS without
+  derates, read after the record) the late tail is 38 sinks at 325 ps or
+  more behind the gated clusters of u_tx_stream_table (latest 329.4 ps,
+  g_stream[31].u_id_lo_gate) and the early tail 61 sinks below 252 ps on
+  the leaf buffers clkbuf_leaf_238 to 242 and 225 of u_unpacker (earliest
+  248.5 ps); run 015's layout had the same two tails. A repair round that keeps
   the clock wires (the probe of run 015's record), or a leaf-buffer size
   step on the early clusters ahead of the round, is the next attempt.
 - The repair round's buffer chains (section 2): one buffer a net.
