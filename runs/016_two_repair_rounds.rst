@@ -83,8 +83,9 @@ resizer swap cells for faster twins only (-sequence vt_swap). Two swaps,
 place8736 BUFx2 and place8738 BUFx3 from RVT to SLVT, took SS setup from
 -13.8 ps to +10.6 ps with hold and slew unchanged.
 
-The first version wrote the resizer's session, and a sign-off on it
-stopped at LVS: three nets of the two swapped buffers were open. With the
+The first version wrote the resizer's session. The sign-off on it found
+three nets of the two swapped buffers open at LVS, and was stopped there
+(not recorded). With the
 global router's incremental round open, which the resizer needs to swap
 at all, the swaps had taken up those nets' wires (no wire on
 mend2_slew_net_26792, net8735 and net8737 in the stage's database, 701,
