@@ -25,7 +25,9 @@ set handle [open $::env(SWAPS)]
 set count 0
 foreach line [split [read $handle] "\n"] {
   if {[string trim $line] eq ""} continue
-  lassign $line name from to
+  # Database names escape their brackets (g_stream\[31\]), which a Tcl
+  # list would take as escapes, so the fields are split on white space.
+  lassign [regexp -all -inline {\S+} $line] name from to
   set inst [$block findInst $name]
   if {$inst eq "NULL"} { error "mend_swap_apply: no cell $name" }
   if {[[$inst getMaster] getName] ne $from} {
