@@ -119,14 +119,15 @@ derates, as the read-back of section 8 used them.
 =========== ======================= ======================= ==========
 Clock       SS late / early, ps     FF late / early, ps     Run 014
 =========== ======================= ======================= ==========
-clk_core    344.8 / 292.8           217.5 / 184.5           302.7 / 254.4, 194.7 / 165.9
-clk_rx0     160.7 / 137.4           97.3 / 80.8             161.9 / 133.2, 94.7 / 81.6
-clk_rx1     165.4 / 137.5           97.3 / 81.0             167.0 / 138.7, 99.3 / 82.4
-clk_tx      141.5 / 121.2           87.3 / 74.9             148.3 / 128.3, 90.8 / 78.2
-clk_ahb     113.2 / 96.8            68.4 / 58.9             108.7 / 93.0, 65.8 / 56.6
+clk_core    302.4 / 254.1           195.3 / 164.9           302.7 / 254.4, 194.7 / 165.9
+clk_rx0     161.5 / 133.2           96.6 / 79.7             161.9 / 133.2, 94.7 / 81.6
+clk_rx1     166.6 / 138.2           98.6 / 81.9             167.0 / 138.7, 99.3 / 82.4
+clk_tx      148.4 / 128.4           90.8 / 78.2             148.3 / 128.3, 90.8 / 78.2
+clk_ahb     108.4 / 92.7            65.7 / 56.5             108.7 / 93.0, 65.8 / 56.6
 =========== ======================= ======================= ==========
 
-These are the arrivals of run 012. The chip's clock tree must reach the
+These are the arrivals of run 017, as its read-back used them. The
+chip's clock tree must reach the
 block's clock pins so that its own registers at each interface see the
 clock at the same time as the block's registers, within the skew that its
 own budget allows.
@@ -177,15 +178,20 @@ measured by ``scripts/clock_report.tcl``.
 =========== ============= ============ ============= ==========
 Clock       Insertion     Skew         Limit         Run 014
 =========== ============= ============ ============= ==========
-clk_core    401.7 ps      126.9 ps     350 / 80 ps   328.5 / 79.9 ps
-clk_rx0     168.9 ps      20.4 ps      350 / 80 ps   168.1 / 25.6 ps
-clk_rx1     173.4 ps      42.0 ps      350 / 80 ps   175.0 / 46.1 ps
-clk_tx      138.2 ps      10.8 ps      350 / 80 ps   147.0 / 12.9 ps
-clk_ahb     110.0 ps      4.3 ps       350 / 80 ps   104.7 / 2.4 ps
+clk_core    326.1 ps      73.7 ps      350 / 80 ps   328.5 / 79.9 ps
+clk_rx0     167.6 ps      25.3 ps      350 / 80 ps   168.1 / 25.6 ps
+clk_rx1     174.9 ps      46.1 ps      350 / 80 ps   175.0 / 46.1 ps
+clk_tx      147.4 ps      13.0 ps      350 / 80 ps   147.0 / 12.9 ps
+clk_ahb     104.7 ps      2.8 ps       350 / 80 ps   104.7 / 2.4 ps
 =========== ============= ============ ============= ==========
 
-These are run 012's figures. clk_core misses both limits there (section
-10).
+These are run 017's figures at SS, the same in both modes (runs/017/
+clock_report.txt); at FF clk_core has 220.0 ps of insertion and 65.4 ps
+of skew. Skew is taken apart from the scheduled offset of section 4.4.
+After routing, the clock-skew stage of the flow gave six leaf buffers of
+u_unpacker their RVT twin and one clock gate of u_tx_stream_table its
+SLVT twin, which took clk_core's skew from 80.8 ps to 73.7 ps (run 017
+record); the chip must not resize or swap the block's clock cells.
 
 4.4 Scheduled offsets
 ---------------------
@@ -436,28 +442,28 @@ port of the same name is timed with the same SDC, the late model read with
 reference arrivals of section 3. The report,
 ``build/flow/views/check/readback.rpt``, holds one section per corner.
 
-The bound is 8 ps. The following table gives the differences of run 014's
+The bound is 8 ps. The following table gives the differences of run 017's
 models (model less flat, in ps) at each interface's worst port, with the
 largest over all its ports in parentheses.
 
 =========== ======= ================ ================ ================ ================
 Interface   Side    SS setup         SS hold          FF setup         FF hold
 =========== ======= ================ ================ ================ ================
-rx0         input   +2.6 (+2.8)      -0.9 (-1.0)      +1.6 (+1.7)      -1.0 (-1.1)
-rx0         output  -0.8 (-0.8)      +2.4 (+2.4)      -0.8 (-0.8)      +1.3 (+1.3)
-rx1         input   +3.9 (+4.1)      -2.5 (-2.6)      +2.6 (+2.8)      -2.4 (-2.4)
-rx1         output  -2.5 (-2.5)      +3.9 (+3.9)      -2.2 (-2.2)      +2.4 (+2.4)
-tx0         input   +3.7 (+3.7)      -3.1 (-3.1)      +2.8 (+2.8)      -2.8 (-2.8)
-tx0         output  -3.1 (-3.1)      +3.4 (+3.6)      -2.6 (-2.7)      +2.4 (+2.7)
+rx0         input   +2.5 (+2.8)      -0.9 (-1.0)      +1.5 (+1.7)      -1.0 (-1.1)
+rx0         output  -0.5 (-0.5)      +2.2 (+2.2)      -0.5 (-0.5)      +1.0 (+1.0)
+rx1         input   +3.9 (+4.1)      -2.6 (-2.6)      +2.6 (+2.8)      -2.5 (-2.5)
+rx1         output  -2.5 (-2.5)      +3.9 (+3.9)      -2.3 (-2.3)      +2.5 (+2.5)
+tx0         input   +3.7 (+3.7)      -3.0 (-3.0)      +2.8 (+2.8)      -2.8 (-2.8)
+tx0         output  -3.0 (-3.1)      +3.4 (+3.6)      -2.6 (-2.7)      +2.5 (+2.7)
 tx1         input   +3.7 (+3.7)      -3.0 (-3.0)      +2.8 (+2.8)      -2.8 (-2.8)
-tx1         output  -2.9 (-3.1)      +3.2 (+3.6)      -2.6 (-2.7)      +2.3 (+2.6)
-msg_in      input   +5.3 (+5.5)      -3.9 (-4.2)      +3.5 (+3.7)      -3.4 (-3.6)
-msg_in      output  -3.7 (-4.2)      +5.3 (+5.3)      -3.1 (-3.5)      +3.4 (+3.4)
-msg_out     input   +5.5 (+5.5)      -4.1 (-4.2)      +3.6 (+3.6)      -3.6 (-3.6)
-msg_out     output  -4.2 (-4.2)      +5.2 (+5.4)      -3.6 (-3.6)      +3.2 (+3.5)
-ahb         input   +1.5 (+1.7)      -0.5 (-0.6)      +0.8 (+1.0)      -0.6 (-0.6)
+tx1         output  -3.0 (-3.1)      +3.2 (+3.6)      -2.5 (-2.7)      +2.3 (+2.6)
+msg_in      input   +5.3 (+5.5)      -4.0 (-4.2)      +3.5 (+3.7)      -3.4 (-3.6)
+msg_in      output  -3.8 (-4.2)      +5.4 (+5.4)      -3.1 (-3.5)      +3.4 (+3.4)
+msg_out     input   +5.5 (+5.5)      -4.2 (-4.2)      +3.6 (+3.6)      -3.6 (-3.6)
+msg_out     output  -4.2 (-4.2)      +5.3 (+5.4)      -3.6 (-3.6)      +3.4 (+3.5)
+ahb         input   +1.5 (+1.7)      -0.5 (-0.5)      +0.8 (+1.0)      -0.5 (-0.6)
 ahb         output  -0.4 (-0.5)      +1.3 (+1.5)      -0.2 (-0.5)      +0.6 (+0.8)
-gptp        input   +5.5 (+5.5)      -4.2 (-4.2)      +3.7 (+3.7)      -3.6 (-3.7)
+gptp        input   +5.5 (+5.5)      -4.2 (-4.2)      +3.6 (+3.7)      -3.6 (-3.7)
 =========== ======= ================ ================ ================ ================
 
 Every port is within 5.5 ps at SS and 3.7 ps at FF. What remains has one

@@ -9,7 +9,8 @@ its area after the tree. Run 010 gives the slack on extracted parasitics
 of the routed layout, without the ECO stage, which stopped, and the
 detailed router's violation count. Runs 012 and 014 give the slack on
 extracted parasitics after their ECO stage, run 015 after its repair
-round, and run 016 after its threshold swaps. Area is standard-cell area without macros. The records beside
+round, run 016 after its threshold swaps and run 017 after its clock-skew
+stage. Area is standard-cell area without macros. The records beside
 this file give the cause and the fix of each.
 
 The following table lists the runs.
@@ -33,4 +34,5 @@ Run   Design                        Stage        WNS      TNS       Hold WNS  Ov
 014   HB and test-net repair, SLVT  final, GDS   +8.0      0         -6.0      0          0     19,778
 015   run 014 with a repair round   final, GDS   +13.3     0         +5.0      0          0     19,801
 016   run 014, two rounds, Vt swap  final, GDS   +10.6     0         +7.2      0          0     19,818
+017   run 016, clock-skew stage     final, GDS   +10.6     0         +7.2      0          0     19,818
 ===== ============================= ============ ======== ========= ========= ========== ===== ==========

@@ -9,10 +9,10 @@ acf_bridge,core_area_um2,44799.1
 acf_bridge,die_area_um2,46684.2
 acf_bridge,excepted_endpoints,1820
 acf_bridge,exceptions,8
-acf_bridge,hold_slack_ns,0.005585
+acf_bridge,hold_slack_ns,0.005047
 acf_bridge,max_delays_ns,1
 acf_bridge,period_ns,1.111
-acf_bridge,power_mw,72.5739
+acf_bridge,power_mw,72.5672
 acf_bridge,setup_slack_ns,0.010587
 acf_bridge,synth_cells,103131
 acf_bridge,timed_endpoints,119360
