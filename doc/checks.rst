@@ -194,7 +194,7 @@ clk_core skew           79.9 ps at SS, 68.0 ps at FF, both modes, pass
 clk_rx0, clk_rx1        168.1 and 175.0 ps, skew 25.6 and 46.1 ps (SS)
 clk_tx, clk_ahb         147.0 and 104.7 ps, skew 12.9 and 2.4 ps (SS)
 scheduled offsets       u_heap_mem -90 ps: setup +33.0 ps, hold +91.2 ps
-scan shift              12 chains pass
+scan shift              12 chains pass, 3,471 shift cycles
 floorplan               pass, frozen outline, 12 chains, 28,472 flops
 ======================= ==============================================
 
@@ -242,6 +242,25 @@ views read-back         pass, within 5.6 ps at SS and 3.7 ps at FF
 
 Run 016 made two repair rounds, each routing the clock nets again, and
 clk_core's skew at SS stands 0.8 ps over the target.
+
+Run 017 added the clock-skew stage after the threshold swaps (run 017
+record) and ran the same scripts on its final database and SPEF beside its
+recorded sign-off. The following table gives the figures.
+
+======================= ==============================================
+Check                   Run 017, ``6_final.odb``
+======================= ==============================================
+hold buffer area        3.38%, pass
+SLVT share              0.20% (239 cells), pass
+four-state X check      pass, no control output unknown after reset
+clk_core insertion      326.1 ps at SS, 220.0 ps at FF, both modes, pass
+clk_core skew           73.7 ps at SS, 65.4 ps at FF, both modes, pass
+clk_rx0, clk_rx1        167.6 and 174.9 ps, skew 25.3 and 46.1 ps (SS)
+clk_tx, clk_ahb         147.4 and 104.7 ps, skew 13.0 and 2.8 ps (SS)
+scheduled offsets       u_heap_mem -90 ps: setup +42.3 ps, hold +91.0 ps
+scan shift              12 chains pass, 3,471 shift cycles
+views read-back         pass, within 5.5 ps at SS and 3.7 ps at FF
+======================= ==============================================
 
 8. Failure runs
 ===============

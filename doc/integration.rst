@@ -9,33 +9,37 @@ signals on M1 to M7 and offers its supply pins on M7. Ports and registers
 are given in the interface specification, and the structure behind them in
 the design specification.
 
-The sign-off passes on run 016 (SIGNOFF PASS, recorded at commit
-9bc4f7e), and the block is not released: one own target is open (clk_core
-skew 80.8 ps at SS against 80 ps) and the release run has not been made.
-Every figure below names the run that measured it. Run 014 is the last
-layout that went through the whole flow from synthesis, and the tables
-give run 012 beside it for comparison. Runs 015 and 016 took run 014's
-routed database through repair rounds, and section 10 gives what run 016
-changed.
+The sign-off passes on run 017 (SIGNOFF PASS, recorded at commit
+e09c565), every own target of the bridge requirements is met on it, and
+no item is pending. The block is not released yet: release 1.0 waits for
+one pass of ``make signoff`` from a clean checkout (README). Every figure
+below names the run that measured it. Run 014 is the last layout that
+went through the flow from synthesis to the first swap stage; runs 016
+and 017 took its routed database through two repair rounds, threshold
+swaps, the clock-skew stage and the final stage, and run 017's layout is
+the hand-off candidate. Tables that give run 012 or 014 beside it do so
+for comparison, and section 10 gives what the later runs changed.
 
 1. Block
 ========
 
 The following table gives the outline and the main figures of the layout.
 
-============================== ======================== ==========
-Figure                         Run 012                  Run 014
-============================== ======================== ==========
-die                            263.574 um x 177.12 um   fixed
-core                           259.254 um x 172.80 um   fixed
-core margin                    2.16 um on every side    fixed
-macros                         9, 7,680.5 um2           fixed
-placed cells                   113,597                  116,183
-utilization after routing      61.4%                    61.3%
-routing layers                 M1 to M7                 fixed
-setup slack, SS, func          -52.8 ps                 +8.0 ps
-hold slack, FF, func and scan  +6.4 ps                  -6.0 ps
-============================== ======================== ==========
+============================== ======================== ========== ========================
+Figure                         Run 012                  Run 014    Run 017
+============================== ======================== ========== ========================
+die                            263.574 um x 177.12 um   fixed      fixed
+core                           259.254 um x 172.80 um   fixed      fixed
+core margin                    2.16 um on every side    fixed      fixed
+macros                         9, 7,680.5 um2           fixed      fixed
+placed cells                   113,597                  116,183    116,636 (without taps
+                                                                   and fill)
+standard-cell area             19,666 um2               19,778 um2 19,818 um2
+utilization after routing      61.4%                    61.3%      61.4%
+routing layers                 M1 to M7                 fixed      fixed
+setup slack, SS, func          -52.8 ps                 +8.0 ps    +10.6 ps (sign-off)
+hold slack, FF, func and scan  +6.4 ps                  -6.0 ps    +5.0 ps (sign-off)
+============================== ======================== ========== ========================
 
 The outline is frozen with the RTL, so the die, the core and the macro
 positions do not move between runs. Pin positions along each edge are
@@ -203,17 +207,17 @@ and its SPEF. For each offset it gives the listed value, the offset as
 built (the instance's mean clock arrival less the mean over its domain's
 registers, in ``func``), and the worst setup and hold slack of the paths
 that the instance launches or captures, at SS and FF in both modes. The
-following table gives the built offset of runs 016 (Built SS and FF
-columns) and 014.
+following table gives the built offset of run 017 (Built SS and FF
+columns) and of run 014.
 
 ================================================ ======== ======== ======== ===============
 Instance                                         Listed   Built SS Built FF Run 014
 ================================================ ======== ======== ======== ===============
-``u_release.u_heap_ctrl.u_heap_mem.u_macro``     -90 ps   -86.1 ps -58.7 ps -85.2 ps SS, -58.0 ps FF
+``u_release.u_heap_ctrl.u_heap_mem.u_macro``     -90 ps   -86.2 ps -58.7 ps -85.2 ps SS, -58.0 ps FF
 ================================================ ======== ======== ======== ===============
 
 The following table gives the worst slack of the paths that the heap
-memory launches or captures, in run 016 and in run 014.
+memory launches or captures, in run 017 and in run 014.
 
 =========== ================== ================== ==========
 Mode        SS setup / hold    FF setup / hold    Run 014
@@ -290,20 +294,22 @@ The following table gives the power and the static IR drop measured by
 sign-off on the workload run, with ideal supplies on the 24 M7 pin
 shapes of each rail.
 
-=============================== ======================== ==========
-Figure                          Run 012                  Run 014
-=============================== ======================== ==========
-total power, TT, workload       73.3 mW                  72.6 mW
-of which clock network          15.0 mW                  14.3 mW
-of which leakage                1.3 mW                   1.3 mW
-IR drop, VDD                    2.21% (15.5 mV)          2.08% (14.6 mV)
-IR drop, VSS                    2.25% (15.7 mV)          1.77% (12.4 mV)
-limit per rail                  3%                       3%
-=============================== ======================== ==========
+=============================== ======================== ========== ===============
+Figure                          Run 012                  Run 014    Run 017
+=============================== ======================== ========== ===============
+total power, TT, workload       73.3 mW                  72.6 mW    72.6 mW
+of which clock network          15.0 mW                  14.3 mW    14.3 mW
+of which leakage                1.3 mW                   1.3 mW     1.3 mW
+IR drop, VDD                    2.21% (15.5 mV)          2.08%      2.08% (14.6 mV)
+                                                         (14.6 mV)
+IR drop, VSS                    2.25% (15.7 mV)          1.77%      1.77% (12.4 mV)
+                                                         (12.4 mV)
+limit per rail                  3%                       3%         3%
+=============================== ======================== ========== ===============
 
 The drops of the block and of the chip grid add, so the chip's own drop
 to the block's M7 pins must stay within what the chip's budget leaves
-after the block's, 0.92% of the supply with run 014's figures if the chip
+after the block's, 0.92% of the supply with run 017's figures if the chip
 holds 3% in all.
 
 7. Test
@@ -503,24 +509,28 @@ These are:
 ==============
 
 The following table gives what was open for the hand-off in run 014,
-with its figure from runs 014 and 016. Run 016 passes the whole sign-off
-(SIGNOFF PASS, recorded at commit 9bc4f7e); what stays open stands in
-``signoff/pending`` and in the README. The setup, clock and cell count
+with its figure from runs 014, 016 and 017. Run 017 passes the whole
+sign-off (SIGNOFF PASS, recorded at commit e09c565) and every own script,
+and ``signoff/pending`` holds no row. The setup, clock and cell count
 items of run 012 were closed in run 014.
 
-=============================== =============================================== ===============================================
-Item                            Run 014                                         Run 016
-=============================== =============================================== ===============================================
-hold at FF                      two scan shift paths of u_tx_stream_table,      met, +7.2 ps in the flow, +5.6 ps in the
-                                -6.0 and -2.8 ps                                sign-off
-slew                            78 pins at SS, 28 at TT, 20 at FF               none at SS, TT or FF
-layout                          DRC and LVS pass                                DRC, routing and LVS pass
-clk_core skew at SS             79.9 ps, pass                                   80.8 ps against 80 ps, open
-Liberty read-back               output hold up to 27.7 ps optimistic at SS      within 5.6 ps at SS and 3.7 ps at FF, pass
-                                (before the early models)
-=============================== =============================================== ===============================================
+=============================== ============================ ============================ ============================
+Item                            Run 014                      Run 016                      Run 017
+=============================== ============================ ============================ ============================
+hold at FF                      two scan shift paths of      met, +5.6 ps in the          met, +5.0 ps in the
+                                u_tx_stream_table, -6.0 and  sign-off                     sign-off
+                                -2.8 ps
+slew                            78 pins at SS, 28 at TT, 20  none at SS, TT or FF         none at SS, TT or FF
+                                at FF
+layout                          DRC and LVS pass             DRC, routing and LVS pass    DRC, routing and LVS pass
+clk_core skew at SS             79.9 ps, pass                80.8 ps against 80 ps        73.7 ps, pass
+Liberty read-back               output hold up to 27.7 ps    within 5.6 ps at SS and      within 5.5 ps at SS and
+                                optimistic at SS (before     3.7 ps at FF, pass           3.7 ps at FF, pass
+                                the early models)
+=============================== ============================ ============================ ============================
 
 Run 015's layout lost the router's patches in its repair round and fails
-DRC and LVS; it is no hand-off candidate. Run 016's layout is the
+DRC and LVS; it is no hand-off candidate. Run 017's layout is the
 hand-off candidate: its views were built and read back on its final
-database (``make views views-check``). It is not released (README).
+database (``make views views-check``). It is not released: release 1.0
+waits for one pass of ``make signoff`` from a clean checkout (README).

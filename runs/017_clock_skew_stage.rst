@@ -114,7 +114,17 @@ scan shift                  pass, 12 chains
 views read-back             pass, within 5.5 ps at SS and 3.7 ps at FF
 =========================== =============================================
 
-The clock excerpt stands in runs/017/clock_report.txt.
+The clock excerpt stands in runs/017/clock_report.txt, and the worst
+setup and hold paths of the sign-off in runs/017/worst_paths.txt. The
+global route is run 014's, whose congestion excerpt stands in
+runs/014/congestion.txt.
+
+The release run, ``signoff run signoff/acf_bridge.toml --release``, ran
+on the same layout at commit 4d6dfd7 with 12 jobs and its own output
+folder (63 minutes): SIGNOFF PASS, 29 checks pass (the 28 of the recorded
+run and the comparison with runs/signoff.csv, 20 of 20 figures within
+their bounds), frozen, antenna, rebuilt, levels and faults not
+applicable. Its check lines stand in runs/017/release.txt.
 
 5. Before and after
 ===================
@@ -133,18 +143,51 @@ standard-cell area             19,778 um2     19,818 um2     19,818 um2
 SLVT cells                     236            238            239
 ============================== ============== ============== ==============
 
-6. Open and next
+6. Clean rebuild
 ================
 
-- The layout was not rebuilt from a clean checkout with ``make signoff``
-  in one pass: synthesis to the first swap stage are run 014's databases,
-  the repair rounds run 016's. Every stage's input digest in the build
-  folder equals the one that the flow at this run's commit computes, so
-  make takes each database as built by the committed scripts. The stages
-  of that chain took about 6.4 hours at their pinned thread counts
-  (run 014 to the first swap stage 3.7 hours, run 016's repair rounds
-  2.1 hours, the three stages after them 0.6 hours), and the sign-off 1.4
-  hours; a full pass is longer than a working session here.
+A clean clone of commit d4f347a in a folder of its own, with an empty
+build folder, started ``make signoff`` at 12:32 UTC; it was brought to
+commit e09c565 while it ran, which changed only ``signoff/pending``. It
+ran at the lowest priority beside this run's sign-off
+and release runs. Each database that it finished was compared with the
+one of the same stage in run 017's build folder by its MD5 sum:
+
+=================== ============ ============ ==========
+Database            Clean MD5    Run 017 MD5  Stage time
+=================== ============ ============ ==========
+1_synth.v           58fe21e35efa 58fe21e35efa about 180 s
+1_synth.odb         71e4bad5e147 71e4bad5e147 about 180 s
+2_1_scan.odb        b8aecb499ce7 b8aecb499ce7 34 s
+2_2_floorplan.odb   73b3c70f574b 73b3c70f574b 29 s
+2_3_pdn.odb         186806d34908 186806d34908 125 s
+3_1_global.odb      3e566b2c8eb3 3e566b2c8eb3 1343 s
+3_place.odb         8cb6dc7e52c0 8cb6dc7e52c0 1299 s
+4_cts.odb           ea354ba03ed7 ea354ba03ed7 916 s
+5_1_grt.odb         73c46d4ade22 73c46d4ade22 1696 s
+5_2_route.odb       9bb985c1d4b5 9bb985c1d4b5 3750 s
+=================== ============ ============ ==========
+
+Synthesis took about 3 minutes (file dates). Every database compared is
+equal to run 017's, as the pinned thread counts lead one to expect; the
+stages after the last row were not reached in this session, so they were
+not compared. The stage times include the slowdown of running at the
+lowest priority beside the sign-off and release runs (detailed routing
+3,750 s here, 3,477 s in run 014).
+
+7. Open and next
+================
+
+- ``make signoff`` has not yet run from a clean checkout to its end: run
+  017's databases are run 014's up to the first swap stage and run 016's
+  repair rounds and threshold swaps, made one after another in one build
+  folder, with every stage's input digest equal to the one that the flow
+  at this run's commit computes. The stages of that chain took about 6.4
+  hours at their pinned thread counts (run 014 to the first swap stage
+  3.7 hours, run 016's repair rounds 2.1 hours, the three stages after
+  them 0.6 hours), and the sign-off 1.4 hours, so a full pass is longer
+  than a working session here. The clean pass of section 6 is to be
+  completed from the stage it reached.
 - The repair round's buffer chains (run 016 record, section 2), and the
   first swap stage's wire loss (run 016 record, section 3), are not
   fixed, so that the flow at this run's commit rebuilds this run.

@@ -11,24 +11,31 @@ macros, 900 MHz at SS 0.63 V 100 C.
 
 ![Final layout](doc/layout.png)
 
-The picture shows the final layout of run 016 with signal and supply
+The picture shows the final layout of run 017 with signal and supply
 wiring hidden: core 259.25 um by 172.80 um, the four frame banks on the
 south edge in facing pairs, the heap memory north of them, the transmit
 assembly memory against the north edge, and the clock tree over the
 logic.
 
-**Status: SIGNOFF PASS on run 016, not released.** Run 016 took run 014's
-routed database (synthesis to the first swap stage, flow at commit
-4df4d90) through two repair rounds (commit d40659e), the threshold-swap
-stage after them (commit 138df67) and the final stage, and the whole
-sign-off ran on it with `--record` at commit 9bc4f7e: SIGNOFF PASS, 28
-checks pass, the rest not applicable. One own script fails: the clock
-report gives clk_core a skew of 80.8 ps at SS against its 80 ps target,
-which stays in `signoff/pending`. The layout was not rebuilt from a clean
-checkout with `make signoff`, and the release run (`signoff run
-signoff/acf_bridge.toml --release`) has not been made, so release 1.0 is
-not declared. The figures below come from run 016 and its sign-off run
-unless a row names another run.
+**Status: SIGNOFF PASS on run 017, and every own script passes; release
+1.0 is not declared yet.** Run 017 took run 014's routed database
+(synthesis to the first swap stage), run 016's two repair rounds and its
+threshold swaps, through the new clock-skew stage (commit d4f347a) and the
+final stage. The whole sign-off ran on it with `--record` at commit
+e09c565: SIGNOFF PASS, 28 checks pass, the rest not applicable. The
+release run (`signoff run signoff/acf_bridge.toml --release`) on the same
+layout at commit 4d6dfd7 gives SIGNOFF PASS, 29 checks pass
+(runs/017/release.txt). `signoff/pending` holds no row.
+
+Release 1.0 waits for one pass of `make signoff` from a clean checkout.
+Run 017's stages ran one after another in one build folder, each with the
+input digest that the committed flow computes, but not as one pass from an
+empty folder. A clean clone of the flow at commit e09c565 rebuilt
+synthesis to detailed routing, each database bit for bit equal to run
+017's (run 017 record, section 6); the rest of that pass is open, since
+the whole pass takes about 6.4 hours of flow and 1.4 hours of sign-off
+here, longer than a working session. The figures below come from run 017
+and its sign-off run unless a row names another run.
 
 ## Targets and results
 
@@ -37,27 +44,27 @@ measured figure and the run that measured it.
 
 | Target (bridge requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| clock at SS 0.63 V 100 C | 900 MHz (1.111 ns) | met at SS, TT and FF in both modes; SS +10.6 ps in the sign-off | run 016, signoff slack |
-| hold at SS, TT and FF | met | met at every corner in both modes, worst +5.6 ps in the sign-off and +7.2 ps at FF in the flow's report (run 014: -6.0 ps on two scan shift paths) | run 016, signoff slack |
-| slew, capacitance, fanout | within the Liberty and SDC limits | no slew or capacitance miss at SS, TT or FF in either mode (run 015: 12 at SS, run 014: 78) | run 016, signoff electrical |
-| instances | about 48,000 (size setting 96,000, at most 1.5 times) | 103,131 after synthesis (plan corrected, run 001) | run 016, signoff size |
-| SRAMs | 9 | 9 | run 016 |
+| clock at SS 0.63 V 100 C | 900 MHz (1.111 ns) | met at SS, TT and FF in both modes; SS +10.6 ps in the sign-off | run 017, signoff slack |
+| hold at SS, TT and FF | met | met at every corner in both modes, worst +5.0 ps in the sign-off (FF, input msg_in_data[62]) and +7.2 ps at FF in the flow's report (run 014: -6.0 ps on two scan shift paths) | run 017, signoff slack |
+| slew, capacitance, fanout | within the Liberty and SDC limits | no slew or capacitance miss at SS, TT or FF in either mode (run 015: 12 at SS, run 014: 78) | run 017, signoff electrical |
+| instances | about 48,000 (size setting 96,000, at most 1.5 times) | 103,131 after synthesis (plan corrected, run 001) | run 017, signoff size |
+| SRAMs | 9 | 9 | run 017 |
 | starting utilization | 56% | 56.2% at floorplan, 57.7% after placement, 61.4% after the tree | run 014 |
 | outline | 3:2, long side east-west, die at most 46,820 um2 | core 259.25 um x 172.80 um, die 263.57 um x 177.12 um (46,684 um2), frozen | run 014, scripts/check_floorplan.tcl |
-| insertion delay per domain | at most 350 ps | clk_core 329.4 ps, clk_rx0 167.6, clk_rx1 174.9, clk_tx 147.4, clk_ahb 104.7 ps at SS; clk_core 222.4 ps at FF; the same in both modes | scripts/clock_report.tcl, run 016 |
-| skew within a domain | at most 80 ps | clk_core 80.8 ps at SS (over; run 014: 79.9, run 015: 81.8) and 68.5 ps at FF; clk_rx0 25.3, clk_rx1 46.1, clk_tx 13.0, clk_ahb 2.8 ps at SS; the same in both modes | scripts/clock_report.tcl, run 016 |
-| scheduled offsets | at most 150 ps | u_heap_mem -90 ps; its paths in func: setup +42.3 ps and hold +91.0 ps at SS, setup +433.3 ps and hold +25.9 ps at FF | scripts/clock_report.tcl, run 016 |
-| hold buffers | under 8% of cell area | 3.38% | scripts/check_hold_buffers.tcl, run 016 |
-| SLVT share | at most 32% | 0.20% (238 cells) | scripts/check_vt_share.tcl, run 016 |
-| static IR drop per rail | 3% | VDD 2.08%, VSS 1.77% | run 016, signoff ir |
-| DRC and LVS | no class of error beyond a stock block's | pass (deck, routing check and LVS; run 015 failed, its repair round wrote its database after an extraction) | run 016, signoff drc, routing and lvs |
+| insertion delay per domain | at most 350 ps | clk_core 326.1 ps, clk_rx0 167.6, clk_rx1 174.9, clk_tx 147.4, clk_ahb 104.7 ps at SS; clk_core 220.0 ps at FF; the same in both modes | scripts/clock_report.tcl, run 017 |
+| skew within a domain | at most 80 ps | clk_core 73.7 ps at SS and 65.4 ps at FF, after the clock-skew stage (80.8 ps before it, run 016); clk_rx0 25.3, clk_rx1 46.1, clk_tx 13.0, clk_ahb 2.8 ps at SS; the same in both modes | scripts/clock_report.tcl, run 017 |
+| scheduled offsets | at most 150 ps | u_heap_mem -90 ps; its paths in func: setup +42.3 ps and hold +91.0 ps at SS, setup +433.3 ps and hold +25.9 ps at FF | scripts/clock_report.tcl, run 017 |
+| hold buffers | under 8% of cell area | 3.38% | scripts/check_hold_buffers.tcl, run 017 |
+| SLVT share | at most 32% | 0.20% (239 cells) | scripts/check_vt_share.tcl, run 017 |
+| static IR drop per rail | 3% | VDD 2.08%, VSS 1.77% | run 017, signoff ir |
+| DRC and LVS | no class of error beyond a stock block's | pass (deck, routing check and LVS; run 015 failed, its repair round wrote its database after an extraction) | run 017, signoff drc, routing and lvs |
 | release latency | at most 8 core cycles | 6 | bench, all runs |
 | heap insert or pop | at most 8 core cycles | 8 (HEAP_MAX_OP) | bench, workload |
 | receive line rate | 100% | 100% in the bench workload; two heavier loads outside the bench drop tready (see open items) | bench, workload |
 | transmit line rate | at least 99% | 100% | bench, workload |
-| coverage | 90% lines and branches | 99.2% lines, 97.7% branches | signoff coverage, run 016 |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 20 of 20 (100%); the survivor is shown equivalent in the verification plan | signoff mutants, run 016 |
-| scan chains | 12, by domain | 12 chains, 28,472 flip-flops, every chain shifts on the final netlist | scripts/scan_shift.sh, scripts/check_floorplan.tcl, run 016 |
+| coverage | 90% lines and branches | 99.2% lines, 97.7% branches | signoff coverage, run 017 |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 20 of 20 (100%); the survivor is shown equivalent in the verification plan | signoff mutants, run 017 |
+| scan chains | 12, by domain | 12 chains, 28,472 flip-flops, every chain shifts on the final netlist | scripts/scan_shift.sh, scripts/check_floorplan.tcl, run 017 |
 
 ## RTL freeze
 
@@ -113,16 +120,23 @@ its fixed thread counts and its own folder, because a stage repeats exactly
 only at a fixed count. On four cores, beside a full flow run, CI took
 28 minutes, of which 16 went to the layout through legalization and 11 to
 the early run. The CI run on the landing of commit 24689ab passed in
-1,252 s (21 minutes), and on the landing of commit 21bc748 in 1,133 s
-(19 minutes).
+1,252 s (21 minutes), on the landing of commit 21bc748 in 1,133 s
+(19 minutes), and on the landing of commit 70ce475 in 1,086 s
+(18 minutes).
 
 Stage targets: `make synth floorplan global_place place cts global_route
-route eco swap mend vt final`, each writing its database under `build/flow/`, and `make
-views` for the hand-off views (LEF, SS and FF Liberty, netlist, SDC of each
-mode), `make views-check` for their read-back against the flat block, and
-`make offset-table` for the hand-off table of scheduled clock offsets. `make signoff` runs every stage to GDS, the views, the project's own
-checks and then the whole sign-off. `build/` should be a link to a folder
-outside the checkout.
+route eco swap mend vt skew final`, each writing its database under
+`build/flow/`, and `make views` for the hand-off views (LEF, SS and FF
+Liberty, netlist, SDC of each mode), `make views-check` for their
+read-back against the flat block, and `make offset-table` for the hand-off
+table of scheduled clock offsets. `make signoff` runs every stage to GDS,
+the views, the project's own checks and then the whole sign-off. `build/`
+should be a link to a folder outside the checkout. A stage is redone when
+the content of its scripts or constraints changes. A stage that
+fails or is stopped after its first `write_db` (detailed routing before
+its antenna pass, the repair stage after its first round)
+leaves a database that make takes as built: delete that stage's database
+before running make again (see the open items).
 
 ## Open items
 
@@ -132,50 +146,61 @@ What is closed:
   SRAMs behind wrappers and the project's own macro models. RTL freeze is
   declared, with one change under it (see above).
 - The reference model, the generated cases and the twelve-run testbench.
-  In the sign-off of run 016, lock, design, bench, coverage, mutants and
+  In the sign-off of run 017, lock, design, bench, coverage, mutants and
   size pass, and equivalence passes on the routed netlist. Mutants: 29 of
   30 and 20 of 20 killed; the one survivor is shown equivalent in the
   verification plan. The four-state X check passes.
-- The sign-off on run 016: SIGNOFF PASS with `--record` at commit 9bc4f7e
+- The sign-off on run 017: SIGNOFF PASS with `--record` at commit e09c565
   (28 checks pass): setup and hold at every corner in both modes (setup
-  +10.6 ps, hold +5.6 ps), no slew or capacitance miss, RTL comparison,
+  +10.6 ps, hold +5.0 ps), no slew or capacitance miss, RTL comparison,
   crossings (10 of 10), DRC, routing and LVS, IR drop (VDD 2.08%, VSS
-  1.77%), power, clocks and the rest.
+  1.77%), power, clocks and the rest. `signoff/pending` holds no row.
 - Constraints for `func` and `scan`, the floorplan and its frozen outline,
   scan swap and stitching (12 chains), placement and the floorplan check.
-- Hold buffers 3.38% and SLVT 0.20% of cells, clock insertion in both
-  modes at SS and FF, scan shift through all 12 chains (run 016).
+- Every own script on run 017: hold buffers 3.38% and SLVT 0.20% of
+  cells, clock insertion and skew in both modes at SS and FF (clk_core
+  326.1 ps and 73.7 ps at SS), scan shift through all 12 chains, the X
+  check.
+- clk_core skew: 79.9, 81.8 and 80.8 ps in runs 014 to 016 against 80 ps,
+  since each repair round routes the clock nets again. The clock-skew
+  stage after the rounds gives the leaf cells of the early and late
+  clusters their slower or faster threshold twin without moving a wire
+  (run 017: seven cells, 80.8 to 73.7 ps, setup and hold unchanged).
 - The views (`make views`), among them an early Liberty model at each
   corner for hold at the chip, and their read-back (`make views-check`,
-  within 5.6 ps at SS and 3.7 ps at FF on run 016), the offset hand-off
+  within 5.5 ps at SS and 3.7 ps at FF on run 017), the offset hand-off
   table (`make offset-table`) and the integration notes
   (doc/integration.rst).
-- CI passed in 1,133 s (19 minutes) on the landing of commit 21bc748,
-  within the 20 minutes aimed at (21 minutes on commit 24689ab). The
-  layout lane (synthesis, global placement, legalization and the early
-  run) sets that time.
+- CI passed in 1,086 s (18 minutes) on the landing of commit 70ce475,
+  within the 20 minutes aimed at. The layout lane (synthesis, global
+  placement, legalization and the early run) sets that time.
 
-What is open, each with its figure in `signoff/pending` where it has one:
+What is open:
 
-- clk_core skew 80.8 ps at SS against 80 ps (run 016; 79.9 ps in run 014,
-  81.8 ps in run 015), 68.5 ps at FF. Each repair round routes the clock
-  nets again with every other net. A round that keeps the clock wires, or
-  a size step on the early leaf buffers ahead of the round, is the next
-  attempt (run 016 record, section 6).
-- Release 1.0 is not declared: the layout of run 016 rests on run 014's
-  databases up to the first swap stage and was not rebuilt from a clean
-  checkout with `make signoff`, the release run has not been made, and
-  the clock report fails.
+- Release 1.0 is not declared: `make signoff` has not yet run from a
+  clean checkout in one pass. Run 017's stages ran one after another in
+  one build folder (run 014 to the first swap stage, run 016's repair
+  rounds and threshold swaps, run 017's clock-skew and final stages),
+  each with the input digest that the committed flow computes. A clean
+  clone rebuilt synthesis to detailed routing bit for bit equal to them;
+  the whole pass takes about 6.4 hours of flow and 1.4 hours of sign-off
+  here, longer than a working session, and the flow's time is open with
+  it.
 - The repair round gives a net with several listed loads one buffer for
   each, in series: 41 of run 016's 167 repair-round buffers are fed by
   another, and a chain of seven cost 22.5 ps of setup, which the
   threshold swaps won back. The fix (one buffer a net) is not yet in the
-  flow, so that the flow at run 016's commit rebuilds its database.
+  flow, so that the flow at run 017's commit rebuilds its database.
 - The swap stage after the ECO stage (eco_swap.tcl) takes its swaps in the
   resizer's session, which lost the wires of swapped cells in run 016's
-  first swap stage; it made no swap in runs 014 to 016.
-- The repair round takes up every wire and routes the block again (80
-  minutes a round). Keeping the untouched wires failed first, because
+  first swap stage; it made no swap in runs 014 to 017.
+- A stage's database is written under its final name before the stage
+  ends in two stages (detailed routing and the repair stage), so that a failed or stopped stage leaves a database that make
+  takes as built. Writing it under another name until the stage ends
+  would change those stages' scripts and redo them, so it waits for the
+  clean pass to end.
+- The repair round takes up every wire and routes the block again (about
+  an hour a round). Keeping the untouched wires failed first, because
   global routing gives the detailed router a guide for every net. With the
   guides of the untouched nets cleared, a probe converged (29,816, then
   2,173 violations) and stopped in its third pass with DRT-1231 on an SI
