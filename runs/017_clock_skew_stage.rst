@@ -166,14 +166,17 @@ Database            Clean MD5    Run 017 MD5  Stage time
 4_cts.odb           ea354ba03ed7 ea354ba03ed7 916 s
 5_1_grt.odb         73c46d4ade22 73c46d4ade22 1696 s
 5_2_route.odb       9bb985c1d4b5 9bb985c1d4b5 3750 s
+5_3_eco.odb         1eb8d94fa778 1eb8d94fa778 3110 s
+5_4_swap.odb        1eb8d94fa778 1eb8d94fa778 397 s
 =================== ============ ============ ==========
 
 Synthesis took about 3 minutes (file dates). Every database compared is
-equal to run 017's, as the pinned thread counts lead one to expect; the
-stages after the last row were not reached in this session, so they were
-not compared. The stage times include the slowdown of running at the
-lowest priority beside the sign-off and release runs (detailed routing
-3,750 s here, 3,477 s in run 014).
+equal to run 017's, as the pinned thread counts lead one to expect. The
+repair stage and the stages after it had not finished when this record
+was written, so they were not compared. The first swap stage made no swap, so its database equals
+the ECO stage's, as in run 014. The stage times include the slowdown of
+running at the lowest priority beside the sign-off and release runs
+(detailed routing 3,750 s here, 3,477 s in run 014).
 
 7. Open and next
 ================

@@ -31,8 +31,9 @@ Release 1.0 waits for one pass of `make signoff` from a clean checkout.
 Run 017's stages ran one after another in one build folder, each with the
 input digest that the committed flow computes, but not as one pass from an
 empty folder. A clean clone of the flow at commit e09c565 rebuilt
-synthesis to detailed routing, each database bit for bit equal to run
-017's (run 017 record, section 6); the rest of that pass is open, since
+synthesis to the first swap stage (run 014's part of run 017), each
+database bit for bit equal to run 017's (run 017 record, section 6); the
+repair rounds and the stages after them are open, since
 the whole pass takes about 6.4 hours of flow and 1.4 hours of sign-off
 here, longer than a working session. The figures below come from run 017
 and its sign-off run unless a row names another run.
@@ -182,7 +183,8 @@ What is open:
   one build folder (run 014 to the first swap stage, run 016's repair
   rounds and threshold swaps, run 017's clock-skew and final stages),
   each with the input digest that the committed flow computes. A clean
-  clone rebuilt synthesis to detailed routing bit for bit equal to them;
+  clone rebuilt synthesis to the first swap stage bit for bit equal to
+  them;
   the whole pass takes about 6.4 hours of flow and 1.4 hours of sign-off
   here, longer than a working session, and the flow's time is open with
   it.
