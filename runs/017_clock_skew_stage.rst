@@ -188,8 +188,8 @@ running at the lowest priority beside the sign-off and release runs
   at this run's commit computes. The stages of that chain took about 6.4
   hours at their pinned thread counts (run 014 to the first swap stage
   3.7 hours, run 016's repair rounds 2.1 hours, the three stages after
-  them 0.6 hours), and the sign-off 1.4 hours, so a full pass is longer
-  than a working session here. The clean pass of section 6 is to be
+  them 0.6 hours), and the sign-off 1.4 hours, 7.8 hours in all. The
+  clean pass of section 6 is to be
   completed from the stage it reached.
 - The repair round's buffer chains (run 016 record, section 2), and the
   first swap stage's wire loss (run 016 record, section 3), are not

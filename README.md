@@ -35,7 +35,7 @@ synthesis to the first swap stage (run 014's part of run 017), each
 database bit for bit equal to run 017's (run 017 record, section 6); the
 repair rounds and the stages after them are open, since
 the whole pass takes about 6.4 hours of flow and 1.4 hours of sign-off
-here, longer than a working session. The figures below come from run 017
+here, 7.8 hours in all. The figures below come from run 017
 and its sign-off run unless a row names another run.
 
 ## Targets and results
@@ -186,8 +186,7 @@ What is open:
   clone rebuilt synthesis to the first swap stage bit for bit equal to
   them;
   the whole pass takes about 6.4 hours of flow and 1.4 hours of sign-off
-  here, longer than a working session, and the flow's time is open with
-  it.
+  here, 7.8 hours in all, and the flow's time is open with it.
 - The repair round gives a net with several listed loads one buffer for
   each, in series: 41 of run 016's 167 repair-round buffers are fed by
   another, and a chain of seven cost 22.5 ps of setup, which the
