@@ -534,3 +534,13 @@ DRC and LVS; it is no hand-off candidate. Run 017's layout is the
 hand-off candidate: its views were built and read back on its final
 database (``make views views-check``). It is not released: release 1.0
 waits for one pass of ``make signoff`` from a clean checkout (README).
+
+The block has one functional item open. Under two receive loads heavier
+than the bench workload, ``rx0_tready`` and ``rx1_tready`` fall while the
+port and core domains are out of reset, which section 2.2 of the
+interface specification does not allow: both ports receiving 24-byte
+frames that are already due on arrival with 100 frames queued, and a
+backward gPTP step with 60 frames queued while both ports receive. A
+MAC in front of the block must then hold its words. ``make
+bench-overload`` plays both loads outside the sign-off's bench and fails
+on the RTL as it stands (verification plan, section 8.1).

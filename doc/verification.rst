@@ -232,6 +232,9 @@ Run                                             Content                         
 R5, R11 to R14 and R16 are storage, area, floorplan and clock-tree budgets
 that the bench does not see.
 
+The case ``rx_overload`` is not a run of the bench. It is played by ``make
+bench-overload`` outside the sign-off (section 8.1).
+
 5. Figures
 ==========
 
@@ -390,12 +393,17 @@ again.
 
 The following are not checked by the bench.
 
-* The receive line rate is measured on the workload's mix of lengths. Runs
-  outside the bench showed ``rx1_tready`` falling, which section 2.2 of the
-  interface specification does not allow, when both ports receive 24-byte
-  frames that are due on arrival while 100 frames are queued, and
-  ``rx0_tready`` falling when gPTP time steps back with 60 frames queued
-  while both ports receive. No run contains these loads.
+* The receive line rate is measured on the workload's mix of lengths. Two
+  heavier loads drop tready and are kept out of the bench (section 8.1).
+* The closing line of a bench run gives the hub messages and frames of the
+  last case only, because each case clears the scoreboards' counts, so in
+  every run it reads 0 of each. The checks themselves run: the latency run
+  with one expected word changed failed at that word.
+* The bench ends with ``BENCH PASS`` whenever its script reaches the end.
+  Under the sign-off's Verilator settings the first ``$error`` stops the
+  run, so an error never reaches that line there, but a run with a raised
+  error limit must be judged by its error lines, as ``make bench-overload``
+  does.
 * Only one frame reaches ``OVERDUE``, and the stalled-egress case checks
   that the count stays at zero while release goes on into full queues.
 * A frame that is already being released when gPTP time steps is not
@@ -418,3 +426,75 @@ The following are not checked by the bench.
   and the bench constant ``NUM_CHANNELS`` in ``tb/acf_tb_pkg.sv`` both
   assume. The file says which value it was written for, and a design
   with another default fails the CHANNEL_DROPS register checks.
+
+8.1 Receive overload
+--------------------
+
+Two receive loads drop ``rx0_tready`` and ``rx1_tready`` while the port and
+the core are out of reset, which section 2.2 of the interface specification
+does not allow. Both stand in ``tests/cases/rx_overload.txt``, which
+``model/gen_cases.py`` writes with the reference model like every other
+case. The following table gives the loads.
+
+========================== =====================================================
+Case                       Load
+========================== =====================================================
+``due_on_arrival``         100 frames of one 4-byte LIN message queued on both
+                           ports and due 20 us later, then 40 frames of 24 bytes
+                           on each port back to back, each due 100 us before it
+                           arrives
+``step_while_receiving``   60 frames queued in the same way, then gPTP time
+                           moved back by 1 ms one core cycle before both ports
+                           start 40 frames of 24 to 40 bytes each, back to back
+========================== =====================================================
+
+Each case reads ``STATUS`` before its load and expects 100 or 60 frames
+queued. Counters, ``RX_SEQ`` and hub messages are then checked as in the
+runs of section 4.
+
+``make bench-overload`` verilates the bench with the options of the
+sign-off, with the macro models of ``sram/`` and ``sim/asap7_cells.sv``, and
+binds ``tb/overload_probe.sv`` into it. At the first tready fall of each
+port in each case the probe prints the core cycle and the heap count
+(``heap_count`` of ``acf_bridge``). The probe reads a signal inside the
+design, so it is not part of the testbench. The run raises the Verilator
+error limit so that both loads are played, and the target fails when the
+receive check of section 3 reports tready low. ``OVERLOAD_CASE`` names
+another case, and the build is placed in ``build/overload``.
+
+On the RTL as it stands the target fails. It printed the following lines::
+
+  OVERLOAD rx1_tready fell at core cycle 4700 with 100 frames queued in case due_on_arrival
+  OVERLOAD rx0_tready fell at core cycle 4716 with 100 frames queued in case due_on_arrival
+  OVERLOAD rx1_tready fell at core cycle 28631 with 35 frames queued in case step_while_receiving
+  OVERLOAD rx0_tready fell at core cycle 28636 with 34 frames queued in case step_while_receiving
+  OVERLOAD tready falls out of reset: rx0 29, rx1 30
+  BENCH-OVERLOAD FAIL: rx1_tready fell at core cycle 4700 with 100 frames queued in case due_on_arrival, 192 port cycles with tready low, log in build/overload/rx_overload.log
+
+The receive check reported tready low in 95 port cycles of port 0 and 97 of
+port 1, and the bench raised no other error. The words were taken later, and
+every expectation of the case was met. Seeds 2 to 8 give the same cycles in
+``due_on_arrival``, and in ``step_while_receiving`` port 0 falls first, at
+cycle 28630. The same target passes with no tready fall on every run of
+section 4 but ``reset_min``, which was not tried.
+
+The case is kept out of the sign-off's bench because it fails. The fix is an
+RTL change under the freeze and needs a full layout pass and a new sign-off.
+Note that the bench already holds twelve runs, the most that the sign-off
+takes, so the loads would then have to join an existing case.
+
+A trace of the internal signals in the same run shows the cause. In
+``due_on_arrival`` every frame is inserted at the root of the heap and
+released at once, so ``heap_ctrl`` makes an insert of 7 cycles and a removal
+of 8 for each frame, while the two ports deliver a 24-byte frame every 8.6
+core cycles. ``release_engine`` holds ``heap_insert`` while the pop is
+pending, so ``hold_valid`` stays set, the insert queue of
+``rx_frame_writer`` (``queue_valid``) fills, the finish stage of
+``rx_parser`` waits in ``F_COMMIT`` for ``commit_room``, both port contexts
+wait with ``ctx_done`` set, and each ``rx_elastic`` fills to 6 words, where
+``rx_tready`` falls. The receive path specification sizes the insert queue
+(section 6.3) for inserts alone at 11.5 cycles between frames, which is the
+rate of 32-byte frames. In ``step_while_receiving`` the signal ``draining``
+holds ``heap_insert`` while the 60 entries are discarded one pop at a time,
+about 6 cycles each, and the same chain reaches the ports 165 cycles after
+the step, with 35 entries still to discard.

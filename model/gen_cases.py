@@ -2091,6 +2091,85 @@ def case_reset_sweep(points=16):
 
 
 # -----------------------------------------------------------------------------
+# rx_overload: receive loads that hold back heap inserts
+# -----------------------------------------------------------------------------
+def case_rx_overload():
+    script = Script("rx_overload", 1212)
+    rng = script.rng
+    script.boot(0x0000_0066_0000_0000 + rng.getrandbits(24))
+    rx_ids = rx_setup(script, 8)
+    script.sync()
+
+    due_on_arrival(script, rx_ids)
+    step_while_receiving(script, rx_ids)
+    final_checks(script, range(8))
+    script.block("end")
+    return script
+
+
+def queue_far(script, rx_ids, streams, count, far):
+    """Frames of one short message each, due long after the load that follows."""
+    rng = script.rng
+    specs = []
+    for index in range(count):
+        port = index % 2
+        stream = streams[port]
+        acf = make_acf(rng, ACF_LIN, rng.randrange(script.channels), 4).to_bytes()
+        specs.append(frame_spec(script, port, stream, rx_ids[stream], acf, time=far + 40 * index,
+                                free=True))
+    script.rx_frames(specs)
+    script.rxwait(horizon=script.now)
+    script.wait(100)
+    script.status()
+
+
+def due_on_arrival(script, rx_ids, queued=100, frames=40):
+    """24-byte frames on both ports, each due when its last word is in, with
+    100 frames queued behind them. Every arrival is an insert at the root
+    followed by its release."""
+    script.case("due_on_arrival")
+    script.sync()
+    far = script.now + 20000
+    queue_far(script, rx_ids, (2, 3), queued, far)
+    past = script.now - 100000
+    specs = []
+    for index in range(frames):
+        for port in (0, 1):
+            specs.append(frame_spec(script, port, port, rx_ids[port], b"", time=past + 2 * index + port,
+                                    free=True, no_deadline=True))
+    script.rx_frames(specs)
+    script.rxwait()
+    script.until(far + 40 * queued + 500)
+    script.drain()
+
+
+def step_while_receiving(script, rx_ids, queued=60, frames=40):
+    """gPTP time steps back 1 ms with 60 frames queued, and both ports start
+    a run of short frames one cycle later. The frames reach the parser after
+    the step is seen, so every one of them is kept."""
+    rng = script.rng
+    script.case("step_while_receiving")
+    script.sync()
+    queue_far(script, rx_ids, (4, 5), queued, script.now + 30000)
+    script.jump(-1_000_000)
+
+    # Spacing restarts from the new time base
+    script.last_time = None
+    specs = []
+    for index in range(frames):
+        for port in (0, 1):
+            stream = 6 + port
+            acf = random_frame_acf(rng, script.channels, 16)
+            specs.append(frame_spec(script, port, stream, rx_ids[stream], acf))
+    script.rx_frames(specs)
+    script.rxwait(horizon=script.now)
+    script.status()
+    script.counters(["TIME_STEPS", "STEP_DISCARDS"])
+    script.until(script.last_time + 500)
+    script.drain()
+
+
+# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 CASES = {
@@ -2106,6 +2185,7 @@ CASES = {
     "resets": case_resets,
     "reset_min": case_reset_min,
     "reset_sweep": case_reset_sweep,
+    "rx_overload": case_rx_overload,
 }
 
 

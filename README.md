@@ -61,7 +61,7 @@ measured figure and the run that measured it.
 | DRC and LVS | no class of error beyond a stock block's | pass (deck, routing check and LVS; run 015 failed, its repair round wrote its database after an extraction) | run 017, signoff drc, routing and lvs |
 | release latency | at most 8 core cycles | 6 | bench, all runs |
 | heap insert or pop | at most 8 core cycles | 8 (HEAP_MAX_OP) | bench, workload |
-| receive line rate | 100% | 100% in the bench workload; two heavier loads outside the bench drop tready (see open items) | bench, workload |
+| receive line rate | 100% | 100% in the bench workload; two heavier loads drop tready (`make bench-overload`, a listed miss, see open items) | bench, workload; make bench-overload |
 | transmit line rate | at least 99% | 100% | bench, workload |
 | coverage | 90% lines and branches | 99.2% lines, 97.7% branches | signoff coverage, run 017 |
 | mutants | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 20 of 20 (100%); the survivor is shown equivalent in the verification plan | signoff mutants, run 017 |
@@ -206,12 +206,17 @@ What is open:
   guides of the untouched nets cleared, a probe converged (29,816, then
   2,173 violations) and stopped in its third pass with DRT-1231 on an SI
   pin (run 015 record, section 2).
-- Receive line rate under two loads outside the bench: `rx1_tready` falls
-  when both ports receive 24-byte frames that are due on arrival with 100
-  frames queued, and `rx0_tready` falls on a backward gPTP step with 60
-  frames queued while both ports receive. The interface specification
-  says that the receive buffer never fills. Both loads are listed as not
-  covered in the verification plan, with no bench run yet.
+- Receive line rate under two heavier loads: `make bench-overload` plays
+  them (tests/cases/rx_overload.txt) outside the sign-off's bench and fails
+  on the RTL as it stands, a listed miss. `rx1_tready` falls at core cycle
+  4,700 when both ports receive 24-byte frames that are due on arrival with
+  100 frames queued, and both ports fall when gPTP time steps back with 60
+  frames queued. The interface specification says that the receive buffer
+  never fills. A frame that is due on arrival costs the heap an insert and
+  a removal (15 core cycles) while the ports deliver one every 8.6, and the
+  frame writer's insert queue is sized for inserts alone (verification
+  plan, section 8.1). The fix is an RTL change under the freeze and needs
+  a full layout pass.
 - Clock-gate enables are the block's tightest setup paths before the ECO
   (u_cfg_decode cfg_addr to the u_tx_stream_table gates and their clones,
   -28.7 ps on the global routes of run 014 before the ECO closed them). A
