@@ -262,6 +262,11 @@ scan shift              12 chains pass, 3,471 shift cycles
 views read-back         pass, within 5.5 ps at SS and 3.7 ps at FF
 ======================= ==============================================
 
+Run 018 ran every script again in ``make signoff`` from a clean clone at
+commit 0a91bf3, on a final database that is bit for bit equal to run
+017's, and ``make check-floorplan`` in the same clone. Each printed the
+figures of the table above and passed (runs/018/own_checks.txt).
+
 8. Failure runs
 ===============
 

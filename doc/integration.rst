@@ -11,13 +11,14 @@ the design specification.
 
 The sign-off passes on run 017 (SIGNOFF PASS, recorded at commit
 e09c565), every own target of the bridge requirements is met on it, and
-no item is pending. The block is not released yet: release 1.0 waits for
-one pass of ``make signoff`` from a clean checkout (README). Every figure
-below names the run that measured it. Run 014 is the last layout that
+no item is pending. Release 1.0 is the design and flow of commit 0a91bf3:
+run 018, one pass of ``make signoff`` from a clean clone, rebuilt run
+017's layout and views bit for bit and passes the sign-off and the
+release run (README). Every figure below names the run that measured it. Run 014 is the last layout that
 went through the flow from synthesis to the first swap stage; runs 016
 and 017 took its routed database through two repair rounds, threshold
 swaps, the clock-skew stage and the final stage, and run 017's layout is
-the hand-off candidate. Tables that give run 012 or 014 beside it do so
+the released layout. Tables that give run 012 or 014 beside it do so
 for comparison, and section 10 gives what the later runs changed.
 
 1. Block
@@ -531,9 +532,10 @@ Liberty read-back               output hold up to 27.7 ps    within 5.6 ps at SS
 
 Run 015's layout lost the router's patches in its repair round and fails
 DRC and LVS; it is no hand-off candidate. Run 017's layout is the
-hand-off candidate: its views were built and read back on its final
-database (``make views views-check``). It is not released: release 1.0
-waits for one pass of ``make signoff`` from a clean checkout (README).
+released layout: its views were built and read back on its final
+database (``make views views-check``). Run 018 rebuilt it, with its
+views, from a clean clone at commit 0a91bf3, and release 1.0 rests on
+that pass (README).
 
 The block has one functional item open. Under two receive loads heavier
 than the bench workload, ``rx0_tready`` and ``rx1_tready`` fall while the

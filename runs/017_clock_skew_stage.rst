@@ -147,50 +147,19 @@ SLVT cells                     236            238            239
 ================
 
 A clean clone of commit d4f347a in a folder of its own, with an empty
-build folder, started ``make signoff`` at 12:32 UTC; it was brought to
-commit e09c565 while it ran, which changed only ``signoff/pending``. It
-ran at the lowest priority beside this run's sign-off
-and release runs. Each database that it finished was compared with the
-one of the same stage in run 017's build folder by its MD5 sum:
-
-=================== ============ ============ ==========
-Database            Clean MD5    Run 017 MD5  Stage time
-=================== ============ ============ ==========
-1_synth.v           58fe21e35efa 58fe21e35efa about 180 s
-1_synth.odb         71e4bad5e147 71e4bad5e147 about 180 s
-2_1_scan.odb        b8aecb499ce7 b8aecb499ce7 34 s
-2_2_floorplan.odb   73b3c70f574b 73b3c70f574b 29 s
-2_3_pdn.odb         186806d34908 186806d34908 125 s
-3_1_global.odb      3e566b2c8eb3 3e566b2c8eb3 1343 s
-3_place.odb         8cb6dc7e52c0 8cb6dc7e52c0 1299 s
-4_cts.odb           ea354ba03ed7 ea354ba03ed7 916 s
-5_1_grt.odb         73c46d4ade22 73c46d4ade22 1696 s
-5_2_route.odb       9bb985c1d4b5 9bb985c1d4b5 3750 s
-5_3_eco.odb         1eb8d94fa778 1eb8d94fa778 3110 s
-5_4_swap.odb        1eb8d94fa778 1eb8d94fa778 397 s
-=================== ============ ============ ==========
-
-Synthesis took about 3 minutes (file dates). Every database compared is
-equal to run 017's, as the pinned thread counts lead one to expect. The
-repair stage and the stages after it had not finished when this record
-was written, so they were not compared. The first swap stage made no swap, so its database equals
-the ECO stage's, as in run 014. The stage times include the slowdown of
-running at the lowest priority beside the sign-off and release runs
-(detailed routing 3,750 s here, 3,477 s in run 014).
+build folder, started ``make signoff`` at 12:32 UTC. It went on to the end
+as run 018: every database from synthesis to the GDS came out equal to
+this run's (MD5, and record by record for the GDS and line by line for the
+SPEF apart from their dates), and its sign-off and release run pass (run
+018 record).
 
 7. Open and next
 ================
 
-- ``make signoff`` has not yet run from a clean checkout to its end: run
-  017's databases are run 014's up to the first swap stage and run 016's
-  repair rounds and threshold swaps, made one after another in one build
-  folder, with every stage's input digest equal to the one that the flow
-  at this run's commit computes. The stages of that chain took about 6.4
-  hours at their pinned thread counts (run 014 to the first swap stage
-  3.7 hours, run 016's repair rounds 2.1 hours, the three stages after
-  them 0.6 hours), and the sign-off 1.4 hours, 7.8 hours in all. The
-  clean pass of section 6 is to be
-  completed from the stage it reached.
+- The stages of run 017's chain took about 6.4 hours at their pinned
+  thread counts (run 014 to the first swap stage 3.7 hours, run 016's
+  repair rounds 2.1 hours, the three stages after them 0.6 hours), and
+  the sign-off 1.4 hours. Run 018 rebuilt the chain in one clean pass.
 - The repair round's buffer chains (run 016 record, section 2), and the
   first swap stage's wire loss (run 016 record, section 3), are not
   fixed, so that the flow at this run's commit rebuilds this run.

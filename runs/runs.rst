@@ -10,8 +10,10 @@ of the routed layout, without the ECO stage, which stopped, and the
 detailed router's violation count. Runs 012 and 014 give the slack on
 extracted parasitics after their ECO stage, run 015 after its repair
 round, run 016 after its threshold swaps and run 017 after its clock-skew
-stage. Area is standard-cell area without macros. The records beside
-this file give the cause and the fix of each.
+stage. Run 018 is one clean pass of ``make signoff`` that rebuilt run 017
+bit for bit, and release 1.0 rests on it. Area is standard-cell area
+without macros. The records beside this file give the cause and the fix
+of each.
 
 The following table lists the runs.
 
@@ -35,4 +37,5 @@ Run   Design                        Stage        WNS      TNS       Hold WNS  Ov
 015   run 014 with a repair round   final, GDS   +13.3     0         +5.0      0          0     19,801
 016   run 014, two rounds, Vt swap  final, GDS   +10.6     0         +7.2      0          0     19,818
 017   run 016, clock-skew stage     final, GDS   +10.6     0         +7.2      0          0     19,818
+018   run 017 from a clean clone    final, GDS   +10.6     0         +7.2      0          0     19,818
 ===== ============================= ============ ======== ========= ========= ========== ===== ==========

@@ -17,26 +17,29 @@ south edge in facing pairs, the heap memory north of them, the transmit
 assembly memory against the north edge, and the clock tree over the
 logic.
 
-**Status: SIGNOFF PASS on run 017, and every own script passes; release
-1.0 is not declared yet.** Run 017 took run 014's routed database
-(synthesis to the first swap stage), run 016's two repair rounds and its
-threshold swaps, through the new clock-skew stage (commit d4f347a) and the
-final stage. The whole sign-off ran on it with `--record` at commit
-e09c565: SIGNOFF PASS, 28 checks pass, the rest not applicable. The
-release run (`signoff run signoff/acf_bridge.toml --release`) on the same
-layout at commit 4d6dfd7 gives SIGNOFF PASS, 29 checks pass
-(runs/017/release.txt). `signoff/pending` holds no row.
+**Status: release 1.0, signed off (SIGNOFF PASS).** Release 1.0 is the
+design and flow of commit 0a91bf3. Run 018 built it by `make signoff` in
+a clean clone with an empty build folder, stopped once during the views
+and resumed with no stage built twice: every database from
+synthesis to the GDS came out bit for bit equal to run 017's, every own
+script passes, and the sign-off gives SIGNOFF PASS with 28 checks passed.
+The release run (`signoff run signoff/acf_bridge.toml --release`) in the
+same clone at commit 0a91bf3 gives SIGNOFF PASS, 28 checks passed
+(runs/018/release.txt). Lock is not applicable in the clone, where the
+sign-off finds no locked limits to compare with, and `signoff lock` passes
+in the working checkout.
+The sign-off of run 017 was recorded with `--record` at commit e09c565
+(runs/signoff.csv), and run 018's sign-off gives the same figures, so the
+figures below come from run 017 and its recorded sign-off unless a row
+names another run. `signoff/pending` holds no row. Commits after 0a91bf3
+change documents and add `make bench-overload`, and touch no stage of the
+flow. One functional item is open: two receive loads heavier than the
+bench workload drop tready, which `make bench-overload` shows (see the
+open items).
 
-Release 1.0 waits for one pass of `make signoff` from a clean checkout.
-Run 017's stages ran one after another in one build folder, each with the
-input digest that the committed flow computes, but not as one pass from an
-empty folder. A clean clone of the flow at commit e09c565 rebuilt
-synthesis to the first swap stage (run 014's part of run 017), each
-database bit for bit equal to run 017's (run 017 record, section 6); the
-repair rounds and the stages after them are open, since
-the whole pass takes about 6.4 hours of flow and 1.4 hours of sign-off
-here, 7.8 hours in all. The figures below come from run 017
-and its sign-off run unless a row names another run.
+The clean pass took 7.2 hours here: 5.4 hours of flow stages at their
+pinned thread counts, partly beside other runs, and 1.8 hours for the
+views, their read-back, the own checks and the sign-off (run 018 record).
 
 ## Targets and results
 
@@ -122,8 +125,9 @@ only at a fixed count. On four cores, beside a full flow run, CI took
 28 minutes, of which 16 went to the layout through legalization and 11 to
 the early run. The CI run on the landing of commit 24689ab passed in
 1,252 s (21 minutes), on the landing of commit 21bc748 in 1,133 s
-(19 minutes), and on the landing of commit 70ce475 in 1,086 s
-(18 minutes).
+(19 minutes), on the landing of commit 70ce475 in 1,086 s
+(18 minutes), and on the landing of commit 0a91bf3 in 657 s
+(11 minutes).
 
 Stage targets: `make synth floorplan global_place place cts global_route
 route eco swap mend vt skew final`, each writing its database under
@@ -172,34 +176,29 @@ What is closed:
   within 5.5 ps at SS and 3.7 ps at FF on run 017), the offset hand-off
   table (`make offset-table`) and the integration notes
   (doc/integration.rst).
-- CI passed in 1,086 s (18 minutes) on the landing of commit 70ce475,
+- Release 1.0 (run 018): `make signoff` from a clean clone at commit
+  0a91bf3 rebuilt run 017 bit for bit and gives SIGNOFF PASS, with every
+  own script passing, and the release run gives SIGNOFF PASS. The pass
+  was stopped once during the views and resumed; no stage ran twice.
+- CI passed in 657 s (11 minutes) on the landing of commit 0a91bf3,
   within the 20 minutes aimed at. The layout lane (synthesis, global
   placement, legalization and the early run) sets that time.
 
 What is open:
 
-- Release 1.0 is not declared: `make signoff` has not yet run from a
-  clean checkout in one pass. Run 017's stages ran one after another in
-  one build folder (run 014 to the first swap stage, run 016's repair
-  rounds and threshold swaps, run 017's clock-skew and final stages),
-  each with the input digest that the committed flow computes. A clean
-  clone rebuilt synthesis to the first swap stage bit for bit equal to
-  them;
-  the whole pass takes about 6.4 hours of flow and 1.4 hours of sign-off
-  here, 7.8 hours in all, and the flow's time is open with it.
 - The repair round gives a net with several listed loads one buffer for
   each, in series: 41 of run 016's 167 repair-round buffers are fed by
   another, and a chain of seven cost 22.5 ps of setup, which the
   threshold swaps won back. The fix (one buffer a net) is not yet in the
-  flow, so that the flow at run 017's commit rebuilds its database.
+  flow, so that release 1.0's flow rebuilds run 017's database.
 - The swap stage after the ECO stage (eco_swap.tcl) takes its swaps in the
   resizer's session, which lost the wires of swapped cells in run 016's
   first swap stage; it made no swap in runs 014 to 017.
 - A stage's database is written under its final name before the stage
   ends in two stages (detailed routing and the repair stage), so that a failed or stopped stage leaves a database that make
   takes as built. Writing it under another name until the stage ends
-  would change those stages' scripts and redo them, so it waits for the
-  clean pass to end.
+  changes those stages' scripts and redoes them, so it comes after
+  release 1.0.
 - The repair round takes up every wire and routes the block again (about
   an hour a round). Keeping the untouched wires failed first, because
   global routing gives the detailed router a guide for every net. With the
