@@ -9,6 +9,7 @@ WINDOW_NS = (1 << 22) - (1 << 12)
 STEP_NS = 1024
 FRAME_MAX_BYTES = 128
 HEADER_BYTES = 24
+PADDED_MAX_BYTES = 46
 ACF_MAX_BYTES = FRAME_MAX_BYTES - HEADER_BYTES
 EGRESS_DEPTH = 16
 SLOTS = 128
@@ -77,6 +78,17 @@ def before(key_a, key_b):
 def signed32(value):
     value &= 0xFFFFFFFF
     return value - (1 << 32) if value & 0x80000000 else value
+
+
+def length_fits(data):
+    """Length check of a received frame. A frame of at most 46 bytes may carry
+    Ethernet padding after its stream data."""
+    if len(data) < HEADER_BYTES or len(data) > FRAME_MAX_BYTES:
+        return False
+    needed = HEADER_BYTES + int.from_bytes(data[20:22], "big")
+    if len(data) == needed:
+        return True
+    return needed < len(data) <= PADDED_MAX_BYTES
 
 
 def words_of(data):
@@ -356,8 +368,7 @@ class Bridge:
         if data[0] != 0x05 or (data[1] & 0xF1) != 0x81:
             self.count("RX_HEADER_ERROR")
             return "RX_HEADER_ERROR"
-        data_length = int.from_bytes(data[20:22], "big") if len(data) >= HEADER_BYTES else -1
-        if len(data) > FRAME_MAX_BYTES or len(data) != HEADER_BYTES + data_length:
+        if not length_fits(data):
             self.count("RX_LENGTH_ERROR")
             return "RX_LENGTH_ERROR"
         stream_id = int.from_bytes(data[4:12], "big")

@@ -298,8 +298,9 @@ class Script:
 
         A spec holds port, id, seq and acf, or raw (whole frame bytes), and
         optionally time, lead, spacing, free (time does not move the spacing
-        base), header (TSCF field overrides), patch (byte overrides),
-        isolated, cut, no_deadline and slots_full."""
+        base), header (TSCF field overrides), padding (bytes after the ACF
+        data that stream_data_length does not count), patch (byte
+        overrides), isolated, cut, no_deadline and slots_full."""
         word_ns = RX_NS / CORE_NS * self.rate
         tags = []
         for spec in specs:
@@ -309,7 +310,7 @@ class Script:
             tags.append(tag)
             if self.optional:
                 self.optional_tags.add(tag)
-            nbytes = len(spec["raw"]) if "raw" in spec else 24 + len(spec["acf"])
+            nbytes = len(spec["raw"]) if "raw" in spec else 24 + len(spec["acf"]) + len(spec.get("padding", b""))
             nwords = (nbytes + 7) // 8
             start = max(self.now, self.port_free[port])
             end = start + nwords * word_ns
@@ -325,6 +326,7 @@ class Script:
             else:
                 data = bytearray(tscf_frame(spec["id"], spec["seq"], time, spec["acf"],
                                             **spec.get("header", {})))
+                data += spec.get("padding", b"")
             for offset, value in spec.get("patch", {}).items():
                 data[offset] = value
             data = bytes(data)
@@ -765,9 +767,44 @@ def case_frames():
     script.drain()
 
     bank_pressure(script, rx_ids)
+    padding(script, rx_ids)
     final_checks(script, range(8))
     script.block("end")
     return script
+
+
+def padding(script, rx_ids):
+    """Short frames with Ethernet padding after their stream data, which is
+    accepted up to 46 bytes in all. The padding holds a well-formed CAN
+    message, so a hub message appears if it is ever unpacked."""
+    rng = script.rng
+    script.case("padding")
+    script.sync()
+    decoy = make_acf(rng, ACF_CAN, 3, 0).to_bytes() * 3
+
+    def lin(size):
+        return make_acf(rng, ACF_LIN, rng.randrange(script.channels), size).to_bytes()
+
+    # Accepted: 42 bytes with a VLAN tag, 46 without, and lengths between
+    shapes = [(lin(4), 42, None), (lin(4), 46, None), (lin(0), 42, None), (lin(0), 46, None),
+              (b"", 42, None), (b"", 46, None), (lin(8), 46, None), (lin(4), 41, None),
+              (make_acf(rng, ACF_CAN, rng.randrange(script.channels), 0).to_bytes(), 43, None)]
+
+    # Length errors: padded past 46 bytes, shorter than stream_data_length
+    # gives, and longer than 128 bytes
+    shapes += [(lin(4), 47, None), (lin(4), 48, None), (b"", 47, None), (lin(4), 42, 20),
+               (lin(4), 46, 24), (lin(4), 136, None), (make_acf(rng, ACF_CAN, 2, 88).to_bytes(), 200, 176)]
+    specs = []
+    for number, (acf, size, data_length) in enumerate(shapes):
+        port = number % 2
+        stream = 4 + port
+        header = {} if data_length is None else {"data_length": data_length}
+        extra = decoy[:size - 24 - len(acf)]
+        specs.append(frame_spec(script, port, stream, rx_ids[stream], acf, header=header,
+                                padding=extra, spacing=60))
+    script.rx_frames(specs)
+    script.until(script.last_time + 500)
+    script.drain()
 
 
 def bank_pressure(script, rx_ids, rounds=((3, 0), (3, 8), (1, 0), (2, 0), (0, 0), (3, 16))):

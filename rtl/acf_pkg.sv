@@ -17,6 +17,7 @@ package acf_pkg;
   localparam int FRAME_MAX_BYTES  = 128;
   localparam int HEADER_BYTES     = 24;
   localparam int ACF_MAX_BYTES    = FRAME_MAX_BYTES - HEADER_BYTES;
+  localparam int PADDED_MAX_BYTES = 46;    // shortest Ethernet payload without a VLAN tag
   localparam int KEY_BITS         = 24;
   localparam int TAG_BITS         = 12;
   localparam int TAG_MAX_SHARE    = 8;

@@ -113,6 +113,7 @@ module rx_parser (
   logic [23:0] ctx_key     [2];
   logic [16:0] ctx_length  [2];
   logic [7:0]  ctx_bytes   [2];
+  logic [1:0]  ctx_short;
   logic [6:0]  ctx_slot    [2];
   logic [1:0]  ctx_has_slot;
   logic [1:0]  ctx_found;
@@ -328,6 +329,8 @@ module rx_parser (
 
   logic [2:0]  f_state;
   logic [1:0]  hand_ready;
+  logic [1:0]  length_exact;
+  logic [1:0]  length_padded;
   logic [1:0]  length_ok;
   logic        hand_go;
   logic        hand_port;
@@ -335,9 +338,11 @@ module rx_parser (
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      hand_ready[p] = ctx_done[p] && !lookup_busy[p] && !window_wait[p];
-      length_ok[p]  = (ctx_index[p] >= 5'd3) && (ctx_index[p] <= 5'd16) && ctx_keep_ok[p]
-                      && ({9'd0, ctx_bytes[p]} == ctx_length[p]);
+      hand_ready[p]    = ctx_done[p] && !lookup_busy[p] && !window_wait[p];
+      length_exact[p]  = {9'd0, ctx_bytes[p]} == ctx_length[p];
+      length_padded[p] = ctx_short[p] && (ctx_length[p][16:6] == 11'd0) && (ctx_length[p][5:0] < ctx_bytes[p][5:0]);
+      length_ok[p]     = (ctx_index[p] >= 5'd3) && (ctx_index[p] <= 5'd16) && ctx_keep_ok[p]
+                         && (length_exact[p] || length_padded[p]);
     end
   end
 
@@ -446,6 +451,8 @@ module rx_parser (
         end
         if (word_last) begin
           ctx_bytes[p] <= {1'b0, word_index[3:0], 3'b000} + {4'd0, count8(word_keep)};
+          ctx_short[p] <= (word_index < 5'(PADDED_MAX_BYTES / 8))
+                          || ((word_index == 5'(PADDED_MAX_BYTES / 8)) && (count8(word_keep) <= 4'(PADDED_MAX_BYTES % 8)));
         end
       end
 
