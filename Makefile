@@ -30,8 +30,10 @@ xcheck:
 # The sign-off bench with the overload probe bound in, run on one case outside
 # the sign-off. The error limit is raised so that every load of the case is
 # played, and a tready fall out of reset on either receive port fails the run.
+# Errors other than tready falls and the receive line rate are counted apart,
+# since those two are what the receive overload is expected to cause.
 OVERLOAD_BUILD := $(BUILD)/overload
-OVERLOAD_CASE  ?= rx_overload
+OVERLOAD_CASE  ?= workload
 OVERLOAD_SEED  ?= 1
 OVERLOAD_JOBS  ?= 4
 OVERLOAD_RTL    = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -54,8 +56,10 @@ bench-overload:
 	grep '^OVERLOAD' $$log; \
 	low=$$(grep -c 'tready fell while' $$log); \
 	errors=$$(grep -c '%Error' $$log); \
+	other=$$(grep '%Error' $$log | grep -v -c 'tready fell while\|receive line rate'); \
+	grep -E '^FIGURE rx_line_rate_pct|^BENCH' $$log; \
 	if [ $$low -ne 0 ]; then \
-	  echo "BENCH-OVERLOAD FAIL: $$(grep -m1 '^OVERLOAD rx' $$log | cut -d' ' -f2-), $$low port cycles with tready low, log in $$log"; \
+	  echo "BENCH-OVERLOAD FAIL: $$(grep -m1 '^OVERLOAD rx' $$log | cut -d' ' -f2-), $$low port cycles with tready low, $$other other errors, log in $$log"; \
 	  exit 1; \
 	fi; \
 	if [ $$errors -ne 0 ] || ! grep -q '^BENCH PASS' $$log; then \

@@ -621,6 +621,12 @@ def case_workload(scale=1.0):
         script.emit("ready", port, 0)
     script.msgidle()
     script.drain()
+
+    # Receive loads that hold back heap inserts, inside the measured figure
+    script.emit("measure", MEASURE_RX)
+    due_on_arrival(script, rx_ids)
+    step_while_receiving(script, rx_ids)
+    due_on_arrival(script, rx_ids, frames=400, lead=40000, label="burst")
     script.emit("measure", 0)
 
     script.case("checks")
@@ -2128,22 +2134,8 @@ def case_reset_sweep(points=16):
 
 
 # -----------------------------------------------------------------------------
-# rx_overload: receive loads that hold back heap inserts
+# Receive overload loads, played in the workload run
 # -----------------------------------------------------------------------------
-def case_rx_overload():
-    script = Script("rx_overload", 1212)
-    rng = script.rng
-    script.boot(0x0000_0066_0000_0000 + rng.getrandbits(24))
-    rx_ids = rx_setup(script, 8)
-    script.sync()
-
-    due_on_arrival(script, rx_ids)
-    step_while_receiving(script, rx_ids)
-    final_checks(script, range(8))
-    script.block("end")
-    return script
-
-
 def queue_far(script, rx_ids, streams, count, far):
     """Frames of one short message each, due long after the load that follows."""
     rng = script.rng
@@ -2160,13 +2152,13 @@ def queue_far(script, rx_ids, streams, count, far):
     script.status()
 
 
-def due_on_arrival(script, rx_ids, queued=100, frames=40):
+def due_on_arrival(script, rx_ids, queued=100, frames=40, lead=20000, label="due_on_arrival"):
     """24-byte frames on both ports, each due when its last word is in, with
     100 frames queued behind them. Every arrival is an insert at the root
     followed by its release."""
-    script.case("due_on_arrival")
+    script.case(label)
     script.sync()
-    far = script.now + 20000
+    far = script.now + lead
     queue_far(script, rx_ids, (2, 3), queued, far)
     past = script.now - 100000
     specs = []
@@ -2222,7 +2214,6 @@ CASES = {
     "resets": case_resets,
     "reset_min": case_reset_min,
     "reset_sweep": case_reset_sweep,
-    "rx_overload": case_rx_overload,
 }
 
 
