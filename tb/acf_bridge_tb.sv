@@ -303,6 +303,8 @@ module acf_bridge_tb;
   logic [31:0]             first_data = '0;
   bit                      first_done = 0;
   int                      core_reset_cycles = 0;
+  int                      messages_required = 0;
+  int                      frames_required = 0;
 
   always @(posedge clk_core) hub_backlog <= u_hub.backlog();
 
@@ -361,8 +363,8 @@ module acf_bridge_tb;
     egress_scoreboard::tick(longint'(cycle), gptp_time);
     core_reset_cycles = rst_core_n ? 0 : core_reset_cycles + 1;
     if (core_reset_cycles > 6 && (msg_in_bridge_up || msg_out_bridge_up)) begin
-      $error("link: bridge levels %0b %0b high %0d cycles into rst_core_n",
-             msg_in_bridge_up, msg_out_bridge_up, core_reset_cycles);
+      `BENCH_ERROR(("link: bridge levels %0b %0b high %0d cycles into rst_core_n",
+                    msg_in_bridge_up, msg_out_bridge_up, core_reset_cycles));
     end
   end
 
@@ -373,7 +375,7 @@ module acf_bridge_tb;
       limit_us = 4000;
     end
     #(real'(limit_us) * 1us);
-    $error("watchdog: run %s still in case %s after %0d us", test_name, case_name, limit_us);
+    `BENCH_ERROR(("watchdog: run %s still in case %s after %0d us", test_name, case_name, limit_us));
     $finish;
   end
 
@@ -409,7 +411,7 @@ module acf_bridge_tb;
       @(posedge clk_ahb);
       cycles++;
       if (cycles > 40000) begin
-        $error("ahb: no response in case %s", case_name);
+        `BENCH_ERROR(("ahb: no response in case %s", case_name));
       end
     end
     response = u_ahb.responses.pop_front();
@@ -425,8 +427,8 @@ module acf_bridge_tb;
     ahb_response_t response;
     ahb_access(0, addr, '0, 2, response);
     if (response.error || response.cut) begin
-      $error("ahb: read of %04h got %s in case %s", addr, response.error ? "ERROR" : "no response",
-             case_name);
+      `BENCH_ERROR(("ahb: read of %04h got %s in case %s", addr, response.error ? "ERROR" : "no response",
+                    case_name));
     end
     value = response.rdata;
   endtask
@@ -527,7 +529,7 @@ module acf_bridge_tb;
       endcase
       cycles++;
       if (cycles > 500000) begin
-        $error("event %0d (%0d %0d %0d) never came in case %s", kind, first, second, third, case_name);
+        `BENCH_ERROR(("event %0d (%0d %0d %0d) never came in case %s", kind, first, second, third, case_name));
       end
     end
   endtask
@@ -543,7 +545,7 @@ module acf_bridge_tb;
       if (cycles > limit) begin
         egress_scoreboard::report_pending();
         frame_scoreboard::report_pending();
-        $error("drain: outputs still missing after %0d core cycles in case %s", limit, case_name);
+        `BENCH_ERROR(("drain: outputs still missing after %0d core cycles in case %s", limit, case_name));
         break;
       end
     end
@@ -557,8 +559,8 @@ module acf_bridge_tb;
       steady = (u_hub.in_idle() && u_hub.in_credits == INGRESS_WORDS) ? steady + 1 : 0;
       cycles++;
       if (cycles > 400000) begin
-        $error("msg_in: hub still holds %0d words and %0d credits in case %s",
-               u_hub.in_queue.size(), u_hub.in_credits, case_name);
+        `BENCH_ERROR(("msg_in: hub still holds %0d words and %0d credits in case %s",
+                      u_hub.in_queue.size(), u_hub.in_credits, case_name));
         break;
       end
     end
@@ -570,7 +572,7 @@ module acf_bridge_tb;
       @(posedge clk_core);
       cycles++;
       if (cycles > 20000) begin
-        $error("link: bridge levels did not rise in case %s", case_name);
+        `BENCH_ERROR(("link: bridge levels did not rise in case %s", case_name));
       end
     end
     repeat (64) @(posedge clk_core);
@@ -594,8 +596,8 @@ module acf_bridge_tb;
       expected = read_int();
       ahb_access(1, addr, data, 2, response);
       if (response.cut || int'(response.error) != expected) begin
-        $error("ahb: write of %08h to %04h got %s, expected %s in case %s", data, addr,
-               response.error ? "ERROR" : "OKAY", expected ? "ERROR" : "OKAY", case_name);
+        `BENCH_ERROR(("ahb: write of %08h to %04h got %s, expected %s in case %s", data, addr,
+                      response.error ? "ERROR" : "OKAY", expected ? "ERROR" : "OKAY", case_name));
       end
     end else if (op == "r") begin
       addr = 16'(read_hex());
@@ -603,15 +605,15 @@ module acf_bridge_tb;
       mask = 32'(read_hex());
       ahb_read(addr, value);
       if ((value & mask) != data) begin
-        $error("ahb: read of %04h gave %08h, expected %08h under mask %08h in case %s",
-               addr, value, data, mask, case_name);
+        `BENCH_ERROR(("ahb: read of %04h gave %08h, expected %08h under mask %08h in case %s",
+                      addr, value, data, mask, case_name));
       end
     end else if (op == "re") begin
       addr = 16'(read_hex());
       expected = read_int();
       ahb_access(expected, addr, 32'h5A5A_0F0F, read_int(), response);
       if (!response.error) begin
-        $error("ahb: access to %04h got OKAY, expected ERROR in case %s", addr, case_name);
+        `BENCH_ERROR(("ahb: access to %04h got OKAY, expected ERROR in case %s", addr, case_name));
       end
     end else if (op == "ra") begin
       addr = 16'(read_hex());
@@ -620,8 +622,8 @@ module acf_bridge_tb;
       mask = 32'(read_hex());
       ahb_read(addr, value);
       if ((value & mask) != data && (value & mask) != other) begin
-        $error("ahb: read of %04h gave %08h, expected %08h or %08h in case %s",
-               addr, value, data, other, case_name);
+        `BENCH_ERROR(("ahb: read of %04h gave %08h, expected %08h or %08h in case %s",
+                      addr, value, data, other, case_name));
       end
     end else if (op == "rfirst") begin
       addr = 16'(read_hex());
@@ -631,15 +633,15 @@ module acf_bridge_tb;
         ahb_wait_response(response);
         first_pending = 0;
         if (response.waits == 0 && !response.error && (first_mask & RESET_AHB) == 0) begin
-          $error("ahb: zero-wait OKAY to a write in the first cycle after rst_core_n in case %s",
-                 case_name);
+          `BENCH_ERROR(("ahb: zero-wait OKAY to a write in the first cycle after rst_core_n in case %s",
+                        case_name));
         end
         first_done = !response.error && !response.cut && response.waits != 0;
       end
       ahb_read(addr, value);
       if (value != (first_done ? other : data)) begin
-        $error("ahb: first-cycle write to %04h %s, yet the register reads %08h in case %s",
-               addr, first_done ? "completed" : "was refused or ignored", value, case_name);
+        `BENCH_ERROR(("ahb: first-cycle write to %04h %s, yet the register reads %08h in case %s",
+                      addr, first_done ? "completed" : "was refused or ignored", value, case_name));
       end
     end else if (op == "firstw") begin
       first_addr = 16'(read_hex());
@@ -661,8 +663,8 @@ module acf_bridge_tb;
         total += int'(value[15:0]);
       end
       if (total < low || total > high) begin
-        $error("counters: %p sum to %0d, expected %0d to %0d in case %s", indices, total, low, high,
-               case_name);
+        `BENCH_ERROR(("counters: %p sum to %0d, expected %0d to %0d in case %s", indices, total, low, high,
+                      case_name));
       end
     end else if (op == "burst") begin
       int count = read_int();
@@ -681,16 +683,16 @@ module acf_bridge_tb;
       foreach (kinds[index]) begin
         ahb_wait_response(response);
         if (response.cut || int'(response.error) != responses[index]) begin
-          $error("ahb: burst item %0d got %s in case %s", index, response.error ? "ERROR" : "OKAY",
-                 case_name);
+          `BENCH_ERROR(("ahb: burst item %0d got %s in case %s", index, response.error ? "ERROR" : "OKAY",
+                        case_name));
         end
         if (kinds[index] == 0 && !response.error && response.rdata != datas[index]) begin
-          $error("ahb: burst read %0d gave %08h, expected %08h in case %s", index, response.rdata,
-                 datas[index], case_name);
+          `BENCH_ERROR(("ahb: burst read %0d gave %08h, expected %08h in case %s", index, response.rdata,
+                        datas[index], case_name));
         end
         if (kinds[index] >= 2 && response.waits != 0) begin
-          $error("ahb: burst item %0d of kind %0d took %0d wait states in case %s", index,
-                 kinds[index], response.waits, case_name);
+          `BENCH_ERROR(("ahb: burst item %0d of kind %0d took %0d wait states in case %s", index,
+                        kinds[index], response.waits, case_name));
         end
       end
     end else if (op == "ahbcut") begin
@@ -714,11 +716,11 @@ module acf_bridge_tb;
       ahb_wait_response(response);
       if ((reset_mask & RESET_AHB) == 0) begin
         if (response.cut) begin
-          $error("ahb: access cut by rst_core_n got no response in case %s", case_name);
+          `BENCH_ERROR(("ahb: access cut by rst_core_n got no response in case %s", case_name));
         end
         if (!write && !response.error && response.rdata != data) begin
-          $error("ahb: read of %04h across rst_core_n gave %08h with OKAY, expected %08h in case %s",
-                 addr, response.rdata, data, case_name);
+          `BENCH_ERROR(("ahb: read of %04h across rst_core_n gave %08h with OKAY, expected %08h in case %s",
+                        addr, response.rdata, data, case_name));
         end
       end
     end else begin
@@ -764,6 +766,9 @@ module acf_bridge_tb;
         message.words[index] = read_hex();
       end
       egress_scoreboard::expect_message(message);
+      if ((message.flags & OPTIONAL) == 0) begin
+        messages_required++;
+      end
     end else if (op == "due") begin
       int tag = read_int();
       egress_scoreboard::register_due(tag, read_hex());
@@ -789,6 +794,9 @@ module acf_bridge_tb;
         item.words[index] = read_hex();
       end
       frame_scoreboard::expect_frame(stream, item);
+      if ((item.flags & OPTIONAL) == 0) begin
+        frames_required++;
+      end
     end else if (op == "amsg" || op == "omsg") begin
       acf_item_t item;
       int stream;
@@ -840,8 +848,8 @@ module acf_bridge_tb;
     end else if (op == "by") begin
       value = read_hex();
       if (gptp_time > value) begin
-        $error("schedule: gPTP time %0h is past %0h, so open frames may time out early in case %s",
-               gptp_time, value, case_name);
+        `BENCH_ERROR(("schedule: gPTP time %0h is past %0h, so open frames may time out early in case %s",
+                      gptp_time, value, case_name));
       end
     end else if (op == "reset") begin
       int mask = read_int();
@@ -918,7 +926,7 @@ module acf_bridge_tb;
         ahb_read(16'h0004, counter_value);
         polls++;
         if (polls > 20000) begin
-          $error("status: port %0d stalled bit never became %0d in case %s", port, state, case_name);
+          `BENCH_ERROR(("status: port %0d stalled bit never became %0d in case %s", port, state, case_name));
         end
       end while (int'(counter_value[10 + port]) != state);
     end else if (op == "taken") begin
@@ -930,9 +938,9 @@ module acf_bridge_tb;
       $display("tx: %0d optional messages left out of the frames", frame_scoreboard::skipped);
       if (int'(accepted[15:0]) != all_taken - frame_scoreboard::skipped ||
           int'(dropped[15:0]) != none_taken + frame_scoreboard::skipped) begin
-        $error("tx: TX_ACCEPTED %0d and TX_DROPPED %0d, but %0d optional messages are missing from the frames, so %0d and %0d were expected in case %s",
-               accepted[15:0], dropped[15:0], frame_scoreboard::skipped,
-               all_taken - frame_scoreboard::skipped, none_taken + frame_scoreboard::skipped, case_name);
+        `BENCH_ERROR(("tx: TX_ACCEPTED %0d and TX_DROPPED %0d, but %0d optional messages are missing from the frames, so %0d and %0d were expected in case %s",
+                      accepted[15:0], dropped[15:0], frame_scoreboard::skipped,
+                      all_taken - frame_scoreboard::skipped, none_taken + frame_scoreboard::skipped, case_name));
       end
     end else if (op == "balance") begin
       logic [31:0] frames0, frames1, stalled, flushed;
@@ -943,8 +951,8 @@ module acf_bridge_tb;
       read_counter(18, flushed);
       seen = frame_scoreboard::received_in(int'(core_epoch));
       if (frames0 + frames1 != 32'(seen) + stalled + flushed) begin
-        $error("tx: %0d + %0d frames closed, but %0d received, %0d discarded as stalled and %0d flushed in case %s",
-               frames0, frames1, seen, stalled, flushed, case_name);
+        `BENCH_ERROR(("tx: %0d + %0d frames closed, but %0d received, %0d discarded as stalled and %0d flushed in case %s",
+                      frames0, frames1, seen, stalled, flushed, case_name));
       end
     end else if (op == "measure") begin
       int mask = read_int();
@@ -956,7 +964,7 @@ module acf_bridge_tb;
       ahb_read(16'h0008, counter_value);
       $display("FIGURE heap_op_cycles %0d", counter_value[3:0]);
       if (counter_value[3:0] == 0 || counter_value[3:0] > 4'd8) begin
-        $error("heap: longest insert or removal %0d core cycles, expected 1 to 8", counter_value[3:0]);
+        `BENCH_ERROR(("heap: longest insert or removal %0d core cycles, expected 1 to 8", counter_value[3:0]));
       end
     end else if (op == "figures") begin
       longint offered = u_rx0.offered + u_rx1.offered;
@@ -970,13 +978,41 @@ module acf_bridge_tb;
       $display("FIGURE rx_line_rate_pct %0d", rx_pct);
       $display("FIGURE tx_line_rate_pct %0d", tx_pct);
       if (rx_pct < 100) begin
-        $error("receive line rate %0d%%, required 100%%", rx_pct);
+        `BENCH_ERROR(("receive line rate %0d%%, required 100%%", rx_pct));
       end
       if (tx_pct < 99) begin
-        $error("transmit line rate %0d%%, required 99%%", tx_pct);
+        `BENCH_ERROR(("transmit line rate %0d%%, required 99%%", tx_pct));
       end
     end else begin
       command_traffic(op);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Closing checks and verdict
+  // ---------------------------------------------------------------------------
+  task automatic close_run();
+    int messages;
+    int frames;
+    wait_drained(20000);
+    messages = egress_scoreboard::messages_seen;
+    frames = frame_scoreboard::frames_seen;
+    if (print_latency) begin
+      if (egress_scoreboard::latency_count == 0) begin
+        `BENCH_ERROR(("latency: no release latency was measured"));
+      end
+      $display("FIGURE release_latency_cycles %0d", egress_scoreboard::latency_max);
+    end
+    $display("%0d hub messages and %0d frames checked, %0d core cycles", messages, frames, cycle);
+    if (messages < messages_required || frames < frames_required) begin
+      `BENCH_ERROR(("closing: %0d of %0d required hub messages and %0d of %0d required frames checked",
+                    messages, messages_required, frames, frames_required));
+    end
+    $display("FIGURE cycles %0d", cycle);
+    if (acf_tb_pkg::error_count != 0) begin
+      $display("BENCH FAIL: %0d errors", acf_tb_pkg::error_count);
+    end else begin
+      $display("BENCH PASS");
     end
   endtask
 
@@ -1010,18 +1046,7 @@ module acf_bridge_tb;
       $fatal(1, "case file ends without end, after case %s", case_name);
     end
 
-    // Closing checks
-    wait_drained(20000);
-    if (print_latency) begin
-      if (egress_scoreboard::latency_count == 0) begin
-        $error("latency: no release latency was measured");
-      end
-      $display("FIGURE release_latency_cycles %0d", egress_scoreboard::latency_max);
-    end
-    $display("%0d hub messages and %0d frames checked, %0d core cycles",
-             egress_scoreboard::messages_seen, frame_scoreboard::frames_seen, cycle);
-    $display("FIGURE cycles %0d", cycle);
-    $display("BENCH PASS");
+    close_run();
     $finish;
   end
 

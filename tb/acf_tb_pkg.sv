@@ -2,6 +2,10 @@
 // acf_tb_pkg.sv : bench sizes, item types and shared helpers
 // =============================================================================
 
+// Every bench error is counted as well as reported, because a run with a
+// raised error limit goes on past it and must still end in BENCH FAIL.
+`define BENCH_ERROR(message) begin acf_tb_pkg::error_count++; $error message; end
+
 package acf_tb_pkg;
 
   // ---------------------------------------------------------------------------
@@ -16,6 +20,8 @@ package acf_tb_pkg;
   // Outputs are judged only once the power-on reset has acted, because they
   // hold random start values until then in runs with a random start.
   bit judging = 0;
+
+  int error_count = 0;
 
   // ---------------------------------------------------------------------------
   // Item flags from the case files

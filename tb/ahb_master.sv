@@ -128,15 +128,15 @@ module ahb_master
 
     // During rst_ahb_n the slave gives a zero-wait OKAY
     if (reset_cycles > 4 && (!hready || hresp)) begin
-      $error("ahb: hreadyout %0b hresp %0b %0d cycles into rst_ahb_n", hready, hresp, reset_cycles);
+      `BENCH_ERROR(("ahb: hreadyout %0b hresp %0b %0d cycles into rst_ahb_n", hready, hresp, reset_cycles));
     end
 
     // Two-cycle ERROR response
     if (error_first && !(hready && hresp)) begin
-      $error("ahb: ERROR response not completed in its second cycle");
+      `BENCH_ERROR(("ahb: ERROR response not completed in its second cycle"));
     end
     if (hresp && hready && !error_first && rst_n) begin
-      $error("ahb: ERROR response without its first cycle");
+      `BENCH_ERROR(("ahb: ERROR response without its first cycle"));
     end
     error_first = hresp && !hready;
 
@@ -166,7 +166,7 @@ module ahb_master
         responses.push_back(response);
         data_valid = 0;
       end else if (hresp) begin
-        $error("ahb: ERROR response to an IDLE cycle");
+        `BENCH_ERROR(("ahb: ERROR response to an IDLE cycle"));
       end
       if (address_valid) begin
         data_item = address_item;
@@ -179,12 +179,12 @@ module ahb_master
       stuck_cycles = 0;
     end else begin
       if (!data_valid || !data_real) begin
-        $error("ahb: wait state without a transfer in its data phase");
+        `BENCH_ERROR(("ahb: wait state without a transfer in its data phase"));
       end
       waits++;
       stuck_cycles++;
       if (stuck_cycles > 20000) begin
-        $error("ahb: transfer to %04h held in wait states for %0d cycles", data_item.addr, stuck_cycles);
+        `BENCH_ERROR(("ahb: transfer to %04h held in wait states for %0d cycles", data_item.addr, stuck_cycles));
       end
     end
   end

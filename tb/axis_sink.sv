@@ -75,15 +75,15 @@ module axis_sink #(
       waiting = 0;
     end
     if (tvalid && reset_cycles > 4) begin
-      $error("tx%0d: tvalid high %0d cycles into rst_tx_n", PORT, reset_cycles);
+      `BENCH_ERROR(("tx%0d: tvalid high %0d cycles into rst_tx_n", PORT, reset_cycles));
     end
 
     // A word once offered stays until it is taken
     if (waiting && rst_n) begin
       if (!tvalid) begin
-        $error("tx%0d: tvalid fell before the word was accepted", PORT);
+        `BENCH_ERROR(("tx%0d: tvalid fell before the word was accepted", PORT));
       end else if ({tdata, tkeep, tlast, tuser} != waiting_word) begin
-        $error("tx%0d: word changed while tready was low", PORT);
+        `BENCH_ERROR(("tx%0d: word changed while tready was low", PORT));
       end
     end
     waiting = tvalid && !tready && rst_n;
@@ -91,12 +91,12 @@ module axis_sink #(
 
     // Frames go out whole, and none starts while the core is in reset
     if (in_frame && !tvalid && rst_n) begin
-      $error("tx%0d: tvalid fell inside a frame after %0d words", PORT, count);
+      `BENCH_ERROR(("tx%0d: tvalid fell inside a frame after %0d words", PORT, count));
     end
     if (tvalid && !in_frame && !start_offered && rst_n) begin
       start_offered = 1;
       if (core_reset_cycles > 8) begin
-        $error("tx%0d: a frame started %0d port cycles into the core reset", PORT, core_reset_cycles);
+        `BENCH_ERROR(("tx%0d: a frame started %0d port cycles into the core reset", PORT, core_reset_cycles));
       end
     end
 
@@ -110,17 +110,17 @@ module axis_sink #(
         start_time = gptp_time;
         start_epoch = int'(core_epoch);
       end else if (int'(tuser) != frame_user) begin
-        $error("tx%0d: tuser changed from %0d to %0d inside a frame", PORT, frame_user, tuser);
+        `BENCH_ERROR(("tx%0d: tuser changed from %0d to %0d inside a frame", PORT, frame_user, tuser));
       end
       if (count == 16) begin
-        $error("tx%0d: frame of stream %0d runs past 16 words", PORT, frame_user);
+        `BENCH_ERROR(("tx%0d: frame of stream %0d runs past 16 words", PORT, frame_user));
         count = 15;
       end
       words[count] = tdata;
       count++;
       words_in_frame = count;
       if (!tlast && tkeep != 8'hFF) begin
-        $error("tx%0d: tkeep %02h before the last word", PORT, tkeep);
+        `BENCH_ERROR(("tx%0d: tkeep %02h before the last word", PORT, tkeep));
       end
       if (measure) begin
         word_cycles++;
@@ -128,7 +128,7 @@ module axis_sink #(
       end
       if (tlast) begin
         if (tkeep != 8'h0F && tkeep != 8'hFF) begin
-          $error("tx%0d: last tkeep %02h, frames are whole quadlets", PORT, tkeep);
+          `BENCH_ERROR(("tx%0d: last tkeep %02h, frames are whole quadlets", PORT, tkeep));
         end
         in_frame = 0;
         words_in_frame = 0;

@@ -87,24 +87,24 @@ module axis_source #(
         accepted++;
       end
       if (word.last && word.deadline != 0 && gptp_time > word.deadline) begin
-        $error("rx%0d: frame %0d ended at gPTP %0h, after %0h, so it may be due before it is queued",
-               PORT, word.tag, gptp_time, word.deadline);
+        `BENCH_ERROR(("rx%0d: frame %0d ended at gPTP %0h, after %0h, so it may be due before it is queued",
+                      PORT, word.tag, gptp_time, word.deadline));
       end
     end
 
     // tready against the resets
     if (tready && reset_cycles > 4) begin
-      $error("rx%0d: tready high %0d cycles into the port reset", PORT, reset_cycles);
+      `BENCH_ERROR(("rx%0d: tready high %0d cycles into the port reset", PORT, reset_cycles));
     end
     if (tready && core_reset_cycles > 8) begin
-      $error("rx%0d: tready high %0d port cycles into the core reset", PORT, core_reset_cycles);
+      `BENCH_ERROR(("rx%0d: tready high %0d port cycles into the core reset", PORT, core_reset_cycles));
     end
     if (!rst_n || !core_rst_n) begin
       ready_seen = 0;
     end else if (tready) begin
       ready_seen = 1;
     end else if (ready_seen) begin
-      $error("rx%0d: tready fell while the port and the core were out of reset", PORT);
+      `BENCH_ERROR(("rx%0d: tready fell while the port and the core were out of reset", PORT));
     end
 
     // The MAC shares the port reset and drops the rest of its frame

@@ -22,6 +22,9 @@ package egress_scoreboard;
   int             latency_count = 0;
   int             messages_seen = 0;
 
+  // messages_seen starts at zero from its declaration and is not cleared
+  // here. Verilator 5.046 carried a zero written here to the closing read in
+  // the sequencer's initial block, which then printed 0.
   function automatic void init();
     for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
       expected[channel].delete();
@@ -30,7 +33,6 @@ package egress_scoreboard;
     due_cycle.delete();
     latency_max = -1;
     latency_count = 0;
-    messages_seen = 0;
   endfunction
 
   function automatic void expect_message(input out_message_t message);
@@ -97,7 +99,7 @@ package egress_scoreboard;
     longint latency;
     messages_seen++;
     if (channel >= NUM_CHANNELS) begin
-      $error("msg_out: message on channel %0d, which does not exist", channel);
+      `BENCH_ERROR(("msg_out: message on channel %0d, which does not exist", channel));
       return;
     end
     if (expected[channel].size() > 0) begin
@@ -115,12 +117,12 @@ package egress_scoreboard;
     end
     if (found < 0) begin
       if (expected[channel].size() == 0) begin
-        $error("msg_out: unexpected message on channel %0d:%s", channel, describe(nwords, words, keeps));
+        `BENCH_ERROR(("msg_out: unexpected message on channel %0d:%s", channel, describe(nwords, words, keeps)));
       end else begin
         item = expected[channel][0];
-        $error("msg_out: channel %0d message differs from frame %0d\n  seen    :%s\n  expected:%s",
-               channel, item.tag, describe(nwords, words, keeps),
-               describe(int'(item.nwords), item.words, {12{8'hFF}}));
+        `BENCH_ERROR(("msg_out: channel %0d message differs from frame %0d\n  seen    :%s\n  expected:%s",
+                      channel, item.tag, describe(nwords, words, keeps),
+                      describe(int'(item.nwords), item.words, {12{8'hFF}})));
       end
       return;
     end
@@ -134,8 +136,8 @@ package egress_scoreboard;
 
     // Release timing
     if (!due_cycle.exists(int'(item.tag))) begin
-      $error("msg_out: frame %0d released on channel %0d before gPTP time reached its presentation time",
-             item.tag, channel);
+      `BENCH_ERROR(("msg_out: frame %0d released on channel %0d before gPTP time reached its presentation time",
+                    item.tag, channel));
       return;
     end
     if ((item.flags & OUT_LATENCY) != 0) begin
@@ -145,8 +147,8 @@ package egress_scoreboard;
         latency_max = latency;
       end
       if (latency > LATENCY_LIMIT) begin
-        $error("msg_out: release latency of frame %0d is %0d core cycles, limit %0d",
-               item.tag, latency, LATENCY_LIMIT);
+        `BENCH_ERROR(("msg_out: release latency of frame %0d is %0d core cycles, limit %0d",
+                      item.tag, latency, LATENCY_LIMIT));
       end
     end
   endfunction
@@ -182,7 +184,7 @@ package egress_scoreboard;
   function automatic void flush();
     if (strict_pending('0) != 0) begin
       report_pending();
-      $error("msg_out: expected messages missing at a flush");
+      `BENCH_ERROR(("msg_out: expected messages missing at a flush"));
     end
     for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
       expected[channel].delete();

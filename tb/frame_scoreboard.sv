@@ -17,6 +17,8 @@ package frame_scoreboard;
   int             frames_seen = 0;
   int             skipped = 0;
 
+  // frames_seen is not cleared here, for the reason given in
+  // egress_scoreboard.
   function automatic void init();
     for (int stream = 0; stream < TX_STREAMS; stream++) begin
       expected[stream].delete();
@@ -28,7 +30,6 @@ package frame_scoreboard;
     end
     sent_time.delete();
     received.delete();
-    frames_seen = 0;
     skipped = 0;
   endfunction
 
@@ -47,7 +48,7 @@ package frame_scoreboard;
         skipped++;
       end
       if (messages[stream].size() != 0) begin
-        $error("tx: stream %0d still expects %0d ACF messages", stream, messages[stream].size());
+        `BENCH_ERROR(("tx: stream %0d still expects %0d ACF messages", stream, messages[stream].size()));
       end
       message_mode[stream] = 0;
     end else begin
@@ -77,16 +78,16 @@ package frame_scoreboard;
                                                 input logic [63:0] capture,
                                                 input logic [63:0] now);
     if (!sent_time.exists(index)) begin
-      $error("tx: stream %0d carries hub message %0d, which was never sent", stream, index);
+      `BENCH_ERROR(("tx: stream %0d carries hub message %0d, which was never sent", stream, index));
       return capture;
     end
     if (capture < sent_time[index] || capture > now) begin
-      $error("tx: stream %0d message %0d capture time %0h lies outside %0h to %0h",
-             stream, index, capture, sent_time[index], now);
+      `BENCH_ERROR(("tx: stream %0d message %0d capture time %0h lies outside %0h to %0h",
+                    stream, index, capture, sent_time[index], now));
     end
     if (capture < last_capture[stream]) begin
-      $error("tx: stream %0d message %0d capture time %0h is before the previous message's %0h",
-             stream, index, capture, last_capture[stream]);
+      `BENCH_ERROR(("tx: stream %0d message %0d capture time %0h is before the previous message's %0h",
+                    stream, index, capture, last_capture[stream]));
     end
     last_capture[stream] = capture;
     return capture;
@@ -142,12 +143,12 @@ package frame_scoreboard;
     end
     if (found < 0) begin
       if (expected[stream].size() == 0) begin
-        $error("tx%0d: unexpected frame of stream %0d, %0d bytes:%s", port, stream, nbytes,
-               describe(nbytes, words));
+        `BENCH_ERROR(("tx%0d: unexpected frame of stream %0d, %0d bytes:%s", port, stream, nbytes,
+                      describe(nbytes, words)));
       end else begin
         item = expected[stream][0];
-        $error("tx%0d: stream %0d frame differs from sequence %0d\n  seen    :%s\n  expected:%s",
-               port, stream, item.seq, describe(nbytes, words), describe(int'(item.nbytes), item.words));
+        `BENCH_ERROR(("tx%0d: stream %0d frame differs from sequence %0d\n  seen    :%s\n  expected:%s",
+                      port, stream, item.seq, describe(nbytes, words), describe(int'(item.nbytes), item.words)));
       end
       return;
     end
@@ -166,12 +167,12 @@ package frame_scoreboard;
     end
     avtp = 32'(read_be(words, 12, 4));
     if (avtp != 32'(first + 64'(item.transit))) begin
-      $error("tx%0d: stream %0d sequence %0d avtp_timestamp %08h, capture %0h plus transit %0h gives %08h",
-             port, stream, item.seq, avtp, first, item.transit, 32'(first + 64'(item.transit)));
+      `BENCH_ERROR(("tx%0d: stream %0d sequence %0d avtp_timestamp %08h, capture %0h plus transit %0h gives %08h",
+                    port, stream, item.seq, avtp, first, item.transit, 32'(first + 64'(item.transit))));
     end
     if ((item.flags & TIMEOUT_CLOSE) != 0 && now < first + 64'(item.timeout)) begin
-      $error("tx%0d: stream %0d sequence %0d closed by timeout at %0h, before its deadline %0h",
-             port, stream, item.seq, now, first + 64'(item.timeout));
+      `BENCH_ERROR(("tx%0d: stream %0d sequence %0d closed by timeout at %0h, before its deadline %0h",
+                    port, stream, item.seq, now, first + 64'(item.timeout)));
     end
   endfunction
 
@@ -200,24 +201,24 @@ package frame_scoreboard;
     acf_item_t item;
     if (frame_byte(words, 0) != 8'h05 || frame_byte(words, 1) != 8'h81 ||
         frame_byte(words, 3) != 8'h00 || read_be(words, 16, 4) != 0 || read_be(words, 22, 2) != 0) begin
-      $error("tx%0d: stream %0d frame header is wrong:%s", port, stream, describe(nbytes, words));
+      `BENCH_ERROR(("tx%0d: stream %0d frame header is wrong:%s", port, stream, describe(nbytes, words)));
     end
     if (frame_byte(words, 2) != message_seq[stream]) begin
-      $error("tx%0d: stream %0d sequence_num %0d, expected %0d", port, stream,
-             frame_byte(words, 2), message_seq[stream]);
+      `BENCH_ERROR(("tx%0d: stream %0d sequence_num %0d, expected %0d", port, stream,
+                    frame_byte(words, 2), message_seq[stream]));
     end
     if (read_be(words, 4, 8) != message_id[stream]) begin
-      $error("tx%0d: stream %0d stream_id %016h, expected %016h", port, stream,
-             read_be(words, 4, 8), message_id[stream]);
+      `BENCH_ERROR(("tx%0d: stream %0d stream_id %016h, expected %016h", port, stream,
+                    read_be(words, 4, 8), message_id[stream]));
     end
     if (int'(read_be(words, 20, 2)) != nbytes - 24) begin
-      $error("tx%0d: stream %0d stream_data_length %0d in a frame of %0d bytes", port, stream,
-             read_be(words, 20, 2), nbytes);
+      `BENCH_ERROR(("tx%0d: stream %0d stream_data_length %0d in a frame of %0d bytes", port, stream,
+                    read_be(words, 20, 2), nbytes));
     end
     message_seq[stream]++;
     while (offset < nbytes) begin
       if (messages[stream].size() == 0) begin
-        $error("tx%0d: stream %0d frame carries more messages than were sent", port, stream);
+        `BENCH_ERROR(("tx%0d: stream %0d frame carries more messages than were sent", port, stream));
         return;
       end
       // A message that the bridge may drop is passed over when the frame
@@ -229,14 +230,14 @@ package frame_scoreboard;
       end
       item = messages[stream].pop_front();
       if (int'(item.port) != port) begin
-        $error("tx%0d: stream %0d sent on the wrong port", port, stream);
+        `BENCH_ERROR(("tx%0d: stream %0d sent on the wrong port", port, stream));
       end
       for (int index = 0; index < int'(item.nbytes); index++) begin
         if ((index < 4 || index >= 12) &&
             frame_byte(words, offset + index) != item.words[index / 8][8 * (index % 8) +: 8]) begin
-          $error("tx%0d: stream %0d message %0d byte %0d is %02h, expected %02h", port, stream,
-                 item.msg_index, index, frame_byte(words, offset + index),
-                 item.words[index / 8][8 * (index % 8) +: 8]);
+          `BENCH_ERROR(("tx%0d: stream %0d message %0d byte %0d is %02h, expected %02h", port, stream,
+                        item.msg_index, index, frame_byte(words, offset + index),
+                        item.words[index / 8][8 * (index % 8) +: 8]));
           return;
         end
       end
@@ -249,11 +250,11 @@ package frame_scoreboard;
       offset += int'(item.nbytes);
     end
     if (offset != nbytes) begin
-      $error("tx%0d: stream %0d frame of %0d bytes ends inside a message", port, stream, nbytes);
+      `BENCH_ERROR(("tx%0d: stream %0d frame of %0d bytes ends inside a message", port, stream, nbytes));
     end
     if (32'(read_be(words, 12, 4)) != 32'(first + 64'(transit))) begin
-      $error("tx%0d: stream %0d avtp_timestamp %08h, expected %08h", port, stream,
-             32'(read_be(words, 12, 4)), 32'(first + 64'(transit)));
+      `BENCH_ERROR(("tx%0d: stream %0d avtp_timestamp %08h, expected %08h", port, stream,
+                    32'(read_be(words, 12, 4)), 32'(first + 64'(transit))));
     end
   endfunction
 
@@ -270,7 +271,7 @@ package frame_scoreboard;
     end
     received[epoch]++;
     if (nbytes > 128 || nbytes < 24) begin
-      $error("tx%0d: frame of %0d bytes", port, nbytes);
+      `BENCH_ERROR(("tx%0d: frame of %0d bytes", port, nbytes));
       return;
     end
     if (message_mode[tuser]) begin
@@ -315,7 +316,7 @@ package frame_scoreboard;
   function automatic void flush();
     if (strict_pending() != 0) begin
       report_pending();
-      $error("tx: expected frames missing at a flush");
+      `BENCH_ERROR(("tx: expected frames missing at a flush"));
     end
     for (int stream = 0; stream < TX_STREAMS; stream++) begin
       expected[stream].delete();

@@ -156,10 +156,10 @@ module hub_model
 
     // Credits
     if (in_credit && !in_bridge_up) begin
-      $error("msg_in: credit while msg_in_bridge_up is low");
+      `BENCH_ERROR(("msg_in: credit while msg_in_bridge_up is low"));
     end
     if (in_credit && in_down_cycles > 4) begin
-      $error("msg_in: credit %0d cycles after msg_in_hub_up fell", in_down_cycles);
+      `BENCH_ERROR(("msg_in: credit %0d cycles after msg_in_hub_up fell", in_down_cycles));
     end
     if (!in_level || !in_bridge_up) begin
       in_credits = 0;
@@ -175,7 +175,7 @@ module hub_model
     end else if (in_credit) begin
       in_credits++;
       if (in_credits > INGRESS_WORDS) begin
-        $error("msg_in: the hub holds %0d credits for a buffer of %0d words", in_credits, INGRESS_WORDS);
+        `BENCH_ERROR(("msg_in: the hub holds %0d credits for a buffer of %0d words", in_credits, INGRESS_WORDS));
       end
     end
 
@@ -229,24 +229,24 @@ module hub_model
     end
 
     if (out_valid && !out_bridge_up) begin
-      $error("msg_out: valid while msg_out_bridge_up is low");
+      `BENCH_ERROR(("msg_out: valid while msg_out_bridge_up is low"));
     end
     if (out_valid && out_down_cycles > 4) begin
-      $error("msg_out: valid %0d cycles after msg_out_hub_up fell", out_down_cycles);
+      `BENCH_ERROR(("msg_out: valid %0d cycles after msg_out_hub_up fell", out_down_cycles));
     end
 
     // Words
     if (out_valid && out_level && out_bridge_up) begin
       if (channel >= NUM_CHANNELS) begin
-        $error("msg_out: word on channel %0d", channel);
+        `BENCH_ERROR(("msg_out: word on channel %0d", channel));
       end else begin
         outstanding[channel]--;
         if (outstanding[channel] < 0) begin
-          $error("msg_out: word on channel %0d without credit", channel);
+          `BENCH_ERROR(("msg_out: word on channel %0d without credit", channel));
         end
         if (out_first) begin
           if (out_busy) begin
-            $error("msg_out: channel %0d starts a message inside one of channel %0d", channel, out_current);
+            `BENCH_ERROR(("msg_out: channel %0d starts a message inside one of channel %0d", channel, out_current));
           end
           out_busy = 1;
           out_current = channel;
@@ -254,20 +254,20 @@ module hub_model
           out_first_cycle = longint'(cycle);
           out_expected_words = message_words(out_data);
           if (out_keep != 8'hFF) begin
-            $error("msg_out: descriptor keep %02h", out_keep);
+            `BENCH_ERROR(("msg_out: descriptor keep %02h", out_keep));
           end
           if (outstanding[channel] + 1 < out_expected_words) begin
-            $error("msg_out: channel %0d message of %0d words started with %0d words of credit",
-                   channel, out_expected_words, outstanding[channel] + 1);
+            `BENCH_ERROR(("msg_out: channel %0d message of %0d words started with %0d words of credit",
+                          channel, out_expected_words, outstanding[channel] + 1));
           end
         end else if (!out_busy) begin
-          $error("msg_out: channel %0d word outside a message", channel);
+          `BENCH_ERROR(("msg_out: channel %0d word outside a message", channel));
         end else if (channel != out_current) begin
-          $error("msg_out: channel %0d word inside a message of channel %0d", channel, out_current);
+          `BENCH_ERROR(("msg_out: channel %0d word inside a message of channel %0d", channel, out_current));
         end
         if (out_busy) begin
           if (out_count == 12) begin
-            $error("msg_out: channel %0d message runs past 12 words", channel);
+            `BENCH_ERROR(("msg_out: channel %0d message runs past 12 words", channel));
             out_count = 11;
           end
           out_words[out_count] = out_data;
@@ -284,7 +284,7 @@ module hub_model
         end
       end
     end else if (out_busy && out_level && out_bridge_up) begin
-      $error("msg_out: channel %0d message paused after %0d words", out_current, out_count);
+      `BENCH_ERROR(("msg_out: channel %0d message paused after %0d words", out_current, out_count));
     end
 
     // Credits, one word per channel and cycle up to the cap
