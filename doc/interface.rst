@@ -238,7 +238,9 @@ Bytes     Field               Value sent, and receive check
 ========= =================== ==================================================
 
 A frame is at most 128 bytes, so it carries at most 104 bytes of ACF
-messages. Every length on the stream is a multiple of 4 bytes.
+messages. Every frame that the bridge sends is a multiple of 4 bytes long.
+A received frame can be longer than 24 + stream_data_length by Ethernet
+padding, so its length need not be a multiple of 4 (section 5.1).
 
 3.2 ACF messages
 ----------------
@@ -344,17 +346,49 @@ counts it once.
 Check                                                 Counter
 ===================================================== =======================
 subtype, sv, version and tv as in section 3.1         RX_HEADER_ERROR
-at most 128 bytes, and 24 + stream_data_length bytes  RX_LENGTH_ERROR
+length rule below                                     RX_LENGTH_ERROR
 stream ID of an enabled receive stream                RX_UNKNOWN_ID
 presentation time within the window of section 5.3    RX_WINDOW_ERROR
 a free slot                                           RX_NO_SLOT
 ===================================================== =======================
 
-The length of a frame is 8 bytes for every word before the last plus the
-ones in the last word's ``tkeep``. A word before the last whose ``tkeep`` is
-not 0xFF, and a frame shorter than 24 bytes whose first bytes pass the
-header check, are length errors. A slot is taken at the frame's first word,
-so a frame that finds none then counts as ``RX_NO_SLOT``. A frame that passes every check is counted in
+The length L of a frame is 8 bytes for every word before the last plus the
+ones in the last word's ``tkeep``. The stream data ends at N = 24 +
+stream_data_length bytes. Ethernet pads a payload shorter than 46 bytes (42
+with a VLAN tag) to that length, and the MAC cannot remove the padding
+because the AVTP EtherType carries no length. A short TSCF frame, such as
+one that the bridge sends with a single small LIN or CAN message, can
+therefore arrive longer than N. A frame passes the length check when all of
+the following hold:
+
+* every word before the last has ``tkeep`` 0xFF;
+* N <= L <= 128;
+* L = N, or L <= 46.
+
+Any L up to 46 is accepted, not only 42 and 46, because the bridge cannot
+see whether the frame carried a VLAN tag. A frame longer than 46 bytes was
+never padded, so any difference between L and N there is an error. The
+following table gives examples.
+
+=============== =============== ===============================================
+L (bytes)       N (bytes)       Result
+=============== =============== ===============================================
+24 to 128       L               accepted
+25 to 46        24 to L - 1     accepted with L - N bytes of padding, such as
+                                40 padded to 42 or 46
+47 to 128       24 to L - 1     RX_LENGTH_ERROR, padded beyond 46 bytes
+any             above L         RX_LENGTH_ERROR, shorter than its stream data
+over 128        any             RX_LENGTH_ERROR
+=============== =============== ===============================================
+
+The L - N bytes after the stream data are padding. They are stored with the
+frame but never unpacked, since the release path takes the end of the ACF
+messages from stream_data_length alone (section 5.5). Padding does not
+change the sequence state or any counter. A frame shorter than 24 bytes
+whose first bytes pass the header check is a length error.
+
+A slot is taken at the frame's first word, so a frame that finds none then
+counts as ``RX_NO_SLOT``. A frame that passes every check is counted in
 ``RX0_ACCEPTED`` or ``RX1_ACCEPTED``. A frame cut by a receive reset is
 counted in ``RX_CUT`` and does not change the sequence state. A frame is
 cut when at least one of its words, but not its last, was accepted before
@@ -585,7 +619,7 @@ i   Name                Counts
 0   RX0_ACCEPTED        frames accepted on port 0
 1   RX1_ACCEPTED        frames accepted on port 1
 2   RX_HEADER_ERROR     frames with a bad TSCF header
-3   RX_LENGTH_ERROR     frames over 128 bytes or of the wrong length
+3   RX_LENGTH_ERROR     frames that fail the length rule of section 5.1
 4   RX_UNKNOWN_ID       frames of no enabled stream
 5   RX_WINDOW_ERROR     frames outside the admission window
 6   RX_NO_SLOT          frames that found no free slot

@@ -244,7 +244,7 @@ payload word takes 2 quadlets per cycle, so a message is started only
 when 2 rows are present and a third is present or on its way. The fourth
 row lets the fetch run one row ahead of the pointer. Rows are fetched
 until the last row of the frame (from stream_data_length) and never past
-row 7.
+row 7, so the Ethernet padding that a short frame can carry is never read.
 
 While idle, the unpacker fetches the rows of the front slot, so that a
 frame is ready to start when it becomes due. A change of the front slot,

@@ -189,7 +189,7 @@ the finish stage, or at an even word while its row register still holds a
 row (section 6.2). Each context holds the word count (saturating at 17),
 the header result, the full-keep flag, sequence_num, the 64-bit stream ID,
 the presentation time bits 23:0, 24 + stream_data_length, the byte count, the
-slot and the lookup and window results.
+short flag (at most 46 bytes), the slot and the lookup and window results.
 
 The fields are taken from fixed words of the frame, as the following table
 gives.
@@ -202,7 +202,8 @@ Word   Fields taken                                 Action
 1      stream ID bits 31:0, avtp_timestamp          lookup requested if the
                                                     header passed, window check
 2      stream_data_length                           24 + stream_data_length kept
-last   tkeep                                        byte count, frame done
+last   tkeep                                        byte count, short flag,
+                                                    frame done
 ====== ============================================ ============================
 
 Words 0 to 15 of a frame with a slot are passed to the frame writer. Later
@@ -212,10 +213,33 @@ words are not stored.
 ----------------------------
 
 The header passes when byte 0 is 0x05, byte 1 bit 7 (sv) is 1, bits 6 to 4
-(version) are 0 and bit 0 (tv) is 1. The frame length is 8 times the number
-of words before the last word plus the number of ones in the last tkeep. The
-length check passes when the frame has 3 to 16 words, every word but the last
-has tkeep 0xFF, and the length equals 24 + stream_data_length.
+(version) are 0 and bit 0 (tv) is 1. The frame length L is 8 times the
+number of words before the last word plus the number of ones in the last
+tkeep, and N is 24 + stream_data_length. The length check passes when the
+frame has 3 to 16 words, every word but the last has tkeep 0xFF, and either
+L = N or the frame is short with N < L. The short flag (L <= 46, the
+padded Ethernet minimum) is set at the last word from the word count and
+the ones in tkeep, beside the byte count, and does not wait for the sum.
+The compare N < L uses the low 6 bits of both, with bits 16:6 of N zero.
+
+The check is formed at hand-off from context registers, beside the 17-bit
+compare L = N that was there before, and no cycle is added. A quick
+synthesis of rx_parser alone (Yosys with the ORFS ABC speed script at
+1111 ps, ASAP7 SS LVT cells, OpenSTA with an ideal clock and zero port
+delays) gave the following slack, which is an estimate. The table of
+section 9 was not rerun.
+
+=========================== ============== ==============
+Endpoint                    Equal length   Padding rule
+=========================== ============== ==============
+f_state                     794 ps         761 ps
+f_length_ok                 794 ps         776 ps
+ctx_bytes                   551 ps         531 ps
+c_active (worst register)   437 ps         412 ps
+=========================== ============== ==============
+
+The rule does not touch the issue stage loop that ends at c_active, so its
+change comes from ABC mapping the module differently.
 
 4.3 Admission window
 --------------------

@@ -143,9 +143,15 @@ AHB-Lite         zero-wait OKAY for IDLE, BUSY and unselected transfers, no
                  states for 20,000 cycles
 ================ =============================================================
 
-A run fails at the first failed check with an ``$error`` naming the case,
-and ends with ``BENCH PASS`` only if every check passed and nothing
-expected is missing. A watchdog ends a run after 4 ms of simulated time.
+Every failed check raises an ``$error`` naming the case through the macro
+``BENCH_ERROR`` (``tb/acf_tb_pkg.sv``), which also counts it. Under the
+sign-off's Verilator settings the first error stops the run. With a raised
+error limit the run goes on, and its last line is ``BENCH FAIL`` with the
+number of errors. A run ends with ``BENCH PASS`` only if no error was
+raised and nothing expected is missing. Its closing line gives the hub
+messages and frames checked over the whole run, and the run fails when
+these are fewer than the expectations of the case file that are not
+optional. A watchdog ends a run after 4 ms of simulated time.
 
 4. Runs
 =======
@@ -161,7 +167,8 @@ Run                                             Content                         
 ``+test=workload``                              both receive ports back to back with mixed        R1
                                                 lengths and error frames, 1,400 hub messages on
                                                 16 streams, then 300 messages of 104 bytes at
-                                                line rate on both transmit ports, counters,
+                                                line rate on both transmit ports, then the
+                                                receive overload loads of section 8.1, counters,
                                                 sequence state, all four figures
 ``+test=latency``                               release latency of 104-byte CAN and FlexRay and   R1
                                                 100-byte LIN messages in full frames on both
@@ -172,7 +179,8 @@ Run                                             Content                         
                                                 48 frames of 24 to 128 bytes with the lengths
                                                 of the two ports out of step, checked through
                                                 RX_SEQ, long frames of port 1 written while
-                                                release reads hit the same bank
+                                                release reads hit the same bank, padded short
+                                                frames (section 4.1)
 ``+test=lookup``                                64 IDs with 8 on one tag, frames on all 64 fill   R2
                                                 the 128 slots and one more finds none, a ninth
                                                 ID refused then accepted, duplicate IDs,
@@ -232,8 +240,39 @@ Run                                             Content                         
 R5, R11 to R14 and R16 are storage, area, floorplan and clock-tree budgets
 that the bench does not see.
 
-The case ``rx_overload`` is not a run of the bench. It is played by ``make
-bench-overload`` outside the sign-off (section 8.1).
+4.1 Padding rule
+----------------
+
+The case ``padding`` of the frames run sends 16 frames of streams 4 and 5,
+alternating between the ports, against the length rule of section 5.1 of
+the interface specification. The padding bytes hold copies of a
+well-formed CAN message of channel 3, so that a hub message or an
+``RX_BAD_MESSAGE`` appears if padding is ever unpacked. The following table
+gives the frames, with L the frame length and N = 24 + stream_data_length.
+
+=============================================== =========== =========== =================
+Frame                                           L (bytes)   N (bytes)   Expected
+=============================================== =========== =========== =================
+LIN message of 4 payload bytes                  42, 46      40          accepted
+LIN message without payload                     42, 46      36          accepted
+no ACF message                                  42, 46      24          accepted
+LIN message of 8 payload bytes                  46          44          accepted
+LIN message of 4 payload bytes                  41          40          accepted
+CAN message without payload                     43          40          accepted
+LIN message of 4 payload bytes                  47, 48      40          RX_LENGTH_ERROR
+no ACF message                                  47          24          RX_LENGTH_ERROR
+stream_data_length 20 on 16 bytes of messages   42          44          RX_LENGTH_ERROR
+stream_data_length 24 on 16 bytes of messages   46          48          RX_LENGTH_ERROR
+LIN message of 4 payload bytes                  136         40          RX_LENGTH_ERROR
+CAN message of 88 payload bytes                 200         200         RX_LENGTH_ERROR
+=============================================== =========== =========== =================
+
+The accepted frames give their hub messages only, and the counters and
+``RX_SEQ`` of both streams are read at the end of the run. The case failed
+on the parser before the rule, where the padded frames were length errors
+(``drain: outputs still missing`` in case ``padding``). It also failed on a
+copy of the RTL in ``build/bad_pad`` whose short flag allows 47 bytes, with
+``msg_out: unexpected message on channel 7`` from the 47-byte frame.
 
 5. Figures
 ==========
@@ -251,7 +290,9 @@ The following table gives how each is measured.
 Figure                      Measurement
 =========================== ==================================================
 ``rx_line_rate_pct``        words accepted of words offered, both receive
-                            ports, whole workload
+                            ports, whole workload with its overload loads;
+                            every port cycle with tvalid high is offered,
+                            also when tready is low
 ``tx_line_rate_pct``        words sent of the cycles with tready high in which
                             a word is valid or the hub still holds messages,
                             both transmit ports, in the line-rate phase only
@@ -393,17 +434,13 @@ again.
 
 The following are not checked by the bench.
 
-* The receive line rate is measured on the workload's mix of lengths. Two
-  heavier loads drop tready and are kept out of the bench (section 8.1).
-* The closing line of a bench run gives the hub messages and frames of the
-  last case only, because each case clears the scoreboards' counts, so in
-  every run it reads 0 of each. The checks themselves run: the latency run
-  with one expected word changed failed at that word.
-* The bench ends with ``BENCH PASS`` whenever its script reaches the end.
-  Under the sign-off's Verilator settings the first ``$error`` stops the
-  run, so an error never reaches that line there, but a run with a raised
-  error limit must be judged by its error lines, as ``make bench-overload``
-  does.
+* A word before the last with ``tkeep`` other than 0xFF is never sent,
+  because the ``rx`` command gives the ``tkeep`` of the last word only. That
+  length error of section 5.1 of the interface specification is therefore
+  not checked.
+* Under the sign-off's settings the workload run stops at the first tready
+  fall of section 8.1, so its later checks and its figures are seen only
+  in ``make bench-overload`` until the receive path is fixed.
 * Only one frame reaches ``OVERDUE``, and the stalled-egress case checks
   that the count stays at zero while release goes on into full queues.
 * A frame that is already being released when gPTP time steps is not
@@ -430,11 +467,13 @@ The following are not checked by the bench.
 8.1 Receive overload
 --------------------
 
-Two receive loads drop ``rx0_tready`` and ``rx1_tready`` while the port and
-the core are out of reset, which section 2.2 of the interface specification
-does not allow. Both stand in ``tests/cases/rx_overload.txt``, which
-``model/gen_cases.py`` writes with the reference model like every other
-case. The following table gives the loads.
+Three receive loads of the workload run drop ``rx0_tready`` and
+``rx1_tready`` while the port and the core are out of reset, which section
+2.2 of the interface specification does not allow. They are played after
+the transmit line-rate phase, inside the measured receive figure, so
+``rx_line_rate_pct`` covers them. ``model/gen_cases.py`` writes them with
+the reference model like every other case. The following table gives the
+loads.
 
 ========================== =====================================================
 Case                       Load
@@ -446,11 +485,18 @@ Case                       Load
 ``step_while_receiving``   60 frames queued in the same way, then gPTP time
                            moved back by 1 ms one core cycle before both ports
                            start 40 frames of 24 to 40 bytes each, back to back
+``burst``                  as ``due_on_arrival`` with 400 frames of 24 bytes on
+                           each port, the queued frames due 40 us later
 ========================== =====================================================
 
 Each case reads ``STATUS`` before its load and expects 100 or 60 frames
 queued. Counters, ``RX_SEQ`` and hub messages are then checked as in the
-runs of section 4.
+other cases.
+
+The receive sources count a word as offered in every port cycle in which
+``tvalid`` is high and as accepted only when ``tready`` is high too, so a
+stalled cycle lowers the figure. The figure is rounded down, so a single
+stalled cycle gives 99.
 
 ``make bench-overload`` verilates the bench with the options of the
 sign-off, with the macro models of ``sram/`` and ``sim/asap7_cells.sv``, and
@@ -458,43 +504,54 @@ binds ``tb/overload_probe.sv`` into it. At the first tready fall of each
 port in each case the probe prints the core cycle and the heap count
 (``heap_count`` of ``acf_bridge``). The probe reads a signal inside the
 design, so it is not part of the testbench. The run raises the Verilator
-error limit so that both loads are played, and the target fails when the
-receive check of section 3 reports tready low. ``OVERLOAD_CASE`` names
-another case, and the build is placed in ``build/overload``.
+error limit so that every load is played, and the target fails when the
+receive check of section 3 reports tready low. It also counts the errors
+that are neither tready falls nor the line rate. ``OVERLOAD_CASE`` names
+the run (``workload`` by default), and the build is placed in
+``build/overload``.
 
 On the RTL as it stands the target fails. It printed the following lines::
 
-  OVERLOAD rx1_tready fell at core cycle 4700 with 100 frames queued in case due_on_arrival
-  OVERLOAD rx0_tready fell at core cycle 4716 with 100 frames queued in case due_on_arrival
-  OVERLOAD rx1_tready fell at core cycle 28631 with 35 frames queued in case step_while_receiving
-  OVERLOAD rx0_tready fell at core cycle 28636 with 34 frames queued in case step_while_receiving
-  OVERLOAD tready falls out of reset: rx0 29, rx1 30
-  BENCH-OVERLOAD FAIL: rx1_tready fell at core cycle 4700 with 100 frames queued in case due_on_arrival, 192 port cycles with tready low, log in build/overload/rx_overload.log
+  OVERLOAD rx0_tready fell at core cycle 71139 with 100 frames queued in case due_on_arrival
+  OVERLOAD rx1_tready fell at core cycle 71152 with 100 frames queued in case due_on_arrival
+  OVERLOAD rx0_tready fell at core cycle 80440 with 34 frames queued in case step_while_receiving
+  OVERLOAD rx1_tready fell at core cycle 80441 with 34 frames queued in case step_while_receiving
+  OVERLOAD rx0_tready fell at core cycle 85775 with 100 frames queued in case burst
+  OVERLOAD rx1_tready fell at core cycle 85788 with 100 frames queued in case burst
+  OVERLOAD tready falls out of reset: rx0 419, rx1 417
+  FIGURE rx_line_rate_pct 84
+  BENCH FAIL: 1908 errors
+  BENCH-OVERLOAD FAIL: rx0_tready fell at core cycle 71139 with 100 frames queued in case due_on_arrival, 1907 port cycles with tready low, 0 other errors, log in build/overload/workload.log
 
-The receive check reported tready low in 95 port cycles of port 0 and 97 of
-port 1, and the bench raised no other error. The words were taken later, and
-every expectation of the case was met. Seeds 2 to 8 give the same cycles in
-``due_on_arrival``, and in ``step_while_receiving`` port 0 falls first, at
-cycle 28630. The same target passes with no tready fall on every run of
-section 4 but ``reset_min``, which was not tried.
+The receive sources took 10,549 of 12,447 offered words. The following
+table gives the port cycles with tready low in each load. The other error
+is the line-rate check, and every other expectation of the run was met.
 
-The case is kept out of the sign-off's bench because it fails. The fix is an
-RTL change under the freeze and needs a full layout pass and a new sign-off.
-Note that the bench already holds twelve runs, the most that the sign-off
-takes, so the loads would then have to join an existing case.
+========================== ========== ==========
+Case                       rx0        rx1
+========================== ========== ==========
+``due_on_arrival``         63         61
+``step_while_receiving``   33         34
+``burst``                  859        857
+========================== ========== ==========
 
-A trace of the internal signals in the same run shows the cause. In
-``due_on_arrival`` every frame is inserted at the root of the heap and
-released at once, so ``heap_ctrl`` makes an insert of 7 cycles and a removal
-of 8 for each frame, while the two ports deliver a 24-byte frame every 8.6
-core cycles. ``release_engine`` holds ``heap_insert`` while the pop is
-pending, so ``hold_valid`` stays set, the insert queue of
-``rx_frame_writer`` (``queue_valid``) fills, the finish stage of
-``rx_parser`` waits in ``F_COMMIT`` for ``commit_room``, both port contexts
-wait with ``ctx_done`` set, and each ``rx_elastic`` fills to 6 words, where
-``rx_tready`` falls. The receive path specification sizes the insert queue
-(section 6.3) for inserts alone at 11.5 cycles between frames, which is the
-rate of 32-byte frames. In ``step_while_receiving`` the signal ``draining``
-holds ``heap_insert`` while the 60 entries are discarded one pop at a time,
+In the burst the count of tready-low cycles grows with the number of
+frames, so the shortfall does not settle. The same target passes with no
+tready fall on the frames run.
+
+A trace of the internal signals, taken when the first two loads were a
+case of their own, shows the cause. In ``due_on_arrival``
+every frame is inserted at the root of the heap and released at once, so
+``heap_ctrl`` makes an insert of 7 cycles and a removal of 8 for each frame,
+while the two ports deliver a 24-byte frame every 8.6 core cycles.
+``release_engine`` holds ``heap_insert`` while the pop is pending, so
+``hold_valid`` stays set, the insert queue of ``rx_frame_writer``
+(``queue_valid``) fills, the finish stage of ``rx_parser`` waits in
+``F_COMMIT`` for ``commit_room``, both port contexts wait with ``ctx_done``
+set, and each ``rx_elastic`` fills to 6 words, where ``rx_tready`` falls.
+The receive path specification sizes the insert queue (section 6.3) for
+inserts alone at 11.5 cycles between frames, which is the rate of 32-byte
+frames. In ``step_while_receiving`` the signal ``draining`` holds
+``heap_insert`` while the 60 entries are discarded one pop at a time,
 about 6 cycles each, and the same chain reaches the ports 165 cycles after
 the step, with 35 entries still to discard.

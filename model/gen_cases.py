@@ -786,7 +786,7 @@ def padding(script, rx_ids):
     rng = script.rng
     script.case("padding")
     script.sync()
-    decoy = make_acf(rng, ACF_CAN, 3, 0).to_bytes() * 3
+    decoy = make_acf(rng, ACF_CAN, 3, 0).to_bytes() * 12
 
     def lin(size):
         return make_acf(rng, ACF_LIN, rng.randrange(script.channels), size).to_bytes()
@@ -806,6 +806,8 @@ def padding(script, rx_ids):
         stream = 4 + port
         header = {} if data_length is None else {"data_length": data_length}
         extra = decoy[:size - 24 - len(acf)]
+        if 24 + len(acf) + len(extra) != size:
+            raise ValueError("frames: padded frame of %d bytes not built" % size)
         specs.append(frame_spec(script, port, stream, rx_ids[stream], acf, header=header,
                                 padding=extra, spacing=60))
     script.rx_frames(specs)
