@@ -537,12 +537,16 @@ database (``make views views-check``). Run 018 rebuilt it, with its
 views, from a clean clone at commit 0a91bf3, and release 1.0 rests on
 that pass (README).
 
-The block has one functional item open. Under two receive loads heavier
-than the bench workload, ``rx0_tready`` and ``rx1_tready`` fall while the
-port and core domains are out of reset, which section 2.2 of the
+The block has one functional item open. Under the receive overload loads
+of the bench's workload run, ``rx0_tready`` and ``rx1_tready`` fall while
+the port and core domains are out of reset, which section 2.2 of the
 interface specification does not allow: both ports receiving 24-byte
-frames that are already due on arrival with 100 frames queued, and a
-backward gPTP step with 60 frames queued while both ports receive. A
-MAC in front of the block must then hold its words. ``make
-bench-overload`` plays both loads outside the sign-off's bench and fails
-on the RTL as it stands (verification plan, section 8.1).
+frames that are already due on arrival with 100 frames queued, 40 or 400
+of them per port, and a backward gPTP step with 60 frames queued while
+both ports receive. A MAC in front of the block must then hold its words.
+The sign-off's bench fails in that run, and ``make bench-overload`` plays
+it to its end (verification plan, section 8.1).
+
+A receive frame of at most 46 bytes may carry Ethernet padding after its
+stream data (interface specification, section 5.1). The MAC in front of
+the block passes such frames as they are, padding included.

@@ -329,35 +329,46 @@ reset``.
 ==========
 
 The following table gives the result and the wall time of each run in the
-sign-off bench (``signoff run signoff/acf_bridge.toml --only
-lock,design,bench``, Verilator 5.046, one thread). The runs take about 26 s
-together, within the 40 s budget, so no run was scaled down from its case
-file. The times were taken while a layout run shared the machine. The egress
-run keeps the full 10 ms hold because gPTP time runs at 1,024 ns per core
-cycle there.
+sign-off bench (``signoff run signoff/acf_bridge.toml -j 4 --only
+design,bench``, Verilator 5.046, one thread). The workload run stopped at
+its first error, in ``due_on_arrival``, after 79 us of simulated time, and
+its log gives no time. The other eleven runs took 26 s together. Played to
+its end in ``make bench-overload`` the workload run took 3.4 s, which puts
+the full set at about 29 s, within the 40 s budget. The egress run keeps
+the full 10 ms hold because gPTP time runs at 1,024 ns per core cycle
+there.
 
 =============================================== ======== ========
 Run                                             Result   Time (s)
 =============================================== ======== ========
-``+test=workload``                              pass     4.2
-``+test=latency``                               pass     0.7
-``+test=frames``                                pass     3.5
-``+test=lookup``                                pass     1.7
-``+test=egress``                                pass     0.8
-``+test=window``                                pass     2.5
-``+test=ahb_resets``                            pass     0.3
-``+test=links``                                 pass     1.1
-``+test=transmit``                              pass     4.2
-``+test=resets``                                pass     2.8
-``+test=reset_min +verilator+rand+reset+2``     pass     1.9
-``+test=reset_sweep``                           pass     2.6
+``+test=workload``                              fail     \-
+``+test=latency``                               pass     0.6
+``+test=frames``                                pass     3.2
+``+test=lookup``                                pass     2.8
+``+test=egress``                                pass     0.9
+``+test=window``                                pass     3.5
+``+test=ahb_resets``                            pass     0.4
+``+test=links``                                 pass     0.9
+``+test=transmit``                              pass     3.7
+``+test=resets``                                pass     4.0
+``+test=reset_min +verilator+rand+reset+2``     pass     2.7
+``+test=reset_sweep``                           pass     3.3
 =============================================== ======== ========
 
-The workload figures are ``rx_line_rate_pct 100``, ``tx_line_rate_pct
-100``, ``release_latency_cycles 6`` and ``heap_op_cycles 8``.
+The workload run fails with ``rx0: tready fell while the port and the core
+were out of reset``, the receive overload of section 8.1. Since it prints
+no figure there, the sign-off takes the release latency and the cycle count
+from the latency run. Played to its end with a raised error limit, the
+workload run gives ``rx_line_rate_pct 84``, ``tx_line_rate_pct 100``,
+``release_latency_cycles 6`` and ``heap_op_cycles 8``, and it raised no
+error but the tready falls and the line rate. Before the overload loads
+joined it, the run gave 100, 100, 6 and 8.
 
 7.1 Mutants
 -----------
+
+The scores below come from the bench before the padding case, the overload
+loads and the counted verdict. The mutant check has not been run since.
 
 The sign-off mutant check (``signoff run signoff/acf_bridge.toml -j 3
 --only mutants``) drew the same 30 and 20 mutants after the receive parser

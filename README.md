@@ -31,10 +31,12 @@ in the working checkout.
 The sign-off of run 017 was recorded with `--record` at commit e09c565
 (runs/signoff.csv), and run 018's sign-off gives the same figures, so the
 figures below come from run 017 and its recorded sign-off unless a row
-names another run. `signoff/pending` holds no row. Commits after 0a91bf3
-change documents and add `make bench-overload`, and touch no stage of the
-flow. One functional item is open: two receive loads heavier than the
-bench workload drop tready, which `make bench-overload` shows (see the
+names another run. Commits after 0a91bf3 change documents, add `make
+bench-overload` and change the receive length check so that it accepts
+Ethernet padding (RTL freeze, below). The length change has not been
+through synthesis, layout or a full sign-off. One functional item is open:
+the receive overload loads, now part of the bench's workload run, drop
+tready, so the bench fails there and `signoff/pending` lists it (see the
 open items).
 
 The clean pass took 7.2 hours here: 5.4 hours of flow stages at their
@@ -64,7 +66,7 @@ measured figure and the run that measured it.
 | DRC and LVS | no class of error beyond a stock block's | pass (deck, routing check and LVS; run 015 failed, its repair round wrote its database after an extraction) | run 017, signoff drc, routing and lvs |
 | release latency | at most 8 core cycles | 6 | bench, all runs |
 | heap insert or pop | at most 8 core cycles | 8 (HEAP_MAX_OP) | bench, workload |
-| receive line rate | 100% | 100% in the bench workload; two heavier loads drop tready (`make bench-overload`, a listed miss, see open items) | bench, workload; make bench-overload |
+| receive line rate | 100% | 84% in the bench workload with its overload loads (`make bench-overload`; the sign-off's run stops at the first tready fall), a listed miss, see open items; 100% before the loads joined it | bench, workload; make bench-overload |
 | transmit line rate | at least 99% | 100% | bench, workload |
 | coverage | 90% lines and branches | 99.2% lines, 97.7% branches | signoff coverage, run 017 |
 | mutants | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 20 of 20 (100%); the survivor is shown equivalent in the verification plan | signoff mutants, run 017 |
@@ -85,6 +87,13 @@ there. The function is unchanged, and the testbench passes as before
 by the floorplan (section 5.1 of the design specification): 17,477.9 um2
 of standard cells after the scan swap and 7,680.5 um2 of macros on a core
 of 259.25 um x 172.80 um and a die of 263.57 um x 177.12 um (run 012).
+
+A second change, after release 1.0, makes the receive length check accept
+Ethernet padding up to 46 bytes (interface specification, section 5.1).
+rx_parser keeps a short flag per port context and compares N < L at
+hand-off beside the old L = N compare, with no added cycle. It has been run
+in the bench and the X check only, and a quick synthesis of the parser
+alone gives its slack (receive path specification, section 4.2).
 
 ## Documents
 
@@ -205,12 +214,15 @@ What is open:
   guides of the untouched nets cleared, a probe converged (29,816, then
   2,173 violations) and stopped in its third pass with DRT-1231 on an SI
   pin (run 015 record, section 2).
-- Receive line rate under two heavier loads: `make bench-overload` plays
-  them (tests/cases/rx_overload.txt) outside the sign-off's bench and fails
-  on the RTL as it stands, a listed miss. `rx1_tready` falls at core cycle
-  4,700 when both ports receive 24-byte frames that are due on arrival with
-  100 frames queued, and both ports fall when gPTP time steps back with 60
-  frames queued. The interface specification says that the receive buffer
+- Receive line rate under the overload loads of the workload run: the
+  sign-off's bench fails in that run and `make bench-overload` plays it to
+  its end (rx_line_rate_pct 84, 1,907 port cycles with tready low and no
+  other error), a listed miss in `signoff/pending`. `rx0_tready` falls
+  when both ports receive 24-byte frames that are due on arrival with 100
+  frames queued, in a burst of 400 such frames per port, and when gPTP time
+  steps back with 60 frames queued. The recorded bench figures in
+  runs/signoff.csv (bench_cycles 71,509, bench_rx_line_rate_pct 100) no
+  longer describe the workload run. The interface specification says that the receive buffer
   never fills. A frame that is due on arrival costs the heap an insert and
   a removal (15 core cycles) while the ports deliver one every 8.6, and the
   frame writer's insert queue is sized for inserts alone (verification
