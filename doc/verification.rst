@@ -367,8 +367,15 @@ joined it, the run gave 100, 100, 6 and 8.
 7.1 Mutants
 -----------
 
-The scores below come from the bench before the padding case, the overload
-loads and the counted verdict. The mutant check has not been run since.
+The mutant and coverage checks need every run to pass, so on this branch
+they stop at the workload run. They were run in a copy of the branch whose
+workload case is the one before the overload loads, with the padding case
+and the counted verdict (``signoff run signoff/acf_bridge.toml -j 4 --only
+coverage`` and ``--only mutants``). Coverage gave 99.18% of lines and
+97.78% of branches, and the new lines of the length check are covered. The
+mutant check drew the same mutants and gave the scores after the answering
+cases in the table below, 29 of 30 and 20 of 20. The scores before them
+come from the earlier bench.
 
 The sign-off mutant check (``signoff run signoff/acf_bridge.toml -j 3
 --only mutants``) drew the same 30 and 20 mutants after the receive parser
