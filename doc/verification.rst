@@ -78,6 +78,7 @@ The following table lists the commands of the case files.
 Command                      Meaning
 ============================ ==============================================================
 ``rx``                       queue an AVTPDU on a receive port, with its deadline
+``hole``                     tkeep of one word before the last of the next ``rx`` frame
 ``msg``                      queue a hub message on ``msg_in_``, after a gap in cycles
 ``out``                      expected hub message on ``msg_out_``, with frame and flags
 ``due``                      presentation time of a queued frame
@@ -243,7 +244,7 @@ that the bench does not see.
 4.1 Padding rule
 ----------------
 
-The case ``padding`` of the frames run sends 16 frames of streams 4 and 5,
+The case ``padding`` of the frames run sends 20 frames of streams 4 and 5,
 alternating between the ports, against the length rule of section 5.1 of
 the interface specification. The padding bytes hold copies of a
 well-formed CAN message of channel 3, so that a hub message or an
@@ -265,6 +266,10 @@ stream_data_length 20 on 16 bytes of messages   42          44          RX_LENGT
 stream_data_length 24 on 16 bytes of messages   46          48          RX_LENGTH_ERROR
 LIN message of 4 payload bytes                  136         40          RX_LENGTH_ERROR
 CAN message of 88 payload bytes                 200         200         RX_LENGTH_ERROR
+LIN message, word 1 with tkeep 0x0F             40          40          RX_LENGTH_ERROR
+LIN message, word 4 with tkeep 0x7F             46          40          RX_LENGTH_ERROR
+CAN message, word 14 with tkeep 0xFE            128         128         RX_LENGTH_ERROR
+CAN message, word 2 with tkeep 0x00             128         128         RX_LENGTH_ERROR
 =============================================== =========== =========== =================
 
 The accepted frames give their hub messages only, and the counters and
@@ -272,7 +277,10 @@ The accepted frames give their hub messages only, and the counters and
 on the parser before the rule, where the padded frames were length errors
 (``drain: outputs still missing`` in case ``padding``). It also failed on a
 copy of the RTL in ``build/bad_pad`` whose short flag allows 47 bytes, with
-``msg_out: unexpected message on channel 7`` from the 47-byte frame.
+``msg_out: unexpected message on channel 7`` from the 47-byte frame, and on
+a copy in ``build/bad_keep`` that never clears the full-keep flag, with
+``msg_out: unexpected message on channel 3`` from the frame with a hole in
+word 1.
 
 5. Figures
 ==========
@@ -452,10 +460,10 @@ again.
 
 The following are not checked by the bench.
 
-* A word before the last with ``tkeep`` other than 0xFF is never sent,
-  because the ``rx`` command gives the ``tkeep`` of the last word only. That
-  length error of section 5.1 of the interface specification is therefore
-  not checked.
+* A ``tkeep`` with its ones not starting at lane 0 is sent only on a word
+  before the last, where any value but 0xFF is an error. The last word
+  always has contiguous ``tkeep``, so the byte count of a last word with
+  gaps is not checked.
 * Under the sign-off's settings the workload run stops at the first tready
   fall of section 8.1, so its later checks and its figures are seen only
   in ``make bench-overload`` until the receive path is fixed.

@@ -363,12 +363,14 @@ class Bridge:
         return None
 
     # Receive ---------------------------------------------------------------
-    def rx_frame(self, port, data, now, tag):
-        """Frame checks of the receive path. Returns the counter it moved."""
+    def rx_frame(self, port, data, now, tag, full_words=True):
+        """Frame checks of the receive path. Returns the counter it moved.
+        full_words is False when a word before the last had tkeep other
+        than 0xFF."""
         if data[0] != 0x05 or (data[1] & 0xF1) != 0x81:
             self.count("RX_HEADER_ERROR")
             return "RX_HEADER_ERROR"
-        if not length_fits(data):
+        if not full_words or not length_fits(data):
             self.count("RX_LENGTH_ERROR")
             return "RX_LENGTH_ERROR"
         stream_id = int.from_bytes(data[4:12], "big")

@@ -300,7 +300,8 @@ class Script:
         optionally time, lead, spacing, free (time does not move the spacing
         base), header (TSCF field overrides), padding (bytes after the ACF
         data that stream_data_length does not count), patch (byte
-        overrides), isolated, cut, no_deadline and slots_full."""
+        overrides), hole (word index and tkeep of a word before the last),
+        isolated, cut, no_deadline and slots_full."""
         word_ns = RX_NS / CORE_NS * self.rate
         tags = []
         for spec in specs:
@@ -341,8 +342,9 @@ class Script:
                 probe.rx_enabled = list(self.model.rx_enabled)
                 probe.rx_id = list(self.model.rx_id)
                 probe.rx_seq = [list(state) for state in self.model.rx_seq]
-                outcome = self.model.rx_frame(port, data, late, tag)
-                if outcome != "RX_NO_SLOT" and probe.rx_frame(port, data, early, 0) != outcome:
+                full = "hole" not in spec
+                outcome = self.model.rx_frame(port, data, late, tag, full)
+                if outcome != "RX_NO_SLOT" and probe.rx_frame(port, data, early, 0, full) != outcome:
                     raise ValueError("%s: window outcome of frame %d depends on timing" % (self.name, tag))
             if outcome == "ACCEPTED" and len(self.model.queue) > SLOTS - 8 and not spec.get("slots_full"):
                 raise ValueError("%s: frame %d nearly fills the slots" % (self.name, tag))
@@ -353,6 +355,11 @@ class Script:
                     raise ValueError("%s: frame %d is due before it arrives" % (self.name, tag))
             if outcome == "ACCEPTED" and spec.get("isolated"):
                 self.isolated.add(tag)
+            if "hole" in spec:
+                index, keep = spec["hole"]
+                if index >= nwords - 1 or keep == 0xFF:
+                    raise ValueError("%s: frame %d has no hole at word %d" % (self.name, tag, index))
+                self.emit("hole", index, "%02x" % keep)
             self.emit("rx", port, tag, hex16(deadline), nwords, "%02x" % last_keep(len(data)),
                       hex_words(words_of(data)))
             if outcome == "ACCEPTED":
@@ -810,6 +817,16 @@ def padding(script, rx_ids):
             raise ValueError("frames: padded frame of %d bytes not built" % size)
         specs.append(frame_spec(script, port, stream, rx_ids[stream], acf, header=header,
                                 padding=extra, spacing=60))
+
+    # Length errors: a word before the last with tkeep other than 0xFF, in
+    # frames that would pass otherwise
+    full = make_acf(rng, ACF_CAN, rng.randrange(script.channels), 88).to_bytes()
+    for number, (acf, size, hole) in enumerate([(lin(4), 40, (1, 0x0F)), (lin(4), 46, (4, 0x7F)),
+                                                (full, 128, (14, 0xFE)), (full, 128, (2, 0x00))]):
+        port = number % 2
+        stream = 4 + port
+        specs.append(frame_spec(script, port, stream, rx_ids[stream], acf,
+                                padding=decoy[:size - 24 - len(acf)], hole=hole, spacing=60))
     script.rx_frames(specs)
     script.until(script.last_time + 500)
     script.drain()

@@ -305,6 +305,8 @@ module acf_bridge_tb;
   int                      core_reset_cycles = 0;
   int                      messages_required = 0;
   int                      frames_required = 0;
+  int                      hole_index = -1;
+  logic [7:0]              hole_keep = '0;
 
   always @(posedge clk_core) hub_backlog <= u_hub.backlog();
 
@@ -737,12 +739,17 @@ module acf_bridge_tb;
       logic [7:0] keep = 8'(read_hex());
       for (int index = 0; index < count; index++) begin
         logic [63:0] word = read_hex();
+        logic [7:0] word_keep = index == count - 1 ? keep : (index == hole_index ? hole_keep : 8'hFF);
         if (port == 0) begin
-          u_rx0.push(word, index == count - 1 ? keep : 8'hFF, index == count - 1, tag, deadline, index);
+          u_rx0.push(word, word_keep, index == count - 1, tag, deadline, index);
         end else begin
-          u_rx1.push(word, index == count - 1 ? keep : 8'hFF, index == count - 1, tag, deadline, index);
+          u_rx1.push(word, word_keep, index == count - 1, tag, deadline, index);
         end
       end
+      hole_index = -1;
+    end else if (op == "hole") begin
+      hole_index = read_int();
+      hole_keep = 8'(read_hex());
     end else if (op == "msg") begin
       int channel = read_int();
       int gap = read_int();
