@@ -340,9 +340,10 @@ The following table gives the result and the wall time of each run in the
 sign-off bench (``signoff run signoff/acf_bridge.toml -j 4 --only
 design,bench``, Verilator 5.046, one thread). The workload run stopped at
 its first error, in ``due_on_arrival``, after 79 us of simulated time, and
-its log gives no time. The other eleven runs took 26 s together. Played to
-its end in ``make bench-overload`` the workload run took 3.4 s, which puts
-the full set at about 29 s, within the 40 s budget. The egress run keeps
+its log gives no time. The other eleven runs took 30 s together, with
+other jobs on the machine (26 s in an earlier run of the same command).
+Played to its end in ``make bench-overload`` the workload run took 3.4 s,
+which puts the full set at about 33 s, within the 40 s budget. The egress run keeps
 the full 10 ms hold because gPTP time runs at 1,024 ns per core cycle
 there.
 
@@ -351,16 +352,16 @@ Run                                             Result   Time (s)
 =============================================== ======== ========
 ``+test=workload``                              fail     \-
 ``+test=latency``                               pass     0.6
-``+test=frames``                                pass     3.2
-``+test=lookup``                                pass     2.8
-``+test=egress``                                pass     0.9
-``+test=window``                                pass     3.5
+``+test=frames``                                pass     4.7
+``+test=lookup``                                pass     2.6
+``+test=egress``                                pass     1.4
+``+test=window``                                pass     4.2
 ``+test=ahb_resets``                            pass     0.4
-``+test=links``                                 pass     0.9
-``+test=transmit``                              pass     3.7
-``+test=resets``                                pass     4.0
-``+test=reset_min +verilator+rand+reset+2``     pass     2.7
-``+test=reset_sweep``                           pass     3.3
+``+test=links``                                 pass     1.1
+``+test=transmit``                              pass     5.0
+``+test=resets``                                pass     3.5
+``+test=reset_min +verilator+rand+reset+2``     pass     2.8
+``+test=reset_sweep``                           pass     3.4
 =============================================== ======== ========
 
 The workload run fails with ``rx0: tready fell while the port and the core
