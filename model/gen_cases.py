@@ -298,7 +298,9 @@ class Script:
 
         A spec holds port, id, seq and acf, or raw (whole frame bytes), and
         optionally time, lead, spacing, free (time does not move the spacing
-        base), header (TSCF field overrides), patch (byte overrides),
+        base), header (TSCF field overrides), padding (bytes after the ACF
+        data that stream_data_length does not count), patch (byte
+        overrides), hole (word index and tkeep of a word before the last),
         isolated, cut, no_deadline and slots_full."""
         word_ns = RX_NS / CORE_NS * self.rate
         tags = []
@@ -309,7 +311,7 @@ class Script:
             tags.append(tag)
             if self.optional:
                 self.optional_tags.add(tag)
-            nbytes = len(spec["raw"]) if "raw" in spec else 24 + len(spec["acf"])
+            nbytes = len(spec["raw"]) if "raw" in spec else 24 + len(spec["acf"]) + len(spec.get("padding", b""))
             nwords = (nbytes + 7) // 8
             start = max(self.now, self.port_free[port])
             end = start + nwords * word_ns
@@ -325,6 +327,7 @@ class Script:
             else:
                 data = bytearray(tscf_frame(spec["id"], spec["seq"], time, spec["acf"],
                                             **spec.get("header", {})))
+                data += spec.get("padding", b"")
             for offset, value in spec.get("patch", {}).items():
                 data[offset] = value
             data = bytes(data)
@@ -339,8 +342,9 @@ class Script:
                 probe.rx_enabled = list(self.model.rx_enabled)
                 probe.rx_id = list(self.model.rx_id)
                 probe.rx_seq = [list(state) for state in self.model.rx_seq]
-                outcome = self.model.rx_frame(port, data, late, tag)
-                if outcome != "RX_NO_SLOT" and probe.rx_frame(port, data, early, 0) != outcome:
+                full = "hole" not in spec
+                outcome = self.model.rx_frame(port, data, late, tag, full)
+                if outcome != "RX_NO_SLOT" and probe.rx_frame(port, data, early, 0, full) != outcome:
                     raise ValueError("%s: window outcome of frame %d depends on timing" % (self.name, tag))
             if outcome == "ACCEPTED" and len(self.model.queue) > SLOTS - 8 and not spec.get("slots_full"):
                 raise ValueError("%s: frame %d nearly fills the slots" % (self.name, tag))
@@ -351,6 +355,11 @@ class Script:
                     raise ValueError("%s: frame %d is due before it arrives" % (self.name, tag))
             if outcome == "ACCEPTED" and spec.get("isolated"):
                 self.isolated.add(tag)
+            if "hole" in spec:
+                index, keep = spec["hole"]
+                if index >= nwords - 1 or keep == 0xFF:
+                    raise ValueError("%s: frame %d has no hole at word %d" % (self.name, tag, index))
+                self.emit("hole", index, "%02x" % keep)
             self.emit("rx", port, tag, hex16(deadline), nwords, "%02x" % last_keep(len(data)),
                       hex_words(words_of(data)))
             if outcome == "ACCEPTED":
@@ -619,6 +628,12 @@ def case_workload(scale=1.0):
         script.emit("ready", port, 0)
     script.msgidle()
     script.drain()
+
+    # Receive loads that hold back heap inserts, inside the measured figure
+    script.emit("measure", MEASURE_RX)
+    due_on_arrival(script, rx_ids)
+    step_while_receiving(script, rx_ids)
+    due_on_arrival(script, rx_ids, frames=400, lead=40000, label="burst")
     script.emit("measure", 0)
 
     script.case("checks")
@@ -765,9 +780,56 @@ def case_frames():
     script.drain()
 
     bank_pressure(script, rx_ids)
+    padding(script, rx_ids)
     final_checks(script, range(8))
     script.block("end")
     return script
+
+
+def padding(script, rx_ids):
+    """Short frames with Ethernet padding after their stream data, which is
+    accepted up to 46 bytes in all. The padding holds a well-formed CAN
+    message, so a hub message appears if it is ever unpacked."""
+    rng = script.rng
+    script.case("padding")
+    script.sync()
+    decoy = make_acf(rng, ACF_CAN, 3, 0).to_bytes() * 12
+
+    def lin(size):
+        return make_acf(rng, ACF_LIN, rng.randrange(script.channels), size).to_bytes()
+
+    # Accepted: 42 bytes with a VLAN tag, 46 without, and lengths between
+    shapes = [(lin(4), 42, None), (lin(4), 46, None), (lin(0), 42, None), (lin(0), 46, None),
+              (b"", 42, None), (b"", 46, None), (lin(8), 46, None), (lin(4), 41, None),
+              (make_acf(rng, ACF_CAN, rng.randrange(script.channels), 0).to_bytes(), 43, None)]
+
+    # Length errors: padded past 46 bytes, shorter than stream_data_length
+    # gives, and longer than 128 bytes
+    shapes += [(lin(4), 47, None), (lin(4), 48, None), (b"", 47, None), (lin(4), 42, 20),
+               (lin(4), 46, 24), (lin(4), 136, None), (make_acf(rng, ACF_CAN, 2, 88).to_bytes(), 200, 176)]
+    specs = []
+    for number, (acf, size, data_length) in enumerate(shapes):
+        port = number % 2
+        stream = 4 + port
+        header = {} if data_length is None else {"data_length": data_length}
+        extra = decoy[:size - 24 - len(acf)]
+        if 24 + len(acf) + len(extra) != size:
+            raise ValueError("frames: padded frame of %d bytes not built" % size)
+        specs.append(frame_spec(script, port, stream, rx_ids[stream], acf, header=header,
+                                padding=extra, spacing=60))
+
+    # Length errors: a word before the last with tkeep other than 0xFF, in
+    # frames that would pass otherwise
+    full = make_acf(rng, ACF_CAN, rng.randrange(script.channels), 88).to_bytes()
+    for number, (acf, size, hole) in enumerate([(lin(4), 40, (1, 0x0F)), (lin(4), 46, (4, 0x7F)),
+                                                (full, 128, (14, 0xFE)), (full, 128, (2, 0x00))]):
+        port = number % 2
+        stream = 4 + port
+        specs.append(frame_spec(script, port, stream, rx_ids[stream], acf,
+                                padding=decoy[:size - 24 - len(acf)], hole=hole, spacing=60))
+    script.rx_frames(specs)
+    script.until(script.last_time + 500)
+    script.drain()
 
 
 def bank_pressure(script, rx_ids, rounds=((3, 0), (3, 8), (1, 0), (2, 0), (0, 0), (3, 16))):
@@ -2091,22 +2153,8 @@ def case_reset_sweep(points=16):
 
 
 # -----------------------------------------------------------------------------
-# rx_overload: receive loads that hold back heap inserts
+# Receive overload loads, played in the workload run
 # -----------------------------------------------------------------------------
-def case_rx_overload():
-    script = Script("rx_overload", 1212)
-    rng = script.rng
-    script.boot(0x0000_0066_0000_0000 + rng.getrandbits(24))
-    rx_ids = rx_setup(script, 8)
-    script.sync()
-
-    due_on_arrival(script, rx_ids)
-    step_while_receiving(script, rx_ids)
-    final_checks(script, range(8))
-    script.block("end")
-    return script
-
-
 def queue_far(script, rx_ids, streams, count, far):
     """Frames of one short message each, due long after the load that follows."""
     rng = script.rng
@@ -2123,13 +2171,13 @@ def queue_far(script, rx_ids, streams, count, far):
     script.status()
 
 
-def due_on_arrival(script, rx_ids, queued=100, frames=40):
+def due_on_arrival(script, rx_ids, queued=100, frames=40, lead=20000, label="due_on_arrival"):
     """24-byte frames on both ports, each due when its last word is in, with
     100 frames queued behind them. Every arrival is an insert at the root
     followed by its release."""
-    script.case("due_on_arrival")
+    script.case(label)
     script.sync()
-    far = script.now + 20000
+    far = script.now + lead
     queue_far(script, rx_ids, (2, 3), queued, far)
     past = script.now - 100000
     specs = []
@@ -2185,7 +2233,6 @@ CASES = {
     "resets": case_resets,
     "reset_min": case_reset_min,
     "reset_sweep": case_reset_sweep,
-    "rx_overload": case_rx_overload,
 }
 
 
