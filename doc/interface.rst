@@ -408,8 +408,12 @@ with equal keys are released is free.
 * When ``gptp_time`` moves by more than 1,024 ns forward, or moves back,
   between two core cycles, ``TIME_STEPS`` counts the step and every queued
   frame is discarded and counted in ``STEP_DISCARDS``. A frame that is
-  already being released is finished. The first sample after a core reset
-  is never a step.
+  already being released is finished. Up to five frames accepted shortly
+  before the step may not yet be queued, and these are kept. The first
+  sample after a core reset is never a step. ``STEP_DISCARDS`` counts the
+  discarded frames one per core cycle and holds its final value at most
+  133 core cycles after the first ``clk_core`` edge that samples the
+  stepped time.
 
 Release latency is counted from the first core clock edge at which the
 sampled ``gptp_time`` is at or past T (the frame at the front, the
@@ -615,6 +619,8 @@ Case                                              Outcome
 ================================================= ============================
 two frames with equal presentation time           release order free
 frames with different keys within the window      released in key order
+a frame already due when accepted and another     release order free
+due frame
 messages of one channel                           in frame order, then in
                                                   message order
 messages of different channels                    round robin between

@@ -24,8 +24,9 @@ Unit             Instance                 Function
 heap_ctrl        u_heap_ctrl              128-entry min-heap, root and tail in
                                           flops, nodes 2 to 128 in u_heap_mem
 release_engine   u_release_engine         gPTP port register, time-step
-                                          detector, front compare, pop and
-                                          insert scheduling, slot frees
+                                          detector, holding register, front
+                                          compare, heap operation scheduling,
+                                          queued-slot map, slot frees
 unpacker         u_unpacker               row fetch from the frame store, ACF
                                           walk, hub message build, room check
 egress_queue     g_channel[c].            16-word flip-flop FIFO per channel,
@@ -56,6 +57,7 @@ bank_rd_slot,         out   7, 3         slot and row of the read
 bank_rd_row
 bank_rd_data          in    128          row, one cycle after the read
 free_valid, free_slot out   1, 7         slot free, at most one per cycle
+free_bulk             out   128          slots freed together at a time step
 cfg_req, cfg_write,   in    1, 1, 16, 32 configuration request
 cfg_addr, cfg_wdata
 cfg_done, cfg_error,  out   1, 1, 32     answer, one cycle after the request
@@ -98,7 +100,24 @@ section 5.4. A tail register holds a copy of the last node, so a removal
 has its moving entry in the first cycle. Writes go through a write
 register and use the per-bit mask to change one half row.
 
-2.2 Removal
+2.2 Operations
+--------------
+
+The heap accepts one operation in a cycle with ``ready`` high. The
+following table lists the operations and the requests that select them.
+
+============ ================== ==============================================
+Operation    Request            Effect
+============ ================== ==============================================
+removal      ``pop``            the root leaves
+insert       ``insert``         the new entry joins the heap
+replace      ``pop`` and        the root leaves and the new entry joins, in
+             ``insert``         one operation
+clear        ``clear``          every entry leaves, and an operation in
+                                progress is abandoned
+============ ================== ==============================================
+
+2.3 Removal
 -----------
 
 A removal takes the root, moves the tail entry to the root position and
@@ -123,7 +142,7 @@ of the smaller heap, so only the final placement can change it. Its row is
 read once the sift needs no further rows, and the moving entry is used
 instead when the sift ends on that node.
 
-2.3 Insert
+2.4 Insert
 ----------
 
 An insert walks top-down along the path from the root to the new leaf
@@ -137,17 +156,43 @@ entries has its last leaf on level 7, so the longest insert is accepted in
 cycle 0, compares levels 1 to 6 in cycles 1 to 6, writes level 6 in cycle
 7 and the leaf in cycle 8.
 
-2.4 Operation length
+2.5 Replace
+-----------
+
+A replace is a removal whose moving entry is the new entry instead of the
+tail. The new entry enters the moving register at acceptance and sifts
+down from the root through the same compares and the same address logic
+as a removal. The size does not change, so no tail row is read. The tail
+register takes the new entry when the sift ends on the last node and is
+unchanged otherwise, because the sift moves only nodes on its own path.
+
+A replace is requested only while the new entry holds a slot of its own,
+so the heap then holds at most 127 entries (nodes 1 to 127) and the sift
+reads at most 6 rows. The longest replace follows the table of section 2.3
+without the tail read and also takes 8 cycles. With one entry, a replace
+writes the new entry into the root and the tail and takes 2 cycles.
+
+2.6 Clear
+---------
+
+A clear sets the size to zero and the root invalid at the next edge,
+whatever the heap is doing. The memory is not written, because no node
+beyond the size is ever read as an entry. The pending write of an
+abandoned operation is cancelled, and so is its tail read, so that a later
+removal never takes that row as its tail. The heap is ready in the cycle
+after a clear.
+
+2.7 Operation length
 --------------------
 
 ``heap_max_op`` holds the longest operation since reset, counted from the
 edge that accepts an operation to the first cycle in which the heap
-accepts the next one. The longest removal and the longest insert both take
-8 cycles. Draining all 128 entries therefore takes at most 1,024 cycles,
-1.14 us at 900 MHz, which is under the 2^12 ns margin of the admission
-window.
+accepts the next one. The longest removal, insert and replace each take 8
+cycles. Draining all 128 entries one removal at a time therefore takes at
+most 1,024 cycles, 1.14 us at 900 MHz, which is under the 2^12 ns margin
+of the admission window.
 
-2.5 Sift loop
+2.8 Sift loop
 -------------
 
 The sibling compare drives read address bit 0 through a single AO21 gate,
@@ -155,9 +200,12 @@ and address bits 5 to 1 and both gate controls come from flops. The loop
 is therefore one SRAM access, one 24-bit compare and one gate. The two
 compares of the children with the moving entry run in parallel with the
 sibling compare and are combined in AND-OR form, because a multiplexed
-form lets synthesis share one subtractor behind the sibling select.
+form lets synthesis share one subtractor behind the sibling select. The
+replace and the clear add no gate to this loop. The replace loads the
+moving register through its input multiplexer, and the clear acts on the
+state and size registers only.
 
-2.6 Hazards
+2.9 Hazards
 -----------
 
 The following table lists the heap hazards and how they are avoided.
@@ -174,6 +222,10 @@ the tail changes during a removal        tail read after the sift, or the
                                          moving entry when it lands there
 row 1 read while idle                    read once after the last write,
                                          then held with the read disabled
+a clear abandons a removal whose tail    the clear empties the tail read
+read is still in flight                  pipeline and the held tail flag
+a replace on a heap of 128 entries       never requested, because the new
+would need a seventh sift level          entry holds one of the 128 slots
 ======================================== ====================================
 
 3. Release engine
@@ -192,41 +244,95 @@ second. A step is therefore always seen no later than a release that the
 step itself would have made due. The compare carries the slot it was made
 for, and a decision is taken only while the front still holds that slot.
 
-3.2 Decisions
+3.2 Holding register and front
+------------------------------
+
+An insert from the receive path is taken into a holding register, so that
+the compares of the heap start from flops. ``ins_ready`` is low while the
+register is full and during reset. The held entry goes through the same
+two stages as the root: its lateness in the first stage, due and overdue
+in the second. The first stage also registers whether the held key is
+ahead of the root key, together with the root slot and root valid flag
+that the compare saw. That order is valid while the root still holds
+that slot, or while the heap is still empty when the compare saw no root.
+Every held entry spends at least one cycle outside the register between
+two frames, so each new entry starts both stages afresh.
+
+The held entry is the front when its order is valid and it is ahead of
+the root or the heap is empty, and no removal is pending. Otherwise the
+root is the front when it is valid and no removal is pending. The
+unpacker fetches the rows of whichever is the front (section 4.1).
+
+3.3 Decisions
 -------------
 
-One pop at a time is pending. The following table gives the decisions in
-order of priority, evaluated in every cycle.
+One removal at a time is pending. The following table gives the decisions
+in order of priority, evaluated in every cycle.
 
-=========================================== ==================================
-Condition                                   Action
-=========================================== ==================================
-time step seen                              TIME_STEPS, every queued entry
-                                            not already taken is marked for
-                                            discard
-entries marked for discard                  pop, free the slot, STEP_DISCARDS
-front due, lateness above W                 pop, free the slot, OVERDUE
-front due, lateness at most W, unpacker     unpacker starts the frame, pop,
-idle with the first rows of the front       RELEASED
-insert held, no pop pending or decided, no  insert
-drain, no release possible this cycle
-=========================================== ==================================
+============================================ =================================
+Condition                                    Action
+============================================ =================================
+time step seen                               TIME_STEPS, heap cleared, pending
+                                             removal cancelled, queued slots
+                                             freed (section 3.5)
+held entry is the front and due, lateness    entry dropped, slot freed,
+above W                                      OVERDUE
+root is the front and due, lateness above W  removal, slot freed, OVERDUE
+front due, lateness at most W, unpacker      unpacker starts the frame,
+idle with the first rows of the front        RELEASED; a held front leaves
+                                             the register, a root front is
+                                             removed
+held entry compared and its order valid, not insert
+a due front, no removal pending, no release
+of the root possible this cycle
+============================================ =================================
 
-W is 4,190,208 ns (section 5.3). An insert that reached the root at the
-edge where the front is taken would be popped in its place, so inserts
-wait while a pop is pending or a release is possible. Discards do not
-depend on the unpacker or the egress queues. Inserts wait during a step
-drain, so a frame that arrives during the drain is kept.
+W is 4,190,208 ns (section 5.3). A pending removal is made as a replace
+when the heap accepts it with the holding register full, whatever the held
+entry's compare says, because the old root leaves in any case. A held
+entry that is due and ahead of the root never enters the heap. It waits
+for the unpacker, which is then at most finishing the frame released
+before it. A held entry behind a root that is due waits while the root's
+release is possible, so that the release and the insert make one
+replace. When the unpacker is busy the held entry is inserted alone.
+Discards do not depend on the unpacker or the egress queues.
 
-3.3 Inserts and frees
----------------------
+3.4 Frees
+---------
 
-An insert is taken into a holding register, so that the root compare of
-the heap starts from a flop. ``ins_ready`` is low while the register is
-full and during reset. A discarded slot is freed when the heap accepts its
-pop. A released slot is freed by the unpacker when the frame is finished.
-When both fall in one cycle, the discard goes first and the other follows
-in the next cycle.
+A slot discarded as overdue from the heap is freed when the heap accepts
+its removal. A held entry dropped as overdue is freed at once. A released
+slot is freed by the unpacker when the frame is finished. When a discard
+and a finished frame fall in one cycle, the discard goes first and the
+other follows in the next cycle. At a time step every queued slot is freed
+at once on ``free_bulk`` (section 3.5), which the frame writer takes
+together with any single free.
+
+3.5 Time step
+-------------
+
+The queued-slot map has one bit per slot. A bit is set when the heap
+accepts an insert or replace of the slot's entry. It is cleared when the
+frame starts release, when the heap accepts its removal as a discard, and
+at a step. The map therefore holds every entry of the heap except a root
+whose release has started.
+
+In the cycle in which the step is seen, the engine clears the heap,
+cancels a pending removal, makes no other decision and drives the map on
+``free_bulk``. The frame writer returns those slots to its free map at the
+end of the cycle, and the map is cleared. A root already released is
+finished and freed by the unpacker as usual, and a root already counted
+as overdue is freed with the map. The held entry and the frames in the
+frame writer's insert queue are kept.
+
+The frames discarded number ``heap_count`` less one when a removal is
+pending. They are added to an 8-bit count, which raises the STEP_DISCARDS
+event once per cycle from the next cycle until it is empty. A later step
+adds its own number. The count never exceeds 128, because every entry
+discarded by a later step was inserted after the earlier one, at most one
+per 4 cycles, while the count falls by one per cycle. STEP_DISCARDS
+therefore holds its final value at most 133 cycles after the edge at
+which ``gptp_now`` takes the stepped time.
 
 4. Unpacker
 ===========
@@ -366,7 +472,8 @@ any other address of the region  ERROR
 
 Release latency is counted as in section 5.4. The following table gives
 the pipeline of a frame whose first rows are already in the unpacker, in
-cycles after the edge at which ``gptp_now`` reaches its time.
+cycles after the edge at which ``gptp_now`` reaches its time. A held
+entry that is the front goes through the same stages.
 
 ====== =============================================================
 Cycle  Stage
@@ -391,13 +498,17 @@ Case                                          Bound       Measured
 front frame prefetched, unpacker idle         8 cycles    5
 frame due behind another, from unpacker free  8 cycles    6
 frame due when it becomes the front           8 cycles    7
-longest heap insert or removal                8 cycles    8
+longest heap insert, removal or replace       8 cycles    8
 egress words per cycle, queues full, credit   1           1.00
 ============================================= =========== =========
 
 These bounds hold for a frame whose first ACF message is valid and has
 room. Each skipped or dropped message ahead of the first valid one adds
 one cycle, and one more for each row that its end crosses.
+
+The frame rate that the heap operations and the release decisions allow
+is derived against the receive ports in the receive path specification,
+section 6.4.
 
 8. Ordering
 ===========
@@ -409,11 +520,15 @@ group.
 Case                                            Outcome
 =============================================== ================================
 two frames with equal keys                      release order free
-overdue discard and an insert in one cycle      discard first, the insert waits
-release of the front and an insert              release first while the
-                                                unpacker is idle
+overdue discard of the root and a held insert   one replace
+release of the root and a held insert           one replace
+held entry ahead of a due root                  held entry released first,
+                                                without entering the heap
+held entry due and a root release that started  root first
+before the held entry's order was known
 time step and a due front                       step first; a frame already
                                                 started is finished
+time step and a held insert                     the held entry is kept
 discard free and unpacker free in one cycle     discard first, the other in the
                                                 next cycle
 unpacker push and arbiter pop on one queue      both in the same cycle

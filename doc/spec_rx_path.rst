@@ -82,6 +82,8 @@ bank_rd_row         in    3       clk        row of the read
 bank_rd_data        out   128     clk        row data in the next cycle
 free_valid          in    1       clk        slot returned
 free_slot           in    7       clk        returned slot
+free_bulk           in    128     clk        slots returned together at a
+                                             time step
 =================== ===== ======= ========== ==================================
 
 3. Elastic buffer
@@ -339,8 +341,10 @@ the lowest free slot when the parser takes its first word. The lowest set
 bit is found by a two-level priority tree over 16 groups of 8 bits straight
 from the map register, so a slot is ready in every cycle. A frame that finds
 no free slot is not stored and is counted in RX_NO_SLOT unless an earlier
-check fails. A slot returns to the map on free_valid or when the finish stage
-frees a failed frame, and both can happen in one cycle.
+check fails. A slot returns to the map on free_valid, on its bit of
+free_bulk, or when the finish stage frees a failed frame, and all of these
+can happen in one cycle. free_bulk carries only slots that are queued in the
+heap, so a slot is never taken and returned in the same cycle.
 
 6.2 Rows and bank access
 ------------------------
@@ -365,13 +369,87 @@ even word.
 Accepted frames wait in a shift queue of 4 entries of slot and key. Entry 0
 drives ins_valid, ins_slot and ins_key straight from flops, and the entry
 leaves the queue in a cycle with ins_ready high. The queue takes a new entry
-only while its last entry is empty. Four entries cover four heap inserts of 8
-cycles, which is longer than the 11.5 cycles between frames at the highest
-frame rate, before the finish stage waits.
+only while its last entry is empty. The release path takes frames faster
+than the ports deliver them (section 6.4), so the queue only absorbs the
+short waits of that section, at most two frames.
 
 A frame is offered, or its slot freed, only when neither row register holds
 a row of its slot, so the last row is in the bank before the heap can read it
 and a late row cannot land in a slot that has already been given out again.
+
+6.4 Frame rate
+--------------
+
+Each port delivers one 64-bit word per port clock. At the fast end of the
+port clock (156.25 MHz + 100 ppm, 6.3994 ns) a 24-byte frame of 3 words
+takes 19.20 ns on one port, so the two ports together deliver one frame
+every 9.60 ns, which is 8.64 cycles of the 900 MHz core clock. No frame that
+passes the length check is shorter, so this is the highest frame rate. The
+finish stage takes an accepted frame in 4 cycles, so the release path sets
+the rate at which the insert queue empties. It holds one frame in its
+holding register and makes one heap operation at a time, each of at most 8
+cycles (release path specification, sections 2 and 3).
+
+The following table gives the release path's cost per frame in each case,
+as the core cycles between two frames taken from the insert queue under
+sustained load. Every case stays below 8.64 cycles for a burst of any
+length.
+
+=========================== ================================================ ========
+Case                        Work for each frame                              Cycles
+=========================== ================================================ ========
+due on arrival, ahead of    no heap operation, released from the holding     7
+the root or heap empty      register
+due on arrival, behind a    one replace, made with the root's release        8
+due root
+not due on arrival          one insert, and later one replace made with a    8
+                            later frame's insert
+time step                   one cycle without heap operations, then an       1 once
+                            empty heap
+after a step                as the cases above, on a smaller heap            8 or
+                                                                             fewer
+unpacker busy               a due front waits for the unpacker, any other    8 or
+                            held frame is inserted alone                     fewer
+=========================== ================================================ ========
+
+A frame due on arrival and ahead of the root is taken into the holding
+register at edge 0. Its order against the root is registered at edge 1 and
+its due compare at edge 2. It is the front from cycle 1, so the unpacker
+fetches rows 1 to 3 in cycles 2 to 4 and starts the frame in cycle 5, once
+rows 1 and 2 are stored and row 3 is on its way. The register is emptied
+at edge 6 and takes the next frame at edge 7, which gives 7 cycles. A
+24-byte frame has no ACF message, and the unpacker is idle again at edge 7,
+before the next frame is the front.
+
+A frame behind a due root waits in the register until the root's release,
+and both are served by one replace accepted in cycle 0. The new root is
+written at edge 2, its rows are fetched in cycles 3 to 5, its due compare
+is valid in cycle 4, and it starts in cycle 6, so its removal is pending at
+edge 7. The longest replace ends in cycle 8, so one frame enters and one
+leaves the heap every 8 cycles. The register is emptied at edge 1 and
+refilled at edge 2.
+
+A frame that is not due is inserted alone. The register is emptied at the
+edge after acceptance, and the next frame is in it 2 cycles later and
+compared 2 cycles after that, before the insert ends in cycle 8 at the
+latest. When the frame later becomes due at the root, a frame is normally
+waiting in the register and the removal is made as a replace. A removal
+alone is made only when no frame waits. It delays the next frame by at
+most 8 cycles, and while that frame waits every removal is a replace, so
+at most two frames wait, one in the register and one in the queue. The
+margin of 0.64 cycles per frame then clears them.
+
+A time step clears the heap in one cycle and frees the discarded slots
+together, and STEP_DISCARDS counts them in the background. The receive path
+does not wait for any of them.
+
+A due front waits while the unpacker finishes the frame released before
+it. The unpacker takes 2 cycles for a 24-byte frame. A message of P payload
+bytes takes ceil(P/8) + 2 steps and at most one realign cycle, while its 12
+or more header bytes and P payload bytes take at least 0.36 (12 + P) core
+cycles to arrive on two ports, so every frame is unpacked in less time than
+it took to arrive. A held frame that is not the front, or not due, is
+inserted alone while the unpacker is busy (at most 8 cycles).
 
 7. Hazards
 ==========
@@ -429,7 +507,8 @@ frames of one stream on both ports           sequence state updated in hand-off
                                              parser
 release read and row write on one bank       read first, write in a later cycle
 rows of both ports in one cycle              one written, the other next
-free_valid and a discard in one cycle        both slots return
+free_valid, free_bulk and a discard in one   all slots return
+cycle
 stream disabled during its frame             checked against the table as it
                                              was at the tag compare
 stream enabled during its frame              as above, so a compare before the
