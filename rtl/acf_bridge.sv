@@ -159,6 +159,7 @@ module acf_bridge #(
 
   logic         free_valid;
   logic [6:0]   free_slot;
+  logic [127:0] free_bulk;
 
   logic         cfg_write;
   logic [15:0]  cfg_addr;
@@ -218,6 +219,7 @@ module acf_bridge #(
     .bank_rd_data  (bank_rd_data),
     .free_valid    (free_valid),
     .free_slot     (free_slot),
+    .free_bulk     (free_bulk),
     .cfg_req       (rx_cfg_req),
     .cfg_write     (cfg_write),
     .cfg_addr      (cfg_addr),
@@ -249,6 +251,7 @@ module acf_bridge #(
     .bank_rd_data        (bank_rd_data),
     .free_valid          (free_valid),
     .free_slot           (free_slot),
+    .free_bulk           (free_bulk),
     .msg_out_data        (msg_out_data),
     .msg_out_channel     (msg_out_channel),
     .msg_out_keep        (msg_out_keep),

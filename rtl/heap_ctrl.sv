@@ -12,6 +12,7 @@ module heap_ctrl
   input  logic [KEY_BITS-1:0]  insert_key,
   input  logic [SLOT_BITS-1:0] insert_slot,
   input  logic                 pop,
+  input  logic                 clear,
   output logic                 ready,
 
   output logic                 root_valid,
@@ -63,6 +64,7 @@ module heap_ctrl
   logic [ENTRY_BITS-1:0] moving;
   logic [ENTRY_BITS-1:0] carry;
   logic                  placed;
+  logic                  replacing;
   logic [7:0]            node;
   logic [7:0]            leaf;
   logic [6:0]            path;
@@ -148,7 +150,7 @@ module heap_ctrl
   logic [7:0]            first_on_path;
 
   assign ready  = (state == IDLE) && !(wr_en && wr_row == 6'd1);
-  assign accept = ready && (insert || pop);
+  assign accept = ready && (insert || pop) && !clear;
 
   assign choose_right = right_valid && right_ahead;
   assign child        = choose_right ? right : left;
@@ -192,6 +194,7 @@ module heap_ctrl
   logic [ENTRY_BITS-1:0] moving_next;
   logic [ENTRY_BITS-1:0] carry_next;
   logic                  placed_next;
+  logic                  replacing_next;
   logic [7:0]            node_next;
   logic [7:0]            leaf_next;
   logic [6:0]            path_next;
@@ -217,6 +220,7 @@ module heap_ctrl
     moving_next      = moving;
     carry_next       = carry;
     placed_next      = placed;
+    replacing_next   = replacing;
     node_next        = node;
     leaf_next        = leaf;
     path_next        = path;
@@ -237,7 +241,25 @@ module heap_ctrl
 
       // Accept
       IDLE: begin
-        if (accept && pop) begin
+        if (accept) begin
+          replacing_next = pop && insert;
+        end
+
+        // Replace: the new entry takes the tail's place in a removal
+        if (accept && pop && insert) begin
+          root_ok_next     = 1'b0;
+          moving_next      = {insert_slot, insert_key};
+          node_next        = 8'd1;
+          left_valid_next  = size >= 8'd2;
+          right_valid_next = size >= 8'd3;
+          tail_issued_next = 1'b1;
+          state_next       = SIFT;
+          if (size >= 8'd4) begin
+            addr_high_next   = 5'd1;
+            addr_low_next    = 1'b0;
+            addr_follow_next = 1'b1;
+          end
+        end else if (accept && pop) begin
           size_next    = size - 8'd1;
           root_ok_next = 1'b0;
           if (size != 8'd1) begin
@@ -381,6 +403,8 @@ module heap_ctrl
       if (resting == size) begin
         tail_next  = moving;
         state_next = IDLE;
+      end else if (replacing) begin
+        state_next = IDLE;
       end else if (tail_arriving) begin
         tail_next  = tail_data;
         state_next = IDLE;
@@ -390,6 +414,16 @@ module heap_ctrl
       end else begin
         state_next = TAIL;
       end
+    end
+
+    // Clear abandons any operation and its pending write and tail read
+    if (clear) begin
+      state_next       = IDLE;
+      size_next        = 8'd0;
+      root_ok_next     = 1'b0;
+      tail_issued_next = 1'b0;
+      tail_read_now    = 1'b0;
+      wr_en_next       = 1'b0;
     end
 
     if (state_next == IDLE) begin
@@ -428,14 +462,14 @@ module heap_ctrl
       addr_follow   <= addr_follow_next;
       tail_issued   <= tail_issued_next;
       tail_presented <= tail_read_now;
-      tail_arriving  <= tail_presented;
+      tail_arriving  <= tail_presented && !clear;
       wr_en         <= wr_en_next;
 
       // Row 1 stays on the read port while idle and unchanged
       read_idle_fresh <= state == IDLE && state_next == IDLE
                          && (read_idle_fresh || !(wr_en && wr_row == 6'd1));
 
-      if (accept) begin
+      if (accept || clear) begin
         tail_held <= 1'b0;
       end else if (tail_arriving) begin
         tail_held <= 1'b1;
@@ -462,6 +496,7 @@ module heap_ctrl
     moving      <= moving_next;
     carry       <= carry_next;
     placed      <= placed_next;
+    replacing   <= replacing_next;
     node        <= node_next;
     leaf        <= leaf_next;
     path        <= path_next;

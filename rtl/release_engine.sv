@@ -20,6 +20,7 @@ module release_engine
   output logic [KEY_BITS-1:0]  heap_insert_key,
   output logic [SLOT_BITS-1:0] heap_insert_slot,
   output logic                 heap_pop,
+  output logic                 heap_clear,
   input  logic                 heap_ready,
   input  logic                 root_valid,
   input  logic [KEY_BITS-1:0]  root_key,
@@ -36,12 +37,20 @@ module release_engine
 
   output logic                 free_valid,
   output logic [SLOT_BITS-1:0] free_slot,
+  output logic [SLOTS-1:0]     free_bulk,
 
   output logic                 released_event,
   output logic                 overdue_event,
   output logic                 step_event,
   output logic                 step_discard_event
 );
+
+  // Key a is ahead of key b when (a - b) mod 2^24 has bit 23 set
+  function automatic logic ahead(input logic [KEY_BITS-1:0] a, input logic [KEY_BITS-1:0] b);
+    logic [KEY_BITS-1:0] difference;
+    difference = a - b;
+    return difference[KEY_BITS-1];
+  endfunction
 
   // ---------------------------------------------------------------------------
   // gPTP port register
@@ -101,68 +110,23 @@ module release_engine
   end
 
   // ---------------------------------------------------------------------------
-  // Decisions
+  // Holding register and its compare, in the stages of the front compare
   // ---------------------------------------------------------------------------
-  logic       pop_pending;
-  logic       pop_discard;
-  logic [7:0] discards_left;
-  logic       draining;
-  logic       front_free;
-  logic       front_compared;
-  logic       drain_pop;
-  logic       overdue_pop;
-  logic       pop_accept;
+  // The held entry spends at least one cycle empty between two frames, so
+  // each new entry starts both stages afresh.
+  logic                 hold_valid;
+  logic                 hold_leaving;
+  logic                 running;
+  logic [KEY_BITS-1:0]  hold_lateness;
+  logic                 hold_lateness_valid;
+  logic                 hold_due;
+  logic                 hold_overdue;
+  logic                 hold_compared_valid;
+  logic                 hold_ahead;
+  logic                 hold_order_root;
+  logic [SLOT_BITS-1:0] hold_order_slot;
 
-  assign draining       = step_seen || discards_left != 8'd0;
-  assign front_free     = root_valid && !pop_pending;
-  assign front_compared = front_free && compared_valid && compared_slot == root_slot;
-
-  assign drain_pop   = !step_seen && discards_left != 8'd0 && front_free;
-  assign overdue_pop = !draining && front_compared && due && overdue;
-  assign release_go  = !draining && front_compared && due && !overdue;
-
-  assign front_valid = front_free && !draining;
-  assign front_slot  = root_slot;
-
-  assign heap_pop   = pop_pending;
-  assign pop_accept = pop_pending && heap_ready;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pop_pending   <= 1'b0;
-      pop_discard   <= 1'b0;
-      discards_left <= 8'd0;
-    end else begin
-      if (pop_accept) begin
-        pop_pending <= 1'b0;
-      end
-      if (drain_pop || overdue_pop || release_start) begin
-        pop_pending <= 1'b1;
-        pop_discard <= !release_start;
-      end
-
-      // Frames queued at a step are discarded, apart from one already taken
-      if (step_seen) begin
-        discards_left <= heap_count - {7'd0, pop_pending};
-      end else if (drain_pop) begin
-        discards_left <= discards_left - 8'd1;
-      end else if (heap_count == 8'd0) begin
-        discards_left <= 8'd0;
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Insert holding register
-  // ---------------------------------------------------------------------------
-  logic hold_valid;
-  logic running;
-
-  // An insert could move a new entry to the root at the edge where the
-  // front is taken, so it waits whenever a pop is pending or about to be.
-  assign heap_insert = hold_valid && !pop_pending && !draining && !overdue_pop
-                       && !(release_go && unpacker_idle);
-  assign ins_ready   = running && !hold_valid;
+  assign ins_ready = running && !hold_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -177,7 +141,7 @@ module release_engine
       hold_valid <= 1'b0;
     end else if (ins_valid && ins_ready) begin
       hold_valid <= 1'b1;
-    end else if (heap_insert && heap_ready) begin
+    end else if (hold_leaving) begin
       hold_valid <= 1'b0;
     end
   end
@@ -189,14 +153,149 @@ module release_engine
     end
   end
 
+  always_ff @(posedge clk) begin
+    hold_lateness   <= gptp_now[KEY_BITS-1:0] - heap_insert_key;
+    hold_ahead      <= ahead(heap_insert_key, root_key);
+    hold_order_root <= root_valid;
+    hold_order_slot <= root_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_lateness_valid <= 1'b0;
+      hold_due            <= 1'b0;
+      hold_overdue        <= 1'b0;
+      hold_compared_valid <= 1'b0;
+    end else begin
+      hold_lateness_valid <= hold_valid;
+      hold_due            <= !hold_lateness[KEY_BITS-1];
+      hold_overdue        <= !hold_lateness[KEY_BITS-1] && hold_lateness > WINDOW_NS[KEY_BITS-1:0];
+      hold_compared_valid <= hold_lateness_valid && hold_valid;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Front
+  // ---------------------------------------------------------------------------
+  // The order against the root holds while the root keeps the slot that the
+  // compare saw, or while the heap stays empty when it saw no root.
+  logic pop_pending;
+  logic pop_discard;
+  logic order_known;
+  logic hold_first;
+  logic root_front;
+  logic front_compared;
+
+  assign order_known = hold_valid && hold_lateness_valid
+                       && (hold_order_root ? (root_valid && root_slot == hold_order_slot)
+                                           : (!root_valid && heap_count == 8'd0));
+  assign hold_first  = order_known && (!hold_order_root || hold_ahead) && !pop_pending && !step_seen;
+  assign root_front  = !hold_first && root_valid && !pop_pending && !step_seen;
+
+  assign front_compared = root_front && compared_valid && compared_slot == root_slot;
+
+  assign front_valid = hold_first || root_front;
+  assign front_slot  = hold_first ? heap_insert_slot : root_slot;
+
+  // ---------------------------------------------------------------------------
+  // Decisions
+  // ---------------------------------------------------------------------------
+  logic hold_decided;
+  logic hold_release;
+  logic hold_drop;
+  logic root_release;
+  logic overdue_pop;
+  logic root_taken;
+  logic insert_alone;
+  logic insert_accept;
+  logic pop_accept;
+
+  assign hold_decided = hold_first && hold_compared_valid;
+  assign hold_release = hold_decided && hold_due && !hold_overdue;
+  assign hold_drop    = hold_decided && hold_due && hold_overdue;
+  assign root_release = front_compared && due && !overdue;
+  assign overdue_pop  = front_compared && due && overdue;
+  assign release_go   = hold_release || root_release;
+  assign root_taken   = release_start && !hold_first;
+
+  // A due held entry ahead of the root never enters the heap. Any other
+  // insert waits while a removal is decided or possible, because it could
+  // move a new entry to the root at the edge where the front is taken.
+  assign insert_alone = hold_compared_valid && order_known && !(hold_first && hold_due)
+                        && !pop_pending && !overdue_pop && !(root_release && unpacker_idle);
+
+  // A pending removal takes the held entry with it as one replace
+  assign heap_insert   = hold_valid && !step_seen && (pop_pending || insert_alone);
+  assign heap_pop      = pop_pending && !step_seen;
+  assign heap_clear    = step_seen;
+  assign insert_accept = heap_insert && heap_ready;
+  assign pop_accept    = heap_pop && heap_ready;
+
+  assign hold_leaving = insert_accept || (release_start && hold_first) || hold_drop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop_pending <= 1'b0;
+      pop_discard <= 1'b0;
+    end else if (step_seen) begin
+      pop_pending <= 1'b0;
+    end else begin
+      if (pop_accept) begin
+        pop_pending <= 1'b0;
+      end
+      if (overdue_pop || root_taken) begin
+        pop_pending <= 1'b1;
+        pop_discard <= overdue_pop;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Queued slots and step discards
+  // ---------------------------------------------------------------------------
+  // A root whose release has started leaves the map at once, so that a step
+  // frees only slots that no one else will free.
+  logic [SLOTS-1:0] queued_map;
+  logic [SLOTS-1:0] queued_set;
+  logic [SLOTS-1:0] queued_clear;
+  logic [7:0]       discards_left;
+
+  assign queued_set   = insert_accept ? (SLOTS'(1) << heap_insert_slot) : '0;
+  assign queued_clear = (root_taken || (pop_accept && pop_discard)) ? (SLOTS'(1) << root_slot) : '0;
+  assign free_bulk    = step_seen ? queued_map : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queued_map <= '0;
+    end else if (step_seen) begin
+      queued_map <= '0;
+    end else begin
+      queued_map <= (queued_map & ~queued_clear) | queued_set;
+    end
+  end
+
+  // The count never passes 128, because a later step finds only entries
+  // inserted since the earlier one, at most one per 4 cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      discards_left <= 8'd0;
+    end else if (step_seen) begin
+      discards_left <= discards_left - {7'd0, discards_left != 8'd0} + heap_count - {7'd0, pop_pending};
+    end else if (discards_left != 8'd0) begin
+      discards_left <= discards_left - 8'd1;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Slot free, discards first
   // ---------------------------------------------------------------------------
   logic                 done_pending;
   logic [SLOT_BITS-1:0] done_held;
   logic                 discard_free;
+  logic [SLOT_BITS-1:0] discard_slot;
 
-  assign discard_free = pop_accept && pop_discard;
+  assign discard_free = (pop_accept && pop_discard) || hold_drop;
+  assign discard_slot = hold_drop ? heap_insert_slot : root_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -213,7 +312,7 @@ module release_engine
   end
 
   always_ff @(posedge clk) begin
-    free_slot <= discard_free ? root_slot : done_held;
+    free_slot <= discard_free ? discard_slot : done_held;
     if (done_valid) begin
       done_held <= done_slot;
     end
@@ -230,9 +329,9 @@ module release_engine
       step_discard_event <= 1'b0;
     end else begin
       released_event     <= release_start;
-      overdue_event      <= overdue_pop;
+      overdue_event      <= overdue_pop || hold_drop;
       step_event         <= step_seen;
-      step_discard_event <= drain_pop;
+      step_discard_event <= discards_left != 8'd0;
     end
   end
 

@@ -30,6 +30,7 @@ module release_path
   // Slot free
   output logic                    free_valid,
   output logic [SLOT_BITS-1:0]    free_slot,
+  output logic [SLOTS-1:0]        free_bulk,
 
   // Bridge to hub messages
   output logic [63:0]             msg_out_data,
@@ -65,6 +66,7 @@ module release_path
   logic [KEY_BITS-1:0]  heap_insert_key;
   logic [SLOT_BITS-1:0] heap_insert_slot;
   logic                 heap_pop;
+  logic                 heap_clear;
   logic                 heap_ready;
   logic                 root_valid;
   logic [KEY_BITS-1:0]  root_key;
@@ -77,6 +79,7 @@ module release_path
     .insert_key  (heap_insert_key),
     .insert_slot (heap_insert_slot),
     .pop         (heap_pop),
+    .clear       (heap_clear),
     .ready       (heap_ready),
     .root_valid  (root_valid),
     .root_key    (root_key),
@@ -109,6 +112,7 @@ module release_path
     .heap_insert_key    (heap_insert_key),
     .heap_insert_slot   (heap_insert_slot),
     .heap_pop           (heap_pop),
+    .heap_clear         (heap_clear),
     .heap_ready         (heap_ready),
     .root_valid         (root_valid),
     .root_key           (root_key),
@@ -123,6 +127,7 @@ module release_path
     .done_slot          (done_slot),
     .free_valid         (free_valid),
     .free_slot          (free_slot),
+    .free_bulk          (free_bulk),
     .released_event     (release_events[CNT_RELEASED - CNT_RELEASED]),
     .overdue_event      (release_events[CNT_OVERDUE - CNT_RELEASED]),
     .step_event         (release_events[CNT_TIME_STEPS - CNT_RELEASED]),

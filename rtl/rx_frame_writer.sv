@@ -39,7 +39,8 @@ module rx_frame_writer (
   input  logic [2:0]   bank_rd_row,
   output logic [127:0] bank_rd_data,
   input  logic         free_valid,
-  input  logic [6:0]   free_slot
+  input  logic [6:0]   free_slot,
+  input  logic [127:0] free_bulk
 );
 
   import acf_pkg::*;
@@ -91,7 +92,7 @@ module rx_frame_writer (
     if (!rst_n) begin
       free_map <= '1;
     end else begin
-      free_map <= (free_map & ~take_mask) | return_mask | discard_mask;
+      free_map <= (free_map & ~take_mask) | return_mask | discard_mask | free_bulk;
     end
   end
 

@@ -53,7 +53,8 @@ module rx_path (
 
   // Slot return
   input  logic         free_valid,
-  input  logic [6:0]   free_slot
+  input  logic [6:0]   free_slot,
+  input  logic [127:0] free_bulk
 );
 
   import acf_pkg::*;
@@ -221,7 +222,8 @@ module rx_path (
     .bank_rd_row      (bank_rd_row),
     .bank_rd_data     (bank_rd_data),
     .free_valid       (free_valid),
-    .free_slot        (free_slot)
+    .free_slot        (free_slot),
+    .free_bulk        (free_bulk)
   );
 
 endmodule
