@@ -2102,6 +2102,7 @@ def case_rx_overload():
 
     due_on_arrival(script, rx_ids)
     step_while_receiving(script, rx_ids)
+    sustained_load(script, rx_ids)
     final_checks(script, range(8))
     script.block("end")
     return script
@@ -2165,6 +2166,39 @@ def step_while_receiving(script, rx_ids, queued=60, frames=40):
     script.rxwait(horizon=script.now)
     script.status()
     script.counters(["TIME_STEPS", "STEP_DISCARDS"])
+    script.until(script.last_time + 500)
+    script.drain()
+
+
+def sustained_load(script, rx_ids, frames=400, queued=100, lead=600):
+    """400 frames of 24 bytes on each port back to back, first due on arrival
+    ahead of 100 queued frames, then due 600 ns after arrival, so that the
+    releases meet frames that are still arriving."""
+    script.case("sustained_due")
+    script.sync()
+    far = script.now + 60000
+    queue_far(script, rx_ids, (2, 3), queued, far)
+    past = script.now - 100000
+    specs = []
+    for index in range(frames):
+        for port in (0, 1):
+            specs.append(frame_spec(script, port, port, rx_ids[port], b"", time=past + 2 * index + port,
+                                    free=True, no_deadline=True))
+    script.rx_frames(specs)
+    script.rxwait()
+    script.until(far + 40 * queued + 500)
+    script.drain()
+
+    script.case("sustained_not_due")
+    script.sync()
+    script.last_time = None
+    specs = []
+    for index in range(frames):
+        for port in (0, 1):
+            stream = 4 + port
+            specs.append(frame_spec(script, port, stream, rx_ids[stream], b"", lead=lead))
+    script.rx_frames(specs)
+    script.rxwait(horizon=script.now)
     script.until(script.last_time + 500)
     script.drain()
 
