@@ -2173,7 +2173,9 @@ def step_while_receiving(script, rx_ids, queued=60, frames=40):
 def sustained_load(script, rx_ids, frames=400, queued=100, lead=600):
     """400 frames of 24 bytes on each port back to back, first due on arrival
     ahead of 100 queued frames, then due 600 ns after arrival, so that the
-    releases meet frames that are still arriving."""
+    releases meet frames that are still arriving. Then 200 frames of 40
+    bytes on each port in each of the two ways."""
+    rng = script.rng
     script.case("sustained_due")
     script.sync()
     far = script.now + 60000
@@ -2199,6 +2201,36 @@ def sustained_load(script, rx_ids, frames=400, queued=100, lead=600):
             specs.append(frame_spec(script, port, stream, rx_ids[stream], b"", lead=lead))
     script.rx_frames(specs)
     script.rxwait(horizon=script.now)
+    script.until(script.last_time + 500)
+    script.drain()
+
+    # Frames of one LIN message, so that the hub messages check the order.
+    # Frames due on arrival send to the channel of their port, because their
+    # order across the two ports is free.
+    script.case("sustained_messages")
+    script.sync()
+    past = script.now - 100000
+    specs = []
+    for index in range(frames // 2):
+        for port in (0, 1):
+            acf = make_acf(rng, ACF_LIN, port, 4).to_bytes()
+            specs.append(frame_spec(script, port, port, rx_ids[port], acf, time=past + 2 * index + port,
+                                    free=True, no_deadline=True))
+    script.rx_frames(specs)
+    script.rxwait()
+
+    # The estimate of a port drops up to 1 ns per frame, so the next load
+    # starts well after the last frame and keeps a wider margin.
+    script.until(int(max(script.port_free)) + 500)
+    script.last_time = None
+    specs = []
+    for index in range(frames // 2):
+        for port in (0, 1):
+            stream = 4 + port
+            acf = make_acf(rng, ACF_LIN, rng.randrange(script.channels), 4).to_bytes()
+            specs.append(frame_spec(script, port, stream, rx_ids[stream], acf, lead=2 * lead))
+    script.rx_frames(specs)
+    script.rxwait()
     script.until(script.last_time + 500)
     script.drain()
 
