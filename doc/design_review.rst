@@ -5,9 +5,11 @@ ACF Stream Bridge Design Review
 The plan was reviewed twice against the bridge requirements by working
 concrete cases through it. The first review (R1 to R16) covered ordinary
 operation, limits, errors and mode changes, and budgets. The second review
-(S1 to S5) covered resets, stalls, time steps and handshakes. Each finding
-below gives the failing case, its severity, the fix that the design now
-has, and the test or run that covers it.
+(S1 to S5) covered resets, stalls, time steps and handshakes. S6 was found
+by the overload run of the verification plan after release 1.0, and the
+fix changes the heap and release path. Each finding below gives the failing
+case, its severity, the fix that the design now has, and the test or run
+that covers it.
 
 1. Findings
 ===========
@@ -101,4 +103,15 @@ S5    An asynchronous reset assertion    serious  The reset synchronizer retimes
       reached synchronous reset logic             assertion through two plain    four-state simulation
       near a clock edge and reset only            flip-flops, so every register
       part of the state.                          sees it on a clock edge.
+S6    Both ports receiving 24-byte       serious  A due frame ahead of the root  ``make bench-overload``
+      frames due on arrival with 100              leaves from the holding        (verification plan, section 8.1)
+      frames queued dropped ``rx1_tready``        register without entering the
+      at core cycle 4,700: each frame             heap, a removal that meets a
+      cost an insert and a removal (15            held insert is one replace,
+      cycles) against 8.64 between                and a step clears the heap in
+      frames, and the insert queue was            one cycle and frees the queued
+      sized for 11.5. A backward step             slots together.
+      with 60 queued dropped both ports
+      while the heap drained one
+      removal at a time.
 ===== ================================== ======== ============================== ==================================

@@ -537,12 +537,14 @@ database (``make views views-check``). Run 018 rebuilt it, with its
 views, from a clean clone at commit 0a91bf3, and release 1.0 rests on
 that pass (README).
 
-The block has one functional item open. Under two receive loads heavier
+Release 1.0 has one functional item open. Under two receive loads heavier
 than the bench workload, ``rx0_tready`` and ``rx1_tready`` fall while the
 port and core domains are out of reset, which section 2.2 of the
 interface specification does not allow: both ports receiving 24-byte
 frames that are already due on arrival with 100 frames queued, and a
 backward gPTP step with 60 frames queued while both ports receive. A
-MAC in front of the block must then hold its words. ``make
-bench-overload`` plays both loads outside the sign-off's bench and fails
-on the RTL as it stands (verification plan, section 8.1).
+MAC in front of the block must then hold its words. The RTL after
+release 1.0 fixes this in the heap and release path, and ``make
+bench-overload`` passes on it (verification plan, section 8.1). That RTL
+adds the 128-bit ``free_bulk`` link from ``u_release`` to ``u_rx`` and
+has not yet been through layout or the full sign-off.

@@ -393,8 +393,9 @@ again.
 
 The following are not checked by the bench.
 
-* The receive line rate is measured on the workload's mix of lengths. Two
-  heavier loads drop tready and are kept out of the bench (section 8.1).
+* The receive line rate is measured on the workload's mix of lengths.
+  Heavier loads, with 24-byte frames back to back on both ports, are played
+  outside the bench (section 8.1).
 * The closing line of a bench run gives the hub messages and frames of the
   last case only, because each case clears the scoreboards' counts, so in
   every run it reads 0 of each. The checks themselves run: the latency run
@@ -430,11 +431,11 @@ The following are not checked by the bench.
 8.1 Receive overload
 --------------------
 
-Two receive loads drop ``rx0_tready`` and ``rx1_tready`` while the port and
-the core are out of reset, which section 2.2 of the interface specification
-does not allow. Both stand in ``tests/cases/rx_overload.txt``, which
-``model/gen_cases.py`` writes with the reference model like every other
-case. The following table gives the loads.
+The receive loads of this section are heavier than the workload. They
+stand in ``tests/cases/rx_overload.txt``, which ``model/gen_cases.py``
+writes with the reference model like every other case, and are played by
+``make bench-overload`` outside the sign-off's bench. The following table
+gives the loads.
 
 ========================== =====================================================
 Case                       Load
@@ -446,55 +447,89 @@ Case                       Load
 ``step_while_receiving``   60 frames queued in the same way, then gPTP time
                            moved back by 1 ms one core cycle before both ports
                            start 40 frames of 24 to 40 bytes each, back to back
+``sustained_due``          100 frames queued in the same way, then 400 frames of
+                           24 bytes on each port back to back, due on arrival
+``sustained_not_due``      400 frames of 24 bytes on each port back to back, each
+                           due 600 ns after it arrives, so that frames are
+                           released while the ports still deliver
+``sustained_messages``     200 frames of one 4-byte LIN message on each port,
+                           due on arrival and sent to the channel of their port,
+                           then 200 on each port due 1.2 us after arrival on
+                           random channels
 ========================== =====================================================
 
-Each case reads ``STATUS`` before its load and expects 100 or 60 frames
-queued. Counters, ``RX_SEQ`` and hub messages are then checked as in the
-runs of section 4.
+The first two cases read ``STATUS`` before their load and expect 100 or 60
+frames queued. Counters, ``RX_SEQ`` and hub messages are checked as in the
+runs of section 4. The 24-byte frames carry no ACF message, so the last
+case checks the order and content of frames that leave the holding
+register and of frames that leave the heap through a replace.
 
 ``make bench-overload`` verilates the bench with the options of the
 sign-off, with the macro models of ``sram/`` and ``sim/asap7_cells.sv``, and
 binds ``tb/overload_probe.sv`` into it. At the first tready fall of each
-port in each case the probe prints the core cycle and the heap count
-(``heap_count`` of ``acf_bridge``). The probe reads a signal inside the
-design, so it is not part of the testbench. The run raises the Verilator
-error limit so that both loads are played, and the target fails when the
-receive check of section 3 reports tready low. ``OVERLOAD_CASE`` names
-another case, and the build is placed in ``build/overload``.
+port in each case the probe prints the core cycle and the heap count. At
+the end of each case it prints the heap inserts, replaces and removals
+alone, the frames released from the holding register, and the most frames
+waiting in the insert queue and the holding register together. The probe
+reads signals inside the design, so it is not part of the testbench. The
+run raises the Verilator error limit so that every load is played, and the
+target fails when the receive check of section 3 reports tready low or any
+other error is raised. ``OVERLOAD_CASE`` names another case, and the build
+is placed in ``build/overload``.
 
-On the RTL as it stands the target fails. It printed the following lines::
+The target passes with ``OVERLOAD_SEED`` 1, 2 and 3. Seed 1 printed the
+following lines::
 
-  OVERLOAD rx1_tready fell at core cycle 4700 with 100 frames queued in case due_on_arrival
-  OVERLOAD rx0_tready fell at core cycle 4716 with 100 frames queued in case due_on_arrival
-  OVERLOAD rx1_tready fell at core cycle 28631 with 35 frames queued in case step_while_receiving
-  OVERLOAD rx0_tready fell at core cycle 28636 with 34 frames queued in case step_while_receiving
-  OVERLOAD tready falls out of reset: rx0 29, rx1 30
-  BENCH-OVERLOAD FAIL: rx1_tready fell at core cycle 4700 with 100 frames queued in case due_on_arrival, 192 port cycles with tready low, log in build/overload/rx_overload.log
+  OVERLOAD load in case due_on_arrival: 100 inserts, 0 replaces, 100 removals alone, 80 released from the holding register, at most 2 frames waiting
+  OVERLOAD load in case step_while_receiving: 140 inserts, 0 replaces, 80 removals alone, 0 released from the holding register, at most 1 frames waiting
+  OVERLOAD load in case sustained_due: 100 inserts, 0 replaces, 100 removals alone, 800 released from the holding register, at most 2 frames waiting
+  OVERLOAD load in case sustained_not_due: 188 inserts, 612 replaces, 188 removals alone, 0 released from the holding register, at most 2 frames waiting
+  OVERLOAD load in case sustained_messages: 261 inserts, 139 replaces, 261 removals alone, 400 released from the holding register, at most 2 frames waiting
+  OVERLOAD tready falls out of reset: rx0 0, rx1 0
+  BENCH-OVERLOAD PASS: no tready fall in case rx_overload, seed 1
 
-The receive check reported tready low in 95 port cycles of port 0 and 97 of
-port 1, and the bench raised no other error. The words were taken later, and
-every expectation of the case was met. Seeds 2 to 8 give the same cycles in
-``due_on_arrival``, and in ``step_while_receiving`` port 0 falls first, at
-cycle 28630. The same target passes with no tready fall on every run of
-section 4 but ``reset_min``, which was not tried.
+Seeds 2 and 3 give the same lines, apart from 189 inserts and 611
+replaces in ``sustained_not_due`` with seed 2. At most two frames wait,
+which is the bound of the receive path specification (section 6.4). The
+inserts and removals alone of the first two cases and of ``sustained_due``
+are the queued frames, which enter the heap one by one and leave it when
+they fall due after the load. In ``step_while_receiving`` the 60 queued
+frames leave in the clear of the step.
 
-The case is kept out of the sign-off's bench because it fails. The fix is an
-RTL change under the freeze and needs a full layout pass and a new sign-off.
-Note that the bench already holds twelve runs, the most that the sign-off
-takes, so the loads would then have to join an existing case.
+The following table gives the first tready fall of the same case file on
+the RTL before the fix and on two copies with a planted fault, all with
+seed 1.
 
-A trace of the internal signals in the same run shows the cause. In
-``due_on_arrival`` every frame is inserted at the root of the heap and
-released at once, so ``heap_ctrl`` makes an insert of 7 cycles and a removal
-of 8 for each frame, while the two ports deliver a 24-byte frame every 8.6
-core cycles. ``release_engine`` holds ``heap_insert`` while the pop is
-pending, so ``hold_valid`` stays set, the insert queue of
-``rx_frame_writer`` (``queue_valid``) fills, the finish stage of
-``rx_parser`` waits in ``F_COMMIT`` for ``commit_room``, both port contexts
-wait with ``ctx_done`` set, and each ``rx_elastic`` fills to 6 words, where
-``rx_tready`` falls. The receive path specification sizes the insert queue
-(section 6.3) for inserts alone at 11.5 cycles between frames, which is the
-rate of 32-byte frames. In ``step_while_receiving`` the signal ``draining``
-holds ``heap_insert`` while the 60 entries are discarded one pop at a time,
-about 6 cycles each, and the same chain reaches the ports 165 cycles after
-the step, with 35 entries still to discard.
+=================================== ============================================
+RTL                                 Result
+=================================== ============================================
+before the fix                      fails, rx1 at core cycle 4,700 in
+                                    ``due_on_arrival``, every case falls, 436
+                                    and 440 falls on rx0 and rx1
+no replace (a pending removal and   fails, rx1 at core cycle 97,425 in
+the held insert made one after the  ``sustained_not_due`` with 59 frames queued,
+other)                              at most 5 frames waiting
+replace keeps the old tail when the fails with no tready fall, hub message of
+new entry rests on the last node    frame 2506 differs on channel 0 in
+                                    ``sustained_messages``
+no release from the holding         passes, with 164 of the 800 frames of
+register (every frame inserted)     ``sustained_due`` inserted and removed
+                                    alone, at most 2 frames waiting
+this branch                         passes
+=================================== ============================================
+
+The planted replace fault passes the sign-off bench (``workload``,
+``egress`` and ``window`` hold 73, 22 and 7 replaces), so only this target
+checks the tail update of a replace. No load fails without the release
+from the holding register, because the replace alone keeps up with 24-byte
+frames, with less margin. The loads are kept out of the sign-off's bench,
+which already holds twelve runs, the most that the sign-off takes. They
+would have to join an existing case.
+
+Before the fix, a frame that was due on arrival cost the heap an insert of
+7 cycles and a removal of 8, while the two ports deliver a 24-byte frame
+every 8.64 core cycles, and after a backward step the queued entries were
+discarded one removal at a time while inserts waited. The insert queue of
+``rx_frame_writer`` then filled, the finish stage of ``rx_parser`` waited
+in ``F_COMMIT``, and each ``rx_elastic`` filled to 6 words, where
+``rx_tready`` fell.

@@ -32,10 +32,11 @@ The sign-off of run 017 was recorded with `--record` at commit e09c565
 (runs/signoff.csv), and run 018's sign-off gives the same figures, so the
 figures below come from run 017 and its recorded sign-off unless a row
 names another run. `signoff/pending` holds no row. Commits after 0a91bf3
-change documents and add `make bench-overload`, and touch no stage of the
-flow. One functional item is open: two receive loads heavier than the
-bench workload drop tready, which `make bench-overload` shows (see the
-open items).
+add `make bench-overload` and then change the RTL of the heap and release
+path, which fixes the receive overload that the target shows (see the open
+items). The released layout and its sign-off predate that RTL change, so
+the netlist and GDS of release 1.0 still drop tready under those loads
+until the flow and the sign-off run again on the new RTL.
 
 The clean pass took 7.2 hours here: 5.4 hours of flow stages at their
 pinned thread counts, partly beside other runs, and 1.8 hours for the
@@ -64,7 +65,7 @@ measured figure and the run that measured it.
 | DRC and LVS | no class of error beyond a stock block's | pass (deck, routing check and LVS; run 015 failed, its repair round wrote its database after an extraction) | run 017, signoff drc, routing and lvs |
 | release latency | at most 8 core cycles | 6 | bench, all runs |
 | heap insert or pop | at most 8 core cycles | 8 (HEAP_MAX_OP) | bench, workload |
-| receive line rate | 100% | 100% in the bench workload; two heavier loads drop tready (`make bench-overload`, a listed miss, see open items) | bench, workload; make bench-overload |
+| receive line rate | 100% | 100% in the bench workload; on the current RTL also under 24-byte frames back to back on both ports and a gPTP step (`make bench-overload`, seeds 1 to 3), not yet on a layout (see open items) | bench, workload; make bench-overload |
 | transmit line rate | at least 99% | 100% | bench, workload |
 | coverage | 90% lines and branches | 99.2% lines, 97.7% branches | signoff coverage, run 017 |
 | mutants | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 20 of 20 (100%); the survivor is shown equivalent in the verification plan | signoff mutants, run 017 |
@@ -205,17 +206,19 @@ What is open:
   guides of the untouched nets cleared, a probe converged (29,816, then
   2,173 violations) and stopped in its third pass with DRT-1231 on an SI
   pin (run 015 record, section 2).
-- Receive line rate under two heavier loads: `make bench-overload` plays
-  them (tests/cases/rx_overload.txt) outside the sign-off's bench and fails
-  on the RTL as it stands, a listed miss. `rx1_tready` falls at core cycle
-  4,700 when both ports receive 24-byte frames that are due on arrival with
-  100 frames queued, and both ports fall when gPTP time steps back with 60
-  frames queued. The interface specification says that the receive buffer
-  never fills. A frame that is due on arrival costs the heap an insert and
-  a removal (15 core cycles) while the ports deliver one every 8.6, and the
-  frame writer's insert queue is sized for inserts alone (verification
-  plan, section 8.1). The fix is an RTL change under the freeze and needs
-  a full layout pass.
+- Receive line rate under heavier loads: on release 1.0 `rx1_tready`
+  falls at core cycle 4,700 when both ports receive 24-byte frames that are
+  due on arrival with 100 frames queued, and both ports fall when gPTP time
+  steps back with 60 frames queued, because a frame that is due on arrival
+  cost the heap an insert and a removal (15 core cycles) while the ports
+  deliver one every 8.64. The RTL now releases such a frame from the
+  release engine's holding register without entering the heap, makes a
+  removal that meets a waiting insert as one replace, and clears the heap
+  in one cycle at a step (release path specification, sections 2 and 3).
+  `make bench-overload` passes on it with seeds 1 to 3, with 400 frames on
+  each port back to back (verification plan, section 8.1), and the
+  sign-off's design and bench checks pass. Synthesis, layout, the full
+  sign-off and the views have not been run on this RTL.
 - Clock-gate enables are the block's tightest setup paths before the ECO
   (u_cfg_decode cfg_addr to the u_tx_stream_table gates and their clones,
   -28.7 ps on the global routes of run 014 before the ECO closed them). A
