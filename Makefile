@@ -8,7 +8,7 @@ SIGNOFF      := signoff
 SIGNOFF_JOBS ?= 8
 BUILD        := build
 
-.PHONY: all ci bench bench-overload mutants coverage xcheck early check-floorplan signoff signoff-run own-checks own-hold own-vt own-clock own-scan offset-table clean
+.PHONY: all ci bench bench-overload heap-unit mutants coverage xcheck early check-floorplan signoff signoff-run own-checks own-hold own-vt own-clock own-scan offset-table clean
 
 all: final
 
@@ -63,6 +63,25 @@ bench-overload:
 	  exit 1; \
 	fi; \
 	echo "BENCH-OVERLOAD PASS: no tready fall in case $(OVERLOAD_CASE), seed $(OVERLOAD_SEED)"
+
+# The heap alone under random inserts, removals, replaces and clears, checked
+# against a reference queue after every operation.
+HEAP_UNIT_BUILD  := $(BUILD)/heap_unit
+HEAP_UNIT_SEED   ?= 1
+HEAP_UNIT_ROUNDS ?= 200000
+HEAP_UNIT_RTL    ?= rtl/heap_ctrl.sv
+
+heap-unit:
+	@mkdir -p $(HEAP_UNIT_BUILD)
+	@verilator --timing --binary -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --timescale 1ns/1ps -DFUNCTIONAL \
+	  --top-module heap_ctrl_tb -o heap_unit --Mdir $(HEAP_UNIT_BUILD)/obj -j 4 -Irtl -Irtl/lib \
+	  rtl/acf_pkg.sv rtl/lib/regfile_64x64.sv sram/fakeregfile_64x64.sv $(HEAP_UNIT_RTL) tb/heap_ctrl_tb.sv \
+	  > $(HEAP_UNIT_BUILD)/build.log 2>&1 \
+	  || { tail -n 20 $(HEAP_UNIT_BUILD)/build.log; echo "HEAP-UNIT FAIL: the testbench does not build"; exit 1; }
+	@log=$(HEAP_UNIT_BUILD)/run.log; \
+	prlimit --core=0 $(HEAP_UNIT_BUILD)/obj/heap_unit +seed=$(HEAP_UNIT_SEED) +rounds=$(HEAP_UNIT_ROUNDS) > $$log 2>&1; \
+	grep '^HEAP-UNIT' $$log || echo "HEAP-UNIT FAIL: no verdict in $$log"; \
+	grep -q '^HEAP-UNIT PASS' $$log
 
 # -----------------------------------------------------------------------------
 # Flow

@@ -533,3 +533,36 @@ discarded one removal at a time while inserts waited. The insert queue of
 ``rx_frame_writer`` then filled, the finish stage of ``rx_parser`` waited
 in ``F_COMMIT``, and each ``rx_elastic`` filled to 6 words, where
 ``rx_tready`` fell.
+
+9. Heap Unit Run
+================
+
+``make heap-unit`` builds ``tb/heap_ctrl_tb.sv`` with ``heap_ctrl``, its
+register-file wrapper and the macro model in Verilator, and runs 200,000
+random operations (``HEAP_UNIT_ROUNDS``) from the seed ``HEAP_UNIT_SEED``.
+The fill wanders between empty and all 128 slots. Inserts, removals and
+replaces are drawn with distinct keys and slots, keys within 2^22 of a base
+that crosses the wrap of bit 23, and one operation in 1,000 is followed by a
+clear 0 to 8 cycles into it. Before every operation the run checks the
+count and that the root is the reference queue's front, and at the end that
+``max_op`` is at most 8. It prints ``HEAP-UNIT PASS`` or ``HEAP-UNIT FAIL``,
+and the target also fails when the testbench does not build or prints no
+verdict. ``HEAP_UNIT_RTL`` names another copy of ``heap_ctrl.sv``.
+
+The following table gives its results.
+
+================================================ ============================================
+RTL                                              Result
+================================================ ============================================
+this branch, seeds 1, 2 and 3                    pass, about 75,000 inserts, 61,000
+                                                 removals, 64,000 replaces and 190 clears
+                                                 each, longest operation 8 cycles
+replace keeps the old tail when the new entry    fail, 22,251 errors, the first at 4.03 us
+rests on the last node                           (root 1b847f/62, expected 1bb009/101)
+clear leaves the tail read pipeline running      pass, see below
+================================================ ============================================
+
+A clear empties the heap, so the next operation is an insert without a
+sift, and the earliest removal after it starts its sift three cycles after
+the clear, when no tail read of the abandoned operation is left. The
+emptied tail pipeline is therefore a precaution that no input can show.

@@ -150,7 +150,7 @@ module heap_ctrl
   logic [7:0]            first_on_path;
 
   assign ready  = (state == IDLE) && !(wr_en && wr_row == 6'd1);
-  assign accept = ready && (insert || pop) && !clear;
+  assign accept = ready && (insert || pop);
 
   assign choose_right = right_valid && right_ahead;
   assign child        = choose_right ? right : left;
@@ -416,16 +416,6 @@ module heap_ctrl
       end
     end
 
-    // Clear abandons any operation and its pending write and tail read
-    if (clear) begin
-      state_next       = IDLE;
-      size_next        = 8'd0;
-      root_ok_next     = 1'b0;
-      tail_issued_next = 1'b0;
-      tail_read_now    = 1'b0;
-      wr_en_next       = 1'b0;
-    end
-
     if (state_next == IDLE) begin
       addr_high_next   = 5'd0;
       addr_low_next    = 1'b1;
@@ -436,8 +426,11 @@ module heap_ctrl
   // ---------------------------------------------------------------------------
   // State registers
   // ---------------------------------------------------------------------------
+  // A clear acts through the synchronous reset of these registers, so that
+  // it adds no gate behind the sibling compare. It abandons any operation
+  // with its pending write and tail read.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || clear) begin
       state           <= IDLE;
       size            <= 8'd0;
       root_ok         <= 1'b0;
@@ -450,9 +443,6 @@ module heap_ctrl
       tail_arriving   <= 1'b0;
       tail_held       <= 1'b0;
       wr_en           <= 1'b0;
-      timing_op       <= 1'b0;
-      op_length       <= 4'd0;
-      op_longest      <= 4'd0;
     end else begin
       state         <= state_next;
       size          <= size_next;
@@ -462,20 +452,28 @@ module heap_ctrl
       addr_follow   <= addr_follow_next;
       tail_issued   <= tail_issued_next;
       tail_presented <= tail_read_now;
-      tail_arriving  <= tail_presented && !clear;
+      tail_arriving  <= tail_presented;
       wr_en         <= wr_en_next;
 
       // Row 1 stays on the read port while idle and unchanged
       read_idle_fresh <= state == IDLE && state_next == IDLE
                          && (read_idle_fresh || !(wr_en && wr_row == 6'd1));
 
-      if (accept || clear) begin
+      if (accept) begin
         tail_held <= 1'b0;
       end else if (tail_arriving) begin
         tail_held <= 1'b1;
       end
+    end
+  end
 
-      // Longest operation, from acceptance to the next ready cycle
+  // Longest operation, from acceptance to the next ready cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timing_op  <= 1'b0;
+      op_length  <= 4'd0;
+      op_longest <= 4'd0;
+    end else begin
       if (timing_op && ready && op_length > op_longest) begin
         op_longest <= op_length;
       end
