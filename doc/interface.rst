@@ -426,7 +426,8 @@ after the pin, so a word can still appear up to 2 cycles after the hub
 lowers it.
 
 Each insert into the ordering heap and each removal from it takes at most
-8 core cycles. ``HEAP_MAX_OP`` holds the longest one since the core reset.
+8 core cycles, and so does an insert and a removal made as one operation.
+``HEAP_MAX_OP`` holds the longest one since the core reset.
 
 5.5 Unpacking
 -------------

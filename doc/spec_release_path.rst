@@ -202,8 +202,9 @@ compares of the children with the moving entry run in parallel with the
 sibling compare and are combined in AND-OR form, because a multiplexed
 form lets synthesis share one subtractor behind the sibling select. The
 replace and the clear add no gate to this loop. The replace loads the
-moving register through its input multiplexer, and the clear acts on the
-state and size registers only.
+moving register through the input that an insert already uses, and the
+clear acts through the synchronous reset of the state, size, address and
+tail-read registers.
 
 2.9 Hazards
 -----------
@@ -283,8 +284,8 @@ idle with the first rows of the front        RELEASED; a held front leaves
                                              the register, a root front is
                                              removed
 held entry compared and its order valid, not insert
-a due front, no removal pending, no release
-of the root possible this cycle
+a due front, no removal pending or decided,
+no release of the root possible this cycle
 ============================================ =================================
 
 W is 4,190,208 ns (section 5.3). A pending removal is made as a replace
@@ -294,7 +295,7 @@ entry that is due and ahead of the root never enters the heap. It waits
 for the unpacker, which is then at most finishing the frame released
 before it. A held entry behind a root that is due waits while the root's
 release is possible, so that the release and the insert make one
-replace. When the unpacker is busy the held entry is inserted alone.
+replace. While the unpacker is busy, such an entry is inserted alone.
 Discards do not depend on the unpacker or the egress queues.
 
 3.4 Frees
