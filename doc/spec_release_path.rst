@@ -253,8 +253,9 @@ the compares of the heap start from flops. ``ins_ready`` is low while the
 register is full and during reset. The held entry goes through the same
 two stages as the root: its lateness in the first stage, due and overdue
 in the second. The first stage also registers whether the held key is
-ahead of the root key, together with the root slot and root valid flag
-that the compare saw. That order is valid while the root still holds
+ahead of the root key. The root slot and valid flag that the root
+compare's first stage registers in the same cycle tell which root that
+order was taken against. The order is valid while the root still holds
 that slot, or while the heap is still empty when the compare saw no root.
 Every held entry spends at least one cycle outside the register between
 two frames, so each new entry starts both stages afresh.

@@ -123,8 +123,6 @@ module release_engine
   logic                 hold_overdue;
   logic                 hold_compared_valid;
   logic                 hold_ahead;
-  logic                 hold_order_root;
-  logic [SLOT_BITS-1:0] hold_order_slot;
 
   assign ins_ready = running && !hold_valid;
 
@@ -154,10 +152,8 @@ module release_engine
   end
 
   always_ff @(posedge clk) begin
-    hold_lateness   <= gptp_now[KEY_BITS-1:0] - heap_insert_key;
-    hold_ahead      <= ahead(heap_insert_key, root_key);
-    hold_order_root <= root_valid;
-    hold_order_slot <= root_slot;
+    hold_lateness <= gptp_now[KEY_BITS-1:0] - heap_insert_key;
+    hold_ahead    <= ahead(heap_insert_key, root_key);
   end
 
   always_ff @(posedge clk) begin
@@ -178,7 +174,9 @@ module release_engine
   // Front
   // ---------------------------------------------------------------------------
   // The order against the root holds while the root keeps the slot that the
-  // compare saw, or while the heap stays empty when it saw no root.
+  // compare saw, or while the heap stays empty when it saw no root. The slot
+  // and valid flag come from the root compare's first stage, because a second
+  // copy would be merged into it by synthesis under one name.
   logic pop_pending;
   logic pop_discard;
   logic order_known;
@@ -187,9 +185,9 @@ module release_engine
   logic front_compared;
 
   assign order_known = hold_valid && hold_lateness_valid
-                       && (hold_order_root ? (root_valid && root_slot == hold_order_slot)
-                                           : (!root_valid && heap_count == 8'd0));
-  assign hold_first  = order_known && (!hold_order_root || hold_ahead) && !pop_pending && !step_seen;
+                       && (lateness_valid ? (root_valid && root_slot == lateness_slot)
+                                          : (!root_valid && heap_count == 8'd0));
+  assign hold_first  = order_known && (!lateness_valid || hold_ahead) && !pop_pending && !step_seen;
   assign root_front  = !hold_first && root_valid && !pop_pending && !step_seen;
 
   assign front_compared = root_front && compared_valid && compared_slot == root_slot;
