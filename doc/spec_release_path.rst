@@ -565,3 +565,33 @@ The heap and group areas include u_heap_mem. The egress queues take about
 33,500 cells of the group at 16 channels, 2,100 each, so the group grows
 by that amount per channel. The worst buffered path of the group runs from
 a credit counter through the grant to the head tag of a queue. No placement, clock tree or wire load was applied.
+
+These unit figures predate the holding-register front, the replace and the
+clear. The whole block was synthesized again with ``make synth`` on the
+RTL of release 1.0 and on the present RTL, and each netlist was timed at
+SS with ideal clocks after OpenROAD's fanout repair without placement.
+The following table compares them.
+
+============================================ ============== ==============
+Figure                                       Release 1.0    Present RTL
+============================================ ============== ==============
+cells                                        103,140        103,886
+standard-cell area                           22,898 um2     23,012 um2
+flip-flops                                   28,482         28,640
+slack into the read address of u_heap_mem    +361.5 ps      +242.5 ps
+worst slack at a heap_ctrl register          +69.6 ps       +6.1 ps
+worst slack into release_engine              +226.8 ps      +156.6 ps
+worst slack of clk_core                      -160.0 ps      -155.9 ps
+============================================ ============== ==============
+
+The 158 added flip-flops are the queued-slot map (128), the held entry's
+lateness (24), its due, overdue and valid flags, its order flag and the
+heap's replace flag. The path into the read address keeps its form, a
+24-bit compare of the two read halves and one gate. The compare itself
+is mapped differently from run to run: an intermediate version of the
+same change gave +289.6 ps on that path, so synthesis of the whole block
+without placement does not resolve differences of this size. heap_ctrl
+synthesized alone with Yosys and ABC at 1,111 ps (LVT SS, no buffering)
+gives that path +558.5 ps before the change and +577.0 ps after it. The
+worst clk_core path of both netlists is the write mask of u_rx_id_mem,
+which placement repairs.
