@@ -105,9 +105,9 @@ S5    An asynchronous reset assertion    serious  The reset synchronizer retimes
       part of the state.                          sees it on a clock edge.
 S6    Both ports receiving 24-byte       serious  A due frame ahead of the root  ``make bench-overload``
       frames due on arrival with 100              leaves from the holding        (verification plan, section 8.1)
-      frames queued dropped ``rx1_tready``        register without entering the
-      at core cycle 4,700: each frame             heap, a removal that meets a
-      cost an insert and a removal (15            held insert is one replace,
+      queued dropped ``rx1_tready`` at            register without entering the
+      core cycle 4,700: each frame cost           heap, a removal that meets a
+      an insert and a removal (15                 held insert is one replace,
       cycles) against 8.64 between                and a step clears the heap in
       frames, and the insert queue was            one cycle and frees the queued
       sized for 11.5. A backward step             slots together.
