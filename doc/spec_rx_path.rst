@@ -437,7 +437,9 @@ waiting in the register and the removal is made as a replace. A removal
 alone is made only when no frame waits. It delays the next frame by at
 most 8 cycles, and while that frame waits every removal is a replace, so
 at most two frames wait, one in the register and one in the queue. The
-margin of 0.64 cycles per frame then clears them.
+margin of 0.64 cycles per frame then clears them. ``make bench-overload``
+found at most two frames waiting in every load of the verification plan,
+section 8.1.
 
 A time step clears the heap in one cycle and frees the discarded slots
 together, and STEP_DISCARDS counts them in the background. The receive path
