@@ -537,7 +537,8 @@ that are neither tready falls nor the line rate. ``OVERLOAD_CASE`` names
 the run (``workload`` by default), and the build is placed in
 ``build/overload``.
 
-On the RTL as it stands the target fails. It printed the following lines::
+The target passes with ``OVERLOAD_SEED`` 1, 2 and 3. Seed 1 printed the
+following lines::
 
   OVERLOAD rx0_tready fell at core cycle 71139 with 100 frames queued in case due_on_arrival
   OVERLOAD rx1_tready fell at core cycle 71152 with 100 frames queued in case due_on_arrival
@@ -582,3 +583,89 @@ frames. In ``step_while_receiving`` the signal ``draining`` holds
 ``heap_insert`` while the 60 entries are discarded one pop at a time,
 about 6 cycles each, and the same chain reaches the ports 165 cycles after
 the step, with 35 entries still to discard.
+  OVERLOAD load in case due_on_arrival: 100 inserts, 0 replaces, 100 removals alone, 80 released from the holding register, at most 2 frames waiting
+  OVERLOAD load in case step_while_receiving: 140 inserts, 0 replaces, 80 removals alone, 0 released from the holding register, at most 1 frames waiting
+  OVERLOAD load in case sustained_due: 100 inserts, 0 replaces, 100 removals alone, 800 released from the holding register, at most 2 frames waiting
+  OVERLOAD load in case sustained_not_due: 188 inserts, 612 replaces, 188 removals alone, 0 released from the holding register, at most 2 frames waiting
+  OVERLOAD load in case sustained_messages: 261 inserts, 139 replaces, 261 removals alone, 400 released from the holding register, at most 2 frames waiting
+  OVERLOAD tready falls out of reset: rx0 0, rx1 0
+  BENCH-OVERLOAD PASS: no tready fall in case rx_overload, seed 1
+
+Seeds 2 and 3 give the same lines, apart from 189 inserts and 611
+replaces in ``sustained_not_due`` with seed 2. At most two frames wait,
+which is the bound of the receive path specification (section 6.4). The
+inserts and removals alone of the first two cases and of ``sustained_due``
+are the queued frames, which enter the heap one by one and leave it when
+they fall due after the load. In ``step_while_receiving`` the 60 queued
+frames leave in the clear of the step.
+
+The following table gives the first tready fall of the same case file on
+the RTL before the fix and on two copies with a planted fault, all with
+seed 1.
+
+=================================== ============================================
+RTL                                 Result
+=================================== ============================================
+before the fix                      fails, rx1 at core cycle 4,700 in
+                                    ``due_on_arrival``, every case falls, 436
+                                    and 440 falls on rx0 and rx1
+no replace (a pending removal and   fails, rx1 at core cycle 97,425 in
+the held insert made one after the  ``sustained_not_due`` with 59 frames queued,
+other)                              at most 5 frames waiting
+replace keeps the old tail when the fails with no tready fall, hub message of
+new entry rests on the last node    frame 2506 differs on channel 0 in
+                                    ``sustained_messages``
+no release from the holding         passes, with 164 of the 800 frames of
+register (every frame inserted)     ``sustained_due`` inserted and removed
+                                    alone, at most 2 frames waiting
+this branch                         passes
+=================================== ============================================
+
+The planted replace fault passes the sign-off bench (``workload``,
+``egress`` and ``window`` hold 73, 22 and 7 replaces), so only this target
+checks the tail update of a replace. No load fails without the release
+from the holding register, because the replace alone keeps up with 24-byte
+frames, with less margin. The loads are kept out of the sign-off's bench,
+which already holds twelve runs, the most that the sign-off takes. They
+would have to join an existing case.
+
+Before the fix, a frame that was due on arrival cost the heap an insert of
+7 cycles and a removal of 8, while the two ports deliver a 24-byte frame
+every 8.64 core cycles, and after a backward step the queued entries were
+discarded one removal at a time while inserts waited. The insert queue of
+``rx_frame_writer`` then filled, the finish stage of ``rx_parser`` waited
+in ``F_COMMIT``, and each ``rx_elastic`` filled to 6 words, where
+``rx_tready`` fell.
+
+9. Heap Unit Run
+================
+
+``make heap-unit`` builds ``tb/heap_ctrl_tb.sv`` with ``heap_ctrl``, its
+register-file wrapper and the macro model in Verilator, and runs 200,000
+random operations (``HEAP_UNIT_ROUNDS``) from the seed ``HEAP_UNIT_SEED``.
+The fill wanders between empty and all 128 slots. Inserts, removals and
+replaces are drawn with distinct keys and slots, keys within 2^22 of a base
+that crosses the wrap of bit 23, and one operation in 1,000 is followed by a
+clear 0 to 8 cycles into it. Before every operation the run checks the
+count and that the root is the reference queue's front, and at the end that
+``max_op`` is at most 8. It prints ``HEAP-UNIT PASS`` or ``HEAP-UNIT FAIL``,
+and the target also fails when the testbench does not build or prints no
+verdict. ``HEAP_UNIT_RTL`` names another copy of ``heap_ctrl.sv``.
+
+The following table gives its results.
+
+================================================ ============================================
+RTL                                              Result
+================================================ ============================================
+this branch, seeds 1, 2 and 3                    pass, about 75,000 inserts, 61,000
+                                                 removals, 64,000 replaces and 190 clears
+                                                 each, longest operation 8 cycles
+replace keeps the old tail when the new entry    fail, 22,251 errors, the first at 4.03 us
+rests on the last node                           (root 1b847f/62, expected 1bb009/101)
+clear leaves the tail read pipeline running      pass, see below
+================================================ ============================================
+
+A clear empties the heap, so the next operation is an insert without a
+sift, and the earliest removal after it starts its sift three cycles after
+the clear, when no tail read of the abandoned operation is left. The
+emptied tail pipeline is therefore a precaution that no input can show.

@@ -12,6 +12,7 @@ module heap_ctrl
   input  logic [KEY_BITS-1:0]  insert_key,
   input  logic [SLOT_BITS-1:0] insert_slot,
   input  logic                 pop,
+  input  logic                 clear,
   output logic                 ready,
 
   output logic                 root_valid,
@@ -63,6 +64,7 @@ module heap_ctrl
   logic [ENTRY_BITS-1:0] moving;
   logic [ENTRY_BITS-1:0] carry;
   logic                  placed;
+  logic                  replacing;
   logic [7:0]            node;
   logic [7:0]            leaf;
   logic [6:0]            path;
@@ -192,6 +194,7 @@ module heap_ctrl
   logic [ENTRY_BITS-1:0] moving_next;
   logic [ENTRY_BITS-1:0] carry_next;
   logic                  placed_next;
+  logic                  replacing_next;
   logic [7:0]            node_next;
   logic [7:0]            leaf_next;
   logic [6:0]            path_next;
@@ -217,6 +220,7 @@ module heap_ctrl
     moving_next      = moving;
     carry_next       = carry;
     placed_next      = placed;
+    replacing_next   = replacing;
     node_next        = node;
     leaf_next        = leaf;
     path_next        = path;
@@ -237,7 +241,25 @@ module heap_ctrl
 
       // Accept
       IDLE: begin
-        if (accept && pop) begin
+        if (accept) begin
+          replacing_next = pop && insert;
+        end
+
+        // Replace: the new entry takes the tail's place in a removal
+        if (accept && pop && insert) begin
+          root_ok_next     = 1'b0;
+          moving_next      = {insert_slot, insert_key};
+          node_next        = 8'd1;
+          left_valid_next  = size >= 8'd2;
+          right_valid_next = size >= 8'd3;
+          tail_issued_next = 1'b1;
+          state_next       = SIFT;
+          if (size >= 8'd4) begin
+            addr_high_next   = 5'd1;
+            addr_low_next    = 1'b0;
+            addr_follow_next = 1'b1;
+          end
+        end else if (accept && pop) begin
           size_next    = size - 8'd1;
           root_ok_next = 1'b0;
           if (size != 8'd1) begin
@@ -381,6 +403,8 @@ module heap_ctrl
       if (resting == size) begin
         tail_next  = moving;
         state_next = IDLE;
+      end else if (replacing) begin
+        state_next = IDLE;
       end else if (tail_arriving) begin
         tail_next  = tail_data;
         state_next = IDLE;
@@ -402,8 +426,11 @@ module heap_ctrl
   // ---------------------------------------------------------------------------
   // State registers
   // ---------------------------------------------------------------------------
+  // A clear acts through the synchronous reset of these registers, so that
+  // it adds no gate behind the sibling compare. It abandons any operation
+  // with its pending write and tail read.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || clear) begin
       state           <= IDLE;
       size            <= 8'd0;
       root_ok         <= 1'b0;
@@ -416,9 +443,6 @@ module heap_ctrl
       tail_arriving   <= 1'b0;
       tail_held       <= 1'b0;
       wr_en           <= 1'b0;
-      timing_op       <= 1'b0;
-      op_length       <= 4'd0;
-      op_longest      <= 4'd0;
     end else begin
       state         <= state_next;
       size          <= size_next;
@@ -440,8 +464,16 @@ module heap_ctrl
       end else if (tail_arriving) begin
         tail_held <= 1'b1;
       end
+    end
+  end
 
-      // Longest operation, from acceptance to the next ready cycle
+  // Longest operation, from acceptance to the next ready cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timing_op  <= 1'b0;
+      op_length  <= 4'd0;
+      op_longest <= 4'd0;
+    end else begin
       if (timing_op && ready && op_length > op_longest) begin
         op_longest <= op_length;
       end
@@ -462,6 +494,7 @@ module heap_ctrl
     moving      <= moving_next;
     carry       <= carry_next;
     placed      <= placed_next;
+    replacing   <= replacing_next;
     node        <= node_next;
     leaf        <= leaf_next;
     path        <= path_next;

@@ -31,13 +31,13 @@ in the working checkout.
 The sign-off of run 017 was recorded with `--record` at commit e09c565
 (runs/signoff.csv), and run 018's sign-off gives the same figures, so the
 figures below come from run 017 and its recorded sign-off unless a row
-names another run. Commits after 0a91bf3 change documents, add `make
-bench-overload` and change the receive length check so that it accepts
-Ethernet padding (RTL freeze, below). The length change has not been
-through synthesis, layout or a full sign-off. One functional item is open:
-the receive overload loads, now part of the bench's workload run, drop
-tready, so the bench fails there and `signoff/pending` lists it (see the
-open items).
+names another run. Commits after 0a91bf3 add `make bench-overload`,
+change the receive length check so that it accepts Ethernet padding (RTL
+freeze, below), and change the RTL of the heap and release path, which
+fixes the receive overload that the target shows (see the open items).
+The released layout and its sign-off predate both RTL changes, so the
+netlist and GDS of release 1.0 still drop tready under those loads until
+the flow and the sign-off run again on the new RTL.
 
 The clean pass took 7.2 hours here: 5.4 hours of flow stages at their
 pinned thread counts, partly beside other runs, and 1.8 hours for the
@@ -66,7 +66,7 @@ measured figure and the run that measured it.
 | DRC and LVS | no class of error beyond a stock block's | pass (deck, routing check and LVS; run 015 failed, its repair round wrote its database after an extraction) | run 017, signoff drc, routing and lvs |
 | release latency | at most 8 core cycles | 6 | bench, all runs |
 | heap insert or pop | at most 8 core cycles | 8 (HEAP_MAX_OP) | bench, workload |
-| receive line rate | 100% | 84% in the bench workload with its overload loads (`make bench-overload`; the sign-off's run stops at the first tready fall), a listed miss, see open items; 100% before the loads joined it | bench, workload; make bench-overload |
+| receive line rate | 100% | 100% in the bench workload with its overload loads, on the current RTL, not yet on a layout (see open items) | bench, workload |
 | transmit line rate | at least 99% | 100% | bench, workload |
 | coverage | 90% lines and branches | 99.2% lines, 97.7% branches | signoff coverage, run 017 |
 | mutants | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 20 of 20 (100%); the survivor is shown equivalent in the verification plan | signoff mutants, run 017 |
@@ -214,20 +214,17 @@ What is open:
   guides of the untouched nets cleared, a probe converged (29,816, then
   2,173 violations) and stopped in its third pass with DRT-1231 on an SI
   pin (run 015 record, section 2).
-- Receive line rate under the overload loads of the workload run: the
-  sign-off's bench fails in that run and `make bench-overload` plays it to
-  its end (rx_line_rate_pct 84, 1,907 port cycles with tready low and no
-  other error), a listed miss in `signoff/pending`. `rx0_tready` falls
-  when both ports receive 24-byte frames that are due on arrival with 100
-  frames queued, in a burst of 400 such frames per port, and when gPTP time
-  steps back with 60 frames queued. The recorded bench figures in
-  runs/signoff.csv (bench_cycles 71,509, bench_rx_line_rate_pct 100) no
-  longer describe the workload run. The interface specification says that the receive buffer
-  never fills. A frame that is due on arrival costs the heap an insert and
-  a removal (15 core cycles) while the ports deliver one every 8.6, and the
-  frame writer's insert queue is sized for inserts alone (verification
-  plan, section 8.1). The fix is an RTL change under the freeze and needs
-  a full layout pass.
+- Receive line rate under heavier loads: on release 1.0 `rx1_tready`
+  falls at core cycle 4,700 when both ports receive 24-byte frames that are
+  due on arrival with 100 frames queued, and both ports fall when gPTP time
+  steps back with 60 frames queued, because a frame that is due on arrival
+  cost the heap an insert and a removal (15 core cycles) while the ports
+  deliver one every 8.64. The RTL now releases such a frame from the
+  release engine's holding register without entering the heap, makes a
+  removal that meets a waiting insert as one replace, and clears the heap
+  in one cycle at a step (release path specification, sections 2 and 3).
+  The overload loads are part of the bench's workload run. Synthesis,
+  layout, the full sign-off and the views have not been run on this RTL.
 - Clock-gate enables are the block's tightest setup paths before the ECO
   (u_cfg_decode cfg_addr to the u_tx_stream_table gates and their clones,
   -28.7 ps on the global routes of run 014 before the ECO closed them). A
