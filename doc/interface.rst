@@ -126,7 +126,12 @@ rx0_tready      out   1     word accepted when tvalid and tready are high
 
 ``rx0_tready`` is high whenever the port and core domains are out of reset
 and the receive buffer has room. With the core running, the buffer never
-fills, so the port accepts one word in every cycle.
+fills, so the port accepts one word in every cycle. This holds for frames
+of 24 bytes or more sent back to back on both ports, with no idle cycle
+between them.
+
+On the last word of a frame ``tkeep`` holds ones from lane 0 upwards. It
+may also be 0, and the word then carries no byte of the frame.
 
 2.3 Transmit ports
 ------------------
@@ -362,6 +367,7 @@ therefore arrive longer than N. A frame passes the length check when all of
 the following hold:
 
 * every word before the last has ``tkeep`` 0xFF;
+* the frame has at most 16 words;
 * N <= L <= 128;
 * L = N, or L <= 46.
 
@@ -385,7 +391,13 @@ The L - N bytes after the stream data are padding. They are stored with the
 frame but never unpacked, since the release path takes the end of the ACF
 messages from stream_data_length alone (section 5.5). Padding does not
 change the sequence state or any counter. A frame shorter than 24 bytes
-whose first bytes pass the header check is a length error.
+whose first bytes pass the header check is a length error, and so is a
+frame of 17 words or more, also when its last word has ``tkeep`` 0.
+
+stream_data_length need not be a multiple of 4. Messages are walked in
+whole quadlets, so 1 to 3 bytes left after the last message are read as
+the header of a message that runs past the stream data. That ends the
+frame and counts once in ``RX_BAD_MESSAGE`` (section 5.5).
 
 A slot is taken at the frame's first word, so a frame that finds none then
 counts as ``RX_NO_SLOT``. A frame that passes every check is counted in
@@ -434,34 +446,71 @@ The frame at the front is due when bit 23 of (now - key) mod 2^24 is clear,
 now being the low 24 bits of ``gptp_time``. The order in which two frames
 with equal keys are released is free.
 
-* A due frame whose lateness (now - key) mod 2^24 is at most W is released:
-  its messages go to the egress queues in order, and it is counted in
-  ``RELEASED``.
-* A due frame later than W is discarded and counted in ``OVERDUE``.
-  Discards go ahead of new frames and do not wait for egress.
-* When ``gptp_time`` moves by more than 1,024 ns forward, or moves back,
-  between two core cycles, ``TIME_STEPS`` counts the step and every queued
-  frame is discarded and counted in ``STEP_DISCARDS``. A frame that is
-  already being released is finished. Up to five frames accepted shortly
-  before the step may not yet be queued, and these are kept. The first
-  sample after a core reset is never a step. ``STEP_DISCARDS`` counts the
-  discarded frames one per core cycle and holds its final value at most
-  133 core cycles after the first ``clk_core`` edge that samples the
-  stepped time.
+A frame is queued when the release engine takes it, at most 120 ns after
+its last word is accepted on the port (receive path specification,
+section 6.3). At that point it is checked against the window again, with
+now sampled one core cycle earlier. The following table gives the outcome
+of each frame.
 
-Release latency is counted from the first core clock edge at which the
-sampled ``gptp_time`` is at or past T (the frame at the front, the
-unpacker idle) to the edge at which the frame's first hub word is on
-``msg_out_`` with ``msg_out_valid`` high, when its channel has credit. It
-is at most 8 core cycles when the frame's first ACF message is valid and
-its queue has room. Each message skipped or dropped ahead of the first one
-sent adds at least one cycle. The bridge sees ``msg_out_hub_up`` one cycle
-after the pin, so a word can still appear up to 2 cycles after the hub
-lowers it.
+============================================== =============================
+Frame                                          Outcome
+============================================== =============================
+queued, due, lateness (now - key) mod 2^24 at  released: its messages go to
+most W                                         the egress queues in order,
+                                               ``RELEASED``
+queued, due, lateness above W                  discarded, ``OVERDUE``
+waiting, lateness above W and bit 23 clear     discarded when it would be
+                                               queued, ``OVERDUE``
+waiting, key more than W ahead of now          discarded when it would be
+(lateness with bit 23 set and below 2^24 - W)  queued, ``STEP_DISCARDS``
+============================================== =============================
+
+Discards go ahead of new frames and do not wait for egress. A frame that
+is still waiting can only be more than W ahead of now after a time step,
+and more than W late after a step or when it was admitted within about
+120 ns of -W.
+
+When ``gptp_time`` moves by more than 1,024 ns forward, or moves back,
+between two core cycles, ``TIME_STEPS`` counts the step. The first sample
+after a core reset is never a step. The frames around a step are treated
+as follows:
+
+* Every queued frame is discarded and counted in ``STEP_DISCARDS``, apart
+  from a frame whose release has started, which is finished.
+* A frame accepted before the step that is not yet queued is kept. This
+  covers every frame whose second word was taken before the step and
+  whose last word was accepted less than 120 ns before it, or after it.
+  Its key belongs to the time before the step, and it is checked against
+  the window when it is queued, as in the table above. After a step back
+  of more than W less its lead, or forward by more than W plus its lead,
+  it is discarded there. Note that the check uses 24-bit keys, so a step
+  by a multiple of 2^24 ns keeps such a frame in the window.
+* A frame whose second word is taken after the step is checked against
+  the new time as usual.
+
+``STEP_DISCARDS`` counts the discarded frames one per core cycle. It holds
+the count of the frames queued at the step at most 133 core cycles after
+the first ``clk_core`` edge that samples the stepped time, and counts a
+kept frame discarded later at most 3 core cycles after it would have been
+queued. A read during the count gives any value from the one before the
+step to the final one.
+
+Release latency is counted from the later of two core clock edges, the
+first one at which the sampled ``gptp_time`` is at or past T and the one
+at which the frame becomes the front with the unpacker idle, to the edge
+at which the frame's first hub word is on ``msg_out_`` with
+``msg_out_valid`` high, when its channel has credit. A frame becomes the
+front when it is queued ahead of every queued frame, or when the frame
+before it leaves. The latency is at most 8 core cycles when the frame's
+first ACF message is valid and its queue has room. Each message skipped or
+dropped ahead of the first one sent adds at least one cycle. The bridge
+sees ``msg_out_hub_up`` one cycle after the pin, so a word can still appear
+up to 2 cycles after the hub lowers it.
 
 Each insert into the ordering heap and each removal from it takes at most
 8 core cycles, and so does an insert and a removal made as one operation.
-``HEAP_MAX_OP`` holds the longest one since the core reset.
+``HEAP_MAX_OP`` holds the longest one since the core reset. An operation
+cut short by a time step counts with the cycles that it ran.
 
 5.5 Unpacking
 -------------
@@ -571,7 +620,8 @@ The following table gives the register map.
 Address         Name                Type  Reset        Fields
 =============== =================== ===== ============ ==========================
 0x0000          ID                  RO    0x17220A01   block identity
-0x0004          STATUS              RO    0            [7:0] frames queued,
+0x0004          STATUS              RO    0            [7:0] frames queued
+                                                       in the heap,
                                                        [8] msg_in_hub_up,
                                                        [9] msg_out_hub_up,
                                                        [10] port 0 stalled,
@@ -596,6 +646,11 @@ Address         Name                Type  Reset        Fields
 0x3000 + 4c     CHANNEL_MAP[c]      RW    0            [4:0] transmit stream,
                                                        [31] valid
 =============== =================== ===== ============ ==========================
+
+``STATUS`` [7:0] counts the frames in the ordering heap. A frame that
+waits to be queued, or that is released without entering the heap, is not
+counted, and a frame whose release has started stays counted for up to 8
+core cycles until its removal is made.
 
 Receive stream n runs from 0 to 63 and transmit stream m from 0 to 31. The
 register ``RX_SEQ`` ignores writes, and reads 0 during the first 64 core
@@ -654,8 +709,8 @@ Case                                              Outcome
 ================================================= ============================
 two frames with equal presentation time           release order free
 frames with different keys within the window      released in key order
-a frame already due when accepted and another     release order free
-due frame
+a frame whose presentation time passes before it  release order free
+is queued (section 5.4) and another due frame
 messages of one channel                           in frame order, then in
                                                   message order
 messages of different channels                    round robin between

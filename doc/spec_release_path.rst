@@ -260,10 +260,21 @@ that slot, or while the heap is still empty when the compare saw no root.
 Every held entry spends at least one cycle outside the register between
 two frames, so each new entry starts both stages afresh.
 
-The held entry is the front when its order is valid and it is ahead of
-the root or the heap is empty, and no removal is pending. Otherwise the
-root is the front when it is valid and no removal is pending. The
-unpacker fetches the rows of whichever is the front (section 4.1).
+Beside these stages the held entry is checked against the window in every
+cycle. The lateness (now - key) mod 2^24 is formed from the key at the
+insert port in the cycle of the load and from the held key afterwards, and
+two flags are registered from it: late (bit 23 clear and above W) and
+early (bit 23 set and below 2^24 - W, a key more than W ahead). The flags
+are therefore valid in the first cycle that the entry is held. Each is a
+decode of the lateness against a constant, and neither reads the heap
+memory.
+
+The held entry is the front when its order is valid, neither flag is set,
+it is ahead of the root or the heap is empty, and no removal is pending.
+Otherwise the root is the front when it is valid and no removal is
+pending. The unpacker fetches the rows of whichever is the front (section
+4.1). A held entry outside the window is never the front, so it never
+takes the unpacker from a root that is about to be released.
 
 3.3 Decisions
 -------------
@@ -277,33 +288,47 @@ Condition                                    Action
 time step seen                               TIME_STEPS, heap cleared, pending
                                              removal cancelled, queued slots
                                              freed (section 3.5)
-held entry is the front and due, lateness    entry dropped, slot freed,
-above W                                      OVERDUE
 root is the front and due, lateness above W  removal, slot freed, OVERDUE
+held entry late or early, no removal pending entry dropped, slot freed,
+or decided                                   OVERDUE when late,
+                                             STEP_DISCARDS when early
 front due, lateness at most W, unpacker      unpacker starts the frame,
 idle with the first rows of the front        RELEASED; a held front leaves
                                              the register, a root front is
                                              removed
-held entry compared and its order valid, not insert
-a due front, no removal pending or decided,
-no release of the root possible this cycle
+held entry compared, its order valid and     insert
+neither flag set, not a due front with the
+unpacker idle, no removal pending or
+decided, no release of the root possible
+this cycle
 ============================================ =================================
 
 W is 4,190,208 ns (section 5.3). A pending removal is made as a replace
-when the heap accepts it with the holding register full, whatever the held
-entry's compare says, because the old root leaves in any case. A held
-entry that is due and ahead of the root never enters the heap. It waits
-for the unpacker, which is then at most finishing the frame released
-before it. A held entry behind a root that is due waits while the root's
-release is possible, so that the release and the insert make one
+when the heap accepts it with the holding register full and neither flag
+set, whatever the held entry's order against the root, because the old
+root leaves in any case. A held entry that is due and ahead of the root
+is released from the register when the unpacker is idle, without entering
+the heap. While the unpacker is busy, it is inserted alone instead. It
+then becomes the root and is released when the unpacker is free, and its
+removal joins the next held entry as a replace. A due front therefore
+never waits for the unpacker in the register, where it would hold back
+the ports while a long frame is unpacked (receive path specification,
+section 6.4). A held entry behind a root that is due waits while the
+root's release is possible, so that the release and the insert make one
 replace. While the unpacker is busy, such an entry is inserted alone.
-Discards do not depend on the unpacker or the egress queues.
+
+A late or early held entry is dropped as soon as no removal is pending or
+decided, so that its free and its event never meet those of a root
+discard. It never enters the heap, so every entry of the heap was within
+W of now when it was inserted, and the keys in the heap span less than
+2W, below the 2^23 of the wrap-around compare. Discards do not depend on
+the unpacker or the egress queues.
 
 3.4 Frees
 ---------
 
 A slot discarded as overdue from the heap is freed when the heap accepts
-its removal. A held entry dropped as overdue is freed at once. A released
+its removal. A held entry dropped as late or early is freed at once. A released
 slot is freed by the unpacker when the frame is finished. When a discard
 and a finished frame fall in one cycle, the discard goes first and the
 other follows in the next cycle. At a time step every queued slot is freed
@@ -325,16 +350,22 @@ cancels a pending removal, makes no other decision and drives the map on
 end of the cycle, and the map is cleared. A root already released is
 finished and freed by the unpacker as usual, and a root already counted
 as overdue is freed with the map. The held entry and the frames in the
-frame writer's insert queue are kept.
+frame writer's insert queue are kept, and so are frames still in the
+parser. Their keys were checked against the time before the step, and
+the window flags of section 3.2 check them again against the new time
+when they reach the holding register.
 
 The frames discarded number ``heap_count`` less one when a removal is
 pending. They are added to an 8-bit count, which raises the STEP_DISCARDS
 event once per cycle from the next cycle until it is empty. A later step
-adds its own number. The count never exceeds 128, because every entry
-discarded by a later step was inserted after the earlier one, at most one
-per 4 cycles, while the count falls by one per cycle. STEP_DISCARDS
-therefore holds its final value at most 133 cycles after the edge at
-which ``gptp_now`` takes the stepped time.
+adds its own number, and each held entry dropped as early adds one. The
+count never exceeds 128, because every entry discarded by a later step
+was inserted after the earlier one, at most one per 4 cycles, while the
+count falls by one per cycle, and an early entry holds a slot that the
+heap does not. With the stepped time sampled at edge e, the step flag is
+set at edge e + 2, the count is loaded at e + 3, the last of 128 events
+is registered at e + 131, and the counter holds its final value at
+e + 133. An early entry dropped at edge d is counted at d + 3.
 
 4. Unpacker
 ===========
@@ -526,11 +557,17 @@ overdue discard of the root and a held insert   one replace
 release of the root and a held insert           one replace
 held entry ahead of a due root                  held entry released first,
                                                 without entering the heap
+                                                when the unpacker is idle;
+                                                inserted alone and released
+                                                from the root when it is busy
+held entry late or early and a pending removal  removal first, the entry is
+                                                dropped in a later cycle
 held entry due and a root release that started  root first
 before the held entry's order was known
 time step and a due front                       step first; a frame already
                                                 started is finished
-time step and a held insert                     the held entry is kept
+time step and a held insert                     the held entry is kept and
+                                                checked against the new time
 discard free and unpacker free in one cycle     discard first, the other in the
                                                 next cycle
 unpacker push and arbiter pop on one queue      both in the same cycle
@@ -586,7 +623,12 @@ worst slack of clk_core                      -160.0 ps      -155.9 ps
 
 The 158 added flip-flops are the queued-slot map (128), the held entry's
 lateness (24), its due, overdue and valid flags, its order flag and the
-heap's replace flag. The path into the read address keeps its form, a
+heap's replace flag. The window flags of section 3.2 replace the held
+overdue flag with two flags, one flip-flop more, and add a 24-bit
+subtract with a multiplexer on the key and two constant decodes. They
+were added after these syntheses and have not been synthesized. They
+read no heap memory and feed the front, insert and drop decisions, which
+already lie behind the held entry's order flag. The path into the read address keeps its form, a
 24-bit compare of the two read halves and one gate. The compare itself
 is mapped differently from run to run: an intermediate version of the
 same change gave +289.6 ps on that path, so synthesis of the whole block

@@ -394,8 +394,36 @@ Accepted frames wait in a shift queue of 4 entries of slot and key. Entry 0
 drives ins_valid, ins_slot and ins_key straight from flops, and the entry
 leaves the queue in a cycle with ins_ready high. The queue takes a new entry
 only while its last entry is empty. The release path takes frames faster
-than the ports deliver them (section 6.4), so the queue only absorbs the
-short waits of that section, at most two frames.
+than the ports deliver them in every case of section 6.4, so the queue
+absorbs only the short waits of that section, and the receive loads of the
+verification plan never fill it.
+
+The longest time from the acceptance of a frame's last word on the port to
+the release engine taking it out of the holding register (the frame being
+queued, in the terms of the interface specification) bounds the frames
+whose presentation time can pass before they are queued, and whose order
+is therefore free. The following table derives it for a full queue.
+
+================================================ =========== ===========
+Stage                                            Cycles      ns
+================================================ =========== ===========
+word stored one port cycle after acceptance      6           6.4
+write pointer through two synchronizer flops     3           3.3
+and the read-side output register
+word stage, both ports eligible                  2           2.2
+lookup result and finish stage (section 3.3)     12          13.3
+into the holding register                        1           1.1
+four frames ahead and the frame itself, each     80          88.9
+out of the holding register within 16 cycles
+Total                                            104         115.6
+================================================ =========== ===========
+
+A held frame leaves the register within 16 cycles of the one before it in
+every case of the release engine: an insert or replace of at most 8
+cycles, preceded by at most 8 cycles of refill, compare and waiting for a
+root release that the replace joins. A release from the register takes 6
+cycles from the load. The interface specification gives the total as
+120 ns.
 
 A frame is offered, or its slot freed, only when neither row register holds
 a row of its slot, so the last row is in the bank before the heap can read it
@@ -432,8 +460,9 @@ time step                   one cycle without heap operations, then an       1 o
                             empty heap
 after a step                as the cases above, on a smaller heap            8 or
                                                                              fewer
-unpacker busy               a due front waits for the unpacker, any other    8 or
-                            held frame is inserted alone                     fewer
+unpacker busy               every held frame is inserted alone, and a due    8 or
+                            one is released from the root when the unpacker  fewer
+                            is free
 =========================== ================================================ ========
 
 A frame due on arrival and ahead of the root is taken into the holding
@@ -461,21 +490,23 @@ waiting in the register and the removal is made as a replace. A removal
 alone is made only when no frame waits. It delays the next frame by at
 most 8 cycles, and while that frame waits every removal is a replace, so
 at most two frames wait, one in the register and one in the queue. The
-margin of 0.64 cycles per frame then clears them. ``make bench-overload``
-found at most two frames waiting in every load of the verification plan,
-section 8.1.
+margin of 0.64 cycles per frame then clears them.
 
 A time step clears the heap in one cycle and frees the discarded slots
 together, and STEP_DISCARDS counts them in the background. The receive path
 does not wait for any of them.
 
-A due front waits while the unpacker finishes the frame released before
-it. The unpacker takes 2 cycles for a 24-byte frame. A message of P payload
-bytes takes ceil(P/8) + 2 steps and at most one realign cycle, while its 12
-or more header bytes and P payload bytes take at least 0.36 (12 + P) core
-cycles to arrive on two ports, so every frame is unpacked in less time than
-it took to arrive. A held frame that is not the front, or not due, is
-inserted alone while the unpacker is busy (at most 8 cycles).
+While the unpacker is busy, a due frame ahead of the root is inserted
+alone like any other held frame. It becomes the root, and when the
+unpacker is free it is released from there and its removal joins the next
+held frame as a replace. The ports therefore never wait for the unpacker.
+A frame that falls due long after it was queued can take the unpacker for
+many cycles, because its unpacking was not paid for by the frames arriving
+at that time. Twenty 120-byte frames of eight messages each, falling due
+during a burst of 24-byte frames, take the unpacker for about 17 cycles
+each. If a due held frame waited for the unpacker there, two frames would
+be served every 26 cycles while two arrive every 17.3, and the ports
+would stall.
 
 7. Hazards
 ==========
