@@ -115,16 +115,21 @@ module release_engine
   // The held entry spends at least one cycle empty between two frames, so
   // each new entry starts both stages afresh.
   logic                 hold_valid;
+  logic                 hold_load;
   logic                 hold_leaving;
   logic                 running;
   logic [KEY_BITS-1:0]  hold_lateness;
   logic                 hold_lateness_valid;
   logic                 hold_due;
-  logic                 hold_overdue;
   logic                 hold_compared_valid;
   logic                 hold_ahead;
+  logic [KEY_BITS-1:0]  window_lateness;
+  logic                 hold_late;
+  logic                 hold_early;
+  logic                 hold_outside;
 
   assign ins_ready = running && !hold_valid;
+  assign hold_load = ins_valid && ins_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -137,7 +142,7 @@ module release_engine
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
-    end else if (ins_valid && ins_ready) begin
+    end else if (hold_load) begin
       hold_valid <= 1'b1;
     end else if (hold_leaving) begin
       hold_valid <= 1'b0;
@@ -145,7 +150,7 @@ module release_engine
   end
 
   always_ff @(posedge clk) begin
-    if (ins_valid && ins_ready) begin
+    if (hold_load) begin
       heap_insert_key  <= ins_key;
       heap_insert_slot <= ins_slot;
     end
@@ -160,15 +165,27 @@ module release_engine
     if (!rst_n) begin
       hold_lateness_valid <= 1'b0;
       hold_due            <= 1'b0;
-      hold_overdue        <= 1'b0;
       hold_compared_valid <= 1'b0;
     end else begin
       hold_lateness_valid <= hold_valid;
       hold_due            <= !hold_lateness[KEY_BITS-1];
-      hold_overdue        <= !hold_lateness[KEY_BITS-1] && hold_lateness > WINDOW_NS[KEY_BITS-1:0];
       hold_compared_valid <= hold_lateness_valid && hold_valid;
     end
   end
+
+  // Window check of the held entry, made again in every cycle. Frames kept
+  // across a time step carry keys of the old time base, and a key more than
+  // W from now would break the wrap-around order of the heap. The first
+  // check takes the key from the insert port, so the flags are valid in the
+  // first cycle that the entry is held.
+  assign window_lateness = gptp_now[KEY_BITS-1:0] - (hold_load ? ins_key : heap_insert_key);
+
+  always_ff @(posedge clk) begin
+    hold_late  <= !window_lateness[KEY_BITS-1] && window_lateness > WINDOW_NS[KEY_BITS-1:0];
+    hold_early <= window_lateness[KEY_BITS-1] && window_lateness < KEY_BITS'(-WINDOW_NS);
+  end
+
+  assign hold_outside = hold_late || hold_early;
 
   // ---------------------------------------------------------------------------
   // Front
@@ -187,7 +204,8 @@ module release_engine
   assign order_known = hold_valid && hold_lateness_valid
                        && (lateness_valid ? (root_valid && root_slot == lateness_slot)
                                           : (!root_valid && heap_count == 8'd0));
-  assign hold_first  = order_known && (!lateness_valid || hold_ahead) && !pop_pending && !step_seen;
+  assign hold_first  = order_known && !hold_outside && (!lateness_valid || hold_ahead) && !pop_pending
+                       && !step_seen;
   assign root_front  = !hold_first && root_valid && !pop_pending && !step_seen;
 
   assign front_compared = root_front && compared_valid && compared_slot == root_slot;
@@ -209,21 +227,26 @@ module release_engine
   logic pop_accept;
 
   assign hold_decided = hold_first && hold_compared_valid;
-  assign hold_release = hold_decided && hold_due && !hold_overdue;
-  assign hold_drop    = hold_decided && hold_due && hold_overdue;
+  assign hold_release = hold_decided && hold_due;
   assign root_release = front_compared && due && !overdue;
   assign overdue_pop  = front_compared && due && overdue;
   assign release_go   = hold_release || root_release;
   assign root_taken   = release_start && !hold_first;
 
-  // A due held entry ahead of the root never enters the heap. Any other
-  // insert waits while a removal is decided or possible, because it could
-  // move a new entry to the root at the edge where the front is taken.
-  assign insert_alone = hold_compared_valid && order_known && !(hold_first && hold_due)
+  // A due held entry ahead of the root waits for an idle unpacker, and is
+  // inserted alone while the unpacker is busy, so that the ports never wait
+  // for a long frame. Any other insert waits while a removal is decided or
+  // possible, because it could move a new entry to the root at the edge
+  // where the front is taken.
+  assign insert_alone = hold_compared_valid && order_known && !(hold_first && hold_due && unpacker_idle)
                         && !pop_pending && !overdue_pop && !(root_release && unpacker_idle);
 
+  // A held entry outside the window is dropped when no removal is pending
+  // or decided, so that its free and its event never meet a root discard.
+  assign hold_drop = hold_valid && hold_outside && !pop_pending && !overdue_pop && !step_seen;
+
   // A pending removal takes the held entry with it as one replace
-  assign heap_insert   = hold_valid && !step_seen && (pop_pending || insert_alone);
+  assign heap_insert   = hold_valid && !hold_outside && !step_seen && (pop_pending || insert_alone);
   assign heap_pop      = pop_pending && !step_seen;
   assign heap_clear    = step_seen;
   assign insert_accept = heap_insert && heap_ready;
@@ -273,14 +296,15 @@ module release_engine
   end
 
   // The count never passes 128, because a later step finds only entries
-  // inserted since the earlier one, at most one per 4 cycles.
+  // inserted since the earlier one, at most one per 4 cycles. A held entry
+  // more than W ahead is a frame kept across a step and joins the count.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       discards_left <= 8'd0;
     end else if (step_seen) begin
       discards_left <= discards_left - {7'd0, discards_left != 8'd0} + heap_count - {7'd0, pop_pending};
-    end else if (discards_left != 8'd0) begin
-      discards_left <= discards_left - 8'd1;
+    end else begin
+      discards_left <= discards_left - {7'd0, discards_left != 8'd0} + {7'd0, hold_drop && hold_early};
     end
   end
 
@@ -327,7 +351,7 @@ module release_engine
       step_discard_event <= 1'b0;
     end else begin
       released_event     <= release_start;
-      overdue_event      <= overdue_pop || hold_drop;
+      overdue_event      <= overdue_pop || (hold_drop && hold_late);
       step_event         <= step_seen;
       step_discard_event <= discards_left != 8'd0;
     end
