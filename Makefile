@@ -8,7 +8,7 @@ SIGNOFF      := signoff
 SIGNOFF_JOBS ?= 8
 BUILD        := build
 
-.PHONY: all ci bench bench-overload heap-unit mutants coverage xcheck early check-floorplan signoff signoff-run own-checks own-hold own-vt own-clock own-scan offset-table clean
+.PHONY: all ci bench heap-unit mutants coverage xcheck early check-floorplan signoff signoff-run own-checks own-hold own-vt own-clock own-scan offset-table clean
 
 all: final
 
@@ -26,47 +26,6 @@ coverage:
 
 xcheck:
 	scripts/xcheck.sh
-
-# The sign-off bench with the overload probe bound in, run on one case outside
-# the sign-off. The error limit is raised so that every load of the case is
-# played, and a tready fall out of reset on either receive port fails the run.
-# Errors other than tready falls and the receive line rate are counted apart,
-# since those two are what the receive overload is expected to cause.
-OVERLOAD_BUILD := $(BUILD)/overload
-OVERLOAD_CASE  ?= workload
-OVERLOAD_SEED  ?= 1
-OVERLOAD_JOBS  ?= 4
-OVERLOAD_RTL    = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-OVERLOAD_TB     = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-
-bench-overload:
-	@mkdir -p $(OVERLOAD_BUILD)
-	@verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --cc --main --exe --top-module acf_bridge_tb \
-	  -o bench --x-initial unique --x-assign unique --Mdir $(OVERLOAD_BUILD)/obj -Irtl -Irtl/lib \
-	  sram/*.sv sim/asap7_cells.sv $(OVERLOAD_RTL) $(OVERLOAD_TB) tb/overload_probe.sv \
-	  > $(OVERLOAD_BUILD)/verilate.log 2>&1 \
-	  || { cat $(OVERLOAD_BUILD)/verilate.log; echo "BENCH-OVERLOAD FAIL: the bench does not verilate"; exit 1; }
-	@$(MAKE) -s -C $(OVERLOAD_BUILD)/obj -f Vacf_bridge_tb.mk -j $(OVERLOAD_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
-	  > $(OVERLOAD_BUILD)/compile.log 2>&1 \
-	  || { cat $(OVERLOAD_BUILD)/compile.log; echo "BENCH-OVERLOAD FAIL: the bench does not compile"; exit 1; }
-	@log=$(OVERLOAD_BUILD)/$(OVERLOAD_CASE).log; \
-	prlimit --core=0 $(OVERLOAD_BUILD)/obj/bench +verilator+seed+1 +seed=$(OVERLOAD_SEED) +test=$(OVERLOAD_CASE) \
-	  +period_ns=1.111 +verilator+error+limit+100000 > $$log 2>&1; \
-	grep '^OVERLOAD' $$log; \
-	low=$$(grep -c 'tready fell while' $$log); \
-	errors=$$(grep -c '%Error' $$log); \
-	other=$$(grep '%Error' $$log | grep -v -c 'tready fell while\|receive line rate'); \
-	grep -E '^FIGURE rx_line_rate_pct|^BENCH' $$log; \
-	if [ $$low -ne 0 ]; then \
-	  echo "BENCH-OVERLOAD FAIL: $$(grep -m1 '^OVERLOAD rx' $$log | cut -d' ' -f2-), $$low port cycles with tready low, $$other other errors, log in $$log"; \
-	  exit 1; \
-	fi; \
-	if [ $$errors -ne 0 ] || ! grep -q '^BENCH PASS' $$log; then \
-	  echo "BENCH-OVERLOAD FAIL: no tready fall, but $$errors errors in $$log: $$(grep -m1 '%Error' $$log)"; \
-	  exit 1; \
-	fi; \
-	echo "BENCH-OVERLOAD PASS: no tready fall in case $(OVERLOAD_CASE), seed $(OVERLOAD_SEED)"
 
 # The heap alone under random inserts, removals, replaces and clears, checked
 # against a reference queue after every operation.

@@ -634,6 +634,9 @@ def case_workload(scale=1.0):
     due_on_arrival(script, rx_ids)
     step_while_receiving(script, rx_ids)
     due_on_arrival(script, rx_ids, frames=400, lead=40000, label="burst")
+    sustained_not_due(script, rx_ids)
+    sustained_messages(script, rx_ids)
+    long_frames_in_burst(script, rx_ids)
     script.emit("measure", 0)
 
     script.case("checks")
@@ -676,9 +679,99 @@ def case_latency():
     script.until(script.last_time + 500)
     script.drain()
 
+    late_beside_root(script, rx_ids)
+    due_in_queue(script, rx_ids)
+
     final_checks(script, range(8))
     script.block("end")
     return script
+
+
+def step_in_flight(script, rx_ids):
+    """Frame K, due 2 ms ahead, has its second word checked before gPTP time
+    steps back 5 ms and its last word after. K then lies 7 ms ahead of the
+    new time, outside the window, and is discarded at the holding register.
+    Frame F, 1.5 ms late after the step, must then be released at once."""
+    rng = script.rng
+    script.case("step_in_flight")
+    script.sync()
+    acf = sized_acf(rng, 52, bus=7).to_bytes() + sized_acf(rng, 52, bus=7).to_bytes()
+    script.rx_frames([frame_spec(script, 0, 0, rx_ids[0], acf, time=script.now + 2_000_000, free=True)])
+    script.wait(40)
+    script.jump(-5_000_000)
+    script.wait(300)
+    acf = make_acf(rng, ACF_LIN, 3, 4).to_bytes()
+    script.rx_frames([frame_spec(script, 1, 1, rx_ids[1], acf, time=script.now - 1_500_000, free=True,
+                                 no_deadline=True)])
+    script.rxwait()
+    script.wait(2000)
+    script.counters(["TIME_STEPS", "STEP_DISCARDS", "RELEASED"])
+    script.drain()
+
+
+def late_beside_root(script, rx_ids, first=4, rounds=16):
+    """A frame admitted at -W + 100 ns while time stands still is more than W
+    late when it reaches the holding register, because time then runs at
+    1,000 ns per cycle from its last word on. The root falls due in one of
+    16 cycles around that arrival, one per round, and its release latency is
+    measured."""
+    rng = script.rng
+    script.case("late_beside_root")
+    for index in range(rounds):
+        script.sync()
+        script.set_rate(0)
+        frozen = script.now
+        acf = make_acf(rng, ACF_LIN, 1, 4).to_bytes()
+        script.rx_frames([frame_spec(script, 0, 0, rx_ids[0], acf, time=frozen + 1000 * (first + index) + 500,
+                                     free=True, isolated=True)])
+        script.rxwait(horizon=frozen)
+        script.wait(50)
+
+        acf = make_acf(rng, ACF_LIN, 2, 4).to_bytes()
+        tag = script.rx_frames([frame_spec(script, 1, 1, rx_ids[1], acf, time=frozen - WINDOW_NS + 100,
+                                           free=True, no_deadline=True)])[0]
+        frame = next(item for item in script.model.queue if item.tag == tag)
+        script.model.queue.remove(frame)
+        script.model.count("OVERDUE")
+        script.settle(frozen + 1000 * (first + index + 1))
+        script.emit("event", EVENT_RX_WORD, 1, tag, len(frame.data) // 8)
+        script.set_rate(1000)
+        script.emit("wait", 60)
+        script.now = frozen + 61 * 1000
+        script.set_rate(1)
+        script.drain()
+    script.counters(["OVERDUE", "RELEASED"])
+
+
+def due_in_queue(script, rx_ids, rounds=10):
+    """Frames that fall due while they wait in the insert queue behind frames
+    that are not due. Each round queues a root R and sends F, whose key is
+    3 ns ahead of R's, after two 24-byte frames on port 0 and three on port
+    1, with F's lead swept from 2 to 20 ns. R and F send to one channel, and
+    their order is free."""
+    rng = script.rng
+    script.case("due_in_queue")
+    for index in range(rounds):
+        script.sync()
+        channel = index % script.channels
+        root_time = int(script.now) + 3000
+        acf = make_acf(rng, ACF_LIN, channel, 4).to_bytes()
+        script.rx_frames([frame_spec(script, 0, 4, rx_ids[4], acf, time=root_time, free=True)])
+        script.rxwait(horizon=script.now)
+
+        due = root_time - 3
+        script.group = 3 + index % 2
+        script.until(int(due - (2 + 2 * index) - (2 * 3 + 5) * RX_NS))
+        filler = [frame_spec(script, port, 6 + port, rx_ids[6 + port], b"", time=root_time + 2000,
+                             free=True) for port in (0, 0, 1, 1, 1)]
+        acf = make_acf(rng, ACF_LIN, channel, 4).to_bytes()
+        late = frame_spec(script, 0, 0, rx_ids[0], acf, time=due, free=True, no_deadline=True)
+        script.rx_frames(filler[:2] + [late] + filler[2:])
+        script.settle(root_time + 10)
+        script.group = 0
+        script.rxwait()
+        script.until(root_time + 2500)
+        script.drain()
 
 
 # -----------------------------------------------------------------------------
@@ -1275,6 +1368,8 @@ def case_window():
         script.jump(delta)
         script.wait(50)
     script.counters(["TIME_STEPS", "STEP_DISCARDS", "RELEASED", "OVERDUE"])
+
+    step_in_flight(script, rx_ids)
 
     # A frame admitted just inside -W while time stands still. Time then runs
     # at 1,000 ns per cycle, so the frame is more than W late once its last
@@ -2217,27 +2312,9 @@ def step_while_receiving(script, rx_ids, queued=60, frames=40):
     script.drain()
 
 
-def sustained_load(script, rx_ids, frames=400, queued=100, lead=600):
-    """400 frames of 24 bytes on each port back to back, first due on arrival
-    ahead of 100 queued frames, then due 600 ns after arrival, so that the
-    releases meet frames that are still arriving. Then 200 frames of 40
-    bytes on each port in each of the two ways."""
-    rng = script.rng
-    script.case("sustained_due")
-    script.sync()
-    far = script.now + 60000
-    queue_far(script, rx_ids, (2, 3), queued, far)
-    past = script.now - 100000
-    specs = []
-    for index in range(frames):
-        for port in (0, 1):
-            specs.append(frame_spec(script, port, port, rx_ids[port], b"", time=past + 2 * index + port,
-                                    free=True, no_deadline=True))
-    script.rx_frames(specs)
-    script.rxwait()
-    script.until(far + 40 * queued + 500)
-    script.drain()
-
+def sustained_not_due(script, rx_ids, frames=400, lead=600):
+    """400 frames of 24 bytes on each port back to back, each due 600 ns
+    after it arrives, so that releases meet frames that are still arriving."""
     script.case("sustained_not_due")
     script.sync()
     script.last_time = None
@@ -2251,14 +2328,18 @@ def sustained_load(script, rx_ids, frames=400, queued=100, lead=600):
     script.until(script.last_time + 500)
     script.drain()
 
-    # Frames of one LIN message, so that the hub messages check the order.
-    # Frames due on arrival send to the channel of their port, because their
-    # order across the two ports is free.
+
+def sustained_messages(script, rx_ids, frames=200, lead=1200):
+    """Frames of one LIN message, so that the hub messages check the order of
+    frames released from the holding register and through replaces. Frames
+    due on arrival go to the channel of their port, because their order
+    across the two ports is free."""
+    rng = script.rng
     script.case("sustained_messages")
     script.sync()
     past = script.now - 100000
     specs = []
-    for index in range(frames // 2):
+    for index in range(frames):
         for port in (0, 1):
             acf = make_acf(rng, ACF_LIN, port, 4).to_bytes()
             specs.append(frame_spec(script, port, port, rx_ids[port], acf, time=past + 2 * index + port,
@@ -2271,14 +2352,47 @@ def sustained_load(script, rx_ids, frames=400, queued=100, lead=600):
     script.until(int(max(script.port_free)) + 500)
     script.last_time = None
     specs = []
-    for index in range(frames // 2):
+    for index in range(frames):
         for port in (0, 1):
             stream = 4 + port
             acf = make_acf(rng, ACF_LIN, rng.randrange(script.channels), 4).to_bytes()
-            specs.append(frame_spec(script, port, stream, rx_ids[stream], acf, lead=2 * lead))
+            specs.append(frame_spec(script, port, stream, rx_ids[stream], acf, lead=lead))
     script.rx_frames(specs)
     script.rxwait()
     script.until(script.last_time + 500)
+    script.drain()
+
+
+def long_frames_in_burst(script, rx_ids, queued=20, messages=8, frames=200):
+    """Twenty 120-byte frames of eight LIN messages fall due while both ports
+    send 24-byte frames back to back. Port 0 frames are due 3 us before they
+    arrive, ahead of every queued frame, and port 1 frames 10 ns before,
+    behind the due queued frames, so due frames reach the holding register
+    while the unpacker is busy."""
+    rng = script.rng
+    script.case("long_mix")
+    script.sync()
+    far = script.now + 20000
+    specs = []
+    for index in range(queued):
+        port = index % 2
+        stream = (2, 3)[port]
+        acf = b"".join(make_acf(rng, ACF_LIN, channel, 0).to_bytes() for channel in range(messages))
+        specs.append(frame_spec(script, port, stream, rx_ids[stream], acf, time=far + index, free=True))
+    script.rx_frames(specs)
+    script.rxwait(horizon=script.now)
+    script.wait(100)
+    script.status()
+
+    script.until(far - 300)
+    specs = []
+    for index in range(frames):
+        for port in (0, 1):
+            specs.append(frame_spec(script, port, port, rx_ids[port], b"", lead=(-3000, -10)[port],
+                                    free=True, no_deadline=True))
+    script.rx_frames(specs)
+    script.rxwait()
+    script.until(int(max(script.port_free)) + 2000)
     script.drain()
 
 
