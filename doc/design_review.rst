@@ -7,9 +7,10 @@ concrete cases through it. The first review (R1 to R16) covered ordinary
 operation, limits, errors and mode changes, and budgets. The second review
 (S1 to S5) covered resets, stalls, time steps and handshakes. S6 was found
 by the overload run of the verification plan after release 1.0, and the
-fix changes the heap and release path. Each finding below gives the failing
-case, its severity, the fix that the design now has, and the test or run
-that covers it.
+fix changes the heap and release path. That change and the padding rule of
+the receive length check were reviewed in the same way, which gave S7 to
+S11. Each finding below gives the failing case, its severity, the fix that
+the design now has, and the test or run that covers it.
 
 1. Findings
 ===========
@@ -103,9 +104,9 @@ S5    An asynchronous reset assertion    serious  The reset synchronizer retimes
       reached synchronous reset logic             assertion through two plain    four-state simulation
       near a clock edge and reset only            flip-flops, so every register
       part of the state.                          sees it on a clock edge.
-S6    Both ports receiving 24-byte       serious  A due frame ahead of the root  ``make bench-overload``
-      frames due on arrival with 100              leaves from the holding        (verification plan, section 8.1)
-      queued dropped ``rx1_tready`` at            register without entering the
+S6    Both ports receiving 24-byte       serious  A due frame ahead of the root  testbench run ``workload``
+      frames due on arrival with 100              leaves from the holding        (overload loads, verification
+      queued dropped ``rx1_tready`` at            register without entering the  plan, section 8.1)
       core cycle 4,700: each frame cost           heap, a removal that meets a
       an insert and a removal (15                 held insert is one replace,
       cycles) against 8.64 between                and a step clears the heap in
@@ -114,4 +115,36 @@ S6    Both ports receiving 24-byte       serious  A due frame ahead of the root 
       with 60 queued dropped both ports
       while the heap drained one
       removal at a time.
+S7    Twenty 120-byte frames of eight    serious  A due held frame is inserted   testbench run ``workload``, case
+      messages fell due during a burst            alone while the unpacker is    ``long_mix``
+      of 24-byte frames on both ports.            busy, becomes the root and is
+      A due held frame waited for the             released from there when the
+      unpacker, two frames were served            unpacker is free. Receive path
+      every 26 cycles against two                 budget and release path
+      arriving every 17.3, and both               decisions rewritten.
+      ``tready`` fell.
+S8    Frame K, 2 ms ahead, was accepted  serious  The held frame is checked      testbench run ``window``, case
+      across a 5 ms step back and kept            against the window in every    ``step_in_flight``
+      its old-time key. A frame F,                cycle. One more than W ahead
+      1.5 ms late, sorted behind K and            is dropped and counted in
+      was released 16.8 ms late.                  STEP_DISCARDS, one more than W
+                                                  late in OVERDUE. The interface
+                                                  specification says which
+                                                  frames around a step are
+                                                  discarded.
+S9    A frame that fell due while four   serious  The order is free between a    testbench run ``latency``, case
+      frames waited ahead of it in the            frame whose presentation time  ``due_in_queue`` (order free)
+      insert queue was released after a           passes before it is queued and
+      root with a later key.                      any other due frame. A frame
+                                                  is queued at most 120 ns after
+                                                  its last word (derived in the
+                                                  receive path specification).
+S10   A frame more than W late reached   minor    A held frame outside the       testbench run ``latency``, case
+      the holding register ahead of a             window is never the front, so  ``late_beside_root``
+      due root and took the front for             the root keeps the unpacker.
+      2 cycles, so the root's release
+      latency was 10 cycles.
+S11   The frame writer text bounded the  minor    Rewritten after S7: the queue  testbench run ``workload``, case
+      waiting frames at two, which was            absorbs short waits only, and  ``long_mix`` (no ``tready``
+      false in the case of S7.                    the longest wait is derived.   fall)
 ===== ================================== ======== ============================== ==================================

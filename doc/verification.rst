@@ -160,20 +160,23 @@ optional. A watchdog ends a run after 4 ms of simulated time.
 Each run is chosen by ``+test=NAME`` and reads ``tests/cases/NAME.txt``.
 ``+seed=N`` changes the clock phases, the random tready pattern and the
 random reset points. The following table lists the runs, what each covers
-and the findings of the design review (R1 to R16, S1 to S5) that it checks.
+and the findings of the design review (R1 to R16, S1 to S11) that it
+checks.
 
 =============================================== ================================================= ==========
 Run                                             Content                                           Findings
 =============================================== ================================================= ==========
-``+test=workload``                              both receive ports back to back with mixed        R1
-                                                lengths and error frames, 1,400 hub messages on
+``+test=workload``                              both receive ports back to back with mixed        R1, S6,
+                                                lengths and error frames, 1,400 hub messages on   S7, S11
                                                 16 streams, then 300 messages of 104 bytes at
                                                 line rate on both transmit ports, then the
                                                 receive overload loads of section 8.1, counters,
                                                 sequence state, all four figures
-``+test=latency``                               release latency of 104-byte CAN and FlexRay and   R1
-                                                100-byte LIN messages in full frames on both
-                                                ports
+``+test=latency``                               release latency of 104-byte CAN and FlexRay and   R1, S9,
+                                                100-byte LIN messages in full frames on both      S10
+                                                ports, a root falling due beside a held frame
+                                                more than W late, frames falling due in the
+                                                insert queue (section 8.1)
 ``+test=frames``                                128-byte frames and 129 to 136-byte frames on     R3
                                                 both ports, header checks and unchecked fields,
                                                 bad ACF messages, sequence gaps and wrap,
@@ -195,11 +198,12 @@ Run                                             Content                         
                                                 queues of 1, 4 and 5-word messages given exactly
                                                 their words of credit
 ``+test=window``                                window edges at +/-W and one ns beyond, keys      R7, R15,
-                                                across wraps of bit 23, 24 and 32 and over the    S4
+                                                across wraps of bit 23, 24 and 32 and over the    S4, S8
                                                 whole window, all channels stalled past the
                                                 overdue limit, equal keys on one and two ports,
                                                 steps of 10 ms forward, 1 ms back, 1,025 ns and
                                                 -1 ns, with 1,024 ns not a step, a frame
+                                                accepted across a 5 ms step back, a frame
                                                 admitted at -W + 100 ns that is discarded as
                                                 overdue at 1,000 ns per core cycle
 ``+test=ahb_resets``                            back-to-back transfers with 0 to 3 IDLE cycles,   R8, S3
@@ -338,40 +342,32 @@ reset``.
 
 The following table gives the result and the wall time of each run in the
 sign-off bench (``signoff run signoff/acf_bridge.toml -j 4 --only
-design,bench``, Verilator 5.046, one thread). The workload run stopped at
-its first error, in ``due_on_arrival``, after 79 us of simulated time, and
-its log gives no time. The other eleven runs took 30 s together, with
-other jobs on the machine (26 s in an earlier run of the same command).
-Played to its end in ``make bench-overload`` the workload run took 3.4 s,
-which puts the full set at about 33 s, within the 40 s budget. The egress run keeps
-the full 10 ms hold because gPTP time runs at 1,024 ns per core cycle
-there.
+design,bench``, Verilator 5.046, one thread), which passed all 19 items.
+The twelve runs took 31.0 s together, within the 40 s budget, and the
+longest, the workload run, took 6.4 s. The egress run keeps the full 10 ms
+hold because gPTP time runs at 1,024 ns per core cycle there.
 
 =============================================== ======== ========
 Run                                             Result   Time (s)
 =============================================== ======== ========
-``+test=workload``                              fail     \-
-``+test=latency``                               pass     0.6
-``+test=frames``                                pass     4.7
-``+test=lookup``                                pass     2.6
-``+test=egress``                                pass     1.4
-``+test=window``                                pass     4.2
-``+test=ahb_resets``                            pass     0.4
-``+test=links``                                 pass     1.1
-``+test=transmit``                              pass     5.0
-``+test=resets``                                pass     3.5
-``+test=reset_min +verilator+rand+reset+2``     pass     2.8
-``+test=reset_sweep``                           pass     3.4
+``+test=workload``                              pass     6.4
+``+test=latency``                               pass     4.2
+``+test=frames``                                pass     3.2
+``+test=lookup``                                pass     1.7
+``+test=egress``                                pass     0.8
+``+test=window``                                pass     3.2
+``+test=ahb_resets``                            pass     0.2
+``+test=links``                                 pass     1.0
+``+test=transmit``                              pass     3.5
+``+test=resets``                                pass     2.3
+``+test=reset_min +verilator+rand+reset+2``     pass     1.9
+``+test=reset_sweep``                           pass     2.6
 =============================================== ======== ========
 
-The workload run fails with ``rx0: tready fell while the port and the core
-were out of reset``, the receive overload of section 8.1. Since it prints
-no figure there, the sign-off takes the release latency and the cycle count
-from the latency run. Played to its end with a raised error limit, the
-workload run gives ``rx_line_rate_pct 84``, ``tx_line_rate_pct 100``,
-``release_latency_cycles 6`` and ``heap_op_cycles 8``, and it raised no
-error but the tready falls and the line rate. Before the overload loads
-joined it, the run gave 100, 100, 6 and 8.
+The workload run gives ``rx_line_rate_pct 100``, ``tx_line_rate_pct 100``,
+``release_latency_cycles 6`` and ``heap_op_cycles 8``, and 177,214 core
+cycles. The receive sources took all 18,449 offered words. The latency run
+also gives a release latency of 6 cycles.
 
 7.1 Mutants
 -----------
@@ -464,14 +460,21 @@ The following are not checked by the bench.
 * A ``tkeep`` with its ones not starting at lane 0 is sent only on a word
   before the last, where any value but 0xFF is an error. The last word
   always has contiguous ``tkeep``, so the byte count of a last word with
-  gaps is not checked.
-* Under the sign-off's settings the workload run stops at the first tready
-  fall of section 8.1, so its later checks and its figures are seen only
-  in ``make bench-overload`` until the receive path is fixed.
-* Only one frame reaches ``OVERDUE``, and the stalled-egress case checks
+  gaps is not checked. No frame ends with a last word of ``tkeep`` 0, and
+  no accepted frame has a stream_data_length that is not a multiple of 4.
+* Only a few frames reach ``OVERDUE``, and the stalled-egress case checks
   that the count stays at zero while release goes on into full queues.
 * A frame that is already being released when gPTP time steps is not
   placed on purpose, so the rule that it is finished is not checked.
+* A frame kept across a step is checked only in ``step_in_flight``, where
+  it is more than W ahead. A kept frame that lands within the window of
+  the new time, or more than W late after a forward step, is not placed,
+  because the bench cannot tell whether it was queued at the step.
+* ``STATUS`` [7:0] is read only while no frame waits to be queued, and
+  ``STEP_DISCARDS`` and ``HEAP_MAX_OP`` only after they have settled.
+* The bound of 120 ns on the wait before a frame is queued is not measured,
+  because the bench cannot see when a frame is queued. ``due_in_queue``
+  only frees the order of its frames.
 * ``TX_STALL_DISCARD`` and ``TX_FLUSHED`` are checked through the balance of
   frames, and the exact frames lost to a stall or a reset are not
   predicted, because the transmit FIFO depth is not specified.
@@ -494,13 +497,10 @@ The following are not checked by the bench.
 8.1 Receive overload
 --------------------
 
-Three receive loads of the workload run drop ``rx0_tready`` and
-``rx1_tready`` while the port and the core are out of reset, which section
-2.2 of the interface specification does not allow. They are played after
-the transmit line-rate phase, inside the measured receive figure, so
+The receive loads of the following table are played in the workload run
+after the transmit line-rate phase, inside the measured receive figure, so
 ``rx_line_rate_pct`` covers them. ``model/gen_cases.py`` writes them with
-the reference model like every other case. The following table gives the
-loads.
+the reference model like every other case.
 
 ========================== =====================================================
 Case                       Load
@@ -514,128 +514,124 @@ Case                       Load
                            start 40 frames of 24 to 40 bytes each, back to back
 ``burst``                  as ``due_on_arrival`` with 400 frames of 24 bytes on
                            each port, the queued frames due 40 us later
+``sustained_not_due``      400 frames of 24 bytes on each port back to back, each
+                           due 600 ns after it arrives, so that frames are
+                           released while the ports still deliver
+``sustained_messages``     200 frames of one 4-byte LIN message on each port,
+                           due on arrival and sent to the channel of their port,
+                           then 200 on each port due 1.2 us after arrival on
+                           random channels
+``long_mix``               20 frames of 120 bytes with eight LIN messages each,
+                           queued on both ports, then 200 frames of 24 bytes on
+                           each port back to back from 300 ns before the queued
+                           frames fall due, port 0 frames due 3 us and port 1
+                           frames 10 ns before their last word
 ========================== =====================================================
 
-Each case reads ``STATUS`` before its load and expects 100 or 60 frames
-queued. Counters, ``RX_SEQ`` and hub messages are then checked as in the
-other cases.
+The cases that queue frames read ``STATUS`` before their load and expect
+the number queued. Counters, ``RX_SEQ`` and hub messages are checked as in
+the other cases. The 24-byte frames carry no ACF message, so
+``sustained_messages`` checks the order and content of frames that leave
+the holding register and of frames that leave the heap through a replace.
 
 The receive sources count a word as offered in every port cycle in which
 ``tvalid`` is high and as accepted only when ``tready`` is high too, so a
 stalled cycle lowers the figure. The figure is rounded down, so a single
-stalled cycle gives 99.
+stalled cycle gives 99. Section 3 also fails a run at the first cycle in
+which ``tready`` is low while the port and the core are out of reset.
 
-``make bench-overload`` verilates the bench with the options of the
-sign-off, with the macro models of ``sram/`` and ``sim/asap7_cells.sv``, and
-binds ``tb/overload_probe.sv`` into it. At the first tready fall of each
-port in each case the probe prints the core cycle and the heap count
-(``heap_count`` of ``acf_bridge``). The probe reads a signal inside the
-design, so it is not part of the testbench. The run raises the Verilator
-error limit so that every load is played, and the target fails when the
-receive check of section 3 reports tready low. It also counts the errors
-that are neither tready falls nor the line rate. ``OVERLOAD_CASE`` names
-the run (``workload`` by default), and the build is placed in
-``build/overload``.
+The overload loads were first played outside the sign-off's bench by a
+separate make target, with a probe bound into the design that printed the
+heap operations and the frames waiting. Every load now runs in the bench,
+whose checks see each failure that the target saw, so the target, its
+probe and its case file were removed.
 
-The target passes with ``OVERLOAD_SEED`` 1, 2 and 3. Seed 1 printed the
-following lines::
+8.2 Tests of the review findings
+--------------------------------
 
-  OVERLOAD rx0_tready fell at core cycle 71139 with 100 frames queued in case due_on_arrival
-  OVERLOAD rx1_tready fell at core cycle 71152 with 100 frames queued in case due_on_arrival
-  OVERLOAD rx0_tready fell at core cycle 80440 with 34 frames queued in case step_while_receiving
-  OVERLOAD rx1_tready fell at core cycle 80441 with 34 frames queued in case step_while_receiving
-  OVERLOAD rx0_tready fell at core cycle 85775 with 100 frames queued in case burst
-  OVERLOAD rx1_tready fell at core cycle 85788 with 100 frames queued in case burst
-  OVERLOAD tready falls out of reset: rx0 419, rx1 417
-  FIGURE rx_line_rate_pct 84
-  BENCH FAIL: 1908 errors
-  BENCH-OVERLOAD FAIL: rx0_tready fell at core cycle 71139 with 100 frames queued in case due_on_arrival, 1907 port cycles with tready low, 0 other errors, log in build/overload/workload.log
+Each finding of the review of the heap and padding changes (design
+review, S7 to S11) has a case in an existing run, written by
+``model/gen_cases.py`` with the reference model. The following table gives
+them.
 
-The receive sources took 10,549 of 12,447 offered words. The following
-table gives the port cycles with tready low in each load. The other error
-is the line-rate check, and every other expectation of the run was met.
+====================== ========== =================================================
+Case                   Run        Load and check
+====================== ========== =================================================
+``long_mix``           workload   S7 and S11, the load of section 8.1, no tready
+                                  fall
+``step_in_flight``     window     S8, frame K due 2 ms ahead has its second word
+                                  taken 40 core cycles before gPTP time steps
+                                  back 5 ms, and frame F 1.5 ms late is sent
+                                  after the step. K must count in
+                                  ``STEP_DISCARDS`` and F must be released.
+``late_beside_root``   latency    S10, 16 rounds with time held still, a root due
+                                  4 to 19 us later and a frame admitted at
+                                  -W + 100 ns. Time then runs at 1,000 ns per
+                                  core cycle from the late frame's last word, so
+                                  the root falls due in one of 16 cycles around
+                                  the late frame's arrival at the holding
+                                  register. The root's release latency is
+                                  measured.
+``due_in_queue``       latency    S9, 10 rounds of a queued root R and a frame F
+                                  whose key is 3 ns ahead of R's and due 2 to
+                                  20 ns after its estimated last word, sent
+                                  behind two 24-byte frames on port 0 and three
+                                  on port 1. R and F go to one channel, and
+                                  their order is free.
+====================== ========== =================================================
 
-========================== ========== ==========
-Case                       rx0        rx1
-========================== ========== ==========
-``due_on_arrival``         63         61
-``step_while_receiving``   33         34
-``burst``                  859        857
-========================== ========== ==========
+The sign-off bench was run on this RTL and on a copy of it in which
+``release_engine.sv`` is the one of the heap change before the fixes (the
+merge of both changes). The following table gives the results.
 
-In the burst the count of tready-low cycles grows with the number of
-frames, so the shortfall does not settle. The same target passes with no
-tready fall on the frames run.
+====================== ========================================= ==========
+Case                   RTL before the fixes                      This RTL
+====================== ========================================= ==========
+``long_mix``           fails, ``rx0: tready fell while the port  pass
+                       and the core were out of reset`` at
+                       189.3 us
+``step_in_flight``     fails, ``STEP_DISCARDS`` 10 against 11,   pass
+                       then ``RELEASED`` one short and F
+                       missing at the drain
+``late_beside_root``   fails, root release latency of 12, 12,    pass
+                       10 and 9 core cycles in four rounds,
+                       limit 8
+``due_in_queue``       passes                                    pass
+====================== ========================================= ==========
 
-A trace of the internal signals, taken when the first two loads were a
-case of their own, shows the cause. In ``due_on_arrival``
-every frame is inserted at the root of the heap and released at once, so
-``heap_ctrl`` makes an insert of 7 cycles and a removal of 8 for each frame,
-while the two ports deliver a 24-byte frame every 8.6 core cycles.
-``release_engine`` holds ``heap_insert`` while the pop is pending, so
-``hold_valid`` stays set, the insert queue of ``rx_frame_writer``
-(``queue_valid``) fills, the finish stage of ``rx_parser`` waits in
-``F_COMMIT`` for ``commit_room``, both port contexts wait with ``ctx_done``
-set, and each ``rx_elastic`` fills to 6 words, where ``rx_tready`` falls.
-The receive path specification sizes the insert queue (section 6.3) for
-inserts alone at 11.5 cycles between frames, which is the rate of 32-byte
-frames. In ``step_while_receiving`` the signal ``draining`` holds
-``heap_insert`` while the 60 entries are discarded one pop at a time,
-about 6 cycles each, and the same chain reaches the ports 165 cycles after
-the step, with 35 entries still to discard.
-  OVERLOAD load in case due_on_arrival: 100 inserts, 0 replaces, 100 removals alone, 80 released from the holding register, at most 2 frames waiting
-  OVERLOAD load in case step_while_receiving: 140 inserts, 0 replaces, 80 removals alone, 0 released from the holding register, at most 1 frames waiting
-  OVERLOAD load in case sustained_due: 100 inserts, 0 replaces, 100 removals alone, 800 released from the holding register, at most 2 frames waiting
-  OVERLOAD load in case sustained_not_due: 188 inserts, 612 replaces, 188 removals alone, 0 released from the holding register, at most 2 frames waiting
-  OVERLOAD load in case sustained_messages: 261 inserts, 139 replaces, 261 removals alone, 400 released from the holding register, at most 2 frames waiting
-  OVERLOAD tready falls out of reset: rx0 0, rx1 0
-  BENCH-OVERLOAD PASS: no tready fall in case rx_overload, seed 1
+The bench gave ``SIGNOFF FAIL`` on the copy, with the workload, latency
+and window runs failing and the other nine passing, and 19 of 19 on this
+RTL.
 
-Seeds 2 and 3 give the same lines, apart from 189 inserts and 611
-replaces in ``sustained_not_due`` with seed 2. At most two frames wait,
-which is the bound of the receive path specification (section 6.4). The
-inserts and removals alone of the first two cases and of ``sustained_due``
-are the queued frames, which enter the heap one by one and leave it when
-they fall due after the load. In ``step_while_receiving`` the 60 queued
-frames leave in the clear of the step.
+S9 is a change of the specification alone, and the RTL behaves the same
+in ``due_in_queue`` before and after the fixes. With the order of the
+previous specification, in which F must come before R, the case fails on
+both, in the round on channel 3 (``msg_out: channel 3 message differs
+from frame 78``): R fell due and was released while F still waited in the
+insert queue. With the order free it passes on both. The bound of 120 ns
+on that wait is not measured (section 8).
 
-The following table gives the first tready fall of the same case file on
-the RTL before the fix and on two copies with a planted fault, all with
-seed 1.
+8.3 Planted faults
+------------------
+
+The following table gives the planted faults of the heap change and the
+runs that catch them.
 
 =================================== ============================================
 RTL                                 Result
 =================================== ============================================
-before the fix                      fails, rx1 at core cycle 4,700 in
-                                    ``due_on_arrival``, every case falls, 436
-                                    and 440 falls on rx0 and rx1
-no replace (a pending removal and   fails, rx1 at core cycle 97,425 in
-the held insert made one after the  ``sustained_not_due`` with 59 frames queued,
-other)                              at most 5 frames waiting
-replace keeps the old tail when the fails with no tready fall, hub message of
-new entry rests on the last node    frame 2506 differs on channel 0 in
-                                    ``sustained_messages``
-no release from the holding         passes, with 164 of the 800 frames of
-register (every frame inserted)     ``sustained_due`` inserted and removed
-                                    alone, at most 2 frames waiting
-this branch                         passes
+no replace (a pending removal and   fails ``sustained_not_due``, tready falls
+the held insert made one after the
+other)
+replace keeps the old tail when the see below
+new entry rests on the last node
+held frame waits for the unpacker   fails ``long_mix``, tready falls (the RTL
+while it is busy                    before the fixes)
+held frame's window not checked     fails ``step_in_flight`` (the RTL before the
+                                    fixes)
+held frame outside the window may   fails ``late_beside_root`` (the RTL before
+be the front                        the fixes)
 =================================== ============================================
-
-The planted replace fault passes the sign-off bench (``workload``,
-``egress`` and ``window`` hold 73, 22 and 7 replaces), so only this target
-checks the tail update of a replace. No load fails without the release
-from the holding register, because the replace alone keeps up with 24-byte
-frames, with less margin. The loads are kept out of the sign-off's bench,
-which already holds twelve runs, the most that the sign-off takes. They
-would have to join an existing case.
-
-Before the fix, a frame that was due on arrival cost the heap an insert of
-7 cycles and a removal of 8, while the two ports deliver a 24-byte frame
-every 8.64 core cycles, and after a backward step the queued entries were
-discarded one removal at a time while inserts waited. The insert queue of
-``rx_frame_writer`` then filled, the finish stage of ``rx_parser`` waited
-in ``F_COMMIT``, and each ``rx_elastic`` filled to 6 words, where
-``rx_tready`` fell.
 
 9. Heap Unit Run
 ================
