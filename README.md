@@ -31,10 +31,10 @@ in the working checkout.
 The sign-off of run 017 was recorded with `--record` at commit e09c565
 (runs/signoff.csv), and run 018's sign-off gives the same figures, so the
 figures below come from run 017 and its recorded sign-off unless a row
-names another run. Commits after 0a91bf3 add `make bench-overload`,
-change the receive length check so that it accepts Ethernet padding (RTL
-freeze, below), and change the RTL of the heap and release path, which
-fixes the receive overload that the target shows (see the open items).
+names another run. Commits after 0a91bf3 change the receive length check
+so that it accepts Ethernet padding (RTL freeze, below), and change the
+RTL of the heap and release path, which fixes the receive overload that
+the bench's workload run now plays (see the open items).
 The released layout and its sign-off predate both RTL changes, so the
 netlist and GDS of release 1.0 still drop tready under those loads until
 the flow and the sign-off run again on the new RTL.
