@@ -115,6 +115,8 @@ module release_engine
   // The held entry spends at least one cycle empty between two frames, so
   // each new entry starts both stages afresh.
   logic                 hold_valid;
+  logic                 hold_valid_next;
+  logic                 hold_inside;
   logic                 hold_load;
   logic                 hold_leaving;
   logic                 running;
@@ -124,6 +126,8 @@ module release_engine
   logic                 hold_compared_valid;
   logic                 hold_ahead;
   logic [KEY_BITS-1:0]  window_lateness;
+  logic                 late_next;
+  logic                 early_next;
   logic                 hold_late;
   logic                 hold_early;
   logic                 hold_outside;
@@ -139,15 +143,41 @@ module release_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hold_valid <= 1'b0;
-    end else if (hold_load) begin
-      hold_valid <= 1'b1;
+  always_comb begin
+    hold_valid_next = hold_valid;
+    if (hold_load) begin
+      hold_valid_next = 1'b1;
     end else if (hold_leaving) begin
-      hold_valid <= 1'b0;
+      hold_valid_next = 1'b0;
     end
   end
+
+  // Window check of the held entry, made again in every cycle. Frames kept
+  // across a time step carry keys of the old time base, and a key more than
+  // W from now would break the wrap-around order of the heap. The first
+  // check takes the key from the insert port, so the flags are valid in the
+  // first cycle that the entry is held. hold_inside folds the check into
+  // the valid flag, so that the insert and front decisions gain no gate.
+  assign window_lateness = gptp_now[KEY_BITS-1:0] - (hold_load ? ins_key : heap_insert_key);
+  assign late_next       = !window_lateness[KEY_BITS-1] && window_lateness > WINDOW_NS[KEY_BITS-1:0];
+  assign early_next      = window_lateness[KEY_BITS-1] && window_lateness < KEY_BITS'(-WINDOW_NS);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid  <= 1'b0;
+      hold_inside <= 1'b0;
+    end else begin
+      hold_valid  <= hold_valid_next;
+      hold_inside <= hold_valid_next && !late_next && !early_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hold_late  <= late_next;
+    hold_early <= early_next;
+  end
+
+  assign hold_outside = hold_valid && !hold_inside;
 
   always_ff @(posedge clk) begin
     if (hold_load) begin
@@ -173,19 +203,6 @@ module release_engine
     end
   end
 
-  // Window check of the held entry, made again in every cycle. Frames kept
-  // across a time step carry keys of the old time base, and a key more than
-  // W from now would break the wrap-around order of the heap. The first
-  // check takes the key from the insert port, so the flags are valid in the
-  // first cycle that the entry is held.
-  assign window_lateness = gptp_now[KEY_BITS-1:0] - (hold_load ? ins_key : heap_insert_key);
-
-  always_ff @(posedge clk) begin
-    hold_late  <= !window_lateness[KEY_BITS-1] && window_lateness > WINDOW_NS[KEY_BITS-1:0];
-    hold_early <= window_lateness[KEY_BITS-1] && window_lateness < KEY_BITS'(-WINDOW_NS);
-  end
-
-  assign hold_outside = hold_late || hold_early;
 
   // ---------------------------------------------------------------------------
   // Front
@@ -201,11 +218,10 @@ module release_engine
   logic root_front;
   logic front_compared;
 
-  assign order_known = hold_valid && hold_lateness_valid
+  assign order_known = hold_inside && hold_lateness_valid
                        && (lateness_valid ? (root_valid && root_slot == lateness_slot)
                                           : (!root_valid && heap_count == 8'd0));
-  assign hold_first  = order_known && !hold_outside && (!lateness_valid || hold_ahead) && !pop_pending
-                       && !step_seen;
+  assign hold_first  = order_known && (!lateness_valid || hold_ahead) && !pop_pending && !step_seen;
   assign root_front  = !hold_first && root_valid && !pop_pending && !step_seen;
 
   assign front_compared = root_front && compared_valid && compared_slot == root_slot;
@@ -243,10 +259,10 @@ module release_engine
 
   // A held entry outside the window is dropped when no removal is pending
   // or decided, so that its free and its event never meet a root discard.
-  assign hold_drop = hold_valid && hold_outside && !pop_pending && !overdue_pop && !step_seen;
+  assign hold_drop = hold_outside && !pop_pending && !overdue_pop && !step_seen;
 
   // A pending removal takes the held entry with it as one replace
-  assign heap_insert   = hold_valid && !hold_outside && !step_seen && (pop_pending || insert_alone);
+  assign heap_insert   = hold_inside && !step_seen && (pop_pending || insert_alone);
   assign heap_pop      = pop_pending && !step_seen;
   assign heap_clear    = step_seen;
   assign insert_accept = heap_insert && heap_ready;
