@@ -267,7 +267,10 @@ two flags are registered from it: late (bit 23 clear and above W) and
 early (bit 23 set and below 2^24 - W, a key more than W ahead). The flags
 are therefore valid in the first cycle that the entry is held. Each is a
 decode of the lateness against a constant, and neither reads the heap
-memory.
+memory. The same check also sets a second valid flag of the register,
+which is high while the entry is held and inside the window. The front,
+insert and replace decisions use it in place of the plain valid flag, so
+the check adds no gate to the paths that drive ``heap_ctrl``.
 
 The held entry is the front when its order is valid, neither flag is set,
 it is ahead of the root or the heap is empty, and no removal is pending.
@@ -623,12 +626,13 @@ worst slack of clk_core                      -160.0 ps      -155.9 ps
 
 The 158 added flip-flops are the queued-slot map (128), the held entry's
 lateness (24), its due, overdue and valid flags, its order flag and the
-heap's replace flag. The window flags of section 3.2 replace the held
-overdue flag with two flags, one flip-flop more, and add a 24-bit
-subtract with a multiplexer on the key and two constant decodes. They
-were added after these syntheses and have not been synthesized. They
-read no heap memory and feed the front, insert and drop decisions, which
-already lie behind the held entry's order flag. The path into the read address keeps its form, a
+heap's replace flag. The window check of section 3.2 replaces the held
+overdue flag with the late and early flags and the second valid flag, two
+flip-flops more, and adds a 24-bit subtract with a multiplexer on the key
+and two constant decodes in front of those flags. It was added after
+these syntheses and has not been synthesized or timed. It reads no heap
+memory, and the decisions that drive ``heap_ctrl`` take the second valid
+flag where they took the plain one, so their depth is unchanged. The path into the read address keeps its form, a
 24-bit compare of the two read halves and one gate. The compare itself
 is mapped differently from run to run: an intermediate version of the
 same change gave +289.6 ps on that path, so synthesis of the whole block
