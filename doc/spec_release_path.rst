@@ -632,7 +632,25 @@ flip-flops more, and adds a 24-bit subtract with a multiplexer on the key
 and two constant decodes in front of those flags. It was added after
 these syntheses and has not been synthesized or timed. It reads no heap
 memory, and the decisions that drive ``heap_ctrl`` take the second valid
-flag where they took the plain one, so their depth is unchanged. The path into the read address keeps its form, a
+flag where they took the plain one, so their depth is unchanged.
+
+release_engine alone was synthesized before and after the review fixes
+with Yosys and ABC at 1,111 ps on the LVT SS cells, without buffering, and
+timed with OpenSTA from ideal clock and input edges. The following table
+gives the slack at the outputs that drive ``heap_ctrl`` and the unpacker.
+The worst path to ``heap_insert`` after the fixes starts at ``root_slot``,
+which has 70 loads without buffers, and ABC maps the two versions
+differently, so the difference is not conclusive. Neither version was
+synthesized with the whole block.
+
+================= ================ ================
+Output            Before fixes     After fixes
+================= ================ ================
+heap_insert       770 ps           679 ps
+heap_pop          922 ps           906 ps
+front_valid       869 ps           745 ps
+release_go        798 ps           706 ps
+================= ================ ================ The path into the read address keeps its form, a
 24-bit compare of the two read halves and one gate. The compare itself
 is mapped differently from run to run: an intermediate version of the
 same change gave +289.6 ps on that path, so synthesis of the whole block

@@ -614,24 +614,25 @@ on that wait is not measured (section 8).
 8.3 Planted faults
 ------------------
 
-The following table gives the planted faults of the heap change and the
-runs that catch them.
+Two faults of the replace were planted in copies of the RTL under
+``build/`` and the workload run was played on each with a raised error
+limit (seed 1). The following table gives the first error of each. Both
+faults passed the sign-off bench before the heap change's own loads joined
+the workload run.
 
 =================================== ============================================
 RTL                                 Result
 =================================== ============================================
-no replace (a pending removal and   fails ``sustained_not_due``, tready falls
-the held insert made one after the
-other)
-replace keeps the old tail when the see below
-new entry rests on the last node
-held frame waits for the unpacker   fails ``long_mix``, tready falls (the RTL
-while it is busy                    before the fixes)
-held frame's window not checked     fails ``step_in_flight`` (the RTL before the
-                                    fixes)
-held frame outside the window may   fails ``late_beside_root`` (the RTL before
-be the front                        the fixes)
+no replace (a pending removal and   fails in ``sustained_not_due``, ``rx0:
+the held insert made one after the  tready fell while the port and the core
+other)                              were out of reset`` at 143.7 us, 941 errors
+replace keeps the old tail when the fails in ``sustained_messages``,
+new entry rests on the last node    ``msg_out: channel 7 message differs from
+                                    frame 3169`` at 161.9 us, 241 errors
 =================================== ============================================
+
+The faults of the review findings are the RTL before the fixes, and their
+results are given in section 8.2.
 
 9. Heap Unit Run
 ================
