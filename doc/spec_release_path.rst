@@ -626,13 +626,23 @@ worst slack of clk_core                      -160.0 ps      -155.9 ps
 
 The 158 added flip-flops are the queued-slot map (128), the held entry's
 lateness (24), its due, overdue and valid flags, its order flag and the
-heap's replace flag. The window check of section 3.2 replaces the held
-overdue flag with the late and early flags and the second valid flag, two
-flip-flops more, and adds a 24-bit subtract with a multiplexer on the key
-and two constant decodes in front of those flags. It was added after
-these syntheses and has not been synthesized or timed. It reads no heap
-memory, and the decisions that drive ``heap_ctrl`` take the second valid
-flag where they took the plain one, so their depth is unchanged.
+heap's replace flag. The path into the read address keeps its form, a
+24-bit compare of the two read halves and one gate. The compare itself
+is mapped differently from run to run: an intermediate version of the
+same change gave +289.6 ps on that path, so synthesis of the whole block
+without placement does not resolve differences of this size. heap_ctrl
+synthesized alone with Yosys and ABC at 1,111 ps (LVT SS, no buffering)
+gives that path +558.5 ps before the change and +577.0 ps after it. The
+worst clk_core path of both netlists is the write mask of u_rx_id_mem,
+which placement repairs.
+
+The window check of section 3.2 replaces the held overdue flag with the
+late and early flags and the second valid flag, two flip-flops more, and
+adds a 24-bit subtract with a multiplexer on the key and two constant
+decodes in front of those flags. It was added after these whole-block
+syntheses. It reads no heap memory, and the decisions that drive
+``heap_ctrl`` take the second valid flag where they took the plain one,
+so their logic depth is unchanged.
 
 release_engine alone was synthesized before and after the review fixes
 with Yosys and ABC at 1,111 ps on the LVT SS cells, without buffering, and
@@ -650,12 +660,4 @@ heap_insert       770 ps           679 ps
 heap_pop          922 ps           906 ps
 front_valid       869 ps           745 ps
 release_go        798 ps           706 ps
-================= ================ ================ The path into the read address keeps its form, a
-24-bit compare of the two read halves and one gate. The compare itself
-is mapped differently from run to run: an intermediate version of the
-same change gave +289.6 ps on that path, so synthesis of the whole block
-without placement does not resolve differences of this size. heap_ctrl
-synthesized alone with Yosys and ABC at 1,111 ps (LVT SS, no buffering)
-gives that path +558.5 ps before the change and +577.0 ps after it. The
-worst clk_core path of both netlists is the write mask of u_rx_id_mem,
-which placement repairs.
+================= ================ ================
