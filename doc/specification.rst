@@ -212,14 +212,19 @@ heap drains completely in 128 removals of at most 8 cycles, about 1.2 us,
 which is under the 2^12 ns margin. A step of gPTP time would break that
 bound, so a step of more than 1,024 ns, or any step back, discards every
 queued frame. The heap is then cleared in one cycle and the slots are
-freed together, so the receive path never waits for the discards.
+freed together, so the receive path never waits for the discards. Frames
+that are not yet queued at the step keep keys of the old time base, so
+each frame is checked against the window again when it reaches the heap,
+and one more than W from the present is discarded there.
 
 The two ports deliver a 24-byte frame every 8.64 core cycles, which is less
 than an insert and a removal take together. A frame that is due on arrival
 and ahead of the root is therefore released from the release engine's
 holding register without entering the heap, and a removal that meets a
 waiting insert is made as one replace, which sifts the new entry down from
-the root. Each frame then costs the heap at most one operation of 8 cycles.
+the root. While the unpacker is busy, a due frame is inserted alone and
+released from the root later, so it never holds back the ports. Each frame
+then costs the heap at most one operation of 8 cycles.
 
 A heap of 128 entries has 8 levels. The root and the tail node are held in
 registers, and the root's children are read in the first cycle of a
