@@ -369,23 +369,37 @@ The workload run gives ``rx_line_rate_pct 100``, ``tx_line_rate_pct 100``,
 cycles. The receive sources took all 18,449 offered words. The latency run
 also gives a release latency of 6 cycles.
 
-7.1 Mutants
------------
+7.1 Mutants and coverage
+------------------------
 
-The mutant and coverage checks need every run to pass, so on this branch
-they stop at the workload run. They were run in a copy of the branch whose
-workload case is the one before the overload loads, with the padding case
-and the counted verdict (``signoff run signoff/acf_bridge.toml -j 4 --only
-coverage`` and ``--only mutants``). Coverage gave 99.18% of lines and
-97.78% of branches, and the new lines of the length check are covered. The
-mutant check drew the same mutants and gave the scores after the answering
-cases in the table below, 29 of 30 and 20 of 20. The scores before them
-come from the earlier bench.
+The coverage and mutant checks were run on the RTL with the review fixes
+(``signoff run signoff/acf_bridge.toml -j 4 --only coverage`` and
+``--only mutants``). The following table gives the results beside those of
+release 1.0.
 
-The sign-off mutant check (``signoff run signoff/acf_bridge.toml -j 3
---only mutants``) drew the same 30 and 20 mutants after the receive parser
-lost its unused registers. The following table gives the scores before and
-after the cases that answer its survivors.
+=============================== ============== ============== ==============
+Figure                          Limit          Release 1.0    This RTL
+=============================== ============== ============== ==============
+lines                           90%            99.2%          99.20% (2,105
+                                                              of 2,122)
+branches                        90%            97.7%          97.93% (948
+                                                              of 968)
+mutants, all modules            26 of 30       29             29
+mutants, control logic          14 of 20       20             20
+=============================== ============== ============== ==============
+
+Every line of ``release_engine`` is covered. The mutant check took 842 s.
+Of the mutants drawn in the release engine, one inverts the held entry's
+drop decision and is caught by the egress run, and one holds the step
+detector at 0 and is caught by the window run. Mutant 92 of the control
+draw (a reset value bit of the heap's operation timer) was proved
+equivalent by the check and redrawn. The only survivor is mutant 1, the
+same clock inversion as in release 1.0, which is shown equivalent below.
+
+The first mutant check of release 1.0 (``signoff run
+signoff/acf_bridge.toml -j 3 --only mutants``) drew 30 and 20 mutants
+after the receive parser lost its unused registers. The following table
+gives its scores before and after the cases that answer its survivors.
 
 ================== ========== ========== ==========
 Draw               Limit      Before     After
@@ -398,7 +412,9 @@ Mutant 25 (an address bit of the sequence memory inverted at every access)
 is set aside by the check itself and redrawn. The following table gives each
 survivor of the first check and the case that now catches it. Each mutant
 was run alone against its case, and each case was also seen to fail on a
-copy of the RTL with the same fault.
+copy of the RTL with the same fault. The numbers are those of the first
+check. The present draw holds mutants 1, 2, 29, 105 and 107 again, and
+draws another mutant as 9.
 
 ========= ========================================= ===============================
 Mutant    Change                                    Caught by
@@ -450,7 +466,7 @@ row write that waits for a bank while the next even word of the port is
 ready, past the first row, in two of its six rounds (seen with a monitor
 outside the bench). An RTL change to the release reads or the row writes can
 move these points, so the case should then be checked against mutant 107
-again.
+again. After the review fixes the frames run still catches it.
 
 8. Not Covered
 ==============
@@ -623,12 +639,12 @@ the workload run.
 =================================== ============================================
 RTL                                 Result
 =================================== ============================================
-no replace (a pending removal and   fails in ``sustained_not_due``, ``rx0:
-the held insert made one after the  tready fell while the port and the core
-other)                              were out of reset`` at 143.7 us, 941 errors
-replace keeps the old tail when the fails in ``sustained_messages``,
-new entry rests on the last node    ``msg_out: channel 7 message differs from
-                                    frame 3169`` at 161.9 us, 241 errors
+no replace (a pending removal and   fails in ``sustained_not_due``, rx0 tready
+the held insert made one after the  falls at 143.7 us, 941 errors
+other)
+replace keeps the old tail when the fails in ``sustained_messages``, the hub
+new entry rests on the last node    message of frame 3169 differs on channel 7
+                                    at 161.9 us, 241 errors
 =================================== ============================================
 
 The faults of the review findings are the RTL before the fixes, and their
