@@ -754,7 +754,7 @@ def due_in_queue(script, rx_ids, rounds=10):
     for index in range(rounds):
         script.sync()
         channel = index % script.channels
-        root_time = int(script.now) + 3000
+        root_time = int(script.now) + 1000
         acf = make_acf(rng, ACF_LIN, channel, 4).to_bytes()
         script.rx_frames([frame_spec(script, 0, 4, rx_ids[4], acf, time=root_time, free=True)])
         script.rxwait(horizon=script.now)
@@ -762,7 +762,7 @@ def due_in_queue(script, rx_ids, rounds=10):
         due = root_time - 3
         script.group = 3 + index % 2
         script.until(int(due - (2 + 2 * index) - (2 * 3 + 5) * RX_NS))
-        filler = [frame_spec(script, port, 6 + port, rx_ids[6 + port], b"", time=root_time + 2000,
+        filler = [frame_spec(script, port, 6 + port, rx_ids[6 + port], b"", time=root_time + 600,
                              free=True) for port in (0, 0, 1, 1, 1)]
         acf = make_acf(rng, ACF_LIN, channel, 4).to_bytes()
         late = frame_spec(script, 0, 0, rx_ids[0], acf, time=due, free=True, no_deadline=True)
@@ -770,7 +770,7 @@ def due_in_queue(script, rx_ids, rounds=10):
         script.settle(root_time + 10)
         script.group = 0
         script.rxwait()
-        script.until(root_time + 2500)
+        script.until(root_time + 700)
         script.drain()
 
 
