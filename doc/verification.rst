@@ -343,25 +343,27 @@ reset``.
 The following table gives the result and the wall time of each run in the
 sign-off bench (``signoff run signoff/acf_bridge.toml -j 4 --only
 design,bench``, Verilator 5.046, one thread), which passed all 19 items.
-The twelve runs took 31.0 s together, within the 40 s budget, and the
-longest, the workload run, took 6.4 s. The egress run keeps the full 10 ms
+The machine was loaded by other jobs (load average 16 on 15 cores), and
+the twelve runs took 41 s together, which the sign-off notes as over its
+40 s budget. The same runs took 31.0 s together on a quieter machine, with
+the latency run 2.4 s longer than now. The egress run keeps the full 10 ms
 hold because gPTP time runs at 1,024 ns per core cycle there.
 
 =============================================== ======== ========
 Run                                             Result   Time (s)
 =============================================== ======== ========
-``+test=workload``                              pass     6.4
-``+test=latency``                               pass     4.2
-``+test=frames``                                pass     3.2
-``+test=lookup``                                pass     1.7
-``+test=egress``                                pass     0.8
-``+test=window``                                pass     3.2
-``+test=ahb_resets``                            pass     0.2
-``+test=links``                                 pass     1.0
-``+test=transmit``                              pass     3.5
-``+test=resets``                                pass     2.3
-``+test=reset_min +verilator+rand+reset+2``     pass     1.9
-``+test=reset_sweep``                           pass     2.6
+``+test=workload``                              pass     9.2
+``+test=latency``                               pass     3.3
+``+test=frames``                                pass     4.7
+``+test=lookup``                                pass     2.4
+``+test=egress``                                pass     1.1
+``+test=window``                                pass     4.2
+``+test=ahb_resets``                            pass     0.4
+``+test=links``                                 pass     1.1
+``+test=transmit``                              pass     5.6
+``+test=resets``                                pass     3.8
+``+test=reset_min +verilator+rand+reset+2``     pass     2.9
+``+test=reset_sweep``                           pass     3.6
 =============================================== ======== ========
 
 The workload run gives ``rx_line_rate_pct 100``, ``tx_line_rate_pct 100``,
