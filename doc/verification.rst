@@ -390,10 +390,10 @@ mutants, all modules            26 of 30       29             29
 mutants, control logic          14 of 20       20             20
 =============================== ============== ============== ==============
 
-Every line of ``release_engine`` is covered. The mutant check took 842 s.
+Every line of ``release_engine`` is covered. The mutant check took 840 s.
 Of the mutants drawn in the release engine, one inverts the held entry's
-drop decision and is caught by the egress run, and one holds the step
-detector at 0 and is caught by the window run. Mutant 92 of the control
+drop decision and hangs the links run, which counts as caught, and one
+holds the step detector at 0 and is caught by the window run. Mutant 92 of the control
 draw (a reset value bit of the heap's operation timer) was proved
 equivalent by the check and redrawn. The only survivor is mutant 1, the
 same clock inversion as in release 1.0, which is shown equivalent below.
