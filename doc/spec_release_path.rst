@@ -661,3 +661,36 @@ heap_pop          922 ps           906 ps
 front_valid       869 ps           745 ps
 release_go        798 ps           706 ps
 ================= ================ ================
+
+The RTL of release 1.0 and that of the heap change before the window
+check were also placed with ``make place FLOW_THREADS=4`` in
+their own build folders, which is not the thread count of the released
+flow, so neither equals a recorded run. The following table gives the
+placement stage's report and the worst slack at SS with ideal clocks and
+placement parasitics, measured on each placed database.
+
+============================================ ============== ==============
+Figure                                       Release 1.0    Heap change
+============================================ ============== ==============
+setup WNS at SS, whole block                 +18.2 ps       +14.5 ps
+hold WNS at SS / FF before the tree          +19.2 / -12.1  +19.3 / -12.4
+standard-cell area                           18,149 um2     18,374 um2
+utilization                                  57.7%          58.2%
+slack into the read address of u_heap_mem    +253.5 ps      +213.1 ps
+worst slack at a heap_ctrl register          +22.8 ps       +22.8 ps
+worst slack into release_engine              +44.9 ps       +19.0 ps
+worst slack into the unpacker                +68.4 ps       +32.2 ps
+worst slack into rx_frame_writer             +79.2 ps       +25.1 ps
+============================================ ============== ==============
+
+The heap's memory-to-register paths, which the u_heap_mem offset serves,
+keep their slack. The read-address path lost 40 ps to a placement buffer
+on the sibling compare's output, which the synthesized netlist of release
+1.0 did not need. The low bits of ``gptp_now`` now also feed the held
+entry's lateness subtract, and the worst release_engine path runs from
+them through the root's lateness subtract, which the placement buffered
+for the added load. The free map takes ``free_bulk`` with 813 ps to
+spare. The placement report's congestion estimate ended with 5,027
+overflowed edges on the heap change, 4,326 of them on M6, and stopped with
+GRT-0229 on release 1.0, so the two cannot be compared. The tree, routing,
+the ECO stages and the sign-off have not been run on either change.
