@@ -20,7 +20,6 @@ detailed_route \
   -output_drc $build/reports/5_2_route_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
-write_db $build/5_2_route.odb
 
 # ------------------------------------------------------------------------------
 # Antennas

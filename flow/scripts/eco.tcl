@@ -54,68 +54,55 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 # violation.
 if {[tcl::mathfunc::min {*}$worst] >= 0.0 && $electrical == 0} {
   puts "eco: no violation on the routed layout, database passed on unchanged"
-  file copy -force $build/5_3_eco_routed.spef $build/5_3_eco_repaired.spef
   write_db $build/5_3_eco.odb
+  file copy -force $build/5_3_eco_routed.spef $build/5_3_eco_repaired.spef
+  file mtime $build/5_3_eco_repaired.spef [clock seconds]
   exit
 }
 
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
+source $::env(FLOW_SCRIPTS)/v1_keepouts.tcl
+source $::env(FLOW_SCRIPTS)/eco_route.tcl
+
+set cells_before [eco_cell_snapshot $block]
+set nets_before  [eco_net_snapshot $block]
 
 global_route -start_incremental
 repair_design_with_test_nets -slew_margin 20 -cap_margin 10
 repair_setup_with_slvt -setup_margin 20 -repair_tns 100
 repair_hold -hold_margin 10 -max_buffer_percent 5
-detailed_placement
+eco_legalize $block $cells_before
 global_connect
 global_route -end_incremental
 
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
-# Every signal wire is taken up and routed again on the guides. With only
-# the repaired nets taken up, the router reported unreached pins on 41,765
-# nets and crashed (run 010), and with the hold repair alone it stopped
-# with DRT-1231 on an untouched clock gate beside a new buffer, whose pin
-# access the old wires blocked. The margins above cover the change of
-# parasitics that a new route brings.
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "eco: $destroyed nets to route again"
+# eco_route.tcl gives the route and why it takes up every signal wire
+# (the kept-wire route of the trials did not converge, run 019).
+set route [eco_nets_to_route $block $nets_before]
+eco_write_guides $block $build/5_3_eco_grt.guide
+eco_route $block 5_3_eco $route $build/5_3_eco_grt.guide
 
-source $::env(FLOW_SCRIPTS)/v1_keepouts.tcl
-add_v1_keepouts $block
-
-detailed_route \
-  -output_drc $build/reports/5_3_eco_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
-
-for {set round 1} {$round <= 2} {incr round} {
-  set violations [check_antennas -report_file $build/reports/5_3_eco_antenna.rpt]
-  if {$violations eq "" || $violations == 0} break
-  repair_antennas -iterations 5 -ratio_margin 20
-  detailed_route \
-    -output_drc $build/reports/5_3_eco_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
+# The kit has no antenna rules, so check_antennas finds nothing; a count
+# above zero stops the stage rather than being routed over.
+set violations [check_antennas -report_file $build/reports/5_3_eco_antenna.rpt]
+if {$violations ne "" && $violations > 0} {
+  error "eco: $violations antenna violations after the route"
 }
 puts "antenna violations after the repair: [check_antennas -report_file $build/reports/5_3_eco_antenna.rpt]"
-remove_v1_keepouts $block
 check_placement -verbose
 
-write_db $build/5_3_eco.odb
+# The database is written before the extraction, which rewrites every wire
+# in its own order and loses the router's patches (run 015), under a
+# working name that the stage's own replaces once the figures are out.
+write_db $build/5_3_eco_work.odb
 
 # ------------------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------------------
 extract 5_3_eco_repaired
 slack_table "After the repair, extracted"
+file rename -force $build/5_3_eco_work.odb $build/5_3_eco.odb

@@ -5,16 +5,16 @@
 set clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/setup.tcl
 source $::env(FLOW_SCRIPTS)/v1_keepouts.tcl
+source $::env(FLOW_SCRIPTS)/eco_route.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block  [ord::get_db_block]
 set stage  $::env(FLOW_STAGE)
 
-# Each round routes the block again, about 80 minutes on 12 threads. A run
-# makes at most two repair rounds: the second only where the extraction
-# after the first still finds a slew, capacitance, setup or hold miss
-# (run 015 made one round, which left 12 slew misses at SS).
+# A run makes at most two repair rounds: the second only where the
+# extraction after the first still finds a slew, capacitance, setup or hold
+# miss (run 015 made one round, which left 12 slew misses at SS).
 set rounds 3
 
 # Nets are buffered whose extracted slew comes within a tenth of the limit,
@@ -67,30 +67,6 @@ proc clean {} {
 }
 
 # ------------------------------------------------------------------------------
-# Snapshot of cells
-# ------------------------------------------------------------------------------
-proc snapshot {} {
-  global block cells
-  set cells [dict create]
-  foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-}
-
-proc changed_insts {} {
-  global block cells
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {![dict exists $cells $name] || [dict get $cells $name] ne $now} {
-      lappend changed $inst
-    }
-  }
-  return $changed
-}
-
-# ------------------------------------------------------------------------------
 # Slew on routed detours
 # ------------------------------------------------------------------------------
 # repair_design judges a net by its estimated Steiner wire, so it passes
@@ -128,31 +104,51 @@ proc slew_violators {} {
   return $pins
 }
 
+# Each net is taken once, from the list made before any buffer goes in.
+# Taken pin by pin, a net whose far loads each missed got one buffer for
+# every such load, in series: seven on run 017's worst setup path
+# (mend2_slew_26787 to 26795, 235 ps of the path). A net that a buffer of
+# an earlier round drives gets that buffer upsized, not a second one.
 proc buffer_routed_slews {round} {
   global block
-  set buffered 0
-  set seen [dict create]
+  set nets {}
   foreach name [slew_violators] {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} continue
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} continue
-    set net_name [get_full_name $net]
-    if {[dict exists $seen $net_name]} continue
-    dict set seen $net_name 1
+    lappend nets [get_full_name $net]
+  }
+  set nets [lsort -unique $nets]
+
+  set buffered 0
+  set upsized 0
+  foreach net_name $nets {
+    set net [get_nets -quiet $net_name]
+    if {$net eq ""} continue
     set dbnet [sta::sta_to_db_net $net]
     if {[$dbnet isSpecial] || [$dbnet getSigType] eq "CLOCK"} continue
     set driver ""
+    set driver_pin ""
     set loads {}
     foreach net_pin [get_pins -of_objects $net] {
       lassign [[sta::sta_to_db_pin $net_pin] getAvgXY] found pin_x pin_y
       if {[get_property $net_pin direction] eq "output"} {
         set driver [list $pin_x $pin_y]
+        set driver_pin $net_pin
       } else {
         lappend loads [list $net_pin $pin_x $pin_y]
       }
     }
     if {$driver eq "" || $loads eq {}} continue
+
+    set driver_inst [get_full_name [get_cells -of_objects $driver_pin]]
+    if {[string match mend*_slew_* $driver_inst]} {
+      replace_cell $driver_inst BUFx6f_ASAP7_75t_R
+      incr upsized
+      continue
+    }
+
     lassign $driver x y
     set far {}
     foreach load $loads {
@@ -184,49 +180,20 @@ proc buffer_routed_slews {round} {
     insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pins -location [list $at_x $at_y] \
       -buffer_name mend${round}_slew_ -net_name mend${round}_slew_net_
   }
-  puts "mend: $buffered routed nets within [expr {$::slew_limit - $::slew_threshold}] ps of the slew limit buffered toward their far loads"
-}
-
-# ------------------------------------------------------------------------------
-# New route on the kept guides
-# ------------------------------------------------------------------------------
-# Every signal wire is taken up and routed again on the global guides. With
-# the untouched wires kept, global routing still hands the detailed router
-# a guide for every net (1,378,589 guides on run 014), its track assignment
-# lays new wires over the kept ones, and the first pass stood at 3.5
-# million violations when it was stopped.
-proc route_again {} {
-  global block build stage
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  puts "mend: $destroyed nets to route again"
-  global_route -end_incremental
-  add_v1_keepouts $block
-  detailed_route -output_drc $build/reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
-  set violations [check_antennas -report_file $build/reports/${stage}_antenna.rpt]
-  if {$violations ne "" && $violations > 0} {
-    repair_antennas -iterations 5 -ratio_margin 20
-    detailed_route -output_drc $build/reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
-  }
-  remove_v1_keepouts $block
-  check_placement -verbose
-  write_db $build/$stage.odb
+  puts "mend: [llength $nets] routed nets within [expr {$::slew_limit - $::slew_threshold}] ps of the slew limit, $buffered buffered toward their far loads, $upsized earlier buffers upsized"
 }
 
 # ------------------------------------------------------------------------------
 # Rounds
 # ------------------------------------------------------------------------------
-# The database is written after each route and never after an extraction.
-# extract_parasitics rewrites the wires in its own order, and the DEF of
-# such a database lost its patches and 63 wire shapes in the GDS (run 015).
-file delete $build/reports/${stage}_slack.rpt
+# A round routes only the nets that it changed and keeps every other wire,
+# the clock nets among them. The database is written after each route and never after an
+# extraction: extract_parasitics rewrites the wires in its own order, and
+# the DEF of such a database lost its patches and 63 wire shapes in the
+# GDS (run 015). It is written under a working name, which the stage's
+# own name replaces only at the end, so that a stopped run leaves no
+# database that make would take as finished.
+file delete $build/reports/${stage}_slack.rpt $build/${stage}_work.odb
 for {set round 1} {$round <= $rounds} {incr round} {
   extract ${stage}_round$round
   slack_table "Round $round, extracted"
@@ -240,7 +207,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 
   # Repair on the extracted wires
-  snapshot
+  set cells_before [eco_cell_snapshot $block]
+  set nets_before  [eco_net_snapshot $block]
   global_route -start_incremental
   buffer_routed_slews $round
   repair_design_with_test_nets -slew_margin 20 -cap_margin 10
@@ -248,29 +216,26 @@ for {set round 1} {$round <= $rounds} {incr round} {
     repair_setup_with_slvt -setup_margin 10 -repair_tns 100
   }
   repair_hold -hold_margin 10 -max_buffer_percent 1
-
-  # Legalize only what changed
-  set moving [dict create]
-  foreach inst [changed_insts] {
-    dict set moving [$inst getName] 1
-  }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  eco_legalize $block $cells_before
   global_connect
-  puts "mend: round $round, [llength [changed_insts]] cells changed"
-  route_again
+  global_route -end_incremental
+  puts "mend: round $round, [llength [eco_changed_cells $block $cells_before]] cells changed"
+
+  # Route again (eco_route.tcl)
+  set route [eco_nets_to_route $block $nets_before]
+  eco_write_guides $block $build/${stage}_grt.guide
+  eco_route $block $stage $route $build/${stage}_grt.guide
+  set violations [check_antennas -report_file $build/reports/${stage}_antenna.rpt]
+  if {$violations ne "" && $violations > 0} {
+    error "mend: $violations antenna violations after round $round"
+  }
+  check_placement -verbose
+  write_db $build/${stage}_work.odb
 }
 
 if {$round == 1} {
   file copy -force $build/$::env(FLOW_INPUT) $build/$stage.odb
+} else {
+  file rename -force $build/${stage}_work.odb $build/$stage.odb
 }
 puts "antenna violations: [check_antennas -report_file $build/reports/${stage}_antenna.rpt]"

@@ -1,5 +1,5 @@
 # ==============================================================================
-# mend_swap.tcl : threshold swaps for setup after the repair rounds
+# mend_swap.tcl : threshold swaps for setup on a repaired layout
 # ==============================================================================
 
 set clock_tree_built 1
@@ -9,25 +9,31 @@ set_propagated_clock [all_clocks]
 set stage $::env(FLOW_STAGE)
 
 # ------------------------------------------------------------------------------
-# Extracted parasitics of the repair rounds' last route
+# Extracted parasitics of the input's last route
 # ------------------------------------------------------------------------------
-# The repair-round stage extracts after each route and names each SPEF by
-# its round; its slack report, written afresh by each run of that stage,
-# heads each extraction "Round N, extracted". The last heading names the
-# SPEF of the wires in its database. This stage reads that SPEF and never
-# extracts, since an extraction rewrites every wire and a database written
-# after it loses the router's patches (run 015).
+# The ECO stage names the SPEF of its repaired layout
+# 5_3_eco_repaired.spef. The repair-round stage extracts after each route
+# and names each SPEF by its round; its slack report, written afresh by
+# each run of that stage, heads each extraction "Round N, extracted", and
+# the last heading names the SPEF of the wires in its database. This stage
+# reads that SPEF and never extracts, since an extraction rewrites every
+# wire and a database written after it loses the router's patches (run
+# 015).
 set input_stem [file rootname $::env(FLOW_INPUT)]
-set handle [open $build/reports/${input_stem}_slack.rpt]
-set last ""
-foreach line [split [read $handle] "\n"] {
-  regexp {^Round ([0-9]+), extracted} $line -> last
+if {$input_stem eq "5_3_eco"} {
+  set spef $build/5_3_eco_repaired.spef
+} else {
+  set handle [open $build/reports/${input_stem}_slack.rpt]
+  set last ""
+  foreach line [split [read $handle] "\n"] {
+    regexp {^Round ([0-9]+), extracted} $line -> last
+  }
+  close $handle
+  if {$last eq ""} {
+    error "mend_swap: no extraction named in $build/reports/${input_stem}_slack.rpt"
+  }
+  set spef $build/${input_stem}_round$last.spef
 }
-close $handle
-if {$last eq ""} {
-  error "mend_swap: no extraction named in $build/reports/${input_stem}_slack.rpt"
-}
-set spef $build/${input_stem}_round$last.spef
 if {[file mtime $spef] < [file mtime $build/$::env(FLOW_INPUT)]} {
   error "mend_swap: $spef is older than $::env(FLOW_INPUT)"
 }
@@ -50,18 +56,16 @@ proc slack_table {title} {
 }
 
 file delete $build/reports/${stage}_slack.rpt
-slack_table "Repair rounds' layout, extracted"
+slack_table "Repaired layout, extracted"
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
   -fields {slew cap fanout} -format full_clock_expanded > $build/reports/${stage}_setup_before.rpt
 
 # ------------------------------------------------------------------------------
 # Threshold swaps
 # ------------------------------------------------------------------------------
-# Every repair round routes the block again, which moves setup by tens of
-# ps (run 016: +8.7 ps at SS after the first round, -13.8 ps after the
-# second). Setup therefore gets a last pass that only swaps cells for their
-# faster twins (RVT to LVT, LVT to SLVT), as the swap stage does after the
-# ECO stage. The twins share every pin and obstruction shape (their LEF
+# Setup gets a last pass after the ECO stage and after the repair rounds
+# that only swaps cells for their faster twins (RVT to LVT, LVT to SLVT).
+# The twins share every pin and obstruction shape (their LEF
 # differs only in the implant layers), so the wires can stay as they are.
 # Without an incremental round open, the global router's callback on a
 # cell swap crashes the session (addDirtyNet, signal 11); with one open,
