@@ -218,10 +218,10 @@ proc eco_write_guides {block file} {
 #      third pass, on SE and SI pins of unchanged flip-flops whose nets
 #      were kept;
 #   3. as 2, and after each such stop the nets of every cell within 2 um
-#      and two rows of the pin taken up as well, up to five times: each
-#      stop named new pins, and the one route that passed the third pass
-#      stalled at 2,630 violations (988 of them shorts on M2) from its
-#      sixth pass to its twelfth.
+#      and two rows of the named pins taken up as well, five routes in
+#      all: each stop named new pins, and the routes that got past them
+#      stalled at 2,600 to 5,700 violations (2,630 after twelve passes,
+#      988 of them shorts on M2) until the next stop.
 # The kept wires block the access points of the pins beside them, which
 # the router needs once its later passes take up the nets there.
 # FLOW_ECO_KEEP_WIRES = 1 selects the kept-wire route of attempt 3 for

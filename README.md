@@ -17,31 +17,60 @@ south edge in facing pairs, the heap memory north of them, the transmit
 assembly memory against the north edge, and the clock tree over the
 logic.
 
-**Status: release 1.0, signed off (SIGNOFF PASS).** Release 1.0 is the
-design and flow of commit 0a91bf3. Run 018 built it by `make signoff` in
-a clean clone with an empty build folder, stopped once during the views
-and resumed with no stage built twice: every database from
-synthesis to the GDS came out bit for bit equal to run 017's, every own
-script passes, and the sign-off gives SIGNOFF PASS with 28 checks passed.
-The release run (`signoff run signoff/acf_bridge.toml --release`) in the
-same clone at commit 0a91bf3 gives SIGNOFF PASS, 28 checks passed
+**Status: release 1.0 is signed off (SIGNOFF PASS); release 1.1 is in
+work and not signed off.** The following table lists the releases.
+
+| Release | Commit | Run | Verdict | What changed |
+|---|---|---|---|---|
+| 1.0 | 0a91bf3 | 018 (`make signoff` in a clean clone), release run SIGNOFF PASS | signed off | first release |
+| 1.1 | not yet | none | not built | receive overload fix in the heap and release path, padded short frames accepted, review findings S7 to S11 fixed; repair rounds that legalize only the changed cells and give a net one repair buffer at most, the first swap stage applied in a session of its own |
+
+Release 1.0 is the design and flow of commit 0a91bf3. Run 018 built it by
+`make signoff` in a clean clone with an empty build folder, stopped once
+during the views and resumed with no stage built twice: every database
+from synthesis to the GDS came out bit for bit equal to run 017's, every
+own script passes, and the sign-off gives SIGNOFF PASS with 28 checks
+passed. The release run (`signoff run signoff/acf_bridge.toml --release`)
+in the same clone at commit 0a91bf3 gives SIGNOFF PASS, 28 checks passed
 (runs/018/release.txt). Lock is not applicable in the clone, where the
 sign-off finds no locked limits to compare with, and `signoff lock` passes
-in the working checkout.
+in the working checkout. `make signoff` at commit 0a91bf3 rebuilds it.
+
+One clean rebuild failed the RTL comparison. `make signoff` in a clean
+clone of commit 12d22bb (the design and flow of release 1.0) with an empty
+build folder, on another machine of the same kind, reproduced every flow
+figure and passed every own script and every other check, but gave these
+lines for `rtl`:
+
+    FAIL  rtl          3 of 6 items passed, 3018 s
+        fail outputs: 13 of 277 outputs differ from the RTL: msg_in_bridge_up, tx0_tkeep[0], tx0_tkeep[1], tx0_tkeep[2], tx0_tkeep[4] and 8 more
+        fail registers: 2979 of 28379 registers' next states differ from the RTL: u_tx.u_tx_framer.event_flushed, u_tx.u_tx_framer.flushed_waiting[0..3] and 2974 more
+        fail macros: 5 of 1126 macro inputs differ from the RTL: u_tx.u_tx_packer.u_tx_state_mem.u_macro/waddr_in[0..3] and 1 more
+        note: 81 registers of the RTL have no partner: u_tx.u_tx_ingress.credits_out[4..0] and 76 more
+        note: 13 registers of the final netlist have no partner: u_tx.u_tx_fifo1.core_state[0], core_state[1], read_ptr[0..2] and 8 more
+
+Runs 017 and 018, on final databases that are MD5-equal, passed the same
+check, and every run of it here since has passed (run 019 record, section
+4); the open items give what is known.
 The sign-off of run 017 was recorded with `--record` at commit e09c565
 (runs/signoff.csv), and run 018's sign-off gives the same figures, so the
-figures below come from run 017 and its recorded sign-off unless a row
-names another run. Commits after 0a91bf3 change the receive length check
-so that it accepts Ethernet padding (RTL freeze, below), and change the
-RTL of the heap and release path, which fixes the receive overload that
-the bench's workload run now plays (see the open items).
-The released layout and its sign-off predate both RTL changes, so the
-netlist and GDS of release 1.0 still drop tready under those loads until
-the flow and the sign-off run again on the new RTL.
+layout figures below come from run 017 and its recorded sign-off unless a
+row names another run.
 
-The clean pass took 7.2 hours here: 5.4 hours of flow stages at their
-pinned thread counts, partly beside other runs, and 1.8 hours for the
-views, their read-back, the own checks and the sign-off (run 018 record).
+The RTL on main is that of release 1.1: the RTL changes listed under RTL
+freeze, with the specification, the reference model and the bench that go
+with them. On it the bench, coverage, mutants and the X check pass
+(verification plan), and `make ci` passed 7 of 7 in a fresh clone of commit
+960eb98 with an empty build folder and HOME (1,352 s, beside layout runs).
+Its layout has been run through the clock tree (run 020), not to GDS, and
+no sign-off has run on it. The layout and the sign-off of release 1.0
+predate these changes: its netlist and GDS drop tready under the overload
+loads of the bench's workload run and reject padded short frames.
+
+The clean pass of release 1.0 took 7.2 hours here: 5.4 hours of flow
+stages at their pinned thread counts, partly beside other runs, and 1.8
+hours for the views, their read-back, the own checks and the sign-off
+(run 018 record).
 
 ## Targets and results
 
@@ -88,12 +117,19 @@ by the floorplan (section 5.1 of the design specification): 17,477.9 um2
 of standard cells after the scan swap and 7,680.5 um2 of macros on a core
 of 259.25 um x 172.80 um and a die of 263.57 um x 177.12 um (run 012).
 
-A second change, after release 1.0, makes the receive length check accept
-Ethernet padding up to 46 bytes (interface specification, section 5.1).
-rx_parser keeps a short flag per port context and compares N < L at
-hand-off beside the old L = N compare, with no added cycle. It has been run
-in the bench and the X check only, and a quick synthesis of the parser
-alone gives its slack (receive path specification, section 4.2).
+Release 1.1 makes three changes under the freeze, each for a fault of
+release 1.0:
+
+| Change | Reason | Files |
+|---|---|---|
+| A due frame ahead of the root is released from the release engine's holding register without entering the heap, a removal that meets a held insert is one replace, a step clears the heap at once and frees the queued slots together over `free_bulk` | both receive ports dropped tready when frames due on arrival came back to back, and after a gPTP step with frames queued (15 core cycles a frame against one every 8.64) | heap_ctrl, release_engine, release_path, rx_frame_writer, rx_path, acf_bridge |
+| A due held frame is inserted alone while the unpacker is busy, a held frame is checked against the window in every cycle and is never the front outside it | design review rows S7, S8 and S10: tready fell when long frames fell due in a burst, a frame kept across a step carried a key of the old time base, and an overdue held frame delayed a due root by 2 cycles | release_engine |
+| A frame of at most 46 bytes may be longer than 24 + stream_data_length | the MAC cannot remove Ethernet padding, so short frames from the wire were length errors | rx_parser, acf_pkg |
+
+The interface specification (sections 3.1, 5.1, 5.4 and 8) gives the new
+rules, the release path and receive path specifications the design and
+its cycle budget, and the design review the findings with their tests.
+The ports, clocks and outline are unchanged.
 
 ## Documents
 
@@ -146,11 +182,10 @@ read-back against the flat block, and `make offset-table` for the hand-off
 table of scheduled clock offsets. `make signoff` runs every stage to GDS,
 the views, the project's own checks and then the whole sign-off. `build/`
 should be a link to a folder outside the checkout. A stage is redone when
-the content of its scripts or constraints changes. A stage that
-fails or is stopped after its first `write_db` (detailed routing before
-its antenna pass, the repair stage after its first round)
-leaves a database that make takes as built: delete that stage's database
-before running make again (see the open items).
+the content of its scripts or constraints changes. Every stage writes its
+database under its own name only when it ends, or under a working name
+until then, so that a failed or stopped stage leaves nothing that make
+takes as built.
 
 ## Open items
 
@@ -158,7 +193,8 @@ What is closed:
 
 - The RTL of every unit of the plan, at NUM_CHANNELS = 8, with the nine
   SRAMs behind wrappers and the project's own macro models. RTL freeze is
-  declared, with one change under it (see above).
+  declared, with one change under it for release 1.0 and three for
+  release 1.1 (see above).
 - The reference model, the generated cases and the twelve-run testbench.
   In the sign-off of run 017, lock, design, bench, coverage, mutants and
   size pass, and equivalence passes on the routed netlist. Mutants: 29 of
@@ -185,6 +221,23 @@ What is closed:
   within 5.5 ps at SS and 3.7 ps at FF on run 017), the offset hand-off
   table (`make offset-table`) and the integration notes
   (doc/integration.rst).
+- The RTL of release 1.1 on main: the bench passes 19 of 19 items with
+  the overload loads and the cases of review rows S7 to S11 in it
+  (receive line rate 100%, transmit 100%, longest heap operation 8
+  cycles, release latency at most 6), coverage 99.20% of lines and
+  97.93% of branches, mutants 29 of 30 and 20 of 20 (the survivor the
+  equivalent one of the verification plan), the X check (runs of
+  `signoff run --only` on the RTL, verification plan). The receive
+  overload of release 1.0 is fixed in the RTL, and `make bench-overload`
+  is gone, since the bench holds its loads. The bench's closing line gives
+  real totals and a run with errors ends in BENCH FAIL.
+- The repair round gives a net one buffer at most (it gave a net with
+  several listed loads one buffer for each, in series: seven on run 017's
+  worst setup path, 22.5 ps), and upsizes a buffer of an earlier round
+  instead of adding one behind it. In the flow, not yet run.
+- The swap stage after the ECO stage uses the two-session apply of the
+  later swap stage (mend_swap.tcl), which keeps every wire; the old one
+  lost the wires of swapped cells in run 016. In the flow, not yet run.
 - Release 1.0 (run 018): `make signoff` from a clean clone at commit
   0a91bf3 rebuilt run 017 bit for bit and gives SIGNOFF PASS, with every
   own script passing, and the release run gives SIGNOFF PASS. The pass
@@ -195,36 +248,37 @@ What is closed:
 
 What is open:
 
-- The repair round gives a net with several listed loads one buffer for
-  each, in series: 41 of run 016's 167 repair-round buffers are fed by
-  another, and a chain of seven cost 22.5 ps of setup, which the
-  threshold swaps won back. The fix (one buffer a net) is not yet in the
-  flow, so that release 1.0's flow rebuilds run 017's database.
-- The swap stage after the ECO stage (eco_swap.tcl) takes its swaps in the
-  resizer's session, which lost the wires of swapped cells in run 016's
-  first swap stage; it made no swap in runs 014 to 017.
-- A stage's database is written under its final name before the stage
-  ends in two stages (detailed routing and the repair stage), so that a failed or stopped stage leaves a database that make
-  takes as built. Writing it under another name until the stage ends
-  changes those stages' scripts and redoes them, so it comes after
-  release 1.0.
-- The repair round takes up every wire and routes the block again (about
-  an hour a round). Keeping the untouched wires failed first, because
-  global routing gives the detailed router a guide for every net. With the
-  guides of the untouched nets cleared, a probe converged (29,816, then
-  2,173 violations) and stopped in its third pass with DRT-1231 on an SI
-  pin (run 015 record, section 2).
-- Receive line rate under heavier loads: on release 1.0 `rx1_tready`
-  falls at core cycle 4,700 when both ports receive 24-byte frames that are
-  due on arrival with 100 frames queued, and both ports fall when gPTP time
-  steps back with 60 frames queued, because a frame that is due on arrival
-  cost the heap an insert and a removal (15 core cycles) while the ports
-  deliver one every 8.64. The RTL now releases such a frame from the
-  release engine's holding register without entering the heap, makes a
-  removal that meets a waiting insert as one replace, and clears the heap
-  in one cycle at a step (release path specification, sections 2 and 3).
-  The overload loads are part of the bench's workload run. Synthesis,
-  layout, the full sign-off and the views have not been run on this RTL.
+- Release 1.1: one clean `make signoff` with the RTL and flow of main,
+  `--record`, the release run, and the views, offset table and
+  integration notes from that run. The RTL has been laid out through the
+  clock tree only (run 020: setup +5.8 ps at SS and hold +8.0 ps at FF at
+  the tree, 16 ps less setup than release 1.0 there, and the latest
+  clk_core sink at 352.5 ps on the tree's own report). Until then
+  `signoff/pending` holds the recorded bench cycles (177,214 against
+  71,509), which change with the longer workload run.
+- ECO routing: the route after a repair still takes up every signal wire
+  and routes the whole block again, as in release 1.0, so the ECO stage
+  and each repair round cost a full detailed route (about an hour at 12
+  threads) and move clk_core skew by 1 to 2 ps, which the clock-skew
+  stage trims. A route that keeps every unchanged wire was tried three
+  ways on release 1.0's routed database (run 019 record) and none
+  converged: with the nets of the changed cells' neighbours taken up, the
+  first pass rose to 2.1 million violations; with only the 3,533 changed
+  nets, the route stopped in its third pass with DRT-1231 on pins of
+  unchanged flip-flops whose nets had been kept; with the nets around
+  each stopped pin added, five routes stopped on new pins or stalled at
+  2,600 to 5,700 violations. What limits it is the router: kept wires
+  are fixed obstacles to it, and its repair passes take up kept nets whose
+  pins then have no access point. The kept-wire route stays in
+  flow/scripts/eco_route.tcl behind FLOW_ECO_KEEP_WIRES = 1; a route that
+  keeps only the clock nets was not tried.
+- RTL comparison: a clean `make signoff` at commit 12d22bb on another
+  machine failed `rtl` (2,979 of 28,379 next states, 13 outputs and 5
+  macro inputs, in the transmit path) with the same figures as run 014's
+  recorded sign-off, where runs 017 and 018, on equal databases, passed it
+  four times. Four runs here on run 019's netlist passed (run 019 record,
+  section 4). The same files get both verdicts, which points at the check;
+  the failure has not been reproduced here, so it has no pending row yet.
 - Clock-gate enables are the block's tightest setup paths before the ECO
   (u_cfg_decode cfg_addr to the u_tx_stream_table gates and their clones,
   -28.7 ps on the global routes of run 014 before the ECO closed them). A
