@@ -8,7 +8,7 @@ SIGNOFF      := signoff
 SIGNOFF_JOBS ?= 8
 BUILD        := build
 
-.PHONY: all ci bench heap-unit mutants coverage xcheck early check-floorplan signoff signoff-run own-checks own-hold own-vt own-clock own-scan offset-table clean
+.PHONY: all ci bench heap-unit mutants coverage xcheck early check-floorplan signoff signoff-run own-checks own-hold own-vt own-clock own-scan offset-table path-classes clean
 
 all: final
 
@@ -117,6 +117,18 @@ offset-table:
 	done; \
 	if [ $$status -ne 0 ]; then tail -q -n 3 $(OFFSET_OUT)/*.log; exit 1; fi
 	STEP=table OUT=$(OFFSET_OUT) openroad -exit -no_init scripts/offset_table.tcl
+
+# The worst setup paths of a stage database by class (scripts/path_classes.tcl),
+# a report for reading, not a check: make path-classes PATH_STAGE=5_1_grt
+# PATH_PARASITICS=global_routing. It changes no database.
+PATH_STAGE       ?= 3_place
+PATH_PARASITICS  ?= placement
+PATH_COUNT       ?= 100
+
+path-classes:
+	@mkdir -p $(BUILD)/checks
+	FLOW_INPUT=$(PATH_STAGE).odb PATH_PARASITICS=$(PATH_PARASITICS) PATH_COUNT=$(PATH_COUNT) \
+	  PATH_REPORT=$(BUILD)/checks/paths_$(PATH_STAGE).txt $(FLOW_OPENROAD) -threads 4 scripts/path_classes.tcl
 
 signoff: final views
 	scripts/ci.sh views-check,own-checks,signoff-run
