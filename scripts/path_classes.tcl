@@ -3,10 +3,11 @@
 # ==============================================================================
 # Reads a placed or globally routed database of the flow, estimates its
 # wires as the flow's stage did (PATH_PARASITICS = placement, or
-# global_routing, which routes the block again globally), and sorts the
-# worst PATH_COUNT setup endpoints at SS (one path each) into classes by the
-# unit of their start and end and the kind of path: register, SRAM, port
-# or clock-gate enable. It writes the class table and the paths to
+# global_routing, which routes the block again globally with the global
+# route stage's settings), and sorts the worst PATH_COUNT setup endpoints
+# at SS (one path each) into classes by the unit of their start and end and
+# the kind of path: register, SRAM, port or clock-gate enable. It writes
+# the class table and the paths to
 # PATH_REPORT. A missing database, an unknown setting or no path found ends
 # with status 1.
 #
@@ -40,7 +41,9 @@ source $::env(FLOW_SCRIPTS)/setup.tcl
 if {$clock_tree_built} {
   set_propagated_clock [all_clocks]
   set_routing_layers -signal M2-M7 -clock M4-M7
-  global_route -allow_congestion
+  # The global route stage's own settings (flow/scripts/global_route.tcl)
+  set_global_routing_layer_adjustment M2-M7 0.25
+  global_route -congestion_iterations 50 -critical_nets_percentage 30 -resistance_aware
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
@@ -107,6 +110,7 @@ foreach path $paths {
 }
 
 set out [open $::env(PATH_REPORT) w]
+puts $out "Written by scripts/path_classes.tcl (make path-classes)"
 puts $out "Worst [llength $paths] setup endpoints at SS of $::env(FLOW_INPUT), $parasitics parasitics"
 puts $out [format "  WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -scene ss -max] [sta::total_negative_slack -scene ss -max]]
 puts $out ""
