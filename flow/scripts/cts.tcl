@@ -566,6 +566,84 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Level-2 buffers of the gate tree
+# ------------------------------------------------------------------------------
+# The tree builder places each level-2 buffer where it drove two level-3
+# buffers. With level 3 removed above, it drives the level-4 and region
+# buffers of its quadrant directly, from the quadrant's southern edge. In
+# run 021 three of the five loads of clkbuf_2_3_0 lay 70 um north of it,
+# so its net reached clkbuf_4_13 in 117 ps (platform wire estimate) and
+# 2,361 registers behind that quadrant came 360 to 396 ps after the clock
+# port at SS, against at most 360 ps everywhere in release 1.0. Each
+# level-2 buffer is therefore tried at the centre of its loads' bounding
+# box and halfway there, and kept where the latest arrival at any level-2
+# load of the tree is least, by at least 1 ps. The wire from the root to
+# a level-2 buffer has one load, so lengthening it costs less than the
+# fanned-out wires it shortens.
+proc level2_buffers {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clkbuf_2_[0-9]+_0_clk_core$} [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc level2_latest {buffers} {
+  set latest 0.0
+  foreach buffer $buffers {
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+  }
+  return $latest
+}
+
+set level2 [level2_buffers]
+if {[llength $level2] != 4} {
+  error "cts: [llength $level2] level-2 buffers in the gate tree, not 4"
+}
+set level2_report [open $build/reports/tree_levels.rpt w]
+estimate_parasitics -placement
+puts $level2_report [format "latest level-2 load as built: %.1f ps" [level2_latest $level2]]
+foreach buffer $level2 {
+  set xs {}
+  set ys {}
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [center_of [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set master [$buffer getMaster]
+  set centre_x [expr {int(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 - [$master getWidth] / 2)}]
+  set centre_y [expr {int(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 - [$master getHeight] / 2)}]
+  lassign [$buffer getLocation] built_x built_y
+  set best [list $built_x $built_y]
+  estimate_parasitics -placement
+  set best_latest [level2_latest $level2]
+  set built_latest $best_latest
+  foreach {x y} [list [expr {($built_x + $centre_x) / 2}] [expr {($built_y + $centre_y) / 2}] $centre_x $centre_y] {
+    $buffer setLocation $x $y
+    estimate_parasitics -placement
+    set latest [level2_latest $level2]
+    if {$latest < $best_latest - 1.0} {
+      set best [list $x $y]
+      set best_latest $latest
+    }
+  }
+  $buffer setLocation {*}$best
+  puts $level2_report [format "%-24s %7.2f %7.2f -> %7.2f %7.2f um, latest level-2 load %6.1f -> %6.1f ps" \
+    [$buffer getName] [expr {$built_x / double($dbu)}] [expr {$built_y / double($dbu)}] \
+    [expr {[lindex $best 0] / double($dbu)}] [expr {[lindex $best 1] / double($dbu)}] $built_latest $best_latest]
+}
+close $level2_report
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Late leaf clusters
 # ------------------------------------------------------------------------------
 # The tree builder centres each branch buffer on its region and moves one
