@@ -1,0 +1,114 @@
+=====================================
+Run 021: the layout pass of release 1.1
+=====================================
+
+Run 021 is ``make signoff`` in a clean clone with an empty build folder,
+on the RTL of release 1.1 and the flow of main, at the pinned thread
+counts. It started at commit c084524. The clone was moved forward twice
+before the stages that the new commits touched had run (path-classes
+script and report commits, e4b9ed9 and 6a36820, which change no stage's
+input), and a third time, to commit 50e561c, after the clock tree of the
+first attempt was read and the pass stopped (section 2). Every stage up to
+placement is that of the first attempt; the clock tree and every later
+stage are built on commit 50e561c.
+
+1. Placement
+============
+
+The following table compares the stage reports with release 1.0 (run
+019's databases, MD5-equal to release 1.0's) and with run 020 (the RTL
+before the review fixes and the padding change).
+
+=============================== ============== ============== ==============
+Figure                          Release 1.0    Run 020        Run 021
+=============================== ============== ============== ==============
+global placement                1,148 s        n/a            1,079 s
+placement stage                 1,078 s        6,185 s        1,599 s
+repair start, SS setup          -132.1 ps      -215.6 ps      -186.5 ps
+                                (339 ends)     (686 ends)     (361 ends)
+placement, setup WNS at SS      +18.2 ps       +14.5 ps       +15.2 ps
+placement, hold WNS at FF       -12.1 ps       -12.4 ps       -11.0 ps
+placement, cell area            18,149 um2     18,374 um2     18,340.6 um2
+placement, utilization          57.7%          58.2%          58.1%
+congestion estimate             2 extra        30 extra       23 extra
+                                iterations     iterations,    iterations,
+                                               3,837 edges    no overflow
+=============================== ============== ============== ==============
+
+``make path-classes`` (scripts/path_classes.tcl) sorted the 100 worst
+setup endpoints at SS of each placement into classes
+(runs/021/paths_3_place.txt and paths_3_place_release_1_0.txt). The heap
+path is the class that the change touches, and it is now the worst: the
+read data of u_heap_mem into heap_ctrl's carry register, 21 of the 100
+paths, worst +15.2 ps (release 1.0: 28 paths, worst +22.8 ps, fifth
+class). The other classes are those of release 1.0 (u_cfg_decode to
+u_tx_stream_table, u_tx_ingress to u_tx_packer, the framer and packer
+counters), with the egress arbiter's credit-to-output paths (14 paths,
++21.8 ps) and release_engine to the unpacker (13 paths, +28.1 ps) new in
+the 100.
+
+2. The first clock tree
+=======================
+
+The first clock tree (commit c084524's cts.tcl, 892 s) gave SS setup
++16.0 ps, FF hold +6.7 ps, a cell area of 20,190.0 um2 and a utilization
+of 62.2%, but its skew report put the latest clk_core sink at 395.6 ps
+(release 1.0: 347.2 ps at this stage, and 326.1 ps on its final layout
+against the 350 ps limit). The global route that followed gave SS setup
+-30.1 ps and FF hold -16.1 ps with no overflow (release 1.0: -28.7 and
+-13.4 ps), and the pass was stopped early in detailed routing.
+
+The arrivals of every clk_core register clock pin were read on the tree
+with the stage's own clock wire estimate (M5) and placement parasitics.
+In 20 ps bins from 260 ps, release 1.0 has none, then 1,507, 4,724,
+13,664 and 6,846 registers up to 360 ps and none later; the first tree of
+run 021 has 72, 787, 4,429, 11,338, 7,893, then 1,950 from 360 to 380 ps and 411
+from 380 to 400 ps. Every group of registers that reached 370 ps hangs
+under clkbuf_2_3_0_clk_core, through clkbuf_4_12 and clkbuf_4_13; five
+groups under clkbuf_2_1_0 reached 360 to 368 ps. clkbuf_2_3_0
+stands at (200.7, 83.2) um on the quadrant's southern edge, and
+three of its five loads (clkbuf_4_12 at 223.3, 153.1; clkbuf_4_13 at
+176.8, 153.9; clkbuf_region_5 at 246.5, 156.6) lie 70 um north of it. On
+the platform's wire estimate its net reached clkbuf_4_13 in 117.5 ps with
+a slew of 390 ps, against 40.3 ps in release 1.0, whose clkbuf_4_12 lay
+at (209.3, 108.0). The tree builder placed the level-2 buffer to drive
+two level-3 buffers; cts.tcl removes level 3, so the level-2 buffer
+drives the level-4 and region buffers directly from where it stood.
+
+Commit 50e561c tries each level-2 buffer of the gate tree at the centre
+of its loads' bounding box and halfway there, and keeps the place with
+the least latest arrival at any level-2 load (flow/scripts/cts.tcl,
+report 4_cts's tree_levels.rpt).
+
+3. The second clock tree
+========================
+
+The clock tree stage on commit 50e561c took 1,105 s. The new step left
+three level-2 buffers where the tree builder put them and moved
+clkbuf_2_3_0 halfway to its loads' centre, from (200.66, 83.10) to
+(206.16, 103.20) um; the latest arrival at a level-2 load of the tree
+fell from 225.3 to 209.7 ps (runs/021/tree_levels.txt). The centre
+itself was worse than halfway. The step takes the buffers in turn
+against the latest arrival of the whole tree, so a buffer whose own
+loads are not the latest cannot gain; here only clkbuf_2_3_0's were.
+
+The following table compares the tree stage's reports (setup skew pair,
+latency report and summary, with the stage's own M5 clock wire estimate).
+
+=================================== ============ ============ ============
+Figure                              Release 1.0  First tree   Second tree
+=================================== ============ ============ ============
+latest sink of the setup skew pair  347.2 ps     395.6 ps     336.8 ps
+clk_core network latency, max       359.4 ps     not read     368.9 ps
+clk_core network latency, min       132.9 ps     not read     131.7 ps
+                                    (heap SRAM)               (heap SRAM)
+setup WNS at SS                     +21.9 ps     +16.0 ps     +5.4 ps
+hold WNS at FF                      +0.1 ps      +6.7 ps      +6.8 ps
+cell area                           19,840 um2   20,190 um2   20,136.5 um2
+utilization                         61.4%        62.2%        62.1%
+=================================== ============ ============ ============
+
+The latency report's latest sink, u_tx_stream_table g_stream[29]
+id_lo[7] behind its clock gate, stands 9.5 ps after release 1.0's at this
+stage; release 1.0 came to 326.1 ps on its final layout from 359.4 ps
+here.

@@ -178,8 +178,10 @@ Stage targets: `make synth floorplan global_place place cts global_route
 route eco swap mend vt skew final`, each writing its database under
 `build/flow/`, and `make views` for the hand-off views (LEF, SS and FF
 Liberty, netlist, SDC of each mode), `make views-check` for their
-read-back against the flat block, and `make offset-table` for the hand-off
-table of scheduled clock offsets. `make signoff` runs every stage to GDS,
+read-back against the flat block, `make offset-table` for the hand-off
+table of scheduled clock offsets, and `make path-classes PATH_STAGE=3_place`
+(or `PATH_STAGE=5_1_grt PATH_PARASITICS=global_routing`) for the 100 worst
+setup endpoints of a stage database sorted into classes by unit and kind. `make signoff` runs every stage to GDS,
 the views, the project's own checks and then the whole sign-off. `build/`
 should be a link to a folder outside the checkout. A stage is redone when
 the content of its scripts or constraints changes. Every stage writes its
