@@ -552,3 +552,35 @@ has not yet been through layout or the full sign-off.
 A receive frame of at most 46 bytes may carry Ethernet padding after its
 stream data (interface specification, section 5.1). The MAC in front of
 the block passes such frames as they are, padding included.
+
+11. What release 1.1 changes for the chip
+=========================================
+
+Release 1.1 is not yet built to GDS; this section gives what its RTL
+changes, and what its layout pass (run 021) has shown so far.
+
+Function:
+
+- Receive ports no longer drop ``rx0_tready`` or ``rx1_tready`` under
+  sustained back-to-back frames on both ports, frames that are due on
+  arrival, or a backward gPTP step with frames queued. A MAC in front of
+  the block may rely on tready staying high while the port and core
+  domains are out of reset (interface specification, section 2.2).
+- A receive frame of at most 46 bytes whose length is greater than
+  24 + stream_data_length is accepted, the bytes after the stream data
+  being Ethernet padding; other length mismatches still count as length
+  errors (interface specification, section 5.1). A chip that counted such
+  frames as errors on release 1.0 sees them delivered.
+- A held frame outside the presentation-time window is dropped as
+  overdue or counted in STEP_DISCARDS, as the register map gives
+  (design review rows S7 to S11).
+
+Pins: none change. The port list, directions, widths and the pin
+placement of the frozen floorplan are those of release 1.0; the
+128-bit ``free_bulk`` link runs inside the block.
+
+Timing models: the LEF outline is unchanged. The Liberty views at SS and
+FF, the netlist and the offset table are built again from the release
+1.1 layout once it passes the sign-off, so their arcs and the scheduled
+offset's hold figures will differ from release 1.0's; until then a chip
+integrating release 1.1 has no views of it.

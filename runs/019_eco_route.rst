@@ -96,11 +96,9 @@ Route Nets   Violations after each pass                    End
 ===== ====== ============================================= ===================================
 1     3,727  22,003; 1,517                                 DRT-1231 in pass 3 (high_word[51] SE)
 2     3,823  23,165; 2,611                                 DRT-1231 in pass 3 (fifo0 entry[12] SE)
-3     3,923  24,742; 3,831; 3,342 ... 2,677 (pass 6)        DRT-1231 in pass 13 (id_lo[18] SE)
-             ... 2,630 (pass 12)
+3     3,923  24,742; 3,831 ... 2,677 (pass 6), 2,630 (12)  DRT-1231 in pass 13 (id_lo[18] SE)
 4     4,003  25,362; 4,168; 3,681 ... 2,934 (pass 16)       DRT-1231 in pass 17 (fifo0 entry[11] SE)
-5     4,078  25,680; 4,528 ... 3,243 (pass 17), then        still running when the session's
-             4,053 to 5,676 up to pass 27                  runs stopped
+5     4,078  25,680 ... 3,243 (pass 17), 4,053 to 5,676    running in pass 28 when stopped
 ===== ====== ============================================= ===================================
 
 The nets of the first four pins named (net14599, _002476_, net14514 and

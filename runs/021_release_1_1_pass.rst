@@ -1,6 +1,6 @@
-=====================================
+=======================================
 Run 021: the layout pass of release 1.1
-=====================================
+=======================================
 
 Run 021 is ``make signoff`` in a clean clone with an empty build folder,
 on the RTL of release 1.1 and the flow of main, at the pinned thread
@@ -112,3 +112,52 @@ The latency report's latest sink, u_tx_stream_table g_stream[29]
 id_lo[7] behind its clock gate, stands 9.5 ps after release 1.0's at this
 stage; release 1.0 came to 326.1 ps on its final layout from 359.4 ps
 here.
+
+4. Global route
+===============
+
+The global route on the second tree took 2,551 s (release 1.0: 1,638 s;
+the first tree of run 021: 2,012 s). It ran 50 extra iterations against
+release 1.0's 24 and ended with no overflow (36.3% of the routing
+resources used). The following table compares the stage's figures.
+
+=============================== ============== ============== ==============
+Figure                          Release 1.0    First tree     Second tree
+=============================== ============== ============== ==============
+setup WNS at SS                 -28.7 ps       -30.1 ps       -48.6 ps
+setup TNS at SS                 -672.4 ps      -473.6 ps      -2,695.6 ps
+hold WNS at FF                  -13.4 ps       -16.1 ps       -16.7 ps
+hold TNS at FF                  -579.4 ps      -401.7 ps      -818.7 ps
+=============================== ============== ============== ==============
+
+The worst path runs from the read data of u_heap_mem (clocked at
+217.2 ps, its scheduled offset) through the key compare of heap_ctrl to
+wr_entry[3], and loses most of its time in its last cell: an AO221x1
+that drives 24.3 fF of wire to the register, 150.9 ps with a 316 ps slew
+and 45.3 ps of wire after it. The next paths are those of release 1.0's
+global routes: u_cfg_decode cfg_addr to u_tx_stream_table's read data
+(-42.1 ps) and to its clock gates (-35.2 ps), and the transmit packer
+(-34.0 and -31.4 ps). The global route stage repairs nothing; the ECO
+stage after detailed routing repairs on the extracted wires, as in
+release 1.0 (-44.9 ps there before the repair, +10.6 ps at the end).
+Detailed routing was started on these global routes.
+
+``make path-classes PATH_STAGE=5_1_grt PATH_PARASITICS=global_routing``
+routed the block again with the stage's settings and read the same WNS
+and TNS (runs/021/paths_5_1_grt.txt, and paths_5_1_grt_release_1_0.txt
+for run 019). The heap memory class holds one path of the 100, the worst.
+Release 1.0's classes follow (u_cfg_decode to the stream table's
+registers and gates, the packer), and paths from the unpacker to the
+egress queues and their clock gates (11, 15 and 28 paths, -28.1 to
+-14.0 ps), from the receive parser to u_rx_id_tags (22 paths, -25.8 ps)
+and from the frame writer to release_engine (3 paths, -29.7 ps) are new
+among them. In release 1.0 the 100 paths were almost all u_cfg_decode to
+the stream table (62 paths), and the unpacker's paths stood at -6.1 ps and
+better.
+
+5. Detailed routing
+===================
+
+Detailed routing took 3,522 s at 12 threads (release 1.0: 3,718 s) and
+ended with no violation, from 49,507 after its first pass (release 1.0:
+50,195).

@@ -23,7 +23,7 @@ work and not signed off.** The following table lists the releases.
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
 | 1.0 | 0a91bf3 | 018 (`make signoff` in a clean clone), release run SIGNOFF PASS | signed off | first release |
-| 1.1 | not yet | none | not built | receive overload fix in the heap and release path, padded short frames accepted, review findings S7 to S11 fixed; repair rounds that legalize only the changed cells and give a net one repair buffer at most, the first swap stage applied in a session of its own |
+| 1.1 | not yet | 021 (`make signoff` in a clean clone, in progress) | not built, not signed off | receive overload fix in the heap and release path, padded short frames accepted, review findings S7 to S11 fixed; repair rounds that legalize only the changed cells and give a net one repair buffer at most, the first swap stage applied in a session of its own |
 
 Release 1.0 is the design and flow of commit 0a91bf3. Run 018 built it by
 `make signoff` in a clean clone with an empty build folder, stopped once
@@ -62,8 +62,10 @@ freeze, with the specification, the reference model and the bench that go
 with them. On it the bench, coverage, mutants and the X check pass
 (verification plan), and `make ci` passed 7 of 7 in a fresh clone of commit
 960eb98 with an empty build folder and HOME (1,352 s, beside layout runs).
-Its layout has been run through the clock tree (run 020), not to GDS, and
-no sign-off has run on it. The layout and the sign-off of release 1.0
+Its layout pass, run 021 (`make signoff` in a clean clone with an empty
+build folder, on commit 50e561c from the clock tree on), has reached the
+stages after detailed routing, and no sign-off has run on it; the open
+items give where it stands. The layout and the sign-off of release 1.0
 predate these changes: its netlist and GDS drop tready under the overload
 loads of the bench's workload run and reject padded short frames.
 
@@ -240,6 +242,13 @@ What is closed:
 - The swap stage after the ECO stage uses the two-session apply of the
   later swap stage (mend_swap.tcl), which keeps every wire; the old one
   lost the wires of swapped cells in run 016. In the flow, not yet run.
+- The clock tree stage moves a level-2 buffer of the gate tree toward
+  its loads where that makes the latest arrival earlier. On release
+  1.1's placement the tree builder left clkbuf_2_3_0 on its quadrant's
+  edge with three loads 70 um away, and the latest clk_core sink stood at
+  395.6 ps on the tree's estimate; with the buffer moved it stands at
+  336.8 ps (release 1.0: 347.2 ps at the same stage; run 021 record,
+  sections 2 and 3).
 - Release 1.0 (run 018): `make signoff` from a clean clone at commit
   0a91bf3 rebuilt run 017 bit for bit and gives SIGNOFF PASS, with every
   own script passing, and the release run gives SIGNOFF PASS. The pass
@@ -252,12 +261,18 @@ What is open:
 
 - Release 1.1: one clean `make signoff` with the RTL and flow of main,
   `--record`, the release run, and the views, offset table and
-  integration notes from that run. The RTL has been laid out through the
-  clock tree only (run 020: setup +5.8 ps at SS and hold +8.0 ps at FF at
-  the tree, 16 ps less setup than release 1.0 there, and the latest
-  clk_core sink at 352.5 ps on the tree's own report). Until then
-  `signoff/pending` holds the recorded bench cycles (177,214 against
-  71,509), which change with the longer workload run.
+  integration notes from that run. Run 021 is that pass, and it has not
+  ended (runs/021_release_1_1_pass.rst): placement gave SS setup +15.2 ps
+  and FF hold -11.0 ps (release 1.0: +18.2 and -12.1 ps), the clock tree
+  SS +5.4 ps and FF hold +6.8 ps, global routing SS -48.6 ps and FF hold
+  -16.7 ps with no overflow (release 1.0: -28.7 and -13.4 ps), and
+  detailed routing ended with no violation. The worst path at global
+  routing is the heap memory's read data into heap_ctrl, the class that
+  the change touches. Until the pass ends, `signoff/pending` holds the
+  recorded bench cycles (177,214 against 71,509), which change with the
+  longer workload run, and the clock targets, the repair round's one
+  buffer a net and the swap stage after the ECO stage are not measured
+  on release 1.1.
 - ECO routing: the route after a repair still takes up every signal wire
   and routes the whole block again, as in release 1.0, so the ECO stage
   and each repair round cost a full detailed route (about an hour at 12
