@@ -154,7 +154,8 @@ present under its RTL name in the synthesized netlist of run 019
 (u_tx.u_tx_fifo1.core_state[0]$_SDFFE_PN0P_, read_ptr[0 to 4],
 u_tx.u_tx_ingress.credits_out[0 to 5]).
 
-The comparison was run four times here with ``--only rtl`` and 3 jobs on
+The comparison was run four times here with ``--only rtl`` and 3 jobs, and
+once with ``--only rtl,equiv`` and 2 jobs (equiv passed 6 of 6), on
 run 019's floorplan database, whose netlist holds every register of the
 final netlist (a scratch configuration naming that database as the final
 one). The following table gives the runs.
@@ -168,13 +169,15 @@ half speed             3         one core with  PASS 7 of 7, 1,937 s
                                  a busy loop
 half speed             1         one core with  PASS 7 of 7, 1,924 s
                                  a busy loop
+beside equiv           3         -j 2, with     PASS 7 of 7, 840 s
+                                 ``equiv``
 ====================== ========= ============== ================
 
 Each pass proved 277 of 277 outputs, 28,451 of 28,463 next states and
 1,126 of 1,126 macro inputs, and left 12 address bits of the register
 path to 64 random runs of 20,000 cycles. Neither the check's time-out
-setting nor a machine at half speed brings the failure back on this
-netlist. On the final databases of runs 017 and 018, which are equal, the
+setting, a machine at half speed nor a run beside another check brings
+the failure back on this netlist. On the final databases of runs 017 and 018, which are equal, the
 comparison has passed four times (both recorded sign-offs and both release
 runs) and failed once, and on run 014's files it failed once and passed
 once. The same files thus get both verdicts, which points at the check
