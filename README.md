@@ -293,9 +293,11 @@ What is open:
   machine failed `rtl` (2,979 of 28,379 next states, 13 outputs and 5
   macro inputs, in the transmit path) with the same figures as run 014's
   recorded sign-off, where runs 017 and 018, on equal databases, passed it
-  four times. Four runs here on run 019's netlist passed (run 019 record,
-  section 4). The same files get both verdicts, which points at the check;
-  the failure has not been reproduced here, so it has no pending row yet.
+  four times. Five runs here on run 019's netlist passed, one of them
+  beside another check (run 019 record, section 4). The same files get
+  both verdicts, which points at the check; the failure has not been
+  reproduced here, so it has no pending row. The next step is release
+  1.1's whole sign-off, with the comparison repeated on its files.
 - Clock-gate enables are the block's tightest setup paths before the ECO
   (u_cfg_decode cfg_addr to the u_tx_stream_table gates and their clones,
   -28.7 ps on the global routes of run 014 before the ECO closed them). A
