@@ -161,3 +161,43 @@ better.
 Detailed routing took 3,522 s at 12 threads (release 1.0: 3,718 s) and
 ended with no violation, from 49,507 after its first pass (release 1.0:
 50,195).
+
+6. ECO stage
+============
+
+The ECO stage (3,417 s) read the routed layout's extraction as follows,
+and after its repair and full route read the second table (release 1.0 in
+run 019 started from slew 820, SS setup -44.9 ps and FF hold -24.0
+ps)::
+
+  Routed layout, extracted
+    slew violations 1220, capacitance violations 11
+    ss   setup WNS     -55.7 TNS      -3724.7   hold WNS      -5.1 TNS        -13.6
+    ff   setup WNS     206.7 TNS          0.0   hold WNS     -24.2 TNS      -1374.8
+  After the repair, extracted
+    slew violations 152, capacitance violations 0
+    ss   setup WNS       8.0 TNS          0.0   hold WNS      13.3 TNS          0.0
+    ff   setup WNS     321.3 TNS          0.0   hold WNS     -24.9 TNS        -32.9
+
+Its repair found 612 slew violations on its own estimate and inserted
+320 buffers in 568 nets and resized 331 cells; setup repair took 522
+endpoints to +20.9 ps on that estimate with 205 resized cells (188 of
+them threshold swaps); hold repair inserted 1,101 buffers. The changed
+cells touched 3,600 nets, and the stage took up all 115,770 signal wires
+for the full route (section 3 of run 019's record gives why), which
+ended with no violation. Setup is met at SS after the ECO stage; the 152
+slew misses and the FF hold misses (-24.9 ps, -32.9 ps in total) are
+left to the repair rounds, as in release 1.0.
+
+7. Swap stage and where the pass stopped
+=========================================
+
+The swap stage after the ECO stage ran the two-session apply of
+mend_swap.tcl for the first time (389 s). With setup met at SS on the
+ECO stage's extraction it swapped no cell, and its report repeats the
+ECO stage's figures under the same parasitics.
+
+The pass was stopped by its process id just after the repair-round stage
+had started, at the session's end, so that stage left no database. The build folder keeps every
+finished database, and ``make signoff`` in the same clone resumes with
+the first stage whose database is missing.

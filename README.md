@@ -64,8 +64,8 @@ with them. On it the bench, coverage, mutants and the X check pass
 960eb98 with an empty build folder and HOME (1,352 s, beside layout runs).
 Its layout pass, run 021 (`make signoff` in a clean clone with an empty
 build folder, on commit 50e561c from the clock tree on), has reached the
-stages after detailed routing, and no sign-off has run on it; the open
-items give where it stands. The layout and the sign-off of release 1.0
+end of the swap stage after the ECO stage, and no sign-off has run on
+it; the open items give where it stands. The layout and the sign-off of release 1.0
 predate these changes: its netlist and GDS drop tready under the overload
 loads of the bench's workload run and reject padded short frames.
 
@@ -241,7 +241,8 @@ What is closed:
   instead of adding one behind it. In the flow, not yet run.
 - The swap stage after the ECO stage uses the two-session apply of the
   later swap stage (mend_swap.tcl), which keeps every wire; the old one
-  lost the wires of swapped cells in run 016. In the flow, not yet run.
+  lost the wires of swapped cells in run 016. It ran in run 021 and had
+  nothing to swap there, so its apply of a swap is not yet exercised.
 - The clock tree stage moves a level-2 buffer of the gate tree toward
   its loads where that makes the latest arrival earlier. On release
   1.1's placement the tree builder left clkbuf_2_3_0 on its quadrant's
@@ -265,8 +266,11 @@ What is open:
   ended (runs/021_release_1_1_pass.rst): placement gave SS setup +15.2 ps
   and FF hold -11.0 ps (release 1.0: +18.2 and -12.1 ps), the clock tree
   SS +5.4 ps and FF hold +6.8 ps, global routing SS -48.6 ps and FF hold
-  -16.7 ps with no overflow (release 1.0: -28.7 and -13.4 ps), and
-  detailed routing ended with no violation. The worst path at global
+  -16.7 ps with no overflow (release 1.0: -28.7 and -13.4 ps), detailed
+  routing ended with no violation, and after the ECO stage SS setup is
+  +8.0 ps with 152 slew misses and FF hold -24.9 ps left to the repair
+  rounds; the swap stage after it (the new two-session apply) ran and
+  had nothing to swap. The pass stopped there, at the session's end. The worst path at global
   routing is the heap memory's read data into heap_ctrl, the class that
   the change touches. Until the pass ends, `signoff/pending` holds the
   recorded bench cycles (177,214 against 71,509), which change with the
