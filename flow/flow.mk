@@ -39,6 +39,7 @@ FLOW_OPENROAD    := FLOW_BUILD=$(FLOW_BUILD) FLOW_SCRIPTS=$(FLOW_SCRIPTS) QT_QPA
 FLOW_THREADS_5_2_route ?= 12
 FLOW_THREADS_5_3_eco   ?= 12
 FLOW_THREADS_5_5_mend  ?= 12
+FLOW_THREADS_5_5_slew  ?= 12
 
 # A stage is redone when the content of its scripts or constraints changes,
 # not their dates. Each stage keeps a digest of its inputs, rewritten only
@@ -66,7 +67,7 @@ $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(2).odb $(FLOW_BUILD)/stamps/$(1).sha1
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" | tee -a $(FLOW_BUILD)/logs/times.txt
 endef
 
-.PHONY: synth floorplan global_place place cts global_route route eco swap mend vt skew final
+.PHONY: synth floorplan global_place place cts global_route route eco swap mend slew vt skew final
 
 synth: $(FLOW_BUILD)/1_synth.odb
 floorplan: $(FLOW_BUILD)/2_3_pdn.odb
@@ -78,6 +79,7 @@ route: $(FLOW_BUILD)/5_2_route.odb
 eco: $(FLOW_BUILD)/5_3_eco.odb
 swap: $(FLOW_BUILD)/5_4_swap.odb
 mend: $(FLOW_BUILD)/5_5_mend.odb
+slew: $(FLOW_BUILD)/5_5_slew.odb
 vt: $(FLOW_BUILD)/5_6_vt.odb
 skew: $(FLOW_BUILD)/5_7_skew.odb
 final: $(FLOW_BUILD)/6_final.gds
@@ -104,7 +106,8 @@ $(eval $(call flow_stage,5_2_route,5_1_grt,detail_route,$(FLOW_SCRIPTS)/v1_keepo
 $(eval $(call flow_stage,5_3_eco,5_2_route,eco,$(FLOW_SCRIPTS)/v1_keepouts.tcl $(FLOW_SCRIPTS)/eco_route.tcl))
 $(eval $(call flow_stage,5_4_swap,5_3_eco,mend_swap,$(FLOW_SCRIPTS)/mend_swap_apply.tcl))
 $(eval $(call flow_stage,5_5_mend,5_4_swap,mend,$(FLOW_SCRIPTS)/v1_keepouts.tcl $(FLOW_SCRIPTS)/eco_route.tcl))
-$(eval $(call flow_stage,5_6_vt,5_5_mend,mend_swap,$(FLOW_SCRIPTS)/mend_swap_apply.tcl))
+$(eval $(call flow_stage,5_5_slew,5_5_mend,slew,$(FLOW_SCRIPTS)/v1_keepouts.tcl $(FLOW_SCRIPTS)/eco_route.tcl))
+$(eval $(call flow_stage,5_6_vt,5_5_slew,mend_swap,$(FLOW_SCRIPTS)/mend_swap_apply.tcl))
 $(eval $(call flow_stage,5_7_skew,5_6_vt,clock_skew,$(FLOW_SCRIPTS)/mend_swap_apply.tcl $(FLOW_SCRIPTS)/clock_skew_check.tcl $(FLOW_ROOT)/constraints/clock_offsets.csv))
 $(eval $(call flow_stage,6_final,5_7_skew,final,$(FLOW_SCRIPTS)/reports.tcl))
 

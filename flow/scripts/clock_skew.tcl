@@ -38,11 +38,11 @@ set passes  4
 # Parasitics of the wires in the input database
 # ------------------------------------------------------------------------------
 # The threshold-swap stage before this one moves no wire (its guard stops
-# otherwise), so the wires are those of the repair rounds' last route, whose
-# extraction the repair stage names last in its slack report. No stage after
-# the rounds extracts: an extraction rewrites every wire, and a database
+# otherwise), so the wires are those of the slew stage's route after the
+# repair rounds, whose extraction that stage names last in its slack report.
+# No later stage extracts: an extraction rewrites every wire, and a database
 # written after it loses the router's patches (run 015).
-set mend_stage 5_5_mend
+set mend_stage 5_5_slew
 set handle [open $build/reports/${mend_stage}_slack.rpt]
 set last ""
 foreach line [split [read $handle] "\n"] {
