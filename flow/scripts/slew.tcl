@@ -160,7 +160,10 @@ proc far_loads {loads from} {
 # ------------------------------------------------------------------------------
 set counts [dict create tie 0 moved 0 buffered 0]
 
-# A tie cell of the source's master at each load over the threshold
+# A tie cell of the source's master at each load over the threshold. Names
+# start with a letter: a stage name such as 5_5_slew at the head of a
+# Verilog name reads as a number with a time unit, and every reader of the
+# final netlist stopped on it (run 021).
 proc tie_loads {source_inst pins} {
   global block stage counts
   set db_source [sta::sta_to_db_inst $source_inst]
@@ -172,10 +175,10 @@ proc tie_loads {source_inst pins} {
   foreach pin $pins {
     set n [dict get $counts tie]
     lassign [pin_xy $pin] x y
-    set tie [odb::dbInst_create $block $master ${stage}_tie_$n]
+    set tie [odb::dbInst_create $block $master slew_tie_$n]
     $tie setLocation [expr {int($x)}] [expr {int($y)}]
     $tie setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${stage}_tie_net_$n]
+    set net [odb::dbNet_create $block slew_tie_net_$n]
     [$tie findITerm $out_name] connect $net
     set iterm [sta::sta_to_db_pin $pin]
     $iterm disconnect
