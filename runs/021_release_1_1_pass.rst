@@ -189,8 +189,8 @@ ended with no violation. Setup is met at SS after the ECO stage; the 152
 slew misses and the FF hold misses (-24.9 ps, -32.9 ps in total) are
 left to the repair rounds, as in release 1.0.
 
-7. Swap stage and where the pass stopped
-=========================================
+7. Swap stage
+=============
 
 The swap stage after the ECO stage ran the two-session apply of
 mend_swap.tcl for the first time (389 s). With setup met at SS on the
@@ -198,6 +198,171 @@ ECO stage's extraction it swapped no cell, and its report repeats the
 ECO stage's figures under the same parasitics.
 
 The pass was stopped by its process id just after the repair-round stage
-had started, at the session's end, so that stage left no database. The build folder keeps every
-finished database, and ``make signoff`` in the same clone resumes with
-the first stage whose database is missing.
+had started, at the end of a working session, so that stage left no
+database. ``make signoff`` in the same clone, brought to commit 0c0c8f9
+(records only since 50e561c), resumed with that stage.
+
+8. Repair rounds
+================
+
+The repair-round stage (mend.tcl, 6,438 s) made its two rounds, each with
+a full route, and its report gives each extraction::
+
+    Round 1, extracted
+      slew violations 152, capacitance violations 0
+      ss   setup WNS       8.0 TNS          0.0   hold WNS      13.3 TNS          0.0
+      ff   setup WNS     321.3 TNS          0.0   hold WNS     -24.9 TNS        -32.9
+    Round 2, extracted
+      slew violations 65, capacitance violations 0
+      ss   setup WNS     -46.4 TNS        -97.6   hold WNS      26.3 TNS          0.0
+      ff   setup WNS     321.0 TNS          0.0   hold WNS       4.6 TNS          0.0
+    Round 3, extracted
+      slew violations 26, capacitance violations 0
+      ss   setup WNS       9.7 TNS          0.0   hold WNS      28.6 TNS          0.0
+      ff   setup WNS     322.1 TNS          0.0   hold WNS       2.5 TNS          0.0
+
+Round 1 buffered 170 nets within 32 ps of the slew limit (one buffer a
+net, none upsized), inserted 18 buffers by repair_design and 118 hold
+buffers, and changed 306 cells. Round 2 buffered 16 nets, upsized 17
+buffers of round 1 instead of adding a second one behind them, took one
+setup endpoint from -1.1 ps to +12.1 ps by one threshold swap, inserted
+92 hold buffers and changed 132 cells. Each route ended with no
+violation and no antenna violation. No net got two repair buffers in
+series.
+
+The stage ended with 26 slew misses at SS, and every one of them lay on
+one of five nets that a round-1 buffer drives (read from round 3's
+SPEF in a session of its own):
+
+================== ============= ======= ============================
+Buffer             Upstream      Misses  Worst slew (limit 320 ps)
+================== ============= ======= ============================
+mend1_slew_27696   BUFx5, 10 um  9       455.1 ps, loads 40 to 65 um away
+mend1_slew_27691   TIELOx1       1       425.8 ps, a constant 190 um away
+mend1_slew_27708   BUFx5, 7 um   7       351.4 ps, loads 35 to 45 um away
+mend1_slew_27710   BUFx12, 9 um  7       343.2 ps, loads 65 um away
+mend1_slew_27699   BUFx5, 6 um   2       322.0 ps
+================== ============= ======= ============================
+
+The rounds place a buffer at most 10 um from the net's driver, toward
+its far loads, which run 015 chose because a buffer halfway along a
+weak flip-flop's detour missed at its own input. On these nets the
+buffer's input slew was 3 to 28 ps, so the buffer took the whole wire to
+its loads, and upsizing it from BUFx4f to BUFx6f in round 2 took the
+worst slew only from 488.7 to 455.1 ps: the miss is the wire's, not the
+driver's. In release 1.0 round 2 added a second buffer in series
+instead, which the one-buffer rule now forbids. One net carried a
+constant: a tie cell drove the D pin of u_rx_parser.c_map[0] at
+(72, 24) and two data inputs of the heap memory at (137, 97) from
+(261, 99), through the round-1 buffer.
+
+9. Slew stage
+=============
+
+The repair rounds were not changed, since a change of mend.tcl would have
+redone them. A slew stage after them (flow/scripts/slew.tcl, commit
+862413b) mends by ECO on the routed layout what the rounds leave. It reads
+the rounds' last extraction, lists the pins within 32 ps of the limit (39
+pins on 12 nets), and mends each net once by its driver: a repair buffer
+of an earlier round moves to the midpoint between its upstream driver and
+its far loads, each missing load of a constant gets a tie cell of its own,
+and any other net gets one BUFx6f at the midpoint. It moved nine round-1
+buffers, added three tie cells and buffered two nets (14 cells changed,
+legalization moved them at most 11.8 um), then routed the block again
+and extracted (2,822 s)::
+
+    Input, extracted
+      slew violations 26, capacitance violations 0
+      ss   setup WNS       9.7 TNS          0.0   hold WNS      28.6 TNS          0.0
+      ff   setup WNS     322.1 TNS          0.0   hold WNS       2.5 TNS          0.0
+    Round 1, extracted
+      slew violations 0, capacitance violations 0
+      ss   setup WNS      11.2 TNS          0.0   hold WNS      29.0 TNS          0.0
+      ff   setup WNS     317.7 TNS          0.0   hold WNS       6.5 TNS          0.0
+
+The stage's report and log lines stand in runs/021/slew_stage.txt. A dry
+run of the stage's edits without the route, on the same input, took 7
+minutes and gave the same moves.
+
+The stage named its tie cells after itself (5_5_slew_tie_0), a name that
+starts with a digit. Verilog reads such a name as a number with a time
+unit, so every reader of the final netlist stopped on it (section 11).
+Commit 3f66df1 names them slew_tie_N; that change redoes the slew stage and
+every stage after it.
+
+10. Vt, clock-skew and final stages
+===================================
+
+The Vt stage swapped no cell (setup met, 424 s). The clock-skew stage
+found clk_core at 85.8 ps of skew after the slew stage's route (latest
+sink u_tx_stream_table g_stream[5].id_lo[3] at 336.0 ps, earliest 250.2
+ps) and made ten swaps in one pass: six leaf buffers of early sinks to the
+slower twin and four clock gates of late sinks to the faster one, which
+took it to 70.3 ps, with setup and hold unchanged (742 s). The other
+domains lay within the window (clk_rx0 21.3, clk_rx1 21.4, clk_tx 12.6,
+clk_ahb 2.9 ps). The final stage (448 s) gives SS setup +11.2 ps, SS hold
++29.0 ps, FF setup +317.7 ps and FF hold +6.5 ps on its extraction, with
+no slew or capacitance miss (runs/021/final_stage.txt).
+
+Of the 186 repair buffers of the rounds in the final database, one is
+fed by another: mend1_slew_27712 sits behind mend2_slew_27868, which round
+2 put on the net that drives it. No net has two repair buffers in series
+on itself. Run 017's worst setup path (u_unpacker.phase[1] to
+g_channel[1] word[49], seven round-2 buffers, +10.6 ps) now has no repair
+buffer and a slack of +321.3 ps at SS on the final extraction, and the
+worst path from phase[1] has +97.7 ps (an OpenROAD session on 6_final.odb
+and 6_final.spef). The release path's RTL changed in release 1.1 too, so
+this gain is not the one-buffer rule's alone; run 016 measured the chain
+at 22.5 ps against the wire that it replaced.
+
+11. Sign-off and own checks in ``make signoff``
+===============================================
+
+``make signoff`` then built the views and ran the views' read-back and
+the own checks in one lane beside the whole sign-off in another (commit
+e6f031c). The sign-off gives SIGNOFF FAIL with 19 checks passed. Its
+lines stand in runs/021/signoff.txt.
+
+- gatesim, equiv, rtl, structure, crossings, power and ir could not run:
+  yosys stopped on line 119,567 of the final netlist, ``wire
+  5_5_slew_tie_net_0;`` (section 9). The scan shift's iverilog compile
+  stopped on the same name. None of these is measured on release 1.1.
+- clocks failed 2 of 34 items: the clock slew at TT reaches 65.3 ps at
+  u_tx_stream_table g_stream[5].id_lo[3] (limit 60 ps), 4 of 28,621 clock
+  pins, in both modes. These sinks hang on the clock gate
+  g_stream[5].u_id_lo_gate.u_icg_clone1, which the clock-skew stage made
+  faster; whether the swap or the route causes the slew was not read.
+- record failed: power_mw was not measured, and the pending row for
+  bench_cycles had nothing under it (the bench's figure is within the
+  recorded one's bounds once it is recorded again).
+- slack (42 of 42), electrical (13 of 13), corners, parasitics, drc,
+  routing, lvs, macros, grid, placement, size, bench, coverage, mutants,
+  exceptions, constrained, sdc and goals passed.
+
+The own checks: hold buffers, Vt share, clock report at SS and FF in both
+modes, the X check and the offset table passed; the scan shift failed on
+the netlist name. The views' read-back failed at SS: the msg_in and
+msg_out ports' slacks on the model differ from the flat block's by 8.2 to
+8.9 ps against a bound of 8.0 ps (release 1.0: within 5.5 ps). Its cause
+was not read.
+
+A ``signoff run --only bench,size,placement,power,slack,exceptions,
+constrained,parasitics,record --record`` beside the views wrote 16
+figures (power not among them, for the same netlist name); its file was
+not kept, since the netlist is to be rebuilt.
+
+12. Open and next
+=================
+
+- Redo the pass from the slew stage with the tie cells' new names
+  (about 75 minutes to the final stage in this run's times), then the
+  views, own checks and sign-off.
+- Read the TT clock slew at g_stream[5].id_lo and the views' read-back
+  at msg_in and msg_out on that pass, and mend them at their cause.
+- Then ``--record``, the pending row removed, ``make signoff`` again in
+  the same clone, the release run, and ``--only rtl`` twice on the same
+  files for the RTL comparison.
+- mend.tcl's comment on the rounds' route still says that a round keeps
+  every other wire; the route is the full route of eco_route.tcl. The
+  comment is left until the repair rounds are next redone, since a change
+  of the script redoes them.

@@ -15,9 +15,10 @@ bit for bit, and release 1.0 rests on it. Run 019 rebuilt run 018 to
 detailed routing bit for bit and tried an ECO stage that routes only the
 changed nets; its DRC count is that of the router's second pass before
 it stopped. Run 020 is the RTL of the receive fix through the clock tree.
-Run 021 is the clean pass of release 1.1, stopped after its ECO stage;
-its row gives the slack on extracted parasitics after that stage, and its
-area after the tree. Area is
+Run 021 is the clean pass of release 1.1, through the GDS with a slew
+stage after the repair rounds; its row gives the final stage's slack and
+the sign-off's cell area, and its sign-off failed (its record, section
+11). Area is
 standard-cell area
 without macros. The records beside this file give the cause and the fix
 of each.
@@ -47,5 +48,5 @@ Run   Design                        Stage        WNS      TNS       Hold WNS  Ov
 018   run 017 from a clean clone    final, GDS   +10.6     0         +7.2      0          0     19,818
 019   run 018, ECO routing trial    ECO route    stopped  n/a       n/a       0          1,420 n/a
 020   receive fix, before review    clock tree   +5.8     0         +8.0      n/a        n/a   20,344
-021   release 1.1, clean pass       ECO stage    +8.0     0         -24.9     0          0     20,137
+021   release 1.1, clean pass       final, GDS   +11.2    0         +6.5      0          0     20,116
 ===== ============================= ============ ======== ========= ========= ========== ===== ==========

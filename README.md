@@ -23,7 +23,7 @@ work and not signed off.** The following table lists the releases.
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
 | 1.0 | 0a91bf3 | 018 (`make signoff` in a clean clone), release run SIGNOFF PASS | signed off | first release |
-| 1.1 | not yet | 021 (`make signoff` in a clean clone, in progress) | not built, not signed off | receive overload fix in the heap and release path, padded short frames accepted, review findings S7 to S11 fixed; repair rounds that legalize only the changed cells and give a net one repair buffer at most, the first swap stage applied in a session of its own |
+| 1.1 | not yet | 021 (`make signoff` in a clean clone): built to GDS, sign-off FAIL (runs/021_release_1_1_pass.rst, section 11) | not signed off | receive overload fix in the heap and release path, padded short frames accepted, review findings S7 to S11 fixed; repair rounds that legalize only the changed cells and give a net one repair buffer at most, the first swap stage applied in a session of its own |
 
 Release 1.0 is the design and flow of commit 0a91bf3. Run 018 built it by
 `make signoff` in a clean clone with an empty build folder, stopped once
@@ -63,9 +63,13 @@ with them. On it the bench, coverage, mutants and the X check pass
 (verification plan), and `make ci` passed 7 of 7 in a fresh clone of commit
 960eb98 with an empty build folder and HOME (1,352 s, beside layout runs).
 Its layout pass, run 021 (`make signoff` in a clean clone with an empty
-build folder, on commit 50e561c from the clock tree on), has reached the
-end of the swap stage after the ECO stage, and no sign-off has run on
-it; the open items give where it stands. The layout and the sign-off of release 1.0
+build folder, on commit 50e561c from the clock tree on and 862413b from
+the slew stage on), reached the GDS with SS setup +11.2 ps, FF hold
++6.5 ps and no slew miss in the flow, but its sign-off gives SIGNOFF
+FAIL: the slew stage named three tie cells with a leading digit, so every
+reader of the final netlist stopped (fixed in commit 3f66df1, not yet
+rebuilt), and the clock slew at TT and the views' read-back miss; the
+open items give where it stands. The layout and the sign-off of release 1.0
 predate these changes: its netlist and GDS drop tready under the overload
 loads of the bench's workload run and reject padded short frames.
 
@@ -177,7 +181,7 @@ the early run. The CI run on the landing of commit 24689ab passed in
 (11 minutes).
 
 Stage targets: `make synth floorplan global_place place cts global_route
-route eco swap mend vt skew final`, each writing its database under
+route eco swap mend slew vt skew final`, each writing its database under
 `build/flow/`, and `make views` for the hand-off views (LEF, SS and FF
 Liberty, netlist, SDC of each mode), `make views-check` for their
 read-back against the flat block, `make offset-table` for the hand-off
@@ -262,21 +266,32 @@ What is open:
 
 - Release 1.1: one clean `make signoff` with the RTL and flow of main,
   `--record`, the release run, and the views, offset table and
-  integration notes from that run. Run 021 is that pass, and it has not
-  ended (runs/021_release_1_1_pass.rst): placement gave SS setup +15.2 ps
-  and FF hold -11.0 ps (release 1.0: +18.2 and -12.1 ps), the clock tree
-  SS +5.4 ps and FF hold +6.8 ps, global routing SS -48.6 ps and FF hold
-  -16.7 ps with no overflow (release 1.0: -28.7 and -13.4 ps), detailed
-  routing ended with no violation, and after the ECO stage SS setup is
-  +8.0 ps with 152 slew misses and FF hold -24.9 ps left to the repair
-  rounds; the swap stage after it (the new two-session apply) ran and
-  had nothing to swap. The pass stopped there, at the session's end. The worst path at global
-  routing is the heap memory's read data into heap_ctrl, the class that
-  the change touches. Until the pass ends, `signoff/pending` holds the
-  recorded bench cycles (177,214 against 71,509), which change with the
-  longer workload run, and the clock targets, the repair round's one
-  buffer a net and the swap stage after the ECO stage are not measured
-  on release 1.1.
+  integration notes from that run. Run 021 is that pass
+  (runs/021_release_1_1_pass.rst). It reached the GDS: the repair rounds
+  left 26 slew misses at SS (up to 455 ps against 320 ps) on five nets
+  whose round-1 buffer stood 10 um from its driver and 40 to 60 um from
+  its loads, which the rounds' upsizing did not cure; a new slew stage
+  after the rounds (flow/scripts/slew.tcl) moved those buffers to the
+  midpoint, gave a constant's far loads their own tie cells, routed and
+  extracted: no slew miss, SS setup +11.2 ps, FF hold +6.5 ps. The
+  clock-skew stage took clk_core skew from 85.8 to 70.3 ps with ten
+  swaps. The sign-off of that pass gives SIGNOFF FAIL (19 checks
+  passed, runs/021/signoff.txt): the slew stage's tie cells were named
+  5_5_slew_tie_N, and yosys and iverilog stop on a Verilog name that
+  starts with a digit, so gatesim, equiv, rtl, structure, crossings,
+  power, ir and the scan shift did not run; commit 3f66df1 renames them
+  and the pass is to be redone from the slew stage (about 75 minutes to
+  the final stage). Two misses remain to be read on that pass: the
+  clock slew at TT is 65.3 ps against 60 ps at four sinks of the clock
+  gate g_stream[5].u_id_lo_gate.u_icg_clone1 (which the clock-skew stage
+  made faster), and the views' read-back differs from the flat block by
+  8.2 to 8.9 ps at the msg_in and msg_out ports against its 8.0 ps bound.
+  Slack (42 of 42), electrical, DRC, routing and LVS pass. Run 017's
+  worst setup path, which carried seven repair buffers in series, has
+  none and +321.3 ps now (the release path's RTL changed too). One of the
+  186 repair buffers is fed by another (a round-2 buffer on the net that
+  drives a round-1 buffer). Until the recorded sign-off, `signoff/pending`
+  holds the bench cycles (177,214 against 71,509).
 - ECO routing: the route after a repair still takes up every signal wire
   and routes the whole block again, as in release 1.0, so the ECO stage
   and each repair round cost a full detailed route (about an hour at 12
@@ -301,7 +316,8 @@ What is open:
   beside another check (run 019 record, section 4). The same files get
   both verdicts, which points at the check; the failure has not been
   reproduced here, so it has no pending row. The next step is release
-  1.1's whole sign-off, with the comparison repeated on its files.
+  1.1's whole sign-off, with the comparison repeated on its files; in run
+  021's sign-off `rtl` did not run, since yosys stopped on a netlist name.
 - Clock-gate enables are the block's tightest setup paths before the ECO
   (u_cfg_decode cfg_addr to the u_tx_stream_table gates and their clones,
   -28.7 ps on the global routes of run 014 before the ECO closed them). A
