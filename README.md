@@ -187,8 +187,9 @@ Liberty, netlist, SDC of each mode), `make views-check` for their
 read-back against the flat block, `make offset-table` for the hand-off
 table of scheduled clock offsets, and `make path-classes PATH_STAGE=3_place`
 (or `PATH_STAGE=5_1_grt PATH_PARASITICS=global_routing`) for the 100 worst
-setup endpoints of a stage database sorted into classes by unit and kind. `make signoff` runs every stage to GDS,
-the views, the project's own checks and then the whole sign-off. `build/`
+setup endpoints of a stage database sorted into classes by unit and kind. `make signoff` runs every stage to GDS and
+the views, then the views' read-back and the own checks in one lane
+beside the whole sign-off in another. `build/`
 should be a link to a folder outside the checkout. A stage is redone when
 the content of its scripts or constraints changes. Every stage writes its
 database under its own name only when it ends, or under a working name
