@@ -106,7 +106,7 @@ $(eval $(call flow_stage,5_2_route,5_1_grt,detail_route,$(FLOW_SCRIPTS)/v1_keepo
 $(eval $(call flow_stage,5_3_eco,5_2_route,eco,$(FLOW_SCRIPTS)/v1_keepouts.tcl $(FLOW_SCRIPTS)/eco_route.tcl))
 $(eval $(call flow_stage,5_4_swap,5_3_eco,mend_swap,$(FLOW_SCRIPTS)/mend_swap_apply.tcl))
 $(eval $(call flow_stage,5_5_mend,5_4_swap,mend,$(FLOW_SCRIPTS)/v1_keepouts.tcl $(FLOW_SCRIPTS)/eco_route.tcl))
-$(eval $(call flow_stage,5_5_slew,5_5_mend,slew,$(FLOW_SCRIPTS)/v1_keepouts.tcl $(FLOW_SCRIPTS)/eco_route.tcl))
+$(eval $(call flow_stage,5_5_slew,5_5_mend,slew,$(FLOW_SCRIPTS)/v1_keepouts.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/clock_slew_tt.tcl))
 $(eval $(call flow_stage,5_6_vt,5_5_slew,mend_swap,$(FLOW_SCRIPTS)/mend_swap_apply.tcl))
 $(eval $(call flow_stage,5_7_skew,5_6_vt,clock_skew,$(FLOW_SCRIPTS)/mend_swap_apply.tcl $(FLOW_SCRIPTS)/clock_skew_check.tcl $(FLOW_ROOT)/constraints/clock_offsets.csv))
 $(eval $(call flow_stage,6_final,5_7_skew,final,$(FLOW_SCRIPTS)/reports.tcl))

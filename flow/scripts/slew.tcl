@@ -22,8 +22,30 @@
 #     quarter of the whole wire's RC;
 #   - any other driver: one BUFx6f at the midpoint between the driver and
 #     the centroid of its loads farther than 10 um, which takes those loads.
-# No net gets a second buffer in series. Only the changed cells are
-# legalized, the block is routed again as in the repair rounds
+# No net gets a second buffer in series.
+#
+# Two clock mends go into the same route:
+#   - a clock gate whose registers see more clock-pin slew at the typical
+#     corner than 55 ps (the sign-off's limit is 60 ps) has its registers
+#     parted in two, at the widest gap along the longer side of their
+#     spread; the half nearer the gate stays on it and the gate moves to its
+#     centre, and the other half gets a clone of the gate at its centre. The
+#     tree's gate clones (cts.tcl) part a gate's registers by an estimated
+#     load of 24 fF; on release 1.1 (run 021) one clone of
+#     g_stream[5].u_id_lo_gate drove two groups of registers 30 um apart and
+#     its far registers saw 65.3 ps at the typical corner, from the wire;
+#   - every clock port drives one BUFx24 at its pin. On run 021 clk_core
+#     drove the two root buffers of its trees 52 um from its pin through
+#     1.35 kOhm of wire, and the Liberty models, which hold a pin as one
+#     lumped capacitance (19.8 fF), put every clk_core register 8.6 ps later
+#     at SS than the flat block does under the same driver; the read-back
+#     of the views allows 8.0 ps. With a buffer at the pin, the pin is one
+#     cell input.
+# The typical corner is timed in a session of its own (clock_slew_tt.tcl),
+# on the input and again on the routed result, which must have no clock pin
+# over 60 ps.
+#
+# Only the changed cells are legalized, the block is routed again as in the repair rounds
 # (eco_route.tcl), and the result is extracted. The slack report heads each
 # extraction "Round N, extracted", as the repair rounds do, so that the Vt
 # stage after it reads the SPEF of the written wires.
@@ -40,6 +62,9 @@ set stage $::env(FLOW_STAGE)
 
 set slew_threshold 288.0
 set near           10000   ;# 10 um in database units
+set clock_slew_threshold 55.0
+set clock_slew_limit     60.0
+set port_buffer          BUFx24_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------
 # Parasitics and figures (as in mend.tcl)
@@ -188,6 +213,171 @@ proc tie_loads {source_inst pins} {
 }
 
 # ------------------------------------------------------------------------------
+# Clock mends
+# ------------------------------------------------------------------------------
+# Clock-pin slew at the typical corner of a database and its extraction, by
+# clock_slew_tt.tcl; returns {pin slew driver master} rows over threshold.
+proc clock_slew_tt {odb spef threshold report} {
+  global build
+  set command [list env TT_ODB=$odb TT_SPEF=$spef TT_THRESHOLD_PS=$threshold TT_OUTPUT=$report \
+    openroad -exit -no_init -threads 1 $::env(FLOW_SCRIPTS)/clock_slew_tt.tcl]
+  set log $build/logs/[file rootname [file tail $report]].log
+  if {[catch {exec {*}$command >& $log} message]} {
+    error "slew: the typical-corner clock slew could not be measured, see $log: $message"
+  }
+  set rows {}
+  set summary ""
+  set handle [open $report]
+  foreach line [split [read $handle] "\n"] {
+    if {$line eq ""} continue
+    if {[regexp {^pin (\S+) ([0-9.]+) (\S+) (\S+)$} $line -> pin slew driver master]} {
+      lappend rows [list $pin $slew $driver $master]
+    } elseif {[regexp {^pins [0-9]+, worst} $line]} {
+      set summary $line
+    } else {
+      error "slew: cannot read '$line' in $report"
+    }
+  }
+  close $handle
+  if {$summary eq ""} {
+    error "slew: $report has no summary line"
+  }
+  puts "slew: typical-corner clock slew of $odb: $summary"
+  return $rows
+}
+
+# Register clock pins of a gate's output net, each as {iterm x y} in dbu
+proc gate_sinks {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "slew: no place for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    lappend points [list $iterm $x $y]
+  }
+  return $points
+}
+
+proc point_centre {points} {
+  centroid [lmap point $points {lrange $point 1 2}]
+}
+
+proc place_centred {inst centre} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {int([lindex $centre 0] - [$master getWidth] / 2)}] \
+    [expr {int([lindex $centre 1] - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Part a gate's registers at the widest gap along the longer side of their
+# spread, with at least a quarter of them on either side.
+proc split_gate {gate report} {
+  global block
+  set net [[$gate findITerm GCLK] getNet]
+  set points [gate_sinks $net]
+  set count [llength $points]
+  if {$count < 4} {
+    error "slew: [$gate getName] drives $count registers, too few to part"
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $points]
+  set best_gap -1
+  set cut 0
+  for {set i [expr {$count / 4}]} {$i <= $count - $count / 4} {incr i} {
+    if {$i < 1 || $i >= $count} continue
+    set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+    if {$gap > $best_gap} {
+      set best_gap $gap
+      set cut $i
+    }
+  }
+  set low  [lrange $sorted 0 [expr {$cut - 1}]]
+  set high [lrange $sorted $cut end]
+
+  # The half nearer the gate stays on it.
+  lassign [$gate getLocation] gx gy
+  set here [list $gx $gy]
+  if {[distance [point_centre $low] $here] <= [distance [point_centre $high] $here]} {
+    set keep $low
+    set move $high
+  } else {
+    set keep $high
+    set move $low
+  }
+
+  # The clone takes the next free index of the gate's clones.
+  regsub {_clone[0-9]+$} [$gate getName] {} base
+  regsub {_clone[0-9]+$} [$net getName] {} net_base
+  set index 1
+  while {[$block findInst ${base}_clone$index] ne "NULL" || [$block findNet ${net_base}_clone$index] ne "NULL"} {
+    incr index
+  }
+  set clone [odb::dbInst_create $block [$gate getMaster] ${base}_clone$index]
+  set clone_net [odb::dbNet_create $block ${net_base}_clone$index]
+  $clone_net setSigType CLOCK
+  foreach pin {CLK ENA SE} {
+    set source [[$gate findITerm $pin] getNet]
+    if {$source ne "NULL"} {
+      [$clone findITerm $pin] connect $source
+    }
+  }
+  [$clone findITerm GCLK] connect $clone_net
+  foreach point $move {
+    set iterm [lindex $point 0]
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  set was [$gate getLocation]
+  place_centred $gate [point_centre $keep]
+  place_centred $clone [point_centre $move]
+  puts $report [format "gate %s: %d registers over %.1f x %.1f um parted at a gap of %.1f um; %d stay, gate moved from %s to %s; %d to %s at %s" \
+    [$gate getName] $count [expr {$width / 1000.0}] [expr {$height / 1000.0}] [expr {$best_gap / 1000.0}] \
+    [llength $keep] $was [$gate getLocation] [llength $move] [$clone getName] [$clone getLocation]]
+}
+
+# One buffer at a clock port's pin, which takes every load of the port's net
+proc buffer_clock_port {port report} {
+  global block port_buffer
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "slew: no port $port"
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  set master [[ord::get_db] findMaster $port_buffer]
+  if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getName] eq "clkbuf_port_$port"} {
+    puts $report "port $port: already drives clkbuf_port_$port"
+    return
+  }
+  set buffer [odb::dbInst_create $block $master clkbuf_port_$port]
+  set buffered [odb::dbNet_create $block ${port}_buffered]
+  $buffered setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+
+  # At the pin, inside the core area
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts $report "port $port: clkbuf_port_$port ($port_buffer) at $x $y takes [llength $loads] loads: [join [lmap iterm $loads {[$iterm getInst] getName}] {, }]"
+}
+
+# ------------------------------------------------------------------------------
 # Input
 # ------------------------------------------------------------------------------
 # The repair rounds head each extraction of their slack report "Round N,
@@ -227,9 +417,39 @@ dict for {name slew} $slews {
 set nets [lsort -unique $nets]
 puts "slew: [dict size $slews] pins over $slew_threshold ps on [llength $nets] nets"
 
+set clock_rows [clock_slew_tt $::env(FLOW_INPUT) $spef $clock_slew_threshold \
+  $build/reports/${stage}_clock_slew_tt_input.rpt]
+
 set cells_before [eco_cell_snapshot $block]
 set nets_before  [eco_net_snapshot $block]
 global_route -start_incremental
+
+set clock_report [open $build/reports/${stage}_clock.rpt w]
+puts $clock_report "Clock mends of the slew stage ($stage)"
+puts $clock_report "typical-corner clock-pin slew over $clock_slew_threshold ps on the input: [llength $clock_rows] pins"
+set gates [dict create]
+foreach row $clock_rows {
+  lassign $row pin slew driver master
+  if {![string match ICG* $master]} {
+    error "slew: clock pin $pin sees $slew ps at the typical corner behind $driver ($master), which is no clock gate"
+  }
+  dict lappend gates $driver $pin
+}
+foreach driver [lsort [dict keys $gates]] {
+  split_gate [sta::sta_to_db_inst [get_cells $driver]] $clock_report
+}
+set clock_ports [dict create]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_ports -quiet [get_full_name $source]] ne ""} {
+      dict set clock_ports [get_full_name $source] 1
+    }
+  }
+}
+foreach port [lsort [dict keys $clock_ports]] {
+  buffer_clock_port $port $clock_report
+}
+close $clock_report
 
 foreach net_name $nets {
   set net [get_nets $net_name]
@@ -306,5 +526,11 @@ write_db $build/${stage}_work.odb
 # in its own order (run 015); the SPEF is then newer than the database.
 extract ${stage}_round1
 slack_table "Round 1, extracted"
+
+set clock_rows [clock_slew_tt ${stage}_work.odb $build/${stage}_round1.spef $clock_slew_limit \
+  $build/reports/${stage}_clock_slew_tt.rpt]
+if {[llength $clock_rows] > 0} {
+  error "slew: [llength $clock_rows] clock pins over $clock_slew_limit ps at the typical corner after the route, see $build/reports/${stage}_clock_slew_tt.rpt"
+}
 file rename -force $build/${stage}_work.odb $build/$stage.odb
 puts "slew: [sta::max_slew_violation_count] slew misses and [sta::max_capacitance_violation_count] capacitance misses after the route"
