@@ -271,6 +271,18 @@ proc place_centred {inst centre} {
   $inst setPlacementStatus PLACED
 }
 
+# Indices of a gate's clones that exist
+proc family_indices {base} {
+  global block
+  set found {}
+  for {set index 1} {$index <= 16} {incr index} {
+    if {[$block findInst ${base}_clone$index] ne "NULL"} {
+      lappend found $index
+    }
+  }
+  return $found
+}
+
 # Part a gate's registers at the widest gap along the longer side of their
 # spread, with at least a quarter of them on either side.
 proc split_gate {gate report} {
@@ -321,12 +333,41 @@ proc split_gate {gate report} {
   set clone [odb::dbInst_create $block [$gate getMaster] ${base}_clone$index]
   set clone_net [odb::dbNet_create $block ${net_base}_clone$index]
   $clone_net setSigType CLOCK
-  foreach pin {CLK ENA SE} {
+  foreach pin {ENA SE} {
     set source [[$gate findITerm $pin] getNet]
     if {$source ne "NULL"} {
       [$clone findITerm $pin] connect $source
     }
   }
+  # The clone's clock comes from the nearest of the clock nets that feed
+  # the gate and its other clones, all of them ungated leaves of the same
+  # clock. Taken from the gate's own net, the clone of run 022's first
+  # attempt hung 43 um from that net's buffer: 173 ps of slew at its clock
+  # pin and its registers 55 ps later than the gate's at SS.
+  set there [point_centre $move]
+  set clock_net ""
+  set nearest ""
+  foreach member [concat [list [$block findInst $base]] \
+      [lmap index_member [lsort -integer [family_indices $base]] {$block findInst ${base}_clone$index_member}]] {
+    if {$member eq "NULL" || $member eq $clone} continue
+    set net_in [[$member findITerm CLK] getNet]
+    if {$net_in eq "NULL"} continue
+    set source ""
+    foreach iterm [$net_in getITerms] {
+      if {[$iterm isOutputSignal]} { set source $iterm }
+    }
+    if {$source eq ""} continue
+    lassign [$source getAvgXY] found x y
+    set d [distance [list $x $y] $there]
+    if {$nearest eq "" || $d < $nearest} {
+      set nearest $d
+      set clock_net $net_in
+    }
+  }
+  if {$clock_net eq ""} {
+    error "slew: no clock net found for the clone of [$gate getName]"
+  }
+  [$clone findITerm CLK] connect $clock_net
   [$clone findITerm GCLK] connect $clone_net
   foreach point $move {
     set iterm [lindex $point 0]
@@ -336,9 +377,10 @@ proc split_gate {gate report} {
   set was [$gate getLocation]
   place_centred $gate [point_centre $keep]
   place_centred $clone [point_centre $move]
-  puts $report [format "gate %s: %d registers over %.1f x %.1f um parted at a gap of %.1f um; %d stay, gate moved from %s to %s; %d to %s at %s" \
+  puts $report [format "gate %s: %d registers over %.1f x %.1f um parted at a gap of %.1f um; %d stay, gate moved from %s to %s; %d to %s at %s, clocked from %s (driver %.1f um away)" \
     [$gate getName] $count [expr {$width / 1000.0}] [expr {$height / 1000.0}] [expr {$best_gap / 1000.0}] \
-    [llength $keep] $was [$gate getLocation] [llength $move] [$clone getName] [$clone getLocation]]
+    [llength $keep] $was [$gate getLocation] [llength $move] [$clone getName] [$clone getLocation] \
+    [$clock_net getName] [expr {$nearest / 1000.0}]]
 }
 
 # One buffer at a clock port's pin, which takes every load of the port's net
@@ -402,6 +444,7 @@ read_spef -corner ss $spef
 read_spef -corner ff $spef
 file delete $build/reports/${stage}_slack.rpt $build/${stage}_work.odb
 slack_table "Input, extracted"
+set hold_before [list [sta::worst_slack -scene ss -min] [sta::worst_slack -scene ff -min]]
 
 set list [slew_violators]
 set slews [dict create]
@@ -526,6 +569,17 @@ write_db $build/${stage}_work.odb
 # in its own order (run 015); the SPEF is then newer than the database.
 extract ${stage}_round1
 slack_table "Round 1, extracted"
+
+# Nothing after this stage repairs hold. A hold slack below zero that was
+# not below zero on the input stops the stage (run 022's first attempt:
+# FF hold +2.5 ps on the input and -18.2 ps after the route, at the
+# registers of a gate clone whose clock pin hung on a far net).
+foreach scene {ss ff} before $hold_before {
+  set after [sta::worst_slack -scene $scene -min]
+  if {$after < 0.0 && $before >= 0.0} {
+    error "slew: hold at $scene [format %.1f $after] ps after the route, [format %.1f $before] ps on the input"
+  }
+}
 
 set clock_rows [clock_slew_tt ${stage}_work.odb $build/${stage}_round1.spef $clock_slew_limit \
   $build/reports/${stage}_clock_slew_tt.rpt]
