@@ -1,5 +1,5 @@
 name,figure,value
-acf_bridge,bench_cycles,71509
+acf_bridge,bench_cycles,177214
 acf_bridge,bench_heap_op_cycles,8
 acf_bridge,bench_release_latency_cycles,6
 acf_bridge,bench_rx_line_rate_pct,100
