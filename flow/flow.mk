@@ -44,9 +44,14 @@ FLOW_THREADS_5_5_slew  ?= 12
 # A stage is redone when the content of its scripts or constraints changes,
 # not their dates. Each stage keeps a digest of its inputs, rewritten only
 # when it differs. A digest written for the first time is dated at the
-# epoch, so that a new stamp alone never redoes a built stage.
+# epoch, so that a new stamp alone never redoes a built stage. The files
+# are named relative to the checkout, so that a checkout in another folder
+# that shares the build folder finds the same digests (with absolute names
+# a second checkout took every stage for changed and began to rebuild them,
+# run 022).
 define content_stamp
-mkdir -p $(dir $@); digest=$$(mktemp $@.XXXXXX); sha1sum $(1) > $$digest; \
+mkdir -p $(dir $@); digest=$$(mktemp $@.XXXXXX); \
+(cd $(FLOW_ROOT) && sha1sum $(patsubst $(FLOW_ROOT)/%,%,$(1))) > $$digest || { rm -f $$digest; exit 1; }; \
 if [ ! -f $@ ]; then mv $$digest $@; touch -d @0 $@; \
 elif cmp -s $$digest $@; then rm $$digest; \
 else mv $$digest $@; fi
