@@ -74,8 +74,8 @@ reason = "Gray-coded FIFO pointers and frame counts, one bit changing per step"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_tx.u_tx_fifo0.read_ptr[5]", "u_tx.u_tx_fifo0.sent[3]", "u_tx.u_tx_fifo1.sent[3]"]
-reason = "top bits of the Gray-coded read pointer and sent count, which equal the binary count's top bit, so synthesis keeps one register under the binary name"
+from   = ["u_tx.u_tx_fifo0.frames_written[3]", "u_tx.u_tx_fifo0.sent[3]", "u_tx.u_tx_fifo1.sent[3]"]
+reason = "top bits of the Gray-coded frame count and sent count, which equal the binary count's top bit, so synthesis keeps one register under the binary name (on release 1.0's netlist it kept fifo0's read pointer top bit as read_ptr[5] and its frame count's as frames_written_gray[3]; on release 1.1's the other way round)"
 
 [[crossing]]
 scheme = "synchroniser"
