@@ -267,6 +267,33 @@ commit 0a91bf3, on a final database that is bit for bit equal to run
 017's, and ``make check-floorplan`` in the same clone. Each printed the
 figures of the table above and passed (runs/018/own_checks.txt).
 
+Run 022 (release 1.1's layout) ran every script by ``make -k views-check
+own-checks`` on its final database and SPEF, beside its sign-off. Its log
+was lost with the build folder before an excerpt was committed, so the
+figures below are those read from it at the time (run 022 record,
+section 8). The following table gives them.
+
+======================= ==============================================
+Check                   Run 022, ``6_final.odb``
+======================= ==============================================
+hold buffer area        3.73%, pass
+SLVT share              0.15%, pass
+four-state X check      pass, no control output unknown after reset
+clk_core insertion      327.9 ps at SS, 231.1 ps at FF, both modes, pass
+clk_core skew           70.1 ps at SS, 62.6 ps at FF, both modes, pass
+clk_rx0, clk_rx1        182.4 and 182.4 ps, skew 23.2 and 21.7 ps (SS)
+clk_tx, clk_ahb         160.7 and 124.4 ps, skew 12.2 and 2.9 ps (SS)
+scan shift              12 chains pass, 3,488 shift cycles
+views read-back         pass, within 1.4 ps at SS and 0.7 ps at FF
+======================= ==============================================
+
+The slower domains' insertion is 13 to 20 ps above run 017's, since each
+clock pin now drives one buffer at the pin (run 022 record, section 3).
+The slew stage times clock-pin slew at TT in a session of its own
+(flow/scripts/clock_slew_tt.tcl) and stops on a pin over 60 ps; that is
+a stage guard of the flow, and the sign-off's clocks check is what
+judges the figure.
+
 8. Failure runs
 ===============
 

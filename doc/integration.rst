@@ -477,7 +477,13 @@ Every port is within 5.5 ps at SS and 3.7 ps at FF. What remains has one
 sign pattern, inputs a little optimistic for setup and outputs a little
 pessimistic. The chip's BUFx4 drives the model's lumped pin capacitance
 where the flat block's drives the RC net of the port, which is the likely
-cause, not separated further. Before the early model and the two fixes
+cause, not separated further. Run 022 (release 1.1, section 11) put one
+buffer at each clock pin, so that the pin is one cell input; its models
+read back within 1.4 ps at SS and 0.7 ps at FF at every port
+(runs/022/readback.txt), and the pattern above is gone. On run 021, the
+same layout without those buffers, the clk_core ports read back 8.2 to
+9.0 ps apart at SS, over the bound, with clk_core's pin holding 52 um of
+wire to its root buffers. Before the early model and the two fixes
 above, run 014's models read output hold up to 27.7 ps optimistic at SS
 and 19.7 ps at FF, and output setup up to 10.5 ps pessimistic at SS.
 
@@ -546,8 +552,9 @@ backward gPTP step with 60 frames queued while both ports receive. A
 MAC in front of the block must then hold its words. The RTL after
 release 1.0 fixes this in the heap and release path, and the bench's
 workload run plays those loads (verification plan, section 8.1). That RTL
-adds the 128-bit ``free_bulk`` link from ``u_release`` to ``u_rx`` and
-has not yet been through layout or the full sign-off.
+adds the 128-bit ``free_bulk`` link from ``u_release`` to ``u_rx``. Run
+022 took it through layout to GDS; it is not yet signed off (section 11
+and the README).
 
 A receive frame of at most 46 bytes may carry Ethernet padding after its
 stream data (interface specification, section 5.1). The MAC in front of
@@ -556,8 +563,9 @@ the block passes such frames as they are, padding included.
 11. What release 1.1 changes for the chip
 =========================================
 
-Release 1.1 is not yet built to GDS; this section gives what its RTL
-changes, and what its layout pass (run 021) has shown so far.
+Release 1.1 is built to GDS in run 022 and is not yet signed off (README).
+This section gives what its RTL and its layout change for the chip; the
+other sections give release 1.0's figures unless they name run 022.
 
 Function:
 
@@ -575,12 +583,33 @@ Function:
   overdue or counted in STEP_DISCARDS, as the register map gives
   (design review rows S7 to S11).
 
-Pins: none change. The port list, directions, widths and the pin
-placement of the frozen floorplan are those of release 1.0; the
-128-bit ``free_bulk`` link runs inside the block.
+Pins: no port changes name, direction, width, side or layer; the LEF
+outline and pin shapes are those of release 1.0, and the 128-bit
+``free_bulk`` link runs inside the block. Each clock pin now drives one
+BUFx24_ASAP7_75t_L placed at the pin, which feeds the trees. On release
+1.0's floorplan clk_core drove the two root buffers of its trees 52 um
+from its pin, so its Liberty pin held the whole port net, 19.8 fF at SS in
+run 021's model. In run 022's models the clock pins carry 2.6 fF
+(clk_core) to 4.0 fF (clk_rx0) at SS and 3.1 to 4.4 fF at FF.
 
-Timing models: the LEF outline is unchanged. The Liberty views at SS and
-FF, the netlist and the offset table are built again from the release
-1.1 layout once it passes the sign-off, so their arcs and the scheduled
-offset's hold figures will differ from release 1.0's; until then a chip
-integrating release 1.1 has no views of it.
+Timing models: built again from run 022 (``make views``), with their
+read-back within 1.4 ps of the flat block at SS and 0.7 ps at FF at every
+port (runs/022/readback.txt), against 5.5 and 3.7 ps for release 1.0. With
+the buffer at each clock pin, the lumped pin capacitance that section 8.3
+gave as the likely cause of release 1.0's differences is gone. The
+arrivals at the budget reference registers (section 3) are, at SS late /
+early: clk_core 314.0 / 270.8 ps, clk_rx0 174.7 / 145.5, clk_rx1 173.2 /
+149.1, clk_tx 164.7 / 141.3, clk_ahb 129.0 / 110.9 ps; at FF: clk_core
+215.0 / 185.2, clk_rx0 107.8 / 90.4, clk_rx1 109.7 / 91.3, clk_tx 108.8 /
+93.6, clk_ahb 79.8 / 69.0 ps. Against release 1.0 (section 3) these are
+7 to 21 ps later at SS (late); against run 021, the same layout without the
+clock pin buffers, clk_core's are within 3 ps and the slower domains', whose
+port nets were short, 9 to 21 ps later.
+
+Clock trees (``scripts/clock_report.tcl`` on run 022, the same in both
+modes): insertion and skew at SS clk_core 327.9 / 70.1 ps, clk_rx0
+182.4 / 23.2, clk_rx1 182.4 / 21.7, clk_tx 160.7 / 12.2, clk_ahb
+124.4 / 2.9 ps; at FF clk_core 231.1 / 62.6 ps. The clock-skew stage gave
+six leaf buffers RVT and seven clock gates SLVT, and one clock gate of
+``u_tx_stream_table`` (``g_stream[5].u_id_lo_gate``) has a second clone,
+``u_icg_clone2``, which the chip must not remove or merge.

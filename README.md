@@ -11,8 +11,8 @@ macros, 900 MHz at SS 0.63 V 100 C.
 
 ![Final layout](doc/layout.png)
 
-The picture shows the final layout of run 017 with signal and supply
-wiring hidden: core 259.25 um by 172.80 um, the four frame banks on the
+The picture shows the final layout of run 022 (release 1.1, not signed
+off) with signal and supply wiring hidden: core 259.25 um by 172.80 um, the four frame banks on the
 south edge in facing pairs, the heap memory north of them, the transmit
 assembly memory against the north edge, and the clock tree over the
 logic.
@@ -23,7 +23,7 @@ work and not signed off.** The following table lists the releases.
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
 | 1.0 | 0a91bf3 | 018 (`make signoff` in a clean clone), release run SIGNOFF PASS | signed off | first release |
-| 1.1 | not yet | 021 (`make signoff` in a clean clone): built to GDS, sign-off FAIL (runs/021_release_1_1_pass.rst, section 11) | not signed off | receive overload fix in the heap and release path, padded short frames accepted, review findings S7 to S11 fixed; repair rounds that legalize only the changed cells and give a net one repair buffer at most, the first swap stage applied in a session of its own |
+| 1.1 | not yet | 022 (run 021's clean clone, rebuilt from the slew stage): built to GDS, sign-off FAIL on rtl alone once crossings' entry is corrected (runs/022_release_1_1_clock_mends.rst, section 8) | not signed off | receive overload fix in the heap and release path, padded short frames accepted, review findings S7 to S11 fixed; repair rounds that legalize only the changed cells and give a net one repair buffer at most, the first swap stage applied in a session of its own; a slew stage after the rounds; one buffer at each clock pin and a clock gate parted where its clock slew at TT was high |
 
 Release 1.0 is the design and flow of commit 0a91bf3. Run 018 built it by
 `make signoff` in a clean clone with an empty build folder, stopped once
@@ -53,23 +53,30 @@ Runs 017 and 018, on final databases that are MD5-equal, passed the same
 check, and every run of it here since has passed (run 019 record, section
 4); the open items give what is known.
 The sign-off of run 017 was recorded with `--record` at commit e09c565
-(runs/signoff.csv), and run 018's sign-off gives the same figures, so the
-layout figures below come from run 017 and its recorded sign-off unless a
-row names another run.
+(runs/signoff.csv), and run 018's sign-off gives the same figures. The
+bench figures in that file were recorded again on release 1.1's RTL at
+commit 2dcd006 (runs/022/record_bench.txt), and run 022's sign-off passes
+its record check against the file.
 
 The RTL on main is that of release 1.1: the RTL changes listed under RTL
 freeze, with the specification, the reference model and the bench that go
 with them. On it the bench, coverage, mutants and the X check pass
 (verification plan), and `make ci` passed 7 of 7 in a fresh clone of commit
 960eb98 with an empty build folder and HOME (1,352 s, beside layout runs).
-Its layout pass, run 021 (`make signoff` in a clean clone with an empty
-build folder, on commit 50e561c from the clock tree on and 862413b from
-the slew stage on), reached the GDS with SS setup +11.2 ps, FF hold
-+6.5 ps and no slew miss in the flow, but its sign-off gives SIGNOFF
-FAIL: the slew stage named three tie cells with a leading digit, so every
-reader of the final netlist stopped (fixed in commit 3f66df1, not yet
-rebuilt), and the clock slew at TT and the views' read-back miss; the
-open items give where it stands. The layout and the sign-off of release 1.0
+Its layout pass is run 021 (`make signoff` in a clean clone with an empty
+build folder) and run 022, which rebuilt it in the same clone from the
+slew stage on, on the flow of commit 0a3eac7. Run 022 reached the GDS with
+SS setup +11.7 ps and FF hold +6.2 ps in the flow, and in its sign-off
+(runs/022/signoff.txt) 26 checks pass, among them slack, clocks (the TT
+clock slew that run 021 missed is within 60 ps), electrical, DRC, routing,
+LVS, IR drop, power, gatesim and record, and every own script and the
+views' read-back pass (within 1.4 ps of the flat block at SS, against
+run 021's 8.9 ps over an 8.0 ps bound). Two checks fail: crossings, on
+a synchroniser entry that named a register which this netlist keeps
+under its twin's name (corrected in commit d9bffb0; `--only crossings`
+then passes 10 of 10), and `rtl`, which failed in the sign-off lane and
+passed twice alone on the same files (open items). Release 1.1 is
+therefore not signed off. The layout and the sign-off of release 1.0
 predate these changes: its netlist and GDS drop tready under the overload
 loads of the bench's workload run and reject padded short frames.
 
@@ -81,31 +88,34 @@ hours for the views, their read-back, the own checks and the sign-off
 ## Targets and results
 
 The following table gives each target of the bridge requirements against the
-measured figure and the run that measured it.
+measured figure and the run that measured it. Run 022 is release 1.1's
+layout, which is not signed off (its `rtl` check failed once in three
+runs on the same files); release 1.0's figures stand in runs 017 and
+018's records and the integration notes.
 
 | Target (bridge requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| clock at SS 0.63 V 100 C | 900 MHz (1.111 ns) | met at SS, TT and FF in both modes; SS +10.6 ps in the sign-off | run 017, signoff slack |
-| hold at SS, TT and FF | met | met at every corner in both modes, worst +5.0 ps in the sign-off (FF, input msg_in_data[62]) and +7.2 ps at FF in the flow's report (run 014: -6.0 ps on two scan shift paths) | run 017, signoff slack |
-| slew, capacitance, fanout | within the Liberty and SDC limits | no slew or capacitance miss at SS, TT or FF in either mode (run 015: 12 at SS, run 014: 78) | run 017, signoff electrical |
-| instances | about 48,000 (size setting 96,000, at most 1.5 times) | 103,131 after synthesis (plan corrected, run 001) | run 017, signoff size |
-| SRAMs | 9 | 9 | run 017 |
+| clock at SS 0.63 V 100 C | 900 MHz (1.111 ns) | met at SS, TT and FF in both modes; SS +11.7 ps in the sign-off (release 1.0: +10.6 ps) | run 022, signoff slack |
+| hold at SS, TT and FF | met | met at every corner in both modes, worst +6.2 ps in the sign-off (FF, a scan input in u_tx_fifo0; release 1.0: +5.0 ps) | run 022, signoff slack |
+| slew, capacitance, fanout | within the Liberty and SDC limits | no slew or capacitance miss at SS, TT or FF in either mode; clock-pin slew at TT within 60 ps (run 021: 65.3 ps at four pins) | run 022, signoff electrical and clocks |
+| instances | about 48,000 (size setting 96,000, at most 1.5 times) | 104,560 after synthesis, 96,611 without buffers and ties (plan corrected, run 001) | run 022, signoff size |
+| SRAMs | 9 | 9 | run 022 |
 | starting utilization | 56% | 56.2% at floorplan, 57.7% after placement, 61.4% after the tree | run 014 |
 | outline | 3:2, long side east-west, die at most 46,820 um2 | core 259.25 um x 172.80 um, die 263.57 um x 177.12 um (46,684 um2), frozen | run 014, scripts/check_floorplan.tcl |
-| insertion delay per domain | at most 350 ps | clk_core 326.1 ps, clk_rx0 167.6, clk_rx1 174.9, clk_tx 147.4, clk_ahb 104.7 ps at SS; clk_core 220.0 ps at FF; the same in both modes | scripts/clock_report.tcl, run 017 |
-| skew within a domain | at most 80 ps | clk_core 73.7 ps at SS and 65.4 ps at FF, after the clock-skew stage (80.8 ps before it, run 016); clk_rx0 25.3, clk_rx1 46.1, clk_tx 13.0, clk_ahb 2.8 ps at SS; the same in both modes | scripts/clock_report.tcl, run 017 |
-| scheduled offsets | at most 150 ps | u_heap_mem -90 ps; its paths in func: setup +42.3 ps and hold +91.0 ps at SS, setup +433.3 ps and hold +25.9 ps at FF | scripts/clock_report.tcl, run 017 |
-| hold buffers | under 8% of cell area | 3.38% | scripts/check_hold_buffers.tcl, run 017 |
-| SLVT share | at most 32% | 0.20% (239 cells) | scripts/check_vt_share.tcl, run 017 |
-| static IR drop per rail | 3% | VDD 2.08%, VSS 1.77% | run 017, signoff ir |
-| DRC and LVS | no class of error beyond a stock block's | pass (deck, routing check and LVS; run 015 failed, its repair round wrote its database after an extraction) | run 017, signoff drc, routing and lvs |
+| insertion delay per domain | at most 350 ps | clk_core 327.9 ps, clk_rx0 182.4, clk_rx1 182.4, clk_tx 160.7, clk_ahb 124.4 ps at SS; clk_core 231.1 ps at FF; the same in both modes | scripts/clock_report.tcl, run 022 |
+| skew within a domain | at most 80 ps | clk_core 70.1 ps at SS and 62.6 ps at FF, after the clock-skew stage (80.5 ps before it); clk_rx0 23.2, clk_rx1 21.7, clk_tx 12.2, clk_ahb 2.9 ps at SS; the same in both modes | scripts/clock_report.tcl, run 022 |
+| scheduled offsets | at most 150 ps | u_heap_mem -90 ps; its paths in func: setup +42.3 ps and hold +91.0 ps at SS, setup +433.3 ps and hold +25.9 ps at FF (run 022's table passed its check, but its slacks were not read before its build folder was lost) | scripts/clock_report.tcl, run 017 |
+| hold buffers | under 8% of cell area | 3.73% | scripts/check_hold_buffers.tcl, run 022 |
+| SLVT share | at most 32% | 0.15% | scripts/check_vt_share.tcl, run 022 |
+| static IR drop per rail | 3% | VDD 1.91%, VSS 1.76% | run 022, signoff ir |
+| DRC and LVS | no class of error beyond a stock block's | pass (deck, routing check and LVS; run 015 failed, its repair round wrote its database after an extraction) | run 022, signoff drc, routing and lvs |
 | release latency | at most 8 core cycles | 6 | bench, all runs |
 | heap insert or pop | at most 8 core cycles | 8 (HEAP_MAX_OP) | bench, workload |
-| receive line rate | 100% | 100% in the bench workload with its overload loads, on the current RTL, not yet on a layout (see open items) | bench, workload |
+| receive line rate | 100% | 100% in the bench workload with its overload loads; gatesim on run 022's final netlist passes 24 of 24 | bench, workload; run 022, signoff gatesim |
 | transmit line rate | at least 99% | 100% | bench, workload |
-| coverage | 90% lines and branches | 99.2% lines, 97.7% branches | signoff coverage, run 017 |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 20 of 20 (100%); the survivor is shown equivalent in the verification plan | signoff mutants, run 017 |
-| scan chains | 12, by domain | 12 chains, 28,472 flip-flops, every chain shifts on the final netlist | scripts/scan_shift.sh, scripts/check_floorplan.tcl, run 017 |
+| coverage | 90% lines and branches | 99.2% lines, 97.9% branches | signoff coverage, run 022 |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 20 of 20 (100%); the survivor is shown equivalent in the verification plan | signoff mutants, run 022 |
+| scan chains | 12, by domain | 12 chains, every chain shifts on the final netlist (3,488 shift cycles) | scripts/scan_shift.sh, run 022; scripts/check_floorplan.tcl, run 017 |
 
 ## RTL freeze
 
@@ -243,7 +253,8 @@ What is closed:
 - The repair round gives a net one buffer at most (it gave a net with
   several listed loads one buffer for each, in series: seven on run 017's
   worst setup path, 22.5 ps), and upsizes a buffer of an earlier round
-  instead of adding one behind it. In the flow, not yet run.
+  instead of adding one behind it. Run 021 ran it: no net got two repair
+  buffers in series.
 - The swap stage after the ECO stage uses the two-session apply of the
   later swap stage (mend_swap.tcl), which keeps every wire; the old one
   lost the wires of swapped cells in run 016. It ran in run 021 and had
@@ -259,40 +270,37 @@ What is closed:
   0a91bf3 rebuilt run 017 bit for bit and gives SIGNOFF PASS, with every
   own script passing, and the release run gives SIGNOFF PASS. The pass
   was stopped once during the views and resumed; no stage ran twice.
+- The slew stage after the repair rounds (run 021) and its clock mends
+  (run 022): no slew miss at SS, TT or FF, clock-pin slew at TT within
+  60 ps, one buffer at each clock pin, and the views' read-back within
+  1.4 ps at SS and 0.7 ps at FF.
 - CI passed in 657 s (11 minutes) on the landing of commit 0a91bf3,
   within the 20 minutes aimed at. The layout lane (synthesis, global
   placement, legalization and the early run) sets that time.
 
 What is open:
 
-- Release 1.1: one clean `make signoff` with the RTL and flow of main,
-  `--record`, the release run, and the views, offset table and
-  integration notes from that run. Run 021 is that pass
-  (runs/021_release_1_1_pass.rst). It reached the GDS: the repair rounds
-  left 26 slew misses at SS (up to 455 ps against 320 ps) on five nets
-  whose round-1 buffer stood 10 um from its driver and 40 to 60 um from
-  its loads, which the rounds' upsizing did not cure; a new slew stage
-  after the rounds (flow/scripts/slew.tcl) moved those buffers to the
-  midpoint, gave a constant's far loads their own tie cells, routed and
-  extracted: no slew miss, SS setup +11.2 ps, FF hold +6.5 ps. The
-  clock-skew stage took clk_core skew from 85.8 to 70.3 ps with ten
-  swaps. The sign-off of that pass gives SIGNOFF FAIL (19 checks
-  passed, runs/021/signoff.txt): the slew stage's tie cells were named
-  5_5_slew_tie_N, and yosys and iverilog stop on a Verilog name that
-  starts with a digit, so gatesim, equiv, rtl, structure, crossings,
-  power, ir and the scan shift did not run; commit 3f66df1 renames them
-  and the pass is to be redone from the slew stage (about 75 minutes to
-  the final stage). Two misses remain to be read on that pass: the
-  clock slew at TT is 65.3 ps against 60 ps at four sinks of the clock
-  gate g_stream[5].u_id_lo_gate.u_icg_clone1 (which the clock-skew stage
-  made faster), and the views' read-back differs from the flat block by
-  8.2 to 8.9 ps at the msg_in and msg_out ports against its 8.0 ps bound.
-  Slack (42 of 42), electrical, DRC, routing and LVS pass. Run 017's
-  worst setup path, which carried seven repair buffers in series, has
-  none and +321.3 ps now (the release path's RTL changed too). One of the
-  186 repair buffers is fed by another (a round-2 buffer on the net that
-  drives a round-1 buffer). Until the recorded sign-off, `signoff/pending`
-  holds the bench cycles (177,214 against 71,509).
+- Release 1.1: a clean `make signoff` with the RTL and flow of main that
+  gives SIGNOFF PASS, `--record`, the release run, and the views, offset
+  table and integration notes from that run. Run 021 (clean clone, empty
+  build folder) and run 022 (the same clone rebuilt from the slew stage)
+  are that pass so far (runs/021_release_1_1_pass.rst,
+  runs/022_release_1_1_clock_mends.rst). Run 021's sign-off missed the TT
+  clock slew (65.3 ps against 60 ps behind one clock-gate clone that drove
+  two groups of registers 30 um apart) and the views' read-back (clk_core
+  ports 8.9 ps apart at SS against 8.0 ps; clk_core's pin held 52 um of
+  wire to its root buffers). The slew stage now parts such a gate's
+  registers, with the new clone clocked from the nearest net of its
+  family, and puts one BUFx24 at each clock pin; run 022 then passes the
+  clocks check and reads back within 1.4 ps. In run 022's sign-off 26
+  checks pass; crossings failed on a register name that synthesis chose
+  differently from release 1.0 (entry corrected in commit d9bffb0, and
+  `--only crossings` passes on the same files), and `rtl` failed (next
+  item). A make in a second checkout sharing the build folder rebuilt the
+  first four stages twice in run 022, since stage digests named files by
+  absolute path (fixed in commit 81e4309; the rewritten synthesis netlist
+  is MD5-equal, the four databases were not compared). The next step is
+  the RTL comparison below, then a clean `make signoff` in a fresh clone.
 - ECO routing: the route after a repair still takes up every signal wire
   and routes the whole block again, as in release 1.0, so the ECO stage
   and each repair round cost a full detailed route (about an hour at 12
@@ -309,16 +317,23 @@ What is open:
   pins then have no access point. The kept-wire route stays in
   flow/scripts/eco_route.tcl behind FLOW_ECO_KEEP_WIRES = 1; a route that
   keeps only the clock nets was not tried.
-- RTL comparison: a clean `make signoff` at commit 12d22bb on another
-  machine failed `rtl` (2,979 of 28,379 next states, 13 outputs and 5
-  macro inputs, in the transmit path) with the same figures as run 014's
-  recorded sign-off, where runs 017 and 018, on equal databases, passed it
-  four times. Five runs here on run 019's netlist passed, one of them
-  beside another check (run 019 record, section 4). The same files get
-  both verdicts, which points at the check; the failure has not been
-  reproduced here, so it has no pending row. The next step is release
-  1.1's whole sign-off, with the comparison repeated on its files; in run
-  021's sign-off `rtl` did not run, since yosys stopped on a netlist name.
+- RTL comparison: the sign-off's `rtl` check gives both verdicts on
+  identical files. On run 022's final netlist (same SHA-256 of 1_synth.v
+  and 6_final.odb in each report) it passed twice alone (`--only rtl`,
+  759 and 710 s) and failed once in the sign-off lane at -j 8 (3,093 s)
+  with release 1.0's pattern: 13 outputs, 2,895 of 28,522 next states
+  from u_tx_framer.event_flushed on, five write addresses of
+  u_tx_state_mem, and registers such as u_tx_ingress.credits_out[4:0]
+  and u_tx_fifo1.core_state[1:0] without a partner (runs/022/rtl_a.txt,
+  rtl_b.txt, signoff.txt). Only the failing run read the RTL a second
+  time, with yosys' coarse synthesis and `opt -full`, which merges equal
+  registers of the RTL before the pairing; why the check took that read
+  was not read. So the netlist does not differ, and the release 1.0
+  failure at commit 12d22bb is the same behaviour. Next: find the equal
+  registers of u_tx_ingress, u_tx_framer, u_tx_fifo1 and u_tx_packer that
+  the second read merges, give the design one register for each without
+  keeping cells that serve no function, and run a new layout pass; only
+  if both reads still do not pair does the item take a 'tool:' row.
 - Clock-gate enables are the block's tightest setup paths before the ECO
   (u_cfg_decode cfg_addr to the u_tx_stream_table gates and their clones,
   -28.7 ps on the global routes of run 014 before the ECO closed them). A
