@@ -10,14 +10,16 @@ FLOW_GPL_TIMING  ?= 1
 
 FLOW_DESIGN      ?= $(filter-out %/acf_pkg.sv,$(wildcard $(FLOW_ROOT)/rtl/*.sv))
 FLOW_VERILOG     := $(FLOW_ROOT)/rtl/acf_pkg.sv $(wildcard $(FLOW_ROOT)/rtl/lib/*.sv) $(FLOW_DESIGN)
-FLOW_CONSTRAINTS := $(wildcard $(FLOW_ROOT)/constraints/*.sdc $(FLOW_ROOT)/constraints/*.tcl)
+# The port budgets source the sign-off's own SDC procedures.
+FLOW_CONSTRAINTS := $(wildcard $(FLOW_ROOT)/constraints/*.sdc $(FLOW_ROOT)/constraints/*.tcl) /opt/signoff/sdc.tcl
 
 # ------------------------------------------------------------------------------
 # Synthesis through ORFS
 # ------------------------------------------------------------------------------
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command
-# line. DFFHQx4 is barred because it has no scan twin. The SDC is not a
-# prerequisite here: synthesis takes only the core period from config.mk.
+# line. DFFHQx4 is barred because it has no scan twin. Synthesis reads the
+# functional SDC for its clock period and writes it into its database, so
+# the constraints are in its digest.
 FLOW_DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
 FLOW_RESULTS     := $(FLOW_BUILD)/orfs/results/asap7/acf_bridge/base
 FLOW_ORFS        := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -41,17 +43,18 @@ FLOW_THREADS_5_3_eco   ?= 12
 FLOW_THREADS_5_5_mend  ?= 12
 FLOW_THREADS_5_5_slew  ?= 12
 
-# A stage is redone when the content of its scripts or constraints changes,
-# not their dates. Each stage keeps a digest of its inputs, rewritten only
-# when it differs. A digest written for the first time is dated at the
-# epoch, so that a new stamp alone never redoes a built stage. The files
-# are named relative to the checkout, so that a checkout in another folder
-# that shares the build folder finds the same digests (with absolute names
-# a second checkout took every stage for changed and began to rebuild them,
-# run 022).
+# A stage is redone when the content of its inputs changes, not their dates.
+# Each stage keeps a digest of every file that it reads (scripts it sources
+# or runs, constraints and the files that they source, data such as the
+# scheduled offsets) and of the settings that change its result (thread
+# count, timing-driven placement, cells barred from synthesis). A digest is
+# rewritten only when it differs, and one written for the first time is
+# dated at the epoch, so that a new stamp alone never redoes a built stage.
+# Files are named relative to the checkout, so that a checkout in another
+# folder that shares the build folder finds the same digests.
 define content_stamp
 mkdir -p $(dir $@); digest=$$(mktemp $@.XXXXXX); \
-(cd $(FLOW_ROOT) && sha1sum $(patsubst $(FLOW_ROOT)/%,%,$(1))) > $$digest || { rm -f $$digest; exit 1; }; \
+{ (cd $(FLOW_ROOT) && sha1sum $(patsubst $(FLOW_ROOT)/%,%,$(1))) && echo "settings $(2)"; } > $$digest || { rm -f $$digest; exit 1; }; \
 if [ ! -f $@ ]; then mv $$digest $@; touch -d @0 $@; \
 elif cmp -s $$digest $@; then rm $$digest; \
 else mv $$digest $@; fi
@@ -62,7 +65,7 @@ endef
 # $(call flow_stage,output,input,script): one session, its log and its time.
 define flow_stage
 $(FLOW_BUILD)/stamps/$(1).sha1: FORCE
-	@$$(call content_stamp,$(FLOW_SCRIPTS)/$(3).tcl $(FLOW_SCRIPTS)/setup.tcl $(FLOW_CONSTRAINTS) $(4))
+	@$$(call content_stamp,$(FLOW_SCRIPTS)/$(3).tcl $(FLOW_SCRIPTS)/setup.tcl $(FLOW_CONSTRAINTS) $(4),threads=$(or $(FLOW_THREADS_$(1)),$(FLOW_THREADS)) gpl_timing=$(FLOW_GPL_TIMING))
 
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(2).odb $(FLOW_BUILD)/stamps/$(1).sha1
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
@@ -90,7 +93,7 @@ skew: $(FLOW_BUILD)/5_7_skew.odb
 final: $(FLOW_BUILD)/6_final.gds
 
 $(FLOW_BUILD)/stamps/1_synth.sha1: FORCE
-	@$(call content_stamp,$(FLOW_VERILOG) $(FLOW_ROOT)/flow/config.mk $(FLOW_SCRIPTS)/synth_canonicalize.tcl)
+	@$(call content_stamp,$(FLOW_VERILOG) $(FLOW_ROOT)/flow/config.mk $(FLOW_SCRIPTS)/synth_canonicalize.tcl $(FLOW_CONSTRAINTS),dont_use=$(FLOW_DONT_USE))
 
 $(FLOW_BUILD)/1_synth.odb: $(FLOW_BUILD)/stamps/1_synth.sha1
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
@@ -105,7 +108,7 @@ $(eval $(call flow_stage,2_2_floorplan,2_1_scan,floorplan))
 $(eval $(call flow_stage,2_3_pdn,2_2_floorplan,pdn))
 $(eval $(call flow_stage,3_1_global,2_3_pdn,global_place,$(FLOW_SCRIPTS)/scan_stitch.tcl))
 $(eval $(call flow_stage,3_place,3_1_global,place,$(FLOW_SCRIPTS)/reports.tcl))
-$(eval $(call flow_stage,4_cts,3_place,cts,$(FLOW_SCRIPTS)/reports.tcl))
+$(eval $(call flow_stage,4_cts,3_place,cts,$(FLOW_SCRIPTS)/reports.tcl $(FLOW_ROOT)/constraints/clock_offsets.csv))
 $(eval $(call flow_stage,5_1_grt,4_cts,global_route,$(FLOW_SCRIPTS)/reports.tcl))
 $(eval $(call flow_stage,5_2_route,5_1_grt,detail_route,$(FLOW_SCRIPTS)/v1_keepouts.tcl))
 $(eval $(call flow_stage,5_3_eco,5_2_route,eco,$(FLOW_SCRIPTS)/v1_keepouts.tcl $(FLOW_SCRIPTS)/eco_route.tcl))

@@ -15,7 +15,7 @@ VIEWS_OPENROAD    := FLOW_BUILD=$(FLOW_BUILD) FLOW_SCRIPTS=$(FLOW_SCRIPTS) QT_QP
                      openroad -threads $(FLOW_THREADS) -exit -no_init
 
 VIEWS_CONSTRAINTS := $(FLOW_ROOT)/constraints/acf_bridge_boundary.tcl \
-                     $(FLOW_ROOT)/constraints/acf_bridge_crossings.tcl
+                     $(FLOW_ROOT)/constraints/acf_bridge_crossings.tcl /opt/signoff/sdc.tcl
 VIEWS_LOAD        := $(FLOW_SCRIPTS)/views_load.tcl $(VIEWS_ODB)
 
 VIEWS             := $(addprefix $(VIEWS_DIR)/acf_bridge,.lef .v _ss.lib _ss_early.lib _ff.lib _ff_early.lib \
