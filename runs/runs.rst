@@ -20,10 +20,9 @@ stage after the repair rounds; its row gives the final stage's slack and
 the sign-off's cell area, and its sign-off failed (its record, section
 11). Run 022 builds run 021 again from the slew stage, which now parts a
 clock gate's registers where their clock slew at TT is high and puts a
-buffer at each clock port; its row gives the final stage's slack (its
-record). Area is
-standard-cell area
-without macros. The records beside this file give the cause and the fix
+buffer at each clock port; its row gives the final stage's slack and the
+sign-off's cell area (its record). Area is standard-cell area without
+macros. The records beside this file give the cause and the fix
 of each.
 
 The following table lists the runs.
@@ -52,5 +51,5 @@ Run   Design                        Stage        WNS      TNS       Hold WNS  Ov
 019   run 018, ECO routing trial    ECO route    stopped  n/a       n/a       0          1,420 n/a
 020   receive fix, before review    clock tree   +5.8     0         +8.0      n/a        n/a   20,344
 021   release 1.1, clean pass       final, GDS   +11.2    0         +6.5      0          0     20,116
-022   run 021, clock mends          final, GDS   +11.7    0         +6.2      0          0     n/a
+022   run 021, clock mends          final, GDS   +11.7    0         +6.2      0          0     20,118
 ===== ============================= ============ ======== ========= ========= ========== ===== ==========
