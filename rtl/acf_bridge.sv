@@ -108,6 +108,20 @@ module acf_bridge #(
     .rst_out_n (rst_core_sync_n)
   );
 
+  // Core domain up, one cycle after its reset ends
+  logic core_up;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_sync_n) begin
+      core_up <= 1'b0;
+    end else begin
+      core_up <= 1'b1;
+    end
+  end
+
+  assign msg_in_bridge_up  = core_up;
+  assign msg_out_bridge_up = core_up;
+
   reset_sync u_reset_rx0 (
     .clk       (clk_rx0),
     .rst_in_n  (rst_rx0_n),
@@ -239,6 +253,7 @@ module acf_bridge #(
     .clk                 (clk_core),
     .rst_n               (rst_core_sync_n),
     .test_enable         (test_enable),
+    .core_up             (core_up),
     .gptp_time           (gptp_time),
     .gptp_now            (gptp_now),
     .ins_valid           (ins_valid),
@@ -259,7 +274,6 @@ module acf_bridge #(
     .msg_out_last        (msg_out_last),
     .msg_out_valid       (msg_out_valid),
     .msg_out_credit      (msg_out_credit),
-    .msg_out_bridge_up   (msg_out_bridge_up),
     .msg_out_hub_up      (msg_out_hub_up),
     .cfg_req             (release_cfg_req),
     .cfg_write           (cfg_write),
@@ -283,6 +297,7 @@ module acf_bridge #(
     .clk                (clk_core),
     .rst_n              (rst_core_sync_n),
     .test_enable        (test_enable),
+    .core_up            (core_up),
     .gptp_now           (gptp_now),
     .msg_in_data        (msg_in_data),
     .msg_in_channel     (msg_in_channel),
@@ -291,7 +306,6 @@ module acf_bridge #(
     .msg_in_last        (msg_in_last),
     .msg_in_valid       (msg_in_valid),
     .msg_in_credit      (msg_in_credit),
-    .msg_in_bridge_up   (msg_in_bridge_up),
     .msg_in_hub_up      (msg_in_hub_up),
     .clk_tx             (clk_tx),
     .rst_tx_n           (rst_tx_sync_n),

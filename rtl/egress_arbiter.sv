@@ -25,7 +25,6 @@ module egress_arbiter
   output logic                       msg_out_last,
   output logic                       msg_out_valid,
   input  logic [NUM_CHANNELS-1:0]    msg_out_credit,
-  output logic                       msg_out_bridge_up,
   input  logic                       msg_out_hub_up,
   output logic                       msg_out_hub_up_sync,
 
@@ -46,22 +45,12 @@ module egress_arbiter
   // ---------------------------------------------------------------------------
   logic [NUM_CHANNELS-1:0] credit_pulse;
   logic                    hub_up;
-  logic                    bridge_up;
 
   always_ff @(posedge clk) begin
     credit_pulse <= msg_out_credit;
     hub_up       <= msg_out_hub_up;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bridge_up <= 1'b0;
-    end else begin
-      bridge_up <= 1'b1;
-    end
-  end
-
-  assign msg_out_bridge_up   = bridge_up;
   assign msg_out_hub_up_sync = hub_up;
 
   // ---------------------------------------------------------------------------

@@ -7,6 +7,7 @@ module release_engine
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 core_up,
 
   input  logic [63:0]          gptp_time,
   output logic [63:0]          gptp_now,
@@ -72,7 +73,6 @@ module release_engine
   // advance, so the one test below finds both kinds of step.
   logic [32:0]          advance_low;
   logic [31:0]          advance_high;
-  logic                 step_armed;
   logic                 step_seen;
   logic [KEY_BITS-1:0]  lateness;
   logic                 lateness_valid;
@@ -92,15 +92,13 @@ module release_engine
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      step_armed     <= 1'b0;
       step_seen      <= 1'b0;
       lateness_valid <= 1'b0;
       due            <= 1'b0;
       overdue        <= 1'b0;
       compared_valid <= 1'b0;
     end else begin
-      step_armed     <= 1'b1;
-      step_seen      <= step_armed && !(advance_high == {31'd0, advance_low[32]}
+      step_seen      <= core_up && !(advance_high == {31'd0, advance_low[32]}
                                         && {1'b0, advance_low[31:0]} <= {1'b0, TIME_STEP_NS});
       lateness_valid <= root_valid;
       due            <= !lateness[KEY_BITS-1];
@@ -119,7 +117,6 @@ module release_engine
   logic                 hold_inside;
   logic                 hold_load;
   logic                 hold_leaving;
-  logic                 running;
   logic [KEY_BITS-1:0]  hold_lateness;
   logic                 hold_lateness_valid;
   logic                 hold_due;
@@ -132,16 +129,8 @@ module release_engine
   logic                 hold_early;
   logic                 hold_outside;
 
-  assign ins_ready = running && !hold_valid;
+  assign ins_ready = core_up && !hold_valid;
   assign hold_load = ins_valid && ins_ready;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      running <= 1'b0;
-    end else begin
-      running <= 1'b1;
-    end
-  end
 
   always_comb begin
     hold_valid_next = hold_valid;

@@ -10,6 +10,7 @@ module release_path
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    test_enable,
+  input  logic                    core_up,
 
   // gPTP time
   input  logic [63:0]             gptp_time,
@@ -40,7 +41,6 @@ module release_path
   output logic                    msg_out_last,
   output logic                    msg_out_valid,
   input  logic [NUM_CHANNELS-1:0] msg_out_credit,
-  output logic                    msg_out_bridge_up,
   input  logic                    msg_out_hub_up,
 
   // Configuration
@@ -102,6 +102,7 @@ module release_path
   release_engine u_release_engine (
     .clk                (clk),
     .rst_n              (rst_n),
+    .core_up            (core_up),
     .gptp_time          (gptp_time),
     .gptp_now           (gptp_now),
     .ins_valid          (ins_valid),
@@ -227,7 +228,6 @@ module release_path
     .msg_out_last        (msg_out_last),
     .msg_out_valid       (msg_out_valid),
     .msg_out_credit      (msg_out_credit),
-    .msg_out_bridge_up   (msg_out_bridge_up),
     .msg_out_hub_up      (msg_out_hub_up),
     .msg_out_hub_up_sync (msg_out_hub_up_sync),
     .drop_valid          (drop_valid),

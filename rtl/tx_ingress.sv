@@ -8,6 +8,7 @@ module tx_ingress
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
+  input  logic        core_up,
 
   // Hub message port
   input  logic [63:0] msg_in_data,
@@ -19,7 +20,6 @@ module tx_ingress
   input  logic        msg_in_last,
   input  logic        msg_in_valid,
   output logic        msg_in_credit,
-  output logic        msg_in_bridge_up,
   input  logic        msg_in_hub_up,
   output logic        msg_in_hub_up_sync,
 
@@ -239,17 +239,15 @@ module tx_ingress
   logic       grant;
 
   assign committed_space = {1'b0, write_ptr - free_ptr} + {1'b0, credits_out};
-  assign grant           = msg_in_bridge_up && hub_up && committed_space < 7'(DEPTH);
+  assign grant           = core_up && hub_up && committed_space < 7'(DEPTH);
 
   // Every word that arrives used one credit, a stray or dropped one too
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      msg_in_bridge_up <= 1'b0;
       msg_in_credit    <= 1'b0;
       credits_out      <= 6'd0;
       free_ptr         <= 6'd0;
     end else begin
-      msg_in_bridge_up <= 1'b1;
       msg_in_credit    <= grant;
       free_ptr         <= free_ptr + {2'd0, free_words};
       if (!hub_up) begin

@@ -11,6 +11,7 @@ module tx_path
   input  logic        rst_n,
   input  logic [63:0] gptp_now,
   input  logic        test_enable,
+  input  logic        core_up,
 
   // Configuration bus
   input  logic        cfg_req,
@@ -35,7 +36,6 @@ module tx_path
   input  logic        msg_in_last,
   input  logic        msg_in_valid,
   output logic        msg_in_credit,
-  output logic        msg_in_bridge_up,
   input  logic        msg_in_hub_up,
 
   // Transmit ports
@@ -72,6 +72,7 @@ module tx_path
     .clk                (clk),
     .rst_n              (rst_n),
     .test_enable        (test_enable),
+    .core_up            (core_up),
     .msg_in_data        (msg_in_data),
     .msg_in_channel     (msg_in_channel),
     .msg_in_keep        (msg_in_keep),
@@ -79,7 +80,6 @@ module tx_path
     .msg_in_last        (msg_in_last),
     .msg_in_valid       (msg_in_valid),
     .msg_in_credit      (msg_in_credit),
-    .msg_in_bridge_up   (msg_in_bridge_up),
     .msg_in_hub_up      (msg_in_hub_up),
     .msg_in_hub_up_sync (msg_in_hub_up_sync),
     .commit_ptr         (commit_ptr),
