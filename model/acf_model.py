@@ -433,6 +433,8 @@ class Bridge:
         self.count("TIME_STEPS")
         self.count("STEP_DISCARDS", len(self.queue))
         self.queue = []
+        for stream in range(TX_STREAMS):
+            self.close(stream, False, by_step=True)
 
     def unpack(self, frame):
         data = frame.data
@@ -516,7 +518,9 @@ class Bridge:
             self.close(stream, False)
         return True
 
-    def close(self, stream, by_timeout):
+    def close(self, stream, by_timeout, by_step=False):
+        """A close by a time step counts as a timeout, but the frame is not
+        held to its deadline, which a step back leaves in the future."""
         current = self.tx_open[stream]
         if current is None:
             return None
@@ -530,7 +534,7 @@ class Bridge:
                         current["offsets"], self.tx_transit[stream],
                         ctrl & 0xFFFFFF, by_timeout)
         self.count("TX0_FRAMES" if port == 0 else "TX1_FRAMES")
-        if by_timeout:
+        if by_timeout or by_step:
             self.count("TX_TIMEOUTS")
         self.tx_frames.append(frame)
         return frame

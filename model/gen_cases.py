@@ -157,6 +157,7 @@ class Script:
         self.emit("gptp", hex16(time))
         if delta > 1024 or delta < 0:
             self.model.step()
+            self.frames()
         self.now = time
         self.port_free = [min(free, time) for free in self.port_free]
 
@@ -167,6 +168,7 @@ class Script:
         self.port_free = [min(free, self.now) for free in self.port_free]
         if delta > 1024 or delta < 0:
             self.model.step()
+            self.frames()
 
     def block(self, *tokens, horizon=None):
         """A command of unknown length: every expectation goes out first."""
@@ -1769,6 +1771,7 @@ def case_transmit(sweep_step=2):
                      "TX_FLUSHED"])
     timeout_at_deadline(script)
     enable_under_load(script)
+    step_closes_frames(script)
     script.block("balance")
     script.block("end")
     return script
@@ -1923,6 +1926,53 @@ def enable_under_load(script, flood=60, after=10):
     script.emit("seq", stream, -1, hex16(0))
     script.emit("taken", script.model.counters[COUNTER["TX_ACCEPTED"]],
                 script.model.counters[COUNTER["TX_DROPPED"]])
+
+
+def step_closes_frames(script, timeout=1000):
+    """A frame opens at capture time C with gPTP time held, and gPTP time
+    steps by D at C + 200 ns. The step must close the frame, count it in
+    TX_TIMEOUTS and send it within 400 core cycles. Steps of 2^31 ns or more
+    read as negative in a 32-bit deadline test. A core reset first clears
+    the counters that earlier cases leave within a range. The step back
+    comes last, because later captures of its stream would lie before
+    earlier ones."""
+    rng = script.rng
+    script.case("step_closes_frames")
+    script.drain()
+    script.block("balance")
+    script.reset(RESET_CORE)
+    script.up()
+    script.block("flush")
+    script.emit("ready", 0, 0)
+    script.emit("ready", 1, 0)
+    stream = 3
+    channel = 0
+    script.tx_stream(stream, random_id(rng), rng.getrandbits(32), timeout, 0)
+    others = [4 * number + 3 for number in range(1, script.channels)]
+    tx_setup(script, others, 0x0FFFFF, port_of=lambda other: (other >> 2) & 1)
+
+    def step_with_open_frames(channels, delta):
+        script.set_rate(0)
+        for number in channels:
+            script.hub(number, make_acf(rng, ACF_CAN, 0, 8))
+        script.msgidle()
+        script.set_rate(1)
+        script.wait(200)
+        script.jump(delta)
+        script.drain(400)
+        script.counters(["TIME_STEPS", "TX0_FRAMES", "TX1_FRAMES", "TX_TIMEOUTS"])
+
+    script.map_channel(channel, stream)
+    for delta in (5000, 1_500_000_000, 2_200_000_000, 3_000_000_000, 4_000_000_000,
+                  (1 << 40) + 3_000_000_000):
+        step_with_open_frames([channel], delta)
+
+    # One frame open on each of eight streams of both ports
+    for number in range(script.channels):
+        script.map_channel(number, 4 * number + 3)
+    step_with_open_frames(range(script.channels), 3_000_000_000)
+
+    step_with_open_frames([channel], -100)
 
 
 # -----------------------------------------------------------------------------

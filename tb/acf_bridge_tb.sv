@@ -392,6 +392,14 @@ module acf_bridge_tb;
     return value;
   endfunction
 
+  function automatic longint read_long();
+    longint value;
+    if ($fscanf(fd, "%d", value) != 1) begin
+      $fatal(1, "case file: number expected in case %s", case_name);
+    end
+    return value;
+  endfunction
+
   function automatic logic [63:0] read_hex();
     logic [63:0] value;
     if ($fscanf(fd, "%h", value) != 1) begin
@@ -841,7 +849,7 @@ module acf_bridge_tb;
       u_gptp.set_time(read_hex());
       @(posedge clk_core);
     end else if (op == "jump") begin
-      u_gptp.jump(longint'(read_int()));
+      u_gptp.jump(read_long());
       @(posedge clk_core);
     end else if (op == "rate") begin
       u_gptp.set_rate(read_int());
