@@ -284,6 +284,7 @@ module acf_bridge #(
     .rst_n              (rst_core_sync_n),
     .test_enable        (test_enable),
     .gptp_now           (gptp_now),
+    .gptp_step          (release_events[CNT_TIME_STEPS - CNT_RELEASED]),
     .msg_in_data        (msg_in_data),
     .msg_in_channel     (msg_in_channel),
     .msg_in_keep        (msg_in_keep),

@@ -10,6 +10,7 @@ module tx_packer
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic [63:0]               gptp_now,
+  input  logic                      gptp_step,
 
   // Ingress buffer
   input  logic [5:0]                commit_ptr,
@@ -115,6 +116,9 @@ module tx_packer
   // ---------------------------------------------------------------------------
   logic [TX_STREAMS-1:0]   draining;
   logic [TX_STREAMS-1:0]   open_streams;
+  logic [TX_STREAMS-1:0]   open_next;
+  logic [TX_STREAMS-1:0]   step_close;
+  logic                    step_sweep;
   logic [TX_STREAMS-1:0]   pending;
   logic [2:0]              queue_count;
   logic                    cancel;
@@ -185,10 +189,14 @@ module tx_packer
   assign scan_window   = 32'({open_streams, open_streams} >> scan_ptr);
   assign scan_stream   = scan_ptr + first_set(scan_window);
   assign timeout_ready = |open_streams;
+  assign step_sweep    = |step_close;
 
   // Timeout checks own every other cycle, so each open stream is checked at
-  // least once in 2 x 32 cycles whatever the message load.
-  assign issue_timeout = timeout_ready && (timeout_slot || (!message_ready && !command_ready));
+  // least once in 2 x 32 cycles whatever the message load. While frames
+  // opened before a time step are left, checks also take every cycle that a
+  // table request leaves, so the sweep ends within 32 checks.
+  assign issue_timeout = timeout_ready
+                      && (timeout_slot || (!command_ready && (step_sweep || !message_ready)));
   assign issue_command = !issue_timeout && command_ready;
   assign issue_message = !issue_timeout && !issue_command && message_ready;
 
@@ -359,6 +367,7 @@ module tx_packer
   logic        e_enabled;
   logic        e_port;
   logic        e_draining;
+  logic        e_step;
   logic        close_frame;
 
   always_ff @(posedge clk) begin
@@ -389,7 +398,8 @@ module tx_packer
 
   // Table and drain flags are looked up in D. An enable, disable or close
   // decided in E on the same edge is folded in, because the flop it sets is
-  // not yet visible to the lookup.
+  // not yet visible to the lookup. A step mark needs no fold, because the
+  // bypass already shows the frame of a stale mark closed.
   always_ff @(posedge clk) begin
     if (cmd_done && e_stream == d_stream) begin
       e_enabled <= e_kind == OP_ENABLE;
@@ -397,6 +407,7 @@ module tx_packer
       e_enabled <= stream_enable[d_stream];
     end
     e_draining <= draining[d_stream] || (close_frame && e_stream == d_stream);
+    e_step     <= step_close[d_stream];
   end
 
   logic [45:0] e_state;
@@ -421,7 +432,7 @@ module tx_packer
   assign e_ptime        = e_state[31:0];
   assign fresh_ptime    = gptp_now[31:0] + e_transit;
   assign timeout_margin = gptp_now[31:0] + e_offset - e_ptime;
-  assign timed_out      = e_open && !timeout_margin[31];
+  assign timed_out      = e_open && (e_step || !timeout_margin[31]);
   assign base_fill      = e_open ? e_fill : 5'd0;
   assign sum_fill       = {1'b0, base_fill} + {1'b0, e_length};
   assign fits           = sum_fill <= {1'b0, FRAME_QUADLETS};
@@ -506,19 +517,29 @@ module tx_packer
   // ---------------------------------------------------------------------------
   // Stage W: state memory write
   // ---------------------------------------------------------------------------
+  always_comb begin
+    open_next = open_streams;
+    if (w_valid) begin
+      open_next[w_stream] = w_state[32];
+    end
+  end
+
+  // Frames open at a time step are marked, and a mark clears when its frame
+  // closes. Their presentation times belong to the old time base, which the
+  // 32-bit deadline test cannot compare with the new one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       w_valid      <= 1'b0;
       landed_valid <= 1'b0;
       cancel       <= 1'b0;
       open_streams <= '0;
+      step_close   <= '0;
     end else begin
       w_valid      <= write_state;
       landed_valid <= w_valid;
       cancel       <= cancel_now;
-      if (w_valid) begin
-        open_streams[w_stream] <= w_state[32];
-      end
+      open_streams <= open_next;
+      step_close   <= (gptp_step ? open_streams : step_close) & open_next;
     end
   end
 

@@ -10,6 +10,7 @@ module tx_path
   input  logic        clk,
   input  logic        rst_n,
   input  logic [63:0] gptp_now,
+  input  logic        gptp_step,
   input  logic        test_enable,
 
   // Configuration bus
@@ -157,6 +158,7 @@ module tx_path
     .clk            (clk),
     .rst_n          (rst_n),
     .gptp_now       (gptp_now),
+    .gptp_step      (gptp_step),
     .commit_ptr     (commit_ptr),
     .desc_index     (desc_index),
     .desc_head      (desc_head),
