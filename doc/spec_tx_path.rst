@@ -177,7 +177,8 @@ message          frame open and fill + length above 26     close, message cancel
 message          otherwise                                 message queued at fill,
                                                            ``TX_ACCEPTED``, close when
                                                            fill reaches 26
-timeout check    frame open and deadline passed            close, ``TX_TIMEOUTS``
+timeout check    frame open, and deadline passed or stream close, ``TX_TIMEOUTS``
+                 marked at a time step
 disable          frame open                                close
 enable           always                                    state cleared
 ================ ========================================= ============================
@@ -186,9 +187,13 @@ A message is malformed when its type is not FlexRay, CAN or LIN, its length
 is above 26 quadlets or below the header, its pad is larger than its payload
 area, or its word count is not ceil(P/8). The capture time is ``gptp_now``
 in the cycle of the decision, and a new frame takes its low 32 bits plus
-``TRANSIT`` as presentation time. The deadline test is the sign of
-now + (``TRANSIT`` - ``TIMEOUT``) - ptime, which holds while the check
-interval stays far below 2^31 ns.
+``TRANSIT`` as presentation time. The deadline test is the sign of the
+32-bit difference now + (``TRANSIT`` - ``TIMEOUT``) - ptime, which equals
+now - capture - ``TIMEOUT``. Between time steps gPTP time moves by at most
+1,024 ns per cycle and an open frame is checked at least once in 64 cycles,
+so the difference lies between -2^24 and 2^17 ns and its sign is exact. A
+frame open at a time step is closed by the step (section 4.6), so the test
+never compares times of two time bases.
 
 4.4 Cancellation
 ----------------
@@ -213,7 +218,27 @@ requests come before messages. A descriptor is issued only if the assembly
 queue has room for every message op in flight, so E never waits for the
 data path.
 
-4.6 Assembly data path
+4.6 Time steps
+--------------
+
+The release engine reports a step of gPTP time on its ``TIME_STEPS`` event,
+which the top level passes to the group as ``gptp_step``, three cycles after
+the first edge that samples the stepped time. On the next edge every
+stream whose frame is open, and is not being closed in W, is marked. A mark
+clears when the frame of its stream closes for any reason. While any mark is
+set, a timeout check is issued in every cycle that no table request takes,
+and messages wait in the ingress buffer. A timeout check of a marked stream
+closes its frame whatever the deadline test gives, and the close is counted
+in ``TX_TIMEOUTS``.
+
+The scan visits at most 32 streams before it returns to its start, so the
+last marked frame closes in E at most 38 cycles after the first edge that
+samples the stepped time, plus one cycle for each table request issued in
+that time. A message issued before the marks are set can still join a
+marked frame. A frame opened after the marks are set is held to its
+deadline as usual.
+
+4.7 Assembly data path
 ----------------------
 
 The assembly queue holds four entries, so the data path can take one entry
@@ -233,7 +258,7 @@ u_tx_asm_mem first, which adds three cycles. A message takes one cycle for
 the descriptor, one per payload word and one more when it ends with both a
 full and a partial row.
 
-4.7 Assembly memory
+4.8 Assembly memory
 -------------------
 
 Stream m owns rows 8m to 8m+7 of u_tx_asm_mem. The following table gives the
@@ -361,7 +386,8 @@ Bit Counter               Source
 4   TX_STALL_DISCARD      framer discard for a stalled port
 5   TX_FLUSHED            frames lost in a FIFO, abandoned copies and discards
                           during a transmit reset
-6   TX_TIMEOUTS           timeout close in E
+6   TX_TIMEOUTS           timeout close in E, at the deadline or after a
+                          time step
 === ===================== ====================================================
 
 Every closed frame is sent, discarded for a stall or flushed, so

@@ -228,7 +228,13 @@ Run                                             Content                         
                                                 frames and read-back, enable and disable around
                                                 open frames, timeouts closed with gPTP time held
                                                 at exactly the deadline, a stream enabled while
-                                                its channel sends back to back
+                                                its channel sends back to back, then after a
+                                                core reset one open frame across gPTP steps of
+                                                5,000 ns, 1.5e9, 2.2e9, 3.0e9, 4.0e9 and
+                                                2^40 + 3.0e9 ns forward and 100 ns back, and
+                                                frames of eight streams across a 3.0e9 ns step,
+                                                each sent within 400 core cycles and counted
+                                                in ``TX_TIMEOUTS``
 ``+test=resets``                                each reset alone in mid-traffic, rst_core_n with  S1, S5
                                                 tx0 in mid-frame and with slow tx1 in mid-frame,
                                                 rst_tx_n while tx1 holds a last word, all five
