@@ -299,6 +299,7 @@ module acf_bridge #(
     .test_enable        (test_enable),
     .core_up            (core_up),
     .gptp_now           (gptp_now),
+    .gptp_step          (release_events[CNT_TIME_STEPS - CNT_RELEASED]),
     .msg_in_data        (msg_in_data),
     .msg_in_channel     (msg_in_channel),
     .msg_in_keep        (msg_in_keep),
