@@ -568,6 +568,8 @@ module tx_packer
   logic                  close_port;
   logic [63:0]           close_id;
 
+  // A frame closed in E is published in W, from the stream of the state write
+  assign close_stream = w_stream;
   assign close_mask   = close_frame ? TX_STREAMS'(1) << e_stream : '0;
   assign publish_mask = meta_valid ? TX_STREAMS'(1) << close_stream : '0;
 
@@ -586,7 +588,6 @@ module tx_packer
   end
 
   always_ff @(posedge clk) begin
-    close_stream <= e_stream;
     close_length <= close_fill;
     close_time   <= close_ptime;
     close_seq    <= e_seq;
