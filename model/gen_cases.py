@@ -48,6 +48,7 @@ EVENT_TX_WORDS = 2
 EVENT_OUT_WORD = 3
 EVENT_IN_WORD = 4
 EVENT_IN_DONE = 5
+EVENT_TX_TAKEN = 6
 
 LEFTOVERS = ("RX_HEADER_ERROR", "RX_LENGTH_ERROR", "RX_UNKNOWN_ID", "RX_CUT", "TX_DROPPED")
 
@@ -1965,6 +1966,35 @@ def long_frame(script, port, stream, rx_ids):
     return frame_spec(script, port, stream, rx_ids[stream], acf, spacing=20)
 
 
+def tx_word_sweep(script, seed=2727):
+    """rst_tx_n falls after word N of a 16-word frame on tx0, for N = 1 to
+    16. The domain enters reset at most 4 port cycles after the fall, and
+    the port may take a word in each of them, so the frame is lost when 5
+    or more words are left, sent when none is, and either sent or lost in
+    between. A lost frame counts once in TX_FLUSHED, and balance ties the
+    count to what the port received."""
+    rng = random.Random(seed)
+    script.case("tx_word_sweep")
+    lost = script.model.counters[COUNTER["TX_FLUSHED"]]
+    free = 0
+    for taken in range(1, 17):
+        left = 16 - taken
+        script.optional = left > 0
+        script.hub(0, make_acf(rng, ACF_CAN, 0, 88), junk=False)
+        script.optional = False
+        script.block("cut", EVENT_TX_TAKEN, 0, taken, 0, 0, RESET_TX, 110)
+        script.wait(300)
+        script.block("flush")
+        if left > 4:
+            lost += 1
+        elif left > 0:
+            free += 1
+        script.block("balance")
+        script.counter_sum(["TX_FLUSHED"], lost, lost + free)
+    script.unknown.add("TX_FLUSHED")
+    script.counters(["TX0_FRAMES", "TX1_FRAMES", "TX_ACCEPTED", "TX_DROPPED"])
+
+
 def case_resets():
     script = Script("resets", 909)
     rng = script.rng
@@ -2107,6 +2137,8 @@ def case_resets():
     script.until(script.last_time + 500)
     script.timeouts(20000)
     final_checks(script, range(4))
+
+    tx_word_sweep(script)
     script.block("end")
     return script
 

@@ -18,6 +18,7 @@ module acf_bridge_tb;
   localparam int EVENT_OUT_WORD = 3;
   localparam int EVENT_IN_WORD  = 4;
   localparam int EVENT_IN_DONE  = 5;
+  localparam int EVENT_TX_TAKEN = 6;
 
   // ---------------------------------------------------------------------------
   // Clocks and resets
@@ -512,6 +513,13 @@ module acf_bridge_tb;
         EVENT_TX_WORDS: begin
           @(negedge clk_tx);
           reached = first == 0 ? u_tx0.words_in_frame >= second : u_tx1.words_in_frame >= second;
+        end
+        // Just after the clk_tx edge that takes word N of a frame, so that
+        // a reset falls on the next falling edge, before word N + 1
+        EVENT_TX_TAKEN: begin
+          @(posedge clk_tx);
+          #1ps;
+          reached = first == 0 ? u_tx0.taken_word == second : u_tx1.taken_word == second;
         end
         EVENT_OUT_WORD: begin
           @(negedge clk_core);

@@ -46,6 +46,7 @@ module axis_sink #(
   int                frames = 0;
   int                frames_cut = 0;
   int                words_in_frame = 0;
+  int                taken_word = 0;
   int                hold_count = 0;
   bit                measure_started = 0;
   longint            word_cycles = 0;
@@ -65,13 +66,19 @@ module axis_sink #(
     reset_cycles = rst_n ? 0 : reset_cycles + 1;
     core_reset_cycles = core_rst_n ? 0 : core_reset_cycles + 1;
 
-    // The MAC shares rst_tx_n and drops a frame cut by it
-    if (!rst_n) begin
+    // The MAC shares rst_tx_n. It still takes the words offered before the
+    // domain enters reset, up to 4 cycles, and drops a frame that tvalid
+    // leaves unfinished.
+    taken_word = 0;
+    if (!rst_n && !tvalid) begin
       if (in_frame) begin
         frames_cut++;
       end
       in_frame = 0;
+      words_in_frame = 0;
       start_offered = 0;
+    end
+    if (!rst_n) begin
       waiting = 0;
     end
     if (tvalid && reset_cycles > 4) begin
@@ -101,7 +108,7 @@ module axis_sink #(
     end
 
     // Words
-    if (tvalid && tready && rst_n) begin
+    if (tvalid && tready) begin
       if (!in_frame) begin
         in_frame = 1;
         start_offered = 0;
@@ -119,6 +126,7 @@ module axis_sink #(
       words[count] = tdata;
       count++;
       words_in_frame = count;
+      taken_word = count;
       if (!tlast && tkeep != 8'hFF) begin
         `BENCH_ERROR(("tx%0d: tkeep %02h before the last word", PORT, tkeep));
       end
