@@ -116,7 +116,6 @@ module tx_fifo
   localparam logic [1:0] CORE_SETTLE  = 2'd3;
 
   logic [1:0] core_state;
-  logic       settle_done;
   logic [5:0] write_ptr;
   logic [3:0] frames_written;
   logic [5:0] read_ptr_seen;
@@ -130,13 +129,13 @@ module tx_fifo
   assign sent_seen     = binary4(sent_gray_seen);
   assign free_words    = write_open ? 6'd32 - (write_ptr - read_ptr_seen) : 6'd0;
 
-  // The count of lost frames is taken two cycles after the transmit reset is
-  // seen, so that a frame accepted on the reset edge has reached sent_seen.
+  // The count of lost frames is taken when the flushed level of the reset
+  // read side is seen. That level rises one clk_tx cycle after the last
+  // accepted word, and sent_gray clears one cycle after it rises.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_state     <= CORE_CLOSED;
       close_request  <= 1'b1;
-      settle_done    <= 1'b0;
       flushed_frames <= 4'd0;
     end else begin
       flushed_frames <= 4'd0;
@@ -154,13 +153,11 @@ module tx_fifo
         end
         CORE_OPEN: begin
           if (tx_in_reset) begin
-            core_state  <= CORE_SETTLE;
-            settle_done <= 1'b0;
+            core_state <= CORE_SETTLE;
           end
         end
         default: begin
-          settle_done <= 1'b1;
-          if (settle_done) begin
+          if (flushed_seen) begin
             flushed_frames <= frames_written - sent_seen;
             core_state     <= CORE_CLOSED;
             close_request  <= 1'b1;
@@ -234,13 +231,15 @@ module tx_fifo
   assign output_free   = !tx_tvalid || tx_tready;
   assign frame_waiting = taken_gray != frames_gray_seen;
   assign start_frame   = !read_flushed && !in_frame && !close_seen && frame_waiting;
-  assign load          = output_free && (in_frame || start_frame);
+  assign load          = rst_tx_n && output_free && (in_frame || start_frame);
   assign sent_last     = tx_tvalid && tx_tready && tx_tlast;
 
-  // Flush after a core reset once the frame in progress has been accepted
+  // Flush after a core reset once the frame in progress has been accepted.
+  // In reset the flushed level rises one cycle after a word held on the port
+  // at the reset edge, so a last word accepted there is in sent_gray first.
   always_ff @(posedge clk_tx) begin
     if (!rst_tx_n) begin
-      read_flushed <= 1'b1;
+      read_flushed <= !tx_tvalid;
       in_frame     <= 1'b0;
       tx_tvalid    <= 1'b0;
       tx_tlast     <= 1'b0;
