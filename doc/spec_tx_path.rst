@@ -306,18 +306,47 @@ smallest size (5 words) plus one in the output registers.
 
 The core side is CLOSED after a core reset and raises ``close_request``.
 The read side finishes the frame it has started, waits until its last word
-is accepted, clears its pointers and raises its flushed level. The core side
-then lowers ``close_request``, waits until the flushed level falls, and
-opens. Both sides clear their pointers one cycle after raising their level,
-so a level is always seen before or with the pointer jump that follows it.
+is accepted, raises its flushed level and clears its pointers one cycle
+later. The core side then lowers ``close_request`` and enters OPENING, in
+which it clears its write pointer and frame count. The read side leaves the
+flushed state when it sees ``close_request`` low and a frame count equal to
+its own cleared count, and the core side opens when the flushed level falls.
 
-On a transmit reset the read side is held flushed. The core side sees the
-reset through a synchronizer, waits two cycles so that a frame accepted on
-the reset edge has been counted, reports the frames committed and not
-accepted as ``flushed_frames``, and closes. The framer abandons a frame
-whose FIFO closes while it is being copied, and discards waiting and newly
-closed frames of a port whose transmit domain is in reset, and counts each
-in ``TX_FLUSHED``.
+On a transmit reset the read side loads no word and clears its output
+registers at the first ``clk_tx`` edge in reset. Its flushed level rises at
+that edge, or one cycle later when a word was held on the port, so a last
+word accepted at the reset edge has reached ``sent_gray`` a full ``clk_tx``
+cycle before the level. The core side sees the reset through a synchronizer
+and stops writing (SETTLE). When it sees the flushed level it reports the
+frames committed and not accepted as ``flushed_frames``, raises
+``close_request`` and continues as after a core reset. The framer abandons a
+frame whose FIFO closes while it is being copied, and discards waiting and
+newly closed frames of a port whose transmit domain is in reset, and counts
+each in ``TX_FLUSHED``.
+
+Every multi-bit jump of a crossing pointer is a clear, made while the other
+side does not use that pointer. The other side uses it again only after a
+change that follows the clear through the handshake, so no order between
+separately synchronized bits is needed. The following table gives the
+argument for each pointer.
+
+======================= ================================= ======================================
+Pointer                 Cleared                           Next use on the other side
+======================= ================================= ======================================
+``frames_written_gray`` in OPENING, while the read side   the read side leaves the flushed state
+                        is flushed                        only on seeing the cleared count
+``read_gray``           one ``clk_tx`` cycle after the    the core side writes only after it sees
+                        flushed level rises               the flushed level fall, at least two
+                                                          ``clk_tx`` cycles after the clear. In a
+                                                          transmit reset it stops writing within
+                                                          4 core cycles of the synchronized
+                                                          reset, which falls two ``clk_tx``
+                                                          cycles before the clear.
+``sent_gray``           one ``clk_tx`` cycle after the    read once, in the core cycle in which
+                        flushed level rises               the flushed level is first seen,
+                                                          between its last step and its clear,
+                                                          each a full ``clk_tx`` cycle away
+======================= ================================= ======================================
 
 7. Ordering
 ===========

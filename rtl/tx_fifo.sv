@@ -167,10 +167,11 @@ module tx_fifo
     end
   end
 
-  // Pointers clear one cycle after close_request rises, so the read side sees
-  // the request no later than the jump of the frame count.
+  // Pointers clear only while opening. The read side is then flushed and
+  // leaves that state only once it sees the cleared frame count, so the jump
+  // needs no order against close_request.
   always_ff @(posedge clk) begin
-    if (core_state == CORE_CLOSED || core_state == CORE_OPENING) begin
+    if (core_state == CORE_OPENING) begin
       write_ptr           <= 6'd0;
       frames_written      <= 4'd0;
       frames_written_gray <= 4'd0;
@@ -257,7 +258,7 @@ module tx_fifo
       end
 
       if (read_flushed) begin
-        if (!close_seen) begin
+        if (!close_seen && !frame_waiting) begin
           read_flushed <= 1'b0;
         end
       end else if (close_seen && !in_frame && !tx_tvalid) begin
