@@ -151,12 +151,11 @@ Step  Event                                            Levels
       writer_down, keeping its write pointer
 2     read side sees writer_down, waits 3 core         \-
       cycles, delivers the remaining words
-3     read side delivers the cut marker and requests   flush_request = 1
-      a flush
+3     read side delivers the cut marker, requests a    flush_request = 1
+      flush and holds its pointer at zero
 4     write side (out of reset) clears its pointer,    writer_down = 0,
       then acknowledges one port cycle later           flush_ack = 1
-5     read side clears its pointer and withdraws the   flush_request = 0
-      request
+5     read side withdraws the request                  flush_request = 0
 6     write side withdraws the acknowledge and opens   flush_ack = 0
 7     read side sees flush_ack low and starts reading  \-
 ===== ================================================ ==========================
@@ -520,11 +519,16 @@ the write pointer and writer_down resolve    writer_down rises at the edge of
 up to one cycle apart after a port reset     the last store, and the read side
                                              waits 3 cycles before it trusts an
                                              empty buffer
-a flush moves a Gray pointer by more than    neither side uses the other's
-one step                                     pointer during a flush, and each
-                                             side acts only on a level raised
-                                             one cycle after its pointer was
-                                             cleared
+a flush moves a Gray pointer by more than    the read side holds its pointer at
+one step                                     zero through the flush, and the
+                                             write side clears its pointer one
+                                             port cycle before it acknowledges.
+                                             Neither side uses the other's
+                                             pointer until the handshake has
+                                             ended. A core reset clears the read
+                                             pointer with the request, and words
+                                             taken on a stale fill are dropped
+                                             by the flush
 tail of a frame after a core reset           dropped by the write side up to its
                                              last word
 stray confirm results after an early stop    ignored once the port's lookup is

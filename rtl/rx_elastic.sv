@@ -226,10 +226,12 @@ module rx_elastic (
       read_gray     <= '0;
     end else begin
       case (read_state)
+        // The read pointer is held at zero for the whole flush, so it has
+        // crossed long before flush_request falls and the write side opens.
         READ_FLUSH: begin
+          read_ptr  <= '0;
+          read_gray <= '0;
           if (ack_seen) begin
-            read_ptr      <= '0;
-            read_gray     <= '0;
             flush_request <= 1'b0;
             read_state    <= READ_RESUME;
           end
