@@ -92,7 +92,8 @@ Command                      Meaning
 ``sum``                      sum of counters within a range
 ``burst``                    back-to-back transfers, with BUSY, IDLE and unselected ones
 ``reset``                    resets asserted together for a length in ns
-``cut``                      a reset at an event: a word on a port, a hub word, a delay
+``cut``                      a reset at an event: a word on a port, word N of a frame taken
+                             on a transmit port, a hub word, a delay
 ``ahbcut``                   a register access with a reset at a delay into it
 ``firstw``                   a write in the first AHB cycle after the next reset
 ``hubcut``                   a hub level dropped at an event
@@ -120,10 +121,13 @@ Interface        Check
 receive          ``tready`` low within 4 port cycles of the port reset and
                  8 port cycles of the core reset, and never low while both
                  are out of reset once it has risen
-transmit         ``tvalid`` low in ``rst_tx_n``, word held while tready is low,
-                 no gap inside a frame, ``tuser`` constant, ``tkeep`` all
-                 ones but on the last word (0x0F or 0xFF), at most 16 words,
-                 no frame started 8 port cycles into a core reset
+transmit         ``tvalid`` low 4 port cycles into ``rst_tx_n``, word held
+                 while tready is low, no gap inside a frame, ``tuser``
+                 constant, ``tkeep`` all ones but on the last word (0x0F or
+                 0xFF), at most 16 words, no frame started 8 port cycles into
+                 a core reset. The MAC model takes every word offered with
+                 tready high, also after ``rst_tx_n`` falls, and drops a
+                 frame that ``tvalid`` leaves unfinished in the reset
 frames           content byte for byte, sequence number, stream ID and length;
                  each capture time between the gPTP time at which the hub
                  sent the descriptor and the frame's first word, in order
@@ -233,7 +237,11 @@ Run                                             Content                         
                                                 tx0 in mid-frame and with slow tx1 in mid-frame,
                                                 rst_tx_n while tx1 holds a last word, all five
                                                 together, first-cycle accesses, register state
-                                                after the core reset
+                                                after the core reset, rst_tx_n falling after
+                                                each word N = 1 to 16 of a 16-word frame on
+                                                tx0 (frame lost and counted in ``TX_FLUSHED``
+                                                with 5 or more words left, received with none
+                                                left, either in between, checked by balance)
 ``+test=reset_min +verilator+rand+reset+2``     all resets at 100 ns from a random start state,   S5
                                                 then each alone and all together at 100 ns at a
                                                 random point in traffic
@@ -495,7 +503,9 @@ The following are not checked by the bench.
   only frees the order of its frames.
 * ``TX_STALL_DISCARD`` and ``TX_FLUSHED`` are checked through the balance of
   frames, and the exact frames lost to a stall or a reset are not
-  predicted, because the transmit FIFO depth is not specified.
+  predicted, because the transmit FIFO depth is not specified. Only the
+  ``tx_word_sweep`` case of the resets run, with one frame in the FIFO,
+  gives ``TX_FLUSHED`` exactly where the reset timing fixes the outcome.
 * After a reset that cuts traffic, the counters that the cut words may move
   (header, length, unknown ID and cut frames, ``TX_DROPPED``) are checked
   as a sum within a range.
