@@ -9,6 +9,7 @@ module tx_fifo
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
+  input  logic        tx_reset_seen_n,
   input  logic        write,
   input  logic [63:0] write_data,
   input  logic        write_last,
@@ -64,18 +65,11 @@ module tx_fifo
   logic [5:0] read_gray;
   logic [3:0] sent_gray;
 
-  logic       tx_reset_seen_n;
   logic       flushed_seen;
   logic [5:0] read_gray_seen;
   logic [3:0] sent_gray_seen;
   logic       close_seen;
   logic [3:0] frames_gray_seen;
-
-  sync_bit #(.WIDTH(1)) u_sync_tx_reset (
-    .clk (clk),
-    .d   (rst_tx_n),
-    .q   (tx_reset_seen_n)
-  );
 
   sync_bit #(.WIDTH(1)) u_sync_flushed (
     .clk (clk),

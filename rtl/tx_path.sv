@@ -243,50 +243,62 @@ module tx_path
   // ---------------------------------------------------------------------------
   // Transmit FIFOs
   // ---------------------------------------------------------------------------
+  // Both FIFOs share the transmit domain's reset, seen in the core through
+  // one synchronizer.
+  logic tx_reset_seen_n;
+
+  sync_bit #(.WIDTH(1)) u_sync_tx_reset (
+    .clk (clk),
+    .d   (rst_tx_n),
+    .q   (tx_reset_seen_n)
+  );
+
   tx_fifo u_tx_fifo0 (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .test_enable    (test_enable),
-    .write          (fifo_write[0]),
-    .write_data     (fifo_data),
-    .write_last     (fifo_last),
-    .write_half     (fifo_half),
-    .write_user     (fifo_user),
-    .write_open     (fifo_open[0]),
-    .free_words     (fifo0_free),
-    .tx_in_reset    (fifo_in_reset[0]),
-    .flushed_frames (fifo0_flushed),
-    .clk_tx         (clk_tx),
-    .rst_tx_n       (rst_tx_n),
-    .tx_tdata       (tx0_tdata),
-    .tx_tkeep       (tx0_tkeep),
-    .tx_tlast       (tx0_tlast),
-    .tx_tuser       (tx0_tuser),
-    .tx_tvalid      (tx0_tvalid),
-    .tx_tready      (tx0_tready)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .test_enable     (test_enable),
+    .tx_reset_seen_n (tx_reset_seen_n),
+    .write           (fifo_write[0]),
+    .write_data      (fifo_data),
+    .write_last      (fifo_last),
+    .write_half      (fifo_half),
+    .write_user      (fifo_user),
+    .write_open      (fifo_open[0]),
+    .free_words      (fifo0_free),
+    .tx_in_reset     (fifo_in_reset[0]),
+    .flushed_frames  (fifo0_flushed),
+    .clk_tx          (clk_tx),
+    .rst_tx_n        (rst_tx_n),
+    .tx_tdata        (tx0_tdata),
+    .tx_tkeep        (tx0_tkeep),
+    .tx_tlast        (tx0_tlast),
+    .tx_tuser        (tx0_tuser),
+    .tx_tvalid       (tx0_tvalid),
+    .tx_tready       (tx0_tready)
   );
 
   tx_fifo u_tx_fifo1 (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .test_enable    (test_enable),
-    .write          (fifo_write[1]),
-    .write_data     (fifo_data),
-    .write_last     (fifo_last),
-    .write_half     (fifo_half),
-    .write_user     (fifo_user),
-    .write_open     (fifo_open[1]),
-    .free_words     (fifo1_free),
-    .tx_in_reset    (fifo_in_reset[1]),
-    .flushed_frames (fifo1_flushed),
-    .clk_tx         (clk_tx),
-    .rst_tx_n       (rst_tx_n),
-    .tx_tdata       (tx1_tdata),
-    .tx_tkeep       (tx1_tkeep),
-    .tx_tlast       (tx1_tlast),
-    .tx_tuser       (tx1_tuser),
-    .tx_tvalid      (tx1_tvalid),
-    .tx_tready      (tx1_tready)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .test_enable     (test_enable),
+    .tx_reset_seen_n (tx_reset_seen_n),
+    .write           (fifo_write[1]),
+    .write_data      (fifo_data),
+    .write_last      (fifo_last),
+    .write_half      (fifo_half),
+    .write_user      (fifo_user),
+    .write_open      (fifo_open[1]),
+    .free_words      (fifo1_free),
+    .tx_in_reset     (fifo_in_reset[1]),
+    .flushed_frames  (fifo1_flushed),
+    .clk_tx          (clk_tx),
+    .rst_tx_n        (rst_tx_n),
+    .tx_tdata        (tx1_tdata),
+    .tx_tkeep        (tx1_tkeep),
+    .tx_tlast        (tx1_tlast),
+    .tx_tuser        (tx1_tuser),
+    .tx_tvalid       (tx1_tvalid),
+    .tx_tready       (tx1_tready)
   );
 
   // ---------------------------------------------------------------------------
