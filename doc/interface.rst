@@ -603,9 +603,9 @@ word aligned, an address not in the map below, or any access while the
 core domain is in reset gets an ERROR response (two cycles,
 ``ahb_hreadyout`` low in the first). The ERROR for an address inside a
 group's region but not in the map, or for an access that a table refuses,
-comes after the wait states of the crossing. ``ahb_hrdata`` holds the last
-read value during writes and errors. An IDLE or BUSY
-transfer gets a zero-wait OKAY response. Every other access adds wait
+comes after the wait states of the crossing. ``ahb_hrdata`` is defined only
+in the cycle that completes a read with OKAY. An IDLE or BUSY transfer gets a
+zero-wait OKAY response. Every other access adds wait
 states while it crosses to the core domain and back. Writes to read-only
 registers are ignored with an OKAY response. No register clears on read.
 Counters are 16 bits, saturate at 0xFFFF, and clear only on a core reset.

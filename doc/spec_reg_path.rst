@@ -144,9 +144,11 @@ first ERROR cycle and an OKAY answer costs one wait state. If the core is
 seen in reset while an access waits in LAUNCH or CROSSING, the access goes
 to ERROR_FIRST.
 
-``ahb_hrdata`` is loaded only when a read completes with OKAY and holds its
-value otherwise. During ``rst_ahb_n`` the outputs are ``ahb_hreadyout`` high
-and ``ahb_hresp`` OKAY, and address phases are ignored.
+``ahb_hrdata`` is loaded from the held answer at the end of CROSSING in
+every read that crosses to the core, OKAY or ERROR, and is defined only in
+the cycle that completes a read with OKAY. During ``rst_ahb_n`` the outputs
+are ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY, and address phases are
+ignored.
 
 4. Handshake crossing (reg_crossing)
 ====================================
