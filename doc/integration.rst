@@ -335,9 +335,11 @@ Chain Clock       Flops    Source
 11    clk_tx      222      run 012
 ===== =========== ======== ========
 
-No chain crosses a domain, so no lockup latch is needed. The flip-flops
-of the reset synchronizers are on no chain. ASAP7's scan flip-flops have
-an inverting output, so a chain of odd length (0, 2 to 4 and 6 to 8 above)
+No chain crosses a domain, so no lockup latch is needed. In each reset
+synchronizer only the two flip-flops with the asynchronous clear are on no
+chain. Its two retiming flip-flops are on their domain's chain and are
+included in the counts above, so shift loads each domain's synchronized
+reset. ASAP7's scan flip-flops have an inverting output, so a chain of odd length (0, 2 to 4 and 6 to 8 above)
 inverts the shifted data. Every chain shifted through on the final
 netlists of runs 012 and 014 (``scripts/scan_shift.sh``). Run 014 has
 28,472 scan flip-flops, three fewer than run 012, all in chains 1 to 8

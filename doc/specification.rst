@@ -150,7 +150,10 @@ shift, with every clock at 10 ns and ``scan_en`` and ``test_mode`` at 1 by
 case analysis. The plan has 12 chains, 8 on clk_core and one each on
 clk_rx0, clk_rx1, clk_tx and clk_ahb, on ``scan_in[11:0]`` and
 ``scan_out[11:0]``. A chain never mixes domains, so no lockup latch is
-needed. The flip-flops of the reset synchronizers stay out of the chains.
+needed. In each reset synchronizer the two flip-flops with the asynchronous
+clear stay out of the chains, and the two retiming flip-flops are scan
+flip-flops on their domain's chain, so each domain's synchronized reset is
+loaded by shift.
 Clock gates are ASAP7 ICG cells whose test enable is ``test_mode | scan_en``.
 
 3. Interfaces and floorplan sides
