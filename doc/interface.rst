@@ -79,7 +79,8 @@ rst_ahb_n   ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. Address
 
 No port accepts a transfer while the logic behind it is in reset: ``rxN_tready``
 is low, ``msg_in_credit`` gives no credit, ``msg_out_valid`` and ``txN_tvalid``
-are low, and AHB address phases are ignored.
+are low, and AHB address phases are ignored. ``rxN_tready`` rises at most 11
+port cycles after the later of ``rst_rxN_n`` and ``rst_core_n`` rises.
 
 2. Ports
 ========
@@ -124,11 +125,11 @@ rx0_tvalid      in    1     word valid
 rx0_tready      out   1     word accepted when tvalid and tready are high
 =============== ===== ===== ==================================================
 
-``rx0_tready`` is high whenever the port and core domains are out of reset
-and the receive buffer has room. With the core running, the buffer never
-fills, so the port accepts one word in every cycle. This holds for frames
-of 24 bytes or more sent back to back on both ports, with no idle cycle
-between them.
+Once both domains have left reset, ``rx0_tready`` rises within the bound of
+section 1.2 and is then high whenever the receive buffer has room. With the
+core running, the buffer never fills, so the port accepts one word in every
+cycle. This holds for frames of 24 bytes or more sent back to back on both
+ports, with no idle cycle between them.
 
 On the last word of a frame ``tkeep`` holds ones from lane 0 upwards. It
 may also be 0, and the word then carries no byte of the frame.

@@ -166,8 +166,21 @@ sequence starts at step 4. The write side then drops the rest of any frame
 that was open when it saw the request, up to and including its last word,
 so the parser never sees the tail of a frame as a new frame. rxN_tready is
 low from the first cycle of a port reset until step 6, and while the core is
-in reset from the moment the write side sees the request. The handshake takes
-about 6 port cycles after both resets have ended.
+in reset from the moment the write side sees the request.
+
+rxN_tready rises at most 11 port cycles after the later of rst_rxN_n and
+rst_core_n rises. The port's synchronized reset rises at most 4 port cycles
+after rst_rxN_n. The 100 ns minimum pulse leaves the read side time to drain
+and raise flush_request before then, so the write side leaves reset one
+cycle later, lowers writer_down in the next and raises flush_ack in the one
+after. The read side lowers flush_request 3 core cycles after flush_ack
+arrives, which with two 1.0 ns crossing paths is at most 5.3 ns and thus
+before the next port edge. flush_seen falls two port cycles later,
+flush_ack one cycle after that, and rxN_tready rises in the next cycle,
+7 port cycles after the synchronized reset. When rst_core_n rises last, the
+read side finds flush_ack already up and lowers flush_request at most 5
+core cycles after rst_core_n, and rxN_tready rises 4 port cycles after the
+write side samples that, within 6 port cycles of rst_core_n.
 
 A port reset takes effect at the first clk_rxN edge at which rst_rxN_n is
 low, and tready falls at that edge. Every word transferred while tready was
