@@ -393,7 +393,9 @@ frame but never unpacked, since the release path takes the end of the ACF
 messages from stream_data_length alone (section 5.5). Padding does not
 change the sequence state or any counter. A frame shorter than 24 bytes
 whose first bytes pass the header check is a length error, and so is a
-frame of 17 words or more, also when its last word has ``tkeep`` 0.
+frame of 17 words or more, also when its last word has ``tkeep`` 0. A frame
+of 0 or 1 bytes is counted once, in ``RX_HEADER_ERROR`` or in
+``RX_LENGTH_ERROR``, and which of the two is free.
 
 stream_data_length need not be a multiple of 4. Messages are walked in
 whole quadlets, so 1 to 3 bytes left after the last message are read as
