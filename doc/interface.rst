@@ -664,7 +664,8 @@ or transmit stream can be written only while the stream is
 disabled, and a write while it is enabled gets an ERROR response. So does
 any write of ``TX_TRANSIT`` to an enabled transmit stream, and a write of
 ``TX_CTRL`` to an enabled stream that changes its bits 24 to 0. A write of
-``TX_CTRL`` with bit 31 clear disables the stream. Enabling a receive stream
+``TX_CTRL`` with bit 31 clear disables the stream. A write that gets an
+ERROR response changes nothing. Enabling a receive stream
 clears its ``RX_SEQ``. Enabling a transmit stream sets its sequence number
 to 0. Disabling a transmit stream closes its open frame, which is sent as
 it stands. ``CHANNEL_MAP[c]`` and ``CHANNEL_DROPS[c]`` exist for c below
