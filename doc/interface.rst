@@ -726,6 +726,8 @@ overdue discard and a new frame in one cycle      discard first
 AHB read of a counter as it counts                the value before or after
 write of CHANNEL_MAP during a message             applies from the next
                                                   message
+write of CHANNEL_MAP while a message of the       the message goes to the old
+channel closes the old stream's frame on size     or the new stream
 disable of a receive stream during its frame      the frame is checked against
                                                   the table as it was when
                                                   its ID was looked up
