@@ -33,7 +33,10 @@ clk_tx      156.25 MHz    read side of both transmit FIFOs, ``tx0_``, ``tx1_``
 clk_ahb     250 MHz       AHB-Lite slave, ``ahb_``
 =========== ============= ===================================================
 
-Every clock must run while its reset is asserted.
+Every clock must run while its reset is asserted. A clock other than
+clk_core may stop while its domain is out of reset and no transfer on its
+ports is in progress. The other domains go on, and the stopped side resumes
+when its clock returns.
 
 1.2 Resets
 ----------
