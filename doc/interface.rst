@@ -318,7 +318,9 @@ separately: each cycle with ``msg_out_credit[c]`` high grants one word of
 channel c. The hub may hold at most 63 words of credit outstanding on one
 channel. The bridge starts a message on channel c only when it holds
 credit for all words of the message, and then sends its words one per
-cycle. Between messages the channels are served round robin.
+cycle. Between messages the channels are served round robin. The hub must
+be able to grant each channel at least 13 words of credit, the longest
+message.
 
 4.3 Link levels
 ---------------
