@@ -575,6 +575,9 @@ capture time plus the stream's ``TRANSIT``. A frame closes when:
   ``TIMEOUT`` (counted in ``TX_TIMEOUTS``). The check is made within 64
   core cycles of that time.
 
+A step of gPTP time (section 5.4) closes every open frame within 64 core
+cycles, counted in ``TX_TIMEOUTS``.
+
 A closed frame is sent on the port of its stream, with the header of
 section 3.1, ``sequence_num`` counting frames closed since the stream was
 enabled (from 0) and ``txN_tuser`` the stream index. It is counted in
@@ -704,7 +707,7 @@ i   Name                Counts
 16  TX1_FRAMES          frames closed for port 1
 17  TX_STALL_DISCARD    frames discarded for a stalled port
 18  TX_FLUSHED          frames lost to a transmit reset
-19  TX_TIMEOUTS         frames closed by timeout
+19  TX_TIMEOUTS         frames closed by timeout or by a step of gPTP time
 === =================== ======================================================
 
 8. Ordering
