@@ -443,7 +443,8 @@ then its ``sequence_num`` + 1 (mod 256).
 Let now be the low 32 bits of ``gptp_time`` in the core cycle in which the
 frame's second word (bytes 8 to 15) is taken from the receive buffer. A frame is admitted only if its presentation time T satisfies
 -W <= (T - now) <= W, the difference taken as a signed 32-bit number, with
-W = 2^22 - 2^12 = 4,190,208 ns.
+W = 2^22 - 2^12 = 4,190,208 ns. While both ports receive frames of 24 bytes
+or more, the second word is taken at most 25 ns after the port accepts it.
 
 5.4 Release
 -----------

@@ -521,6 +521,45 @@ each. If a due held frame waited for the unpacker there, two frames would
 be served every 26 cycles while two arrive every 17.3, and the ports
 would stall.
 
+6.5 Times from the port
+-----------------------
+
+The interface specification bounds two more times from the port, both
+while the two ports receive frames of 24 bytes or more. The following table
+gives the time from the acceptance of a word to the core cycle in which the
+word stage takes it, when its port does not wait.
+
+================================================ =========== ===========
+Stage                                            Cycles      ns
+================================================ =========== ===========
+word stored one port cycle after acceptance      6           6.4
+write pointer over the crossing path                         1.0
+two synchronizer flops and the output register   3           3.3
+word stage, both ports eligible                  2           2.2
+Total                                                        12.9
+================================================ =========== ===========
+
+The first word of a frame waits while the previous frame of its port waits
+for hand-off. The longest wait follows a 24-byte frame whose lookup comes
+one cycle after the other port's, both with 8 candidates (section 3.3).
+That frame is ready 19 cycles after its second word is taken and can wait
+4 more for the finish stage. The next frame's first word is taken within 2
+cycles of the hand-off and its second word within 2 more, 27 cycles
+(30.0 ns) after the previous frame's second word, which was accepted 3 port
+cycles (19.2 ns) earlier and taken at most 12.9 ns after that. A frame's
+second word is therefore taken at most 12.9 + 30.0 - 19.2 = 23.7 ns after
+the port accepts it. The interface specification gives 25 ns.
+
+The finish stage reads and writes the sequence state in hand-off order. A
+frame is handed off at least 3 core cycles after its last word is stored,
+9.7 ns after the port accepts that word. A 24-byte frame is handed off at
+most 23 cycles after its second word is taken, which is at most
+23.7 - 6.4 + 25.6 = 42.9 ns after its last word is accepted, and a longer
+frame no later, because its lookup has more time. Frames of one stream
+whose last words are accepted on the two ports more than 42.9 - 9.7 =
+33.2 ns apart are therefore handed off in that order. The interface
+specification gives 35 ns.
+
 7. Hazards
 ==========
 
