@@ -740,6 +740,9 @@ channel closes the old stream's frame on size     or the new stream
 disable of a receive stream during its frame      the frame is checked against
                                                   the table as it was when
                                                   its ID was looked up
+frames of one stream on both ports whose last     sequence state updated in
+words are accepted within 35 ns, while both       either order
+ports receive frames of 24 bytes or more
 ================================================= ============================
 
 9. Performance
