@@ -33,7 +33,10 @@ clk_tx      156.25 MHz    read side of both transmit FIFOs, ``tx0_``, ``tx1_``
 clk_ahb     250 MHz       AHB-Lite slave, ``ahb_``
 =========== ============= ===================================================
 
-Every clock must run while its reset is asserted.
+Every clock must run while its reset is asserted. A clock other than
+clk_core may stop while its domain is out of reset and no transfer on its
+ports is in progress. The other domains go on, and the stopped side resumes
+when its clock returns.
 
 1.2 Resets
 ----------
@@ -79,7 +82,8 @@ rst_ahb_n   ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. Address
 
 No port accepts a transfer while the logic behind it is in reset: ``rxN_tready``
 is low, ``msg_in_credit`` gives no credit, ``msg_out_valid`` and ``txN_tvalid``
-are low, and AHB address phases are ignored.
+are low, and AHB address phases are ignored. ``rxN_tready`` rises at most 11
+port cycles after the later of ``rst_rxN_n`` and ``rst_core_n`` rises.
 
 2. Ports
 ========
@@ -124,11 +128,11 @@ rx0_tvalid      in    1     word valid
 rx0_tready      out   1     word accepted when tvalid and tready are high
 =============== ===== ===== ==================================================
 
-``rx0_tready`` is high whenever the port and core domains are out of reset
-and the receive buffer has room. With the core running, the buffer never
-fills, so the port accepts one word in every cycle. This holds for frames
-of 24 bytes or more sent back to back on both ports, with no idle cycle
-between them.
+Once both domains have left reset, ``rx0_tready`` rises within the bound of
+section 1.2 and is then high whenever the receive buffer has room. With the
+core running, the buffer never fills, so the port accepts one word in every
+cycle. This holds for frames of 24 bytes or more sent back to back on both
+ports, with no idle cycle between them.
 
 On the last word of a frame ``tkeep`` holds ones from lane 0 upwards. It
 may also be 0, and the word then carries no byte of the frame.
@@ -314,7 +318,9 @@ separately: each cycle with ``msg_out_credit[c]`` high grants one word of
 channel c. The hub may hold at most 63 words of credit outstanding on one
 channel. The bridge starts a message on channel c only when it holds
 credit for all words of the message, and then sends its words one per
-cycle. Between messages the channels are served round robin.
+cycle. Between messages the channels are served round robin. The hub must
+be able to grant each channel at least 13 words of credit, the longest
+message.
 
 4.3 Link levels
 ---------------
@@ -392,7 +398,9 @@ frame but never unpacked, since the release path takes the end of the ACF
 messages from stream_data_length alone (section 5.5). Padding does not
 change the sequence state or any counter. A frame shorter than 24 bytes
 whose first bytes pass the header check is a length error, and so is a
-frame of 17 words or more, also when its last word has ``tkeep`` 0.
+frame of 17 words or more, also when its last word has ``tkeep`` 0. A frame
+of 0 or 1 bytes is counted once, in ``RX_HEADER_ERROR`` or in
+``RX_LENGTH_ERROR``, and which of the two is free.
 
 stream_data_length need not be a multiple of 4. Messages are walked in
 whole quadlets, so 1 to 3 bytes left after the last message are read as
@@ -435,7 +443,8 @@ then its ``sequence_num`` + 1 (mod 256).
 Let now be the low 32 bits of ``gptp_time`` in the core cycle in which the
 frame's second word (bytes 8 to 15) is taken from the receive buffer. A frame is admitted only if its presentation time T satisfies
 -W <= (T - now) <= W, the difference taken as a signed 32-bit number, with
-W = 2^22 - 2^12 = 4,190,208 ns.
+W = 2^22 - 2^12 = 4,190,208 ns. While both ports receive frames of 24 bytes
+or more, the second word is taken at most 25 ns after the port accepts it.
 
 5.4 Release
 -----------
@@ -567,6 +576,9 @@ capture time plus the stream's ``TRANSIT``. A frame closes when:
   ``TIMEOUT`` (counted in ``TX_TIMEOUTS``). The check is made within 64
   core cycles of that time.
 
+A step of gPTP time (section 5.4) closes every open frame within 64 core
+cycles, counted in ``TX_TIMEOUTS``.
+
 A closed frame is sent on the port of its stream, with the header of
 section 3.1, ``sequence_num`` counting frames closed since the stream was
 enabled (from 0) and ``txN_tuser`` the stream index. It is counted in
@@ -603,9 +615,9 @@ word aligned, an address not in the map below, or any access while the
 core domain is in reset gets an ERROR response (two cycles,
 ``ahb_hreadyout`` low in the first). The ERROR for an address inside a
 group's region but not in the map, or for an access that a table refuses,
-comes after the wait states of the crossing. ``ahb_hrdata`` holds the last
-read value during writes and errors. An IDLE or BUSY
-transfer gets a zero-wait OKAY response. Every other access adds wait
+comes after the wait states of the crossing. ``ahb_hrdata`` is defined only
+in the cycle that completes a read with OKAY. An IDLE or BUSY transfer gets a
+zero-wait OKAY response. Every other access adds wait
 states while it crosses to the core domain and back. Writes to read-only
 registers are ignored with an OKAY response. No register clears on read.
 Counters are 16 bits, saturate at 0xFFFF, and clear only on a core reset.
@@ -661,7 +673,8 @@ or transmit stream can be written only while the stream is
 disabled, and a write while it is enabled gets an ERROR response. So does
 any write of ``TX_TRANSIT`` to an enabled transmit stream, and a write of
 ``TX_CTRL`` to an enabled stream that changes its bits 24 to 0. A write of
-``TX_CTRL`` with bit 31 clear disables the stream. Enabling a receive stream
+``TX_CTRL`` with bit 31 clear disables the stream. A write that gets an
+ERROR response changes nothing. Enabling a receive stream
 clears its ``RX_SEQ``. Enabling a transmit stream sets its sequence number
 to 0. Disabling a transmit stream closes its open frame, which is sent as
 it stands. ``CHANNEL_MAP[c]`` and ``CHANNEL_DROPS[c]`` exist for c below
@@ -695,7 +708,7 @@ i   Name                Counts
 16  TX1_FRAMES          frames closed for port 1
 17  TX_STALL_DISCARD    frames discarded for a stalled port
 18  TX_FLUSHED          frames lost to a transmit reset
-19  TX_TIMEOUTS         frames closed by timeout
+19  TX_TIMEOUTS         frames closed by timeout or by a step of gPTP time
 === =================== ======================================================
 
 8. Ordering
@@ -722,9 +735,14 @@ overdue discard and a new frame in one cycle      discard first
 AHB read of a counter as it counts                the value before or after
 write of CHANNEL_MAP during a message             applies from the next
                                                   message
+write of CHANNEL_MAP while a message of the       the message goes to the old
+channel closes the old stream's frame on size     or the new stream
 disable of a receive stream during its frame      the frame is checked against
                                                   the table as it was when
                                                   its ID was looked up
+frames of one stream on both ports whose last     sequence state updated in
+words are accepted within 35 ns, while both       either order
+ports receive frames of 24 bytes or more
 ================================================= ============================
 
 9. Performance

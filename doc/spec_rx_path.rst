@@ -165,8 +165,21 @@ sequence starts at step 4. The write side then drops the rest of any frame
 that was open when it saw the request, up to and including its last word,
 so the parser never sees the tail of a frame as a new frame. rxN_tready is
 low from the first cycle of a port reset until step 6, and while the core is
-in reset from the moment the write side sees the request. The handshake takes
-about 6 port cycles after both resets have ended.
+in reset from the moment the write side sees the request.
+
+rxN_tready rises at most 11 port cycles after the later of rst_rxN_n and
+rst_core_n rises. The port's synchronized reset rises at most 4 port cycles
+after rst_rxN_n. The 100 ns minimum pulse leaves the read side time to drain
+and raise flush_request before then, so the write side leaves reset one
+cycle later, lowers writer_down in the next and raises flush_ack in the one
+after. The read side lowers flush_request 3 core cycles after flush_ack
+arrives, which with two 1.0 ns crossing paths is at most 5.3 ns and thus
+before the next port edge. flush_seen falls two port cycles later,
+flush_ack one cycle after that, and rxN_tready rises in the next cycle,
+7 port cycles after the synchronized reset. When rst_core_n rises last, the
+read side finds flush_ack already up and lowers flush_request at most 5
+core cycles after rst_core_n, and rxN_tready rises 4 port cycles after the
+write side samples that, within 6 port cycles of rst_core_n.
 
 A port reset takes effect at the first clk_rxN edge at which rst_rxN_n is
 low, and tready falls at that edge. Every word transferred while tready was
@@ -506,6 +519,45 @@ during a burst of 24-byte frames, take the unpacker for about 17 cycles
 each. If a due held frame waited for the unpacker there, two frames would
 be served every 26 cycles while two arrive every 17.3, and the ports
 would stall.
+
+6.5 Times from the port
+-----------------------
+
+The interface specification bounds two more times from the port, both
+while the two ports receive frames of 24 bytes or more. The following table
+gives the time from the acceptance of a word to the core cycle in which the
+word stage takes it, when its port does not wait.
+
+================================================ =========== ===========
+Stage                                            Cycles      ns
+================================================ =========== ===========
+word stored one port cycle after acceptance      6           6.4
+write pointer over the crossing path                         1.0
+two synchronizer flops and the output register   3           3.3
+word stage, both ports eligible                  2           2.2
+Total                                                        12.9
+================================================ =========== ===========
+
+The first word of a frame waits while the previous frame of its port waits
+for hand-off. The longest wait follows a 24-byte frame whose lookup comes
+one cycle after the other port's, both with 8 candidates (section 3.3).
+That frame is ready 19 cycles after its second word is taken and can wait
+4 more for the finish stage. The next frame's first word is taken within 2
+cycles of the hand-off and its second word within 2 more, 27 cycles
+(30.0 ns) after the previous frame's second word, which was accepted 3 port
+cycles (19.2 ns) earlier and taken at most 12.9 ns after that. A frame's
+second word is therefore taken at most 12.9 + 30.0 - 19.2 = 23.7 ns after
+the port accepts it. The interface specification gives 25 ns.
+
+The finish stage reads and writes the sequence state in hand-off order. A
+frame is handed off at least 3 core cycles after its last word is stored,
+9.7 ns after the port accepts that word. A 24-byte frame is handed off at
+most 23 cycles after its second word is taken, which is at most
+23.7 - 6.4 + 25.6 = 42.9 ns after its last word is accepted, and a longer
+frame no later, because its lookup has more time. Frames of one stream
+whose last words are accepted on the two ports more than 42.9 - 9.7 =
+33.2 ns apart are therefore handed off in that order. The interface
+specification gives 35 ns.
 
 7. Hazards
 ==========
