@@ -208,6 +208,21 @@ class Script:
     def ra(self, addr, first, second, mask=0xFFFFFFFF):
         self.access("ra", "%04x" % addr, hex8(first & mask), hex8(second & mask), hex8(mask))
 
+    def rj(self, addr, junk, mask=0xFFFFFFFF):
+        """A read with junk on ahb_hwdata."""
+        value = self.model.ahb_read(addr)
+        self.access("rj", "%04x" % addr, hex8(value & mask), hex8(mask), hex8(junk))
+
+    def pair(self, write_addr, data, most_waits, read_addr, junk):
+        """A write and, from the cycle in which it completes, a read with junk
+        on ahb_hwdata."""
+        response = self.model.ahb_write(write_addr, data)
+        value = self.model.ahb_read(read_addr)
+        self.access("pair", "%04x" % write_addr, hex8(data), response, most_waits,
+                    "%04x" % read_addr, hex8(value), hex8(0xFFFFFFFF), hex8(junk))
+        self.advance(AHB_ACCESS_CYCLES)
+        return response
+
     def counter_sum(self, names, low, high):
         self.settle(self.horizon(len(names) * AHB_ACCESS_CYCLES))
         self.emit("sum", len(names), " ".join(str(COUNTER[name]) for name in names), low, high)
@@ -1099,12 +1114,97 @@ def case_lookup():
     script.w(rx_addr(low, 1), 5)
     script.r(rx_addr(low, 1))
 
+    id_write_under_load(script)
+
     script.drain()
     script.counters()
     script.drops()
     script.status()
     script.block("end")
     return script
+
+
+def id_write_under_load(script, frames=60, series=130, after=8):
+    """ID writes and reads while both ports carry back-to-back 24-byte frames
+    whose lookups each read eight candidates."""
+    rng = script.rng
+    model = script.model
+    script.case("id_write_under_load")
+
+    # Streams 10 to 17 on one tag that no other enabled stream has
+    used = {id_tag(model.rx_id[n]) for n in range(RX_STREAMS) if model.rx_enabled[n]}
+    tag = rng.choice([value for value in range(1 << 12) if value not in used])
+    shared = list(range(10, 18))
+    for stream in [0] + shared:
+        script.w(rx_addr(stream, 2), 0)
+    ids = []
+    while len(ids) < len(shared):
+        value = id_with_tag(rng, tag)
+        if value not in ids and value not in model.rx_id:
+            ids.append(value)
+    for stream, stream_id in zip(shared, ids):
+        if script.rx_stream(stream, stream_id) != OKAY:
+            raise ValueError("lookup: enable refused")
+    script.w(rx_addr(0, 0), rng.getrandbits(32))
+
+    # Every frame carries one sequence number, so the gap count does not
+    # depend on the order of the two ports.
+    sequence = rng.randrange(256)
+
+    def burst(count):
+        specs = [{"port": number % 2, "id": ids[-1], "seq": sequence, "acf": b""}
+                 for number in range(2 * count)]
+        script.rx_frames(specs, lead=700)
+
+    def read_back():
+        for stream in [0] + shared:
+            script.r(rx_addr(stream, 0))
+            script.r(rx_addr(stream, 1))
+
+    # The write must be answered within 32 core cycles of its request. A
+    # local write takes at most 6 wait states and each AHB cycle holds 3.6
+    # core cycles, so 33 more core cycles allow 10 more wait states.
+    most_waits = 6 + -(-33 * 1111 // 4000)
+    script.sync()
+    burst(frames)
+    script.wait(60)
+    script.pair(rx_addr(0, 0), rng.getrandbits(32), most_waits, rx_addr(17, 1), rng.getrandbits(32) | 1)
+    old = model.rx_id[0] & 0xFFFFFFFF
+    new = rng.getrandbits(32)
+    script.block("ahbcut", 1, "%04x" % rx_addr(0, 0), hex8(new), RESET_AHB, 30000, 100)
+    script.advance(300)
+    script.rj(rx_addr(16, 1), rng.getrandbits(32) | 1)
+    script.rxwait()
+    script.ra(rx_addr(0, 0), old, new)
+    script.w(rx_addr(0, 0), rng.getrandbits(32))
+    read_back()
+
+    # A series of ID accesses and enables, each holding the lookups for a while
+    script.sync()
+    burst(series)
+    script.wait(60)
+    for number in range(8):
+        script.pair(rx_addr(0, number % 2), rng.getrandbits(32), most_waits,
+                    rx_addr(shared[number], number % 2), rng.getrandbits(32) | 1)
+    script.w(rx_addr(10, 2), 0)
+    script.w(rx_addr(10, 2), 1)
+    ninth = id_with_tag(rng, tag)
+    script.w(rx_addr(0, 0), ninth & 0xFFFFFFFF)
+    script.w(rx_addr(0, 1), ninth >> 32)
+    if script.w(rx_addr(0, 2), 1) != ERROR:
+        raise ValueError("lookup: ninth ID accepted by the model")
+    if script.now > max(script.port_free):
+        raise ValueError("lookup: the accesses outlast the frames")
+    script.rxwait()
+    read_back()
+
+    # Stream 17 still matches its frames
+    script.sync()
+    burst(after // 2)
+    script.rxwait()
+    script.wait(1000)
+    script.counters(["RX0_ACCEPTED", "RX1_ACCEPTED", "RX_UNKNOWN_ID"])
+    script.r(rx_addr(17, 3))
 
 
 # -----------------------------------------------------------------------------

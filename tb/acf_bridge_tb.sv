@@ -583,6 +583,18 @@ module acf_bridge_tb;
   // ---------------------------------------------------------------------------
   // Commands
   // ---------------------------------------------------------------------------
+  // A read that drives junk on ahb_hwdata, which the slave must ignore
+  task automatic check_junk_read(input logic [15:0] addr, input logic [31:0] data, input logic [31:0] mask,
+                                 input logic [31:0] junk, input ahb_response_t response);
+    if (response.cut || response.error) begin
+      `BENCH_ERROR(("ahb: read of %04h with %08h on hwdata got %s in case %s", addr, junk,
+                    response.error ? "ERROR" : "no response", case_name));
+    end else if ((response.rdata & mask) != data) begin
+      `BENCH_ERROR(("ahb: read of %04h with %08h on hwdata gave %08h, expected %08h under mask %08h in case %s",
+                    addr, junk, response.rdata, data, mask, case_name));
+    end
+  endtask
+
   task automatic command_register(input string op);
     logic [15:0] addr;
     logic [31:0] data;
@@ -645,6 +657,39 @@ module acf_bridge_tb;
         `BENCH_ERROR(("ahb: first-cycle write to %04h %s, yet the register reads %08h in case %s",
                       addr, first_done ? "completed" : "was refused or ignored", value, case_name));
       end
+    end else if (op == "rj") begin
+      addr = 16'(read_hex());
+      data = 32'(read_hex());
+      mask = 32'(read_hex());
+      other = 32'(read_hex());
+      ahb_access(0, addr, other, 2, response);
+      check_junk_read(addr, data, mask, other, response);
+    end else if (op == "pair") begin
+      int most_waits;
+      logic [15:0] write_addr;
+      logic [31:0] write_data;
+      ahb_response_t second;
+      write_addr = 16'(read_hex());
+      write_data = 32'(read_hex());
+      expected = read_int();
+      most_waits = read_int();
+      u_ahb.push(1, write_addr, write_data, 2, 0);
+      addr = 16'(read_hex());
+      data = 32'(read_hex());
+      mask = 32'(read_hex());
+      other = 32'(read_hex());
+      u_ahb.push(0, addr, other, 2, 0);
+      ahb_wait_response(response);
+      ahb_wait_response(second);
+      if (response.cut || int'(response.error) != expected) begin
+        `BENCH_ERROR(("ahb: write of %08h to %04h got %s, expected %s in case %s", write_data, write_addr,
+                      response.error ? "ERROR" : "OKAY", expected ? "ERROR" : "OKAY", case_name));
+      end
+      if (int'(response.waits) > most_waits) begin
+        `BENCH_ERROR(("ahb: write to %04h took %0d wait states, at most %0d allowed in case %s",
+                      write_addr, response.waits, most_waits, case_name));
+      end
+      check_junk_read(addr, data, mask, other, second);
     end else if (op == "firstw") begin
       first_addr = 16'(read_hex());
       first_data = 32'(read_hex());
