@@ -223,9 +223,14 @@ module rx_parser (
   logic        t_port;
   logic        c_take;
   logic        cfg_compare_go;
+  logic        cfg_lookup_hold;
   logic [11:0] cfg_tag;
 
-  assign t_go        = (!tout_valid || c_take) && (|lookup_wait);
+  // No lookup starts while a configuration step waits for the ID memory or
+  // the tag compare, because back-to-back lookups could hold it off without
+  // bound. A compare may start in the cycle of an ID write, since the written
+  // entry is disabled and cannot become a candidate.
+  assign t_go        = (!tout_valid || c_take) && (|lookup_wait) && !cfg_lookup_hold;
   assign t_port      = (lookup_wait == 2'b11) ? !last_lookup : lookup_wait[1];
   assign tag_compare = t_go || cfg_compare_go;
   assign tag_value   = t_go ? id_tag(ctx_id[t_port]) : cfg_tag;
@@ -640,20 +645,26 @@ module rx_parser (
   logic        cfg_share_full;   // enabled tags already at TAG_MAX_SHARE
   logic        lookup_active;
   logic        seq_free;
+  logic        cfg_id_read_wait;
   logic        cfg_id_read_go;
+  logic        cfg_id_write_wait;
   logic        cfg_id_write_go;
   logic        cfg_seq_go;
   logic        cfg_seq_clear;
 
   // Resource grants, parser first
-  assign lookup_active   = t_go || tout_valid || c_active || rd_valid;
-  assign seq_free        = !sweep_active && (f_state != F_READ) && (f_state != F_MODIFY) && (f_state != F_WRITE);
-  assign cfg_id_read_go  = ((c_step == C_ID_READ) || (c_step == C_EN_READ)) && !rd_valid;
-  assign cfg_id_write_go = (c_step == C_ID_WRITE) && !lookup_active;
-  assign cfg_seq_go      = ((c_step == C_SEQ_READ) || (c_step == C_EN_CLEAR)) && seq_free;
-  assign cfg_seq_clear   = (c_step == C_EN_CLEAR);
-  assign cfg_compare_go  = (c_step == C_EN_COMPARE) && !t_go && (!tout_valid || c_take);
-  assign cfg_enabled     = tag_enables[cfg_index];
+  assign lookup_active     = tout_valid || c_active || rd_valid;
+  assign seq_free          = !sweep_active && (f_state != F_READ) && (f_state != F_MODIFY) && (f_state != F_WRITE);
+  assign cfg_id_read_wait  = (c_step == C_ID_READ) || (c_step == C_EN_READ);
+  assign cfg_id_read_go    = cfg_id_read_wait && !rd_valid;
+  assign cfg_id_write_wait = (c_step == C_ID_WRITE);
+  assign cfg_id_write_go   = cfg_id_write_wait && !lookup_active;
+  assign cfg_lookup_hold   = (cfg_id_read_wait && rd_valid) || (cfg_id_write_wait && lookup_active)
+                             || (c_step == C_EN_TAG) || (c_step == C_EN_COMPARE);
+  assign cfg_seq_go        = ((c_step == C_SEQ_READ) || (c_step == C_EN_CLEAR)) && seq_free;
+  assign cfg_seq_clear     = (c_step == C_EN_CLEAR);
+  assign cfg_compare_go    = (c_step == C_EN_COMPARE) && (!tout_valid || c_take);
+  assign cfg_enabled       = tag_enables[cfg_index];
 
   assign tag_set   = (c_step == C_EN_SET);
   assign tag_clear = (c_step == C_DECODE) && cfg_in_table && (cfg_register == R_CTRL) && cfg_write_q
@@ -661,8 +672,10 @@ module rx_parser (
   assign tag_index  = cfg_index;
   assign tag_update = cfg_tag;
 
+  // A request is taken only in C_IDLE, so a late one never changes the
+  // stream, register or data of an operation still in progress.
   always_ff @(posedge clk) begin
-    if (cfg_req) begin
+    if (cfg_req && (c_step == C_IDLE)) begin
       cfg_write_q  <= cfg_write;
       cfg_index    <= cfg_offset[9:4];
       cfg_register <= cfg_offset[3:2];
