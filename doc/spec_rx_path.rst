@@ -266,10 +266,13 @@ compared.
 
 A lookup with k candidates takes k issue cycles, and the issue stage takes
 the next frame's map in the cycle after its last issue, so lookups of the two
-ports follow back to back. With at most 8 candidates and at most two 32-byte
-frames per 23 core cycles, the read port is busy for at most 16 of 23 cycles.
-A lookup request waits while the tag compare result of the previous request
-has not been taken by the issue stage.
+ports follow back to back. Each port delivers its shortest frame (24 bytes)
+every 17.3 core cycles (section 6.4), so with at most 8 candidates the two
+ports keep the read port busy for up to 16 of every 17.3 cycles. After a
+pause the confirmation reads run back to back until the lookups have caught
+up, which takes about 13 times as long as the pause. A lookup request waits
+while the tag compare result of the previous request has not been taken by
+the issue stage.
 
 4.5 Finish stage and sequence state
 -----------------------------------
@@ -340,13 +343,48 @@ steps. With 8 or more enabled entries on the tag it answers with cfg_error
 and leaves the entry disabled. Otherwise it clears RX_SEQ[n], then writes the
 tag and sets the enable flag in the same cycle.
 
-The parser has priority on every shared resource. A configuration read of
-u_rx_id_mem takes a cycle without a confirmation read, which comes at the
-latest after 16 consecutive reads. An ID write waits until no lookup lies
-between its tag compare and its last read. A u_rx_seq_mem access takes a
-cycle outside F_READ to F_WRITE, so it waits at most 3 cycles. The compare
-of an enable waits at most 2 cycles for the tag compare stage. Every request
-is therefore answered within 32 core cycles.
+The parser has priority on every shared resource. Under the load of
+section 4.4 the read port can be busy for long runs, so new tag compares are
+held while a configuration step waits for it: an ID write until no lookup
+lies between its tag compare and its last read, an ID read (of a register or
+of an enable) until a cycle without a confirmation read, and the enable in
+C_EN_TAG and C_EN_COMPARE. The hold ends in the cycle of the access. A
+compare may start in the cycle of an ID write, because the written entry is
+disabled and cannot become a candidate. A u_rx_seq_mem access takes a cycle
+outside F_READ to F_WRITE, so it waits at most 3 cycles.
+
+When a hold starts, at most the rest of one lookup (7 reads) and one
+compared lookup (8 reads) lie ahead of it. The following table gives the
+core cycle, counted from the cycle of cfg_req, in which each request is
+answered at the latest.
+
+============ ================================================= ========
+Request      Steps                                             Answer
+============ ================================================= ========
+ID write     C_DECODE in cycle 1, 15 reads ahead issued in     19
+             cycles 2 to 16, the last read in cycle 17, the
+             write in cycle 18
+ID read      as the write, the read in cycle 18, C_ID_DATA in  20
+             cycle 19
+RX_SEQ read  C_SEQ_READ from cycle 2, at most 3 cycles of      7
+             wait, C_SEQ_DATA in cycle 6
+enable       the ID read in cycle 18, C_EN_TAG in cycle 19,    29
+             the compare in cycle 20 (the lookup that may
+             start in cycle 18 leaves the compare stage in
+             cycle 19), the clear in cycle 27 and C_EN_SET in
+             cycle 28
+other        answered from C_DECODE                            2
+============ ================================================= ========
+
+Every request is therefore answered within 32 core cycles. Each hold costs
+the lookups at most 2 issue cycles, which the elastic buffers absorb. A
+simulation of the load of section 4.4 with 22 ID accesses and 2 enables
+left at most 3 words in either buffer, and tready stays high up to 5.
+
+The request registers load only in C_IDLE, so a request that arrives while
+an operation is in progress is not served and never changes that
+operation's stream, register or data. With the bound above this can happen
+only after a fault.
 
 After a core reset u_rx_seq_mem is cleared, one entry per cycle for 64
 cycles. In that time an RX_SEQ read answers 0 without a read, an enable skips
@@ -533,6 +571,8 @@ stray confirm results after an early stop    ignored once the port's lookup is
                                              one
 ID write while its entry is a candidate      the write waits until no lookup is
                                              between compare and last read
+configuration step held off by back-to-back  new tag compares are held while the
+lookups                                      step waits
 sequence update between a configuration      no configuration access to
 read or clear                                u_rx_seq_mem from F_READ to F_WRITE
 two frames of one stream in the finish       the finish stage serializes the
@@ -571,7 +611,8 @@ stream disabled during its frame             checked against the table as it
 stream enabled during its frame              as above, so a compare before the
                                              enable gives RX_UNKNOWN_ID
 RX_SEQ read during a sequence update         value before or after the update
-configuration and parser on one memory       parser first
+configuration and parser on one memory       parser first, no new lookup while
+                                             the configuration waits
 ============================================ ===================================
 
 9. Size and timing

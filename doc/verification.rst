@@ -89,6 +89,9 @@ Command                      Meaning
                              that no frame carried
 ``w``, ``r``                 register write and read with expected response or value
 ``re``, ``ra``               access expecting ERROR, read expecting one of two values
+``rj``                       read with junk on ``ahb_hwdata``
+``pair``                     write with a limit on its wait states, and a read with junk
+                             on ``ahb_hwdata`` taken in the cycle in which it completes
 ``sum``                      sum of counters within a range
 ``burst``                    back-to-back transfers, with BUSY, IDLE and unselected ones
 ``reset``                    resets asserted together for a length in ns
@@ -190,7 +193,14 @@ Run                                             Content                         
                                                 ID refused then accepted, duplicate IDs,
                                                 register access rules, each of haddr[1:0] = 1,
                                                 2 and 3 on five registers, an unchanged
-                                                ``TX_TRANSIT`` write to an enabled stream
+                                                ``TX_TRANSIT`` write to an enabled stream; ID
+                                                writes and junk-data reads, an AHB reset in an
+                                                ID write, enables and a refused ninth enable
+                                                while both ports carry back-to-back 24-byte
+                                                frames with 8 candidates per lookup, each write
+                                                answered OKAY within 16 wait states (32 core
+                                                cycles in the group), every ID read back and
+                                                the frames still matched afterwards
 ``+test=egress``                                one channel without credit for 10 ms of gPTP      R6
                                                 time while all others release, messages of every
                                                 channel queued back to back, with every queue
