@@ -45,6 +45,12 @@ module ahb_regs (
   localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
   localparam logic [1:0] HTRANS_SEQ    = 2'b11;
 
+  // Kept in its written encoding, as the flow synthesizes it without
+
+  // state machine recoding
+
+  (* fsm_encoding = "none" *)
+
   logic [2:0]  state;
   logic [2:0]  state_next;
   logic        address_phase;

@@ -56,6 +56,12 @@ module cfg_decode (
   localparam logic [23:0] STALL_LIMIT_RESET = 24'h00FFFF;
   localparam logic [7:0]  WAIT_LIMIT        = 8'hFF;
 
+  // Kept in its written encoding, as the flow synthesizes it without
+
+  // state machine recoding
+
+  (* fsm_encoding = "none" *)
+
   logic [1:0]            state;
   logic                  local_region;
   logic                  release_region;

@@ -56,6 +56,9 @@ module heap_ctrl
   // ---------------------------------------------------------------------------
   // Registers
   // ---------------------------------------------------------------------------
+  // Kept in its written encoding, as the flow synthesizes it without
+  // state machine recoding
+  (* fsm_encoding = "none" *)
   logic [2:0]            state;
   logic [7:0]            size;
   logic [ENTRY_BITS-1:0] root;

@@ -201,6 +201,12 @@ module rx_elastic (
   localparam logic [1:0] READ_RUN    = 2'd2;
   localparam logic [1:0] READ_DRAIN  = 2'd3;
 
+  // Kept in its written encoding, as the flow synthesizes it without
+
+  // state machine recoding
+
+  (* fsm_encoding = "none" *)
+
   logic [1:0]          read_state;
   logic [1:0]          settle;
   logic [PTR_BITS-1:0] read_ptr;

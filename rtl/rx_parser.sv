@@ -103,25 +103,27 @@ module rx_parser (
   // Port contexts
   // ===========================================================================
 
-  logic [4:0]  ctx_index   [2];
-  logic [1:0]  ctx_done;
-  logic [1:0]  ctx_cut;
-  logic [1:0]  ctx_header_ok;
-  logic [1:0]  ctx_keep_ok;
-  logic [7:0]  ctx_seq     [2];
-  logic [63:0] ctx_id      [2];
-  logic [23:0] ctx_key     [2];
-  logic [16:0] ctx_length  [2];
-  logic [7:0]  ctx_bytes   [2];
-  logic [1:0]  ctx_short;
-  logic [6:0]  ctx_slot    [2];
-  logic [1:0]  ctx_has_slot;
-  logic [1:0]  ctx_found;
-  logic [5:0]  ctx_stream  [2];
-  logic [1:0]  ctx_window_ok;
-  logic [1:0]  lookup_wait;
-  logic [1:0]  lookup_busy;
-  logic [1:0]  window_wait;
+  // Per-port fields are packed arrays, so that every synthesis read keeps
+  // them as registers under their own names.
+  logic [1:0][4:0]  ctx_index;
+  logic [1:0]       ctx_done;
+  logic [1:0]       ctx_cut;
+  logic [1:0]       ctx_header_ok;
+  logic [1:0]       ctx_keep_ok;
+  logic [1:0][7:0]  ctx_seq;
+  logic [1:0][63:0] ctx_id;
+  logic [1:0][23:0] ctx_key;
+  logic [1:0][16:0] ctx_length;
+  logic [1:0][7:0]  ctx_bytes;
+  logic [1:0]       ctx_short;
+  logic [1:0][6:0]  ctx_slot;
+  logic [1:0]       ctx_has_slot;
+  logic [1:0]       ctx_found;
+  logic [1:0][5:0]  ctx_stream;
+  logic [1:0]       ctx_window_ok;
+  logic [1:0]       lookup_wait;
+  logic [1:0]       lookup_busy;
+  logic [1:0]       window_wait;
 
   // ===========================================================================
   // Word stage
@@ -146,7 +148,7 @@ module rx_parser (
   // word while its previous row still waits for a bank.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      eligible[p] = in_valid[p] && !ctx_done[p] && !(row_pending[p] && !ctx_index[p][0]);
+      eligible[p] = in_valid[p] && !ctx_done[p] && !(row_pending[p] && !1'(ctx_index[p]));
     end
   end
 
@@ -313,12 +315,14 @@ module rx_parser (
 
   always_ff @(posedge clk) begin
     rd_index <= src_index;
-    rd_port  <= src_port;
     rd_last  <= !src_more;
     m_index  <= rd_index;
     m_port   <= rd_port;
     m_last   <= rd_last;
   end
+
+  // The read's port is the port of the issue stage, one register for both
+  assign rd_port = c_port;
 
   assign m_match = (id_rdata == ctx_id[m_port]);
 
@@ -331,6 +335,12 @@ module rx_parser (
   localparam logic [2:0] F_MODIFY = 3'd2;
   localparam logic [2:0] F_WRITE  = 3'd3;
   localparam logic [2:0] F_COMMIT = 3'd4;
+
+  // Kept in its written encoding, as the flow synthesizes it without
+
+  // state machine recoding
+
+  (* fsm_encoding = "none" *)
 
   logic [2:0]  f_state;
   logic [1:0]  hand_ready;
@@ -345,7 +355,7 @@ module rx_parser (
     for (int p = 0; p < 2; p++) begin
       hand_ready[p]    = ctx_done[p] && !lookup_busy[p] && !window_wait[p];
       length_exact[p]  = {9'd0, ctx_bytes[p]} == ctx_length[p];
-      length_padded[p] = ctx_short[p] && (ctx_length[p][16:6] == 11'd0) && (ctx_length[p][5:0] < ctx_bytes[p][5:0]);
+      length_padded[p] = ctx_short[p] && (ctx_length[p] >> 6 == 17'd0) && (6'(ctx_length[p]) < 6'(ctx_bytes[p]));
       length_ok[p]     = (ctx_index[p] >= 5'd3) && (ctx_index[p] <= 5'd16) && ctx_keep_ok[p]
                          && (length_exact[p] || length_padded[p]);
     end
@@ -431,7 +441,7 @@ module rx_parser (
         if (word_start) begin
           ctx_header_ok[p] <= header_good;
           ctx_seq[p]       <= word_data[23:16];
-          ctx_id[p][63:32] <= swap32(word_data[63:32]);
+          ctx_id[p]        <= {swap32(word_data[63:32]), 32'(ctx_id[p])};
           ctx_slot[p]      <= alloc_slot;
           ctx_has_slot[p]  <= alloc_any;
           ctx_cut[p]       <= 1'b0;
@@ -441,8 +451,8 @@ module rx_parser (
 
         // Word 1: lower stream ID, presentation time
         if (word_index == 5'd1) begin
-          ctx_id[p][31:0] <= swap32(word_data[31:0]);
-          ctx_key[p]      <= word_time[23:0];
+          ctx_id[p]  <= {32'(ctx_id[p] >> 32), swap32(word_data[31:0])};
+          ctx_key[p] <= word_time[23:0];
         end
 
         // Word 2: stream_data_length
@@ -633,6 +643,12 @@ module rx_parser (
   localparam logic [1:0] R_ID_HI = 2'd1;
   localparam logic [1:0] R_CTRL  = 2'd2;
   localparam logic [1:0] R_SEQ   = 2'd3;
+
+  // Kept in its written encoding, as the flow synthesizes it without
+
+  // state machine recoding
+
+  (* fsm_encoding = "none" *)
 
   logic [3:0]  c_step;
   logic        cfg_write_q;

@@ -109,6 +109,12 @@ module tx_fifo
   localparam logic [1:0] CORE_OPEN    = 2'd2;
   localparam logic [1:0] CORE_SETTLE  = 2'd3;
 
+  // Kept in its written encoding, as the flow synthesizes it without
+
+  // state machine recoding
+
+  (* fsm_encoding = "none" *)
+
   logic [1:0] core_state;
   logic [5:0] write_ptr;
   logic [3:0] frames_written;

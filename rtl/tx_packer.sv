@@ -624,14 +624,16 @@ module tx_packer
   // ---------------------------------------------------------------------------
   // Assembly queue
   // ---------------------------------------------------------------------------
-  logic [QUEUE_DEPTH-1:0] queue_valid;
-  logic [QUEUE_DEPTH-1:0] queue_skip;
-  logic [4:0]             queue_stream  [QUEUE_DEPTH];
-  logic [4:0]             queue_fill    [QUEUE_DEPTH];
-  logic [63:0]            queue_capture [QUEUE_DEPTH];
-  logic [1:0]             queue_head;
-  logic [1:0]             queue_tail;
-  logic                   pop;
+  // The entry fields are packed arrays, so that every synthesis read keeps
+  // them as registers under their own names.
+  logic [QUEUE_DEPTH-1:0]       queue_valid;
+  logic [QUEUE_DEPTH-1:0]       queue_skip;
+  logic [QUEUE_DEPTH-1:0][4:0]  queue_stream;
+  logic [QUEUE_DEPTH-1:0][4:0]  queue_fill;
+  logic [QUEUE_DEPTH-1:0][63:0] queue_capture;
+  logic [1:0]                   queue_head;
+  logic [1:0]                   queue_tail;
+  logic                         pop;
 
   logic                   head_valid;
   logic                   head_skip;

@@ -49,6 +49,9 @@ module unpacker
   // Registers
   // ---------------------------------------------------------------------------
   logic                    busy;
+  // Kept in its written encoding, as the flow synthesizes it without
+  // state machine recoding
+  (* fsm_encoding = "none" *)
   logic [1:0]              phase;
   logic [SLOT_BITS-1:0]    fetch_slot;
   logic                    fetch_on;
