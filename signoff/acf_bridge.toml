@@ -70,12 +70,7 @@ from   = ["u_rx.u_rx_elastic0.read_gray", "u_rx.u_rx_elastic0.write_gray",
           "u_rx.u_rx_elastic1.read_gray", "u_rx.u_rx_elastic1.write_gray",
           "u_tx.u_tx_fifo0.read_gray", "u_tx.u_tx_fifo0.frames_written_gray", "u_tx.u_tx_fifo0.sent_gray",
           "u_tx.u_tx_fifo1.read_gray", "u_tx.u_tx_fifo1.frames_written_gray", "u_tx.u_tx_fifo1.sent_gray"]
-reason = "Gray-coded FIFO pointers and frame counts, one bit changing per step"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_tx.u_tx_fifo0.frames_written[3]", "u_tx.u_tx_fifo0.sent[3]", "u_tx.u_tx_fifo1.sent[3]"]
-reason = "top bits of the Gray-coded frame count and sent count, which equal the binary count's top bit, so synthesis keeps one register under the binary name (on release 1.0's netlist it kept fifo0's read pointer top bit as read_ptr[5] and its frame count's as frames_written_gray[3]; on release 1.1's the other way round)"
+reason = "Gray-coded FIFO pointers and frame counts, one bit changing per step; each clear to zero is made while the other side holds off behind its handshake level (transmit group specification, section 6.2; receive path specification, section 3.4). Synthesis keeps the equal top bit of each binary count under the Gray name"
 
 [[crossing]]
 scheme = "synchroniser"
