@@ -128,14 +128,43 @@ With tready held up to a fill of 5, the buffer absorbs 3 words, or 19.2 ns
 
 A port stalls in the parser only at the first word of a frame while its
 previous frame waits for its lookup result or for the finish stage, and at
-an even word while its previous row waits for a bank. The longest case is two
-32-byte frames whose word 1 arrive one cycle apart and whose lookups each need
-8 confirmation reads. The second result is ready 19 cycles after its word 1,
-and the first word of that port's next frame arrives 17.3 cycles after word
-1, so it waits about 3 cycles. The finish stage can add at most 4 cycles and
-a bank conflict 1, which gives 8 cycles against the 17 that the buffer
-absorbs. A depth of 16 would add 584 flops without use. A heap that holds
-back ins_ready is absorbed first by the 4-entry insert queue (section 6.3).
+an even word while its previous row waits for a bank. The lookups of both
+ports share the issue stage (section 4.4). A lookup with 8 candidates holds
+it for 8 cycles, and the next lookup of the same port can start at the
+earliest 14 cycles after the start of its last one: 8 issue cycles, 2 more
+to the last compare, the hand-off, the first and second words and the tag
+compare.
+
+At back-to-back 24-byte frames on both ports, each port's second word
+arrives every 17.3 cycles. When the lookup of one port starts, the other
+port's lookup starts 8 or 9 cycles later, and that port is ready for its
+next lookup 14 cycles after that, 22 or 23 cycles after the first port's.
+The first port has started its next lookup by then, 17.3 cycles after its
+last one, so the second port stays behind it and is served at the first
+port's frame rate. The following table gives the resulting stall.
+
+=============================================== ============================
+Case                                            First-word stall
+=============================================== ============================
+lookups with at most 5 candidates               short, the port behind
+                                                catches up (2 · 5 + 6 < 17.3)
+equal port clocks, 8 candidates                 up to about 12 cycles, plus
+                                                up to 2 for each
+                                                configuration hold (section
+                                                5) and 4 for the finish stage
+port behind the other, its clock faster by up   grows until the buffer is
+to 200 ppm, 8 candidates                        full, then rxN_tready falls
+=============================================== ============================
+
+In the last case the port behind the other gets one frame in each frame
+time of the other port and receives more, so its buffer fills whatever
+its depth, and rxN_tready is low for about one port cycle in every 6,000.
+A simulation of rx_path with release_path, the port clocks 6.39936 ns and
+6.40064 ns and 20,000 frames on each port, gave 9 to 10 such cycles on the
+faster port and at most 3 words in the buffer of the slower one. With equal
+port clocks it gave at most 12 stall cycles and 3 words in either buffer.
+A heap that holds back ins_ready is absorbed first by the 4-entry insert
+queue (section 6.3).
 
 3.4 Flush and reset
 -------------------
