@@ -487,22 +487,35 @@ is therefore free. The following table derives it for a full queue.
 Stage                                            Cycles      ns
 ================================================ =========== ===========
 word stored one port cycle after acceptance      6           6.4
-write pointer through two synchronizer flops     3           3.3
-and the read-side output register
+write pointer over the crossing path                         1.0
+two synchronizer flops and the output register   3           3.3
 word stage, both ports eligible                  2           2.2
-lookup result and finish stage (section 3.3)     12          13.3
+hand-off after the last word is taken, 19        22          24.4
+cycles of lookup and 4 of finish stage after
+the second word, which is taken at least one
+cycle earlier (section 6.5)
+F_READ, F_MODIFY and F_WRITE                     3           3.3
 into the holding register                        1           1.1
 four frames ahead and the frame itself, each     80          88.9
 out of the holding register within 16 cycles
-Total                                            104         115.6
+Total                                                        130.6
 ================================================ =========== ===========
+
+The table holds while the port holds no backlog. A port that is served
+behind the other's lookups (section 3.3) adds the wait of its last word
+behind the earlier frames of the port. A simulation of rx_path with
+release_path at back-to-back 24-byte frames with 8-candidate lookups
+measured at most 31.3 ns from the acceptance of the last word to the end
+of F_WRITE with equal port clocks, and 49.7 ns with the port clocks
+200 ppm apart.
 
 A held frame leaves the register within 16 cycles of the one before it in
 every case of the release engine: an insert or replace of at most 8
 cycles, preceded by at most 8 cycles of refill, compare and waiting for a
 root release that the replace joins. A release from the register takes 6
-cycles from the load. The interface specification gives the total as
-120 ns.
+cycles from the load. The total exceeds the 120 ns of the interface
+specification, and the table does not show that the longest lookup wait
+and a full queue exclude each other.
 
 A frame is offered, or its slot freed, only when neither row register holds
 a row of its slot, so the last row is in the bank before the heap can read it
