@@ -697,9 +697,11 @@ lookups of both ports                        round robin at the tag compare
 frames of both ports ready for the finish    round robin
 stage
 frames of one stream on both ports           sequence state updated in hand-off
-                                             order, which follows the order in
-                                             which their last words reach the
-                                             parser
+                                             order. A frame is handed off when
+                                             its last word is taken and its
+                                             lookup has ended, so a frame whose
+                                             last word is taken later can go
+                                             first (section 6.5)
 release read and row write on one bank       read first, write in a later cycle
 rows of both ports in one cycle              one written, the other next
 free_valid, free_bulk and a discard in one   all slots return
