@@ -128,14 +128,43 @@ With tready held up to a fill of 5, the buffer absorbs 3 words, or 19.2 ns
 
 A port stalls in the parser only at the first word of a frame while its
 previous frame waits for its lookup result or for the finish stage, and at
-an even word while its previous row waits for a bank. The longest case is two
-32-byte frames whose word 1 arrive one cycle apart and whose lookups each need
-8 confirmation reads. The second result is ready 19 cycles after its word 1,
-and the first word of that port's next frame arrives 17.3 cycles after word
-1, so it waits about 3 cycles. The finish stage can add at most 4 cycles and
-a bank conflict 1, which gives 8 cycles against the 17 that the buffer
-absorbs. A depth of 16 would add 584 flops without use. A heap that holds
-back ins_ready is absorbed first by the 4-entry insert queue (section 6.3).
+an even word while its previous row waits for a bank. The lookups of both
+ports share the issue stage (section 4.4). A lookup with 8 candidates holds
+it for 8 cycles, and the next lookup of the same port can start at the
+earliest 14 cycles after the start of its last one: 8 issue cycles, 2 more
+to the last compare, the hand-off, the first and second words and the tag
+compare.
+
+At back-to-back 24-byte frames on both ports, each port's second word
+arrives every 17.3 cycles. When the lookup of one port starts, the other
+port's lookup starts 8 or 9 cycles later, and that port is ready for its
+next lookup 14 cycles after that, 22 or 23 cycles after the first port's.
+The first port has started its next lookup by then, 17.3 cycles after its
+last one, so the second port stays behind it and is served at the first
+port's frame rate. The following table gives the resulting stall.
+
+=============================================== ============================
+Case                                            First-word stall
+=============================================== ============================
+lookups with at most 5 candidates               short, the port behind
+                                                catches up (2 · 5 + 6 < 17.3)
+equal port clocks, 8 candidates                 up to about 12 cycles, plus
+                                                up to 2 for each
+                                                configuration hold (section
+                                                5) and 4 for the finish stage
+port behind the other, its clock faster by up   grows until the buffer is
+to 200 ppm, 8 candidates                        full, then rxN_tready falls
+=============================================== ============================
+
+In the last case the port behind the other gets one frame in each frame
+time of the other port and receives more, so its buffer fills whatever
+its depth, and rxN_tready is low for about one port cycle in every 6,000.
+A simulation of rx_path with release_path, the port clocks 6.39936 ns and
+6.40064 ns and 20,000 frames on each port, gave 9 to 10 such cycles on the
+faster port and at most 3 words in the buffer of the slower one. With equal
+port clocks it gave at most 12 stall cycles and 3 words in either buffer.
+A heap that holds back ins_ready is absorbed first by the 4-entry insert
+queue (section 6.3).
 
 3.4 Flush and reset
 -------------------
@@ -458,22 +487,35 @@ is therefore free. The following table derives it for a full queue.
 Stage                                            Cycles      ns
 ================================================ =========== ===========
 word stored one port cycle after acceptance      6           6.4
-write pointer through two synchronizer flops     3           3.3
-and the read-side output register
+write pointer over the crossing path                         1.0
+two synchronizer flops and the output register   3           3.3
 word stage, both ports eligible                  2           2.2
-lookup result and finish stage (section 3.3)     12          13.3
+hand-off after the last word is taken, 19        22          24.4
+cycles of lookup and 4 of finish stage after
+the second word, which is taken at least one
+cycle earlier (section 6.5)
+F_READ, F_MODIFY and F_WRITE                     3           3.3
 into the holding register                        1           1.1
 four frames ahead and the frame itself, each     80          88.9
 out of the holding register within 16 cycles
-Total                                            104         115.6
+Total                                                        130.6
 ================================================ =========== ===========
+
+The table holds while the port holds no backlog. A port that is served
+behind the other's lookups (section 3.3) adds the wait of its last word
+behind the earlier frames of the port. A simulation of rx_path with
+release_path at back-to-back 24-byte frames with 8-candidate lookups
+measured at most 31.3 ns from the acceptance of the last word to the end
+of F_WRITE with equal port clocks, and 49.7 ns with the port clocks
+200 ppm apart.
 
 A held frame leaves the register within 16 cycles of the one before it in
 every case of the release engine: an insert or replace of at most 8
 cycles, preceded by at most 8 cycles of refill, compare and waiting for a
 root release that the replace joins. A release from the register takes 6
-cycles from the load. The interface specification gives the total as
-120 ns.
+cycles from the load. The total exceeds the 120 ns of the interface
+specification, and the table does not show that the longest lookup wait
+and a full queue exclude each other.
 
 A frame is offered, or its slot freed, only when neither row register holds
 a row of its slot, so the last row is in the bank before the heap can read it
@@ -655,9 +697,11 @@ lookups of both ports                        round robin at the tag compare
 frames of both ports ready for the finish    round robin
 stage
 frames of one stream on both ports           sequence state updated in hand-off
-                                             order, which follows the order in
-                                             which their last words reach the
-                                             parser
+                                             order. A frame is handed off when
+                                             its last word is taken and its
+                                             lookup has ended, so a frame whose
+                                             last word is taken later can go
+                                             first (section 6.5)
 release read and row write on one bank       read first, write in a later cycle
 rows of both ports in one cycle              one written, the other next
 free_valid, free_bulk and a discard in one   all slots return
