@@ -513,9 +513,9 @@ A held frame leaves the register within 16 cycles of the one before it in
 every case of the release engine: an insert or replace of at most 8
 cycles, preceded by at most 8 cycles of refill, compare and waiting for a
 root release that the replace joins. A release from the register takes 6
-cycles from the load. The total exceeds the 120 ns of the interface
-specification, and the table does not show that the longest lookup wait
-and a full queue exclude each other.
+cycles from the load. The interface specification gives the total,
+rounded up, as 131 ns. The longest lookup wait and a full queue are taken
+together here, which no receive load of the verification plan has shown.
 
 A frame is offered, or its slot freed, only when neither row register holds
 a row of its slot, so the last row is in the bank before the heap can read it
