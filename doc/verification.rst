@@ -398,21 +398,29 @@ also gives a release latency of 6 cycles.
 7.1 Mutants and coverage
 ------------------------
 
-The coverage and mutant checks were run on the RTL with the review fixes
-(``signoff run signoff/acf_bridge.toml -j 4 --only coverage`` and
-``--only mutants``). The following table gives the results beside those of
-release 1.0.
+The coverage and mutant checks were run on the RTL of release 1.1 with the
+fault mends of the gPTP step, the ID write, the transmit flush and the
+FIFO pointer clears (``signoff run signoff/acf_bridge.toml -j 2 --only
+coverage`` and ``-j 4 --only mutants``, commit caf1e9e). The following
+table gives the results beside those of release 1.0 and of the RTL with
+the review fixes.
 
-=============================== ============== ============== ==============
-Figure                          Limit          Release 1.0    This RTL
-=============================== ============== ============== ==============
-lines                           90%            99.2%          99.20% (2,105
-                                                              of 2,122)
-branches                        90%            97.7%          97.93% (948
-                                                              of 968)
-mutants, all modules            26 of 30       29             29
-mutants, control logic          14 of 20       20             20
-=============================== ============== ============== ==============
+=============================== ========== ============ ============== ==============
+Figure                          Limit      Release 1.0  Review fixes   This RTL
+=============================== ========== ============ ============== ==============
+lines                           90%        99.2%        99.20% (2,105  99.20% (2,097
+                                                        of 2,122)      of 2,114)
+branches                        90%        97.7%        97.93% (948    98.24% (949
+                                                        of 968)        of 966)
+mutants, all modules            26 of 30   29           29             29
+mutants, control logic          14 of 20   20           20             20
+=============================== ========== ============ ============== ==============
+
+The only survivor of this RTL's draw is mutant 3, the clock inversion of
+the ``TRANSIT`` register of transmit stream 22 that is shown equivalent
+below (mutant 1 of the earlier draws). The argument still holds with the
+step close, which marks only streams with an open frame. The mutant
+check took 676 s. The figures of the review-fix column follow.
 
 Every line of ``release_engine`` is covered. The mutant check took 840 s.
 Of the mutants drawn in the release engine, one inverts the held entry's
