@@ -565,9 +565,12 @@ the block passes such frames as they are, padding included.
 11. What release 1.1 changes for the chip
 =========================================
 
-Release 1.1 is built to GDS in run 022 and is not yet signed off (README).
-This section gives what its RTL and its layout change for the chip; the
-other sections give release 1.0's figures unless they name run 022.
+Release 1.1 is not yet signed off (README). Its RTL before the fault
+mends was built to GDS in run 022, and its layout pass on the present RTL
+is run 023. This section gives what its RTL and its layout change for the
+chip; the other sections give release 1.0's figures unless they name run
+022. The timing models below are run 022's and are to be built again from
+run 023.
 
 Function:
 
@@ -575,7 +578,8 @@ Function:
   sustained back-to-back frames on both ports, frames that are due on
   arrival, or a backward gPTP step with frames queued. A MAC in front of
   the block may rely on tready staying high while the port and core
-  domains are out of reset (interface specification, section 2.2).
+  domains are out of reset (interface specification, section 2.2), apart
+  from the known limitation below.
 - A receive frame of at most 46 bytes whose length is greater than
   24 + stream_data_length is accepted, the bytes after the stream data
   being Ethernet padding; other length mismatches still count as length
@@ -584,6 +588,22 @@ Function:
 - A held frame outside the presentation-time window is dropped as
   overdue or counted in STEP_DISCARDS, as the register map gives
   (design review rows S7 to S11).
+- A step of ``gptp_time`` closes every open transmit frame within 64 core
+  cycles, counted in ``TX_TIMEOUTS``, so the frames of a stream never
+  carry presentation times of two time bases (interface specification,
+  section 6.2). Software that reads ``TX_TIMEOUTS`` sees these closes in
+  it.
+- Every register group request is answered within 32 core cycles also
+  under back-to-back receive lookups, and a request that arrives while an
+  operation is still in progress never changes it (receive path
+  specification, section 5). ``TX_FLUSHED`` no longer counts a frame that
+  the MAC received whole in the cycles before ``rst_tx_n`` took effect.
+- Known limitation: with back-to-back 24-byte frames on both receive ports,
+  eight candidates for every lookup and the port clocks apart, the faster
+  port's tready can fall for single cycles (interface specification,
+  section 2.2). The MAC in front of the block must then hold its words.
+- ``msg_in_bridge_up`` and ``msg_out_bridge_up`` come from one flip-flop,
+  one cycle after the core reset ends, as before.
 
 Pins: no port changes name, direction, width, side or layer; the LEF
 outline and pin shapes are those of release 1.0, and the 128-bit

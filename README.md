@@ -23,7 +23,7 @@ work and not signed off.** The following table lists the releases.
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
 | 1.0 | 0a91bf3 | 018 (`make signoff` in a clean clone), release run SIGNOFF PASS | signed off | first release |
-| 1.1 | not yet | 022 (run 021's clean clone, rebuilt from the slew stage): built to GDS, sign-off FAIL on rtl alone once crossings' entry is corrected (runs/022_release_1_1_clock_mends.rst, section 8) | not signed off | receive overload fix in the heap and release path, padded short frames accepted, review findings S7 to S11 fixed; repair rounds that legalize only the changed cells and give a net one repair buffer at most, the first swap stage applied in a session of its own; a slew stage after the rounds; one buffer at each clock pin and a clock gate parted where its clock slew at TT was high |
+| 1.1 | not yet | 023 (clean clone of commit caf1e9e, in progress); 022 on the RTL before the fault mends: built to GDS, sign-off FAIL on rtl alone once crossings' entry is corrected (runs/022_release_1_1_clock_mends.rst, section 8) | not signed off | receive overload fix in the heap and release path, padded short frames accepted, review findings S7 to S11 fixed; repair rounds that legalize only the changed cells and give a net one repair buffer at most, the first swap stage applied in a session of its own; a slew stage after the rounds; one buffer at each clock pin and a clock gate parted where its clock slew at TT was high; four RTL faults mended (gPTP step and open frames, ID write under lookup load, transmit flush count, FIFO pointer clears), one register for each duplicated function so that both RTL reads of the sign-off pair, stage digests that cover every file read |
 
 Release 1.0 is the design and flow of commit 0a91bf3. Run 018 built it by
 `make signoff` in a clean clone with an empty build folder, stopped once
@@ -60,12 +60,17 @@ its record check against the file.
 
 The RTL on main is that of release 1.1: the RTL changes listed under RTL
 freeze, with the specification, the reference model and the bench that go
-with them. On it the bench, coverage, mutants and the X check pass
-(verification plan), and `make ci` passed 7 of 7 in a fresh clone of commit
-960eb98 with an empty build folder and HOME (1,352 s, beside layout runs).
-Its layout pass is run 021 (`make signoff` in a clean clone with an empty
-build folder) and run 022, which rebuilt it in the same clone from the
-slew stage on, on the flow of commit 0a3eac7. Run 022 reached the GDS with
+with them. On it (commit caf1e9e) the bench passes 19 of 19 items, coverage
+99.20% of lines and 98.24% of branches, mutants 29 of 30 and 20 of 20, and
+the X check (verification plan, section 7.1). Its layout pass is run 023,
+a clean clone of commit caf1e9e with an empty build folder, which was
+started on this RTL and had not reached the GDS at this commit (run 023
+record). The figures below are those of run 022, which is the same
+floorplan and flow on the RTL before the four fault mends and the register
+changes of the RTL comparison. That earlier RTL was laid out by run 021
+(`make signoff` in a clean clone with an empty build folder) and run 022,
+which rebuilt it in the same clone from the slew stage on, on the flow of
+commit 0a3eac7. Run 022 reached the GDS with
 SS setup +11.7 ps and FF hold +6.2 ps in the flow, and in its sign-off
 (runs/022/signoff.txt) 26 checks pass, among them slack, clocks (the TT
 clock slew that run 021 missed is within 60 ps), electrical, DRC, routing,
@@ -147,6 +152,20 @@ rules, the release path and receive path specifications the design and
 its cycle budget, and the design review the findings with their tests.
 The ports, clocks and outline are unchanged.
 
+Release 1.1 also mends four faults that broke a rule of the interface
+specification under legal input, and changes the register structure, not
+the function, where the sign-off's second RTL read paired registers
+differently from the netlist. Each fault has a bench case that failed
+before its mend and passes after it (run 023 record, section 1).
+
+| Change | Reason | Files |
+|---|---|---|
+| A gPTP step closes every open transmit frame within 64 core cycles, counted in TX_TIMEOUTS | a forward step of 2^31 ns or more (modulo 2^32) or a step back left a frame open for up to 2.1 s or the length of the step | tx_packer, tx_path, acf_bridge |
+| New tag compares are held while an ID write, ID read or enable compare waits; a request changes nothing while an operation is in progress | under back-to-back 24-byte frames with eight candidates an RX_ID write timed out and then landed in another stream's ID | rx_parser |
+| The count of frames lost to a transmit reset is taken once the read side's flushed level is seen | a frame that the MAC took whole in the cycles before the reset acted was counted in TX_FLUSHED | tx_fifo |
+| Write pointers and frame counts clear only after the other side has reported its flush, and the receive read pointer stays at zero for the whole flush | the transmit read side could start a stale frame after a core reset if a level and a pointer jump crossed out of order, which no constraint bounded | tx_fifo, rx_elastic |
+| One register for each duplicated function (core-up level, transmit reset synchronizer, closing stream, confirmation read port), packed port contexts and queue entries, state machines kept in their written encoding | yosys' coarse synthesis with `opt -full`, which the sign-off's `rtl` check sometimes uses as a second read, merged or recoded these registers and left them unpaired | acf_bridge, egress_arbiter, release_engine, release_path, tx_ingress, tx_path, tx_fifo, tx_packer, rx_parser, ahb_regs, cfg_decode, heap_ctrl, unpacker, rx_elastic |
+
 ## Documents
 
 | Document | Contents |
@@ -201,7 +220,9 @@ setup endpoints of a stage database sorted into classes by unit and kind. `make 
 the views, then the views' read-back and the own checks in one lane
 beside the whole sign-off in another. `build/`
 should be a link to a folder outside the checkout. A stage is redone when
-the content of its scripts or constraints changes. Every stage writes its
+the content of any file that it reads (scripts, constraints and the files
+they source, the scheduled offsets) or of its settings (thread count,
+timing-driven placement, barred cells) changes. Every stage writes its
 database under its own name only when it ends, or under a working name
 until then, so that a failed or stopped stage leaves nothing that make
 takes as built.
@@ -240,11 +261,11 @@ What is closed:
   within 5.5 ps at SS and 3.7 ps at FF on run 017), the offset hand-off
   table (`make offset-table`) and the integration notes
   (doc/integration.rst).
-- The RTL of release 1.1 on main: the bench passes 19 of 19 items with
-  the overload loads and the cases of review rows S7 to S11 in it
+- The RTL of release 1.1 on main (commit caf1e9e): the bench passes 19 of 19 items with
+  the overload loads, the cases of review rows S7 to S11 and the fault cases in it
   (receive line rate 100%, transmit 100%, longest heap operation 8
   cycles, release latency at most 6), coverage 99.20% of lines and
-  97.93% of branches, mutants 29 of 30 and 20 of 20 (the survivor the
+  98.24% of branches, mutants 29 of 30 and 20 of 20 (the survivor the
   equivalent one of the verification plan), the X check (runs of
   `signoff run --only` on the RTL, verification plan). The receive
   overload of release 1.0 is fixed in the RTL, and `make bench-overload`
@@ -274,6 +295,18 @@ What is closed:
   (run 022): no slew miss at SS, TT or FF, clock-pin slew at TT within
   60 ps, one buffer at each clock pin, and the views' read-back within
   1.4 ps at SS and 0.7 ps at FF.
+- Four RTL faults of release 1.1 mended, each with a bench case that
+  failed before and passes after its mend (run 023 record, section 1):
+  open transmit frames across a gPTP step, an RX_ID write under lookup
+  load, the TX_FLUSHED count after a transmit reset, and the order of a
+  pointer clear and its handshake level. The stage digests now cover
+  every file a stage reads and its settings, among them the scheduled
+  offsets for the clock tree (run 023 record, section 3).
+- Document corrections: ahb_hrdata, the reset synchronizers' scan flops,
+  tready after a reset (11 port cycles), frames of 0 or 1 bytes, refused
+  TX_CTRL writes, CHANNEL_MAP during a size close, the admission time of a
+  frame, stopped clocks, least hub credit, frames of one stream on both
+  ports, and the receive path's stall, queuing and ordering derivations.
 - CI passed in 657 s (11 minutes) on the landing of commit 0a91bf3,
   within the 20 minutes aimed at. The layout lane (synthesis, global
   placement, legalization and the early run) sets that time.
@@ -282,25 +315,13 @@ What is open:
 
 - Release 1.1: a clean `make signoff` with the RTL and flow of main that
   gives SIGNOFF PASS, `--record`, the release run, and the views, offset
-  table and integration notes from that run. Run 021 (clean clone, empty
-  build folder) and run 022 (the same clone rebuilt from the slew stage)
-  are that pass so far (runs/021_release_1_1_pass.rst,
-  runs/022_release_1_1_clock_mends.rst). Run 021's sign-off missed the TT
-  clock slew (65.3 ps against 60 ps behind one clock-gate clone that drove
-  two groups of registers 30 um apart) and the views' read-back (clk_core
-  ports 8.9 ps apart at SS against 8.0 ps; clk_core's pin held 52 um of
-  wire to its root buffers). The slew stage now parts such a gate's
-  registers, with the new clone clocked from the nearest net of its
-  family, and puts one BUFx24 at each clock pin; run 022 then passes the
-  clocks check and reads back within 1.4 ps. In run 022's sign-off 26
-  checks pass; crossings failed on a register name that synthesis chose
-  differently from release 1.0 (entry corrected in commit d9bffb0, and
-  `--only crossings` passes on the same files), and `rtl` failed (next
-  item). A make in a second checkout sharing the build folder rebuilt the
-  first four stages twice in run 022, since stage digests named files by
-  absolute path (fixed in commit 81e4309; the rewritten synthesis netlist
-  is MD5-equal, the four databases were not compared). The next step is
-  the RTL comparison below, then a clean `make signoff` in a fresh clone.
+  table and integration notes from that run. Run 023 is that pass: a
+  clean clone of commit caf1e9e with an empty build folder, with the
+  fault mends and the register changes for the RTL comparison. At this
+  commit it had not reached the GDS (run 023 record, section 4, gives the
+  stage it reached). The RTL before these changes was built to GDS by
+  runs 021 and 022, whose sign-off passed 26 checks and failed crossings
+  (a register name, since corrected) and `rtl` (next item).
 - ECO routing: the route after a repair still takes up every signal wire
   and routes the whole block again, as in release 1.0, so the ECO stage
   and each repair round cost a full detailed route (about an hour at 12
@@ -317,23 +338,42 @@ What is open:
   pins then have no access point. The kept-wire route stays in
   flow/scripts/eco_route.tcl behind FLOW_ECO_KEEP_WIRES = 1; a route that
   keeps only the clock nets was not tried.
-- RTL comparison: the sign-off's `rtl` check gives both verdicts on
-  identical files. On run 022's final netlist (same SHA-256 of 1_synth.v
-  and 6_final.odb in each report) it passed twice alone (`--only rtl`,
-  759 and 710 s) and failed once in the sign-off lane at -j 8 (3,093 s)
-  with release 1.0's pattern: 13 outputs, 2,895 of 28,522 next states
-  from u_tx_framer.event_flushed on, five write addresses of
-  u_tx_state_mem, and registers such as u_tx_ingress.credits_out[4:0]
-  and u_tx_fifo1.core_state[1:0] without a partner (runs/022/rtl_a.txt,
-  rtl_b.txt, signoff.txt). Only the failing run read the RTL a second
-  time, with yosys' coarse synthesis and `opt -full`, which merges equal
-  registers of the RTL before the pairing; why the check took that read
-  was not read. So the netlist does not differ, and the release 1.0
-  failure at commit 12d22bb is the same behaviour. Next: find the equal
-  registers of u_tx_ingress, u_tx_framer, u_tx_fifo1 and u_tx_packer that
-  the second read merges, give the design one register for each without
-  keeping cells that serve no function, and run a new layout pass; only
-  if both reads still do not pair does the item take a 'tool:' row.
+- RTL comparison: the sign-off's `rtl` check gave both verdicts on
+  identical files of run 022 (passed twice alone, failed once in the
+  sign-off lane with release 1.0's pattern; runs/022/rtl_a.txt, rtl_b.txt,
+  signoff.txt), and only the failing run read the RTL a second time with
+  yosys' coarse synthesis and `opt -full`. That read, repeated by hand,
+  merged four groups of equal registers, took four context registers
+  into memory read ports and recoded eight state machines, and the
+  failing lines name exactly those places (run 023 record, section 2).
+  The RTL now has one register for each function and keeps its encodings,
+  and both reads of it name the same registers but for 20 that hold
+  constants. What makes the check take the second read was not found (a
+  run with patience 0.2 passed on the plain read alone). The item closes
+  when run 023's `make signoff` passes `rtl`; until then release 1.0's
+  failed clean rebuild stands as quoted above.
+- Receive line rate under one load (found by a simulation of the receive
+  and release paths, not by the bench): the two ports' lookups share one
+  issue stage. With back-to-back 24-byte frames on both ports and eight
+  candidates for every lookup, the port served second can only follow the
+  other port's frame rate, so when its clock is the faster one (the port
+  clocks 200 ppm apart) its buffer fills and tready falls for single
+  cycles, about 10 times in 60,000 words, and the second-word and ordering
+  bounds of interface specification sections 5.3 and 8 are exceeded
+  (35.8 ns against 25 ns). The interface specification states this as a
+  known limitation (section 2.2). A mend needs a second lookup context per
+  port or a bound on the port's frame rate in the interface specification;
+  neither is made in release 1.1, and the bench has no case for it.
+- Further points found by reasoning and simulation and not yet settled:
+  the 131 ns bound on the wait before a frame is queued adds the longest
+  lookup wait to a full insert queue, which no load has shown together and
+  which is not measured; frames of 9 to 16 bytes with a good header cost a
+  full lookup, and a mix of them at line rate makes tready fall (the
+  interface specification promises line rate only from 24 bytes); the
+  interface specification gives no outcome for a hub message accepted
+  within a few cycles of a gPTP step, which can join a frame that the step
+  closes; the step close's 38-cycle bound is derived, and the bench checks
+  only that every frame arrives within 400 cycles.
 - Clock-gate enables are the block's tightest setup paths before the ECO
   (u_cfg_decode cfg_addr to the u_tx_stream_table gates and their clones,
   -28.7 ps on the global routes of run 014 before the ECO closed them). A
