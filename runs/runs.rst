@@ -23,8 +23,8 @@ clock gate's registers where their clock slew at TT is high and puts a
 buffer at each clock port; its row gives the final stage's slack and the
 sign-off's cell area (its record). Run 023 is the clean pass of release
 1.1 with the fault mends and the register changes for the RTL comparison;
-its row gives the last stage that it had finished when its record was
-last written. Area is standard-cell area without macros. The records beside this file give the cause and the fix
+its row gives the clock tree's slack and the overflow of its global route,
+which failed on congestion. Area is standard-cell area without macros. The records beside this file give the cause and the fix
 of each.
 
 The following table lists the runs.
@@ -54,5 +54,5 @@ Run   Design                        Stage        WNS      TNS       Hold WNS  Ov
 020   receive fix, before review    clock tree   +5.8     0         +8.0      n/a        n/a   20,344
 021   release 1.1, clean pass       final, GDS   +11.2    0         +6.5      0          0     20,116
 022   run 021, clock mends          final, GDS   +11.7    0         +6.2      0          0     20,118
-023   fault mends, register names   clock tree   +15.1    0         +8.0      n/a        n/a   20,097
+023   fault mends, register names   clock tree   +15.1    0         +8.0      6,614      n/a   20,097
 ===== ============================= ============ ======== ========= ========= ========== ===== ==========

@@ -64,8 +64,8 @@ with them. On it (commit caf1e9e) the bench passes 19 of 19 items, coverage
 99.20% of lines and 98.24% of branches, mutants 29 of 30 and 20 of 20, and
 the X check (verification plan, section 7.1). Its layout pass is run 023,
 a clean clone of commit caf1e9e with an empty build folder, which was
-started on this RTL and had not reached the GDS at this commit (run 023
-record). The figures below are those of run 022, which is the same
+started on this RTL and stopped at its global route on congestion (run
+023 record). The figures below are those of run 022, which is the same
 floorplan and flow on the RTL before the four fault mends and the register
 changes of the RTL comparison. That earlier RTL was laid out by run 021
 (`make signoff` in a clean clone with an empty build folder) and run 022,
@@ -319,9 +319,12 @@ What is open:
   gives SIGNOFF PASS, `--record`, the release run, and the views, offset
   table and integration notes from that run. Run 023 is that pass: a
   clean clone of commit caf1e9e with an empty build folder, with the
-  fault mends and the register changes for the RTL comparison. At this
-  commit it had not reached the GDS (run 023 record, section 4, gives the
-  stage it reached). The RTL before these changes was built to GDS by
+  fault mends and the register changes for the RTL comparison. Its
+  placement (SS +16.4 ps, FF hold -12.0 ps) and clock tree (SS +15.1 ps,
+  FF hold +8.0 ps) are built, but its global route failed with 6,614
+  overflowed edges, mostly horizontal on M6 in a band along the macro
+  column of frame bank 3 and the transmit assembly memory (run 023 record,
+  sections 4 and 5), where run 021 had none. The cause is not yet read. The RTL before these changes was built to GDS by
   runs 021 and 022, whose sign-off passed 26 checks and failed crossings
   (a register name, since corrected) and `rtl` (next item).
 - ECO routing: the route after a repair still takes up every signal wire
