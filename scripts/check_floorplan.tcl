@@ -66,8 +66,8 @@ set macro_list {
   fakeregfile_64x64 u_rx_id_mem     R0 south
   fakeram7_64x28    u_rx_seq_mem    R0 any
   fakeregfile_64x64 u_heap_mem      R0 any
-  fakeram_256x128   u_tx_asm_mem    MY north
-  fakeregfile_32x46 u_tx_state_mem  MY any
+  fakeram_256x128   u_tx_asm_mem    R0 northeast
+  fakeregfile_32x46 u_tx_state_mem  R0 east
 }
 
 # ------------------------------------------------------------------------------
@@ -182,8 +182,11 @@ foreach {master wrapper orientation edge} $macro_list {
   if {$edge eq "south" && abs($bottom - $core_bottom) > $edge_tolerance} {
     fail "$wrapper is not on the south core edge"
   }
-  if {$edge eq "north" && abs($top - $core_top) > $edge_tolerance} {
+  if {$edge in {north northeast} && abs($top - $core_top) > $edge_tolerance} {
     fail "$wrapper is not on the north core edge"
+  }
+  if {$edge in {east northeast} && abs($right - $core_right) > $edge_tolerance} {
+    fail "$wrapper is not on the east core edge"
   }
 }
 
@@ -304,7 +307,7 @@ set die_middle [expr {0.5 * ($die_bottom + $die_top)}]
 
 set sides {
   {^(rx[01]_|tx[01]_|clk_rx[01]$|clk_tx$|rst_rx[01]_n$|rst_tx_n$)} west  any
-  {^msg_in_}                                                      east  north
+  {^msg_in_}                                                      east  south
   {^msg_out_}                                                     east  south
   {^(ahb_|gptp_time|clk_ahb$|rst_ahb_n$)}                         north any
   {^(scan_|test_mode$|clk_core$|rst_core_n$)}                     south any

@@ -185,16 +185,21 @@ place $rx_seq_mem [expr {$row_left - $seq_width}] [expr {$core_bottom + $id_heig
 # above the middle of the row, so the sift loop stays on its pin edge.
 place $heap_mem [expr {$row_right - $heap_width}] [expr {$core_bottom + $bank_height}] R0
 
-# Transmit assembly flush with the north edge, east of the bank row, pins
-# east toward the ingress buffer and packer beside msg_in. The stream state
-# memory hangs below its west edge, flush with the heap memory where the two
-# overlap in height, pins east into the open corner under the assembly.
-set tx_top [expr {$core_top - $bank_height}]
-place $tx_asm_mem   $row_right $tx_top                              MY
-place $tx_state_mem $row_right [expr {$tx_top - $state_height}]     MY
+# Transmit assembly in the north-east corner, flush with the north and east
+# edges, pins west toward the packer, stream table and ingress buffer. The
+# stream state memory hangs below it on the east edge, pins west. East of
+# the bank row, the assembly closed a column of macros from the south edge
+# to the north edge between the stream table and the packer, and the
+# table's ID, transit and timeout outputs (3,900 bits) crossed it on M6
+# alone (run 023: 6,614 edges overflowed at global route).
+lassign [size_of $tx_asm_mem] asm_width asm_height
+set tx_top  [expr {$core_top - $asm_height}]
+set tx_left [expr {$core_right - $asm_width}]
+place $tx_asm_mem   $tx_left                             $tx_top                          R0
+place $tx_state_mem [expr {$core_right - $state_width}] [expr {$tx_top - $state_height}] R0
 
-if {$row_right + $bank_width > $core_right - 20.0} {
-  error "floorplan: the bank row ends at $row_right um, too near the east edge at $core_right um"
+if {$tx_left - $row_right < 2.0 * $bank_width} {
+  error "floorplan: the transmit assembly at $tx_left um leaves under two bank widths east of the bank row at $row_right um"
 }
 
 # ------------------------------------------------------------------------------
@@ -212,8 +217,9 @@ foreach left [list [expr {$row_left + $bank_width}] [expr {$row_left + 3 * $bank
 # Pins
 # ------------------------------------------------------------------------------
 # Receive ports on the south half of the west edge, transmit ports on the
-# north half, each beside its FIFO. Hub messages split the east edge, and
-# AHB and gPTP time share the north edge. The core clock and reset sit at
+# north half, each beside its FIFO. Hub messages take the east edge below
+# the stream state memory, egress to the south beside the egress queues,
+# and AHB and gPTP time share the north edge. The core clock and reset sit at
 # the middle of the south edge, the test ports east of the bank row.
 set die_top   [expr {$core_top + $margin}]
 set die_right [expr {$core_right + $margin}]
@@ -234,8 +240,10 @@ set_io_pin_constraint -region left:0-$middle_y \
   -pin_names [ports {rx0_* rx1_* clk_rx0 clk_rx1 rst_rx0_n rst_rx1_n}]
 set_io_pin_constraint -region left:$middle_y-$die_top \
   -pin_names [ports {tx0_* tx1_* clk_tx rst_tx_n}]
-set_io_pin_constraint -region right:0-$middle_y   -pin_names [ports {msg_out_*}]
-set_io_pin_constraint -region right:$middle_y-$die_top -pin_names [ports {msg_in_*}]
+set hub_top [expr {$tx_top - $state_height}]
+set hub_split [expr {0.5 * $hub_top}]
+set_io_pin_constraint -region right:0-$hub_split        -pin_names [ports {msg_out_*}]
+set_io_pin_constraint -region right:$hub_split-$hub_top -pin_names [ports {msg_in_*}]
 set_io_pin_constraint -region top:0-$middle_x     -pin_names [ports {ahb_* clk_ahb rst_ahb_n}]
 set_io_pin_constraint -region top:$middle_x-$die_right -pin_names [ports {gptp_time*}]
 set_io_pin_constraint -region bottom:[expr {$middle_x - 8.0}]-[expr {$middle_x + 8.0}] \
