@@ -136,7 +136,7 @@ S9    A frame that fell due while four   serious  The order is free between a   
       frames waited ahead of it in the            frame whose presentation time  ``due_in_queue`` (order free)
       insert queue was released after a           passes before it is queued and
       root with a later key.                      any other due frame. A frame
-                                                  is queued at most 131 ns after
+                                                  is queued at most 133 ns after
                                                   its last word (derived in the
                                                   receive path specification).
 S10   A frame more than W late reached   minor    A held frame outside the       testbench run ``latency``, case

@@ -575,11 +575,12 @@ run 023.
 Function:
 
 - Receive ports no longer drop ``rx0_tready`` or ``rx1_tready`` under
-  sustained back-to-back frames on both ports, frames that are due on
-  arrival, or a backward gPTP step with frames queued. A MAC in front of
-  the block may rely on tready staying high while the port and core
-  domains are out of reset (interface specification, section 2.2), apart
-  from the known limitation below.
+  sustained frames on both ports, frames that are due on arrival, or a
+  backward gPTP step with frames queued. A MAC in front of the block may
+  rely on tready staying high while the port and core domains are out of
+  reset and each port starts at most one frame in every 4 port cycles,
+  which every 10 Gb/s Ethernet link meets (interface specification,
+  section 2.2).
 - A receive frame of at most 46 bytes whose length is greater than
   24 + stream_data_length is accepted, the bytes after the stream data
   being Ethernet padding; other length mismatches still count as length
@@ -598,10 +599,6 @@ Function:
   operation is still in progress never changes it (receive path
   specification, section 5). ``TX_FLUSHED`` no longer counts a frame that
   the MAC received whole in the cycles before ``rst_tx_n`` took effect.
-- Known limitation: with back-to-back 24-byte frames on both receive ports,
-  eight candidates for every lookup and the port clocks apart, the faster
-  port's tready can fall for single cycles (interface specification,
-  section 2.2). The MAC in front of the block must then hold its words.
 - ``msg_in_bridge_up`` and ``msg_out_bridge_up`` come from one flip-flop,
   one cycle after the core reset ends, as before.
 

@@ -131,16 +131,13 @@ rx0_tready      out   1     word accepted when tvalid and tready are high
 Once both domains have left reset, ``rx0_tready`` rises within the bound of
 section 1.2 and is then high whenever the receive buffer has room. With the
 core running, the buffer never fills, so the port accepts one word in every
-cycle. This holds for frames of 24 bytes or more sent back to back on both
-ports, with no idle cycle between them, with one known exception.
-
-Known limitation: the lookups of both ports share one issue stage. When
-both ports carry back-to-back 24-byte frames and every lookup reads 8
-candidates, the port served second can only follow the other port's frame
-rate. If its clock is the faster one, its buffer fills and ``rx0_tready``
-falls for single cycles, about 10 times in 60,000 words with the port
-clocks 200 ppm apart (simulation of the receive and release paths). In
-that case the bounds of sections 5.3 and 8 do not hold either.
+cycle. This holds while each port starts at most one frame in every 4 port
+cycles, for example frames of 32 bytes or more sent back to back, or
+24-byte frames with one idle cycle between them, however many streams
+share a tag (section 5.2), with the port clocks up to 200 ppm apart and
+with any register traffic. Every 10 Gb/s Ethernet link meets this rule.
+Frames that start closer together may make ``rx0_tready`` fall, and the
+bounds of sections 5.3, 5.4 and 8 then do not apply.
 
 On the last word of a frame ``tkeep`` holds ones from lane 0 upwards. It
 may also be 0, and the word then carries no byte of the frame.
@@ -451,9 +448,9 @@ then its ``sequence_num`` + 1 (mod 256).
 Let now be the low 32 bits of ``gptp_time`` in the core cycle in which the
 frame's second word (bytes 8 to 15) is taken from the receive buffer. A frame is admitted only if its presentation time T satisfies
 -W <= (T - now) <= W, the difference taken as a signed 32-bit number, with
-W = 2^22 - 2^12 = 4,190,208 ns. While both ports receive frames of 24 bytes
-or more, the second word is taken at most 25 ns after the port accepts it,
-apart from the limitation of section 2.2 (35.8 ns measured there).
+W = 2^22 - 2^12 = 4,190,208 ns. While both ports keep the frame rate of
+section 2.2, the second word is taken at most 25 ns after the port accepts
+it.
 
 5.4 Release
 -----------
@@ -464,10 +461,11 @@ The frame at the front is due when bit 23 of (now - key) mod 2^24 is clear,
 now being the low 24 bits of ``gptp_time``. The order in which two frames
 with equal keys are released is free.
 
-A frame is queued when the release engine takes it, at most 131 ns after
-its last word is accepted on the port (receive path specification,
-section 6.3), apart from the limitation of section 2.2. At that point it is checked against the window again, with
-now sampled one core cycle earlier. The following table gives the outcome
+A frame is queued when the release engine takes it, at most 133 ns after
+its last word is accepted on the port while both ports keep the frame rate
+of section 2.2 (receive path specification, section 6.3). At that point it
+is checked against the window again, with now sampled one core cycle
+earlier. The following table gives the outcome
 of each frame.
 
 ============================================== =============================
@@ -486,7 +484,7 @@ waiting, key more than W ahead of now          discarded when it would be
 Discards go ahead of new frames and do not wait for egress. A frame that
 is still waiting can only be more than W ahead of now after a time step,
 and more than W late after a step or when it was admitted within about
-131 ns of -W.
+133 ns of -W.
 
 When ``gptp_time`` moves by more than 1,024 ns forward, or moves back,
 between two core cycles, ``TIME_STEPS`` counts the step. The first sample
@@ -497,7 +495,7 @@ as follows:
   from a frame whose release has started, which is finished.
 * A frame accepted before the step that is not yet queued is kept. This
   covers every frame whose second word was taken before the step and
-  whose last word was accepted less than 131 ns before it, or after it.
+  whose last word was accepted less than 133 ns before it, or after it.
   Its key belongs to the time before the step, and it is checked against
   the window when it is queued, as in the table above. After a step back
   of more than W less its lead, or forward by more than W plus its lead,
@@ -751,8 +749,7 @@ disable of a receive stream during its frame      the frame is checked against
                                                   its ID was looked up
 frames of one stream on both ports whose last     sequence state updated in
 words are accepted within 35 ns, while both       either order
-ports receive frames of 24 bytes or more, apart
-from the limitation of section 2.2
+ports keep the frame rate of section 2.2
 ================================================= ============================
 
 9. Performance
@@ -764,7 +761,7 @@ The following table gives the figures that the testbench measures.
 Figure                                           Requirement
 ================================================ ==============================
 receive words accepted of words offered, both    100%
-ports back to back
+ports at the frame rate of section 2.2
 transmit words per clk_tx cycle while frames     at least 99%
 are ready, both ports
 release latency                                  at most 8 core cycles

@@ -129,42 +129,78 @@ With tready held up to a fill of 5, the buffer absorbs 3 words, or 19.2 ns
 A port stalls in the parser only at the first word of a frame while its
 previous frame waits for its lookup result or for the finish stage, and at
 an even word while its previous row waits for a bank. The lookups of both
-ports share the issue stage (section 4.4). A lookup with 8 candidates holds
-it for 8 cycles, and the next lookup of the same port can start at the
-earliest 14 cycles after the start of its last one: 8 issue cycles, 2 more
-to the last compare, the hand-off, the first and second words and the tag
-compare.
+ports share the issue stage (section 4.4). A lookup with k candidates holds
+it for k cycles, and the next lookup of the same port can start at the
+earliest k + 6 cycles after its own start: k issue cycles, 2 more to the
+last compare, the hand-off, the first and second words and the tag compare.
+A port whose lookup waited for the other port's is therefore ready for its
+next one 2k + 6 cycles after the other port's lookup started, 22 cycles
+with 8 candidates. If the other port's next lookup starts before that, the
+port stays behind it and is served at the other port's frame rate.
 
-At back-to-back 24-byte frames on both ports, each port's second word
-arrives every 17.3 cycles. When the lookup of one port starts, the other
-port's lookup starts 8 or 9 cycles later, and that port is ready for its
-next lookup 14 cycles after that, 22 or 23 cycles after the first port's.
-The first port has started its next lookup by then, 17.3 cycles after its
-last one, so the second port stays behind it and is served at the first
-port's frame rate. The following table gives the resulting stall.
+At the fast end of the port clock (6.3994 ns) a port that starts at most
+one frame in every 4 port cycles requests a lookup at most once in
+25.60 ns, which is 23.04 core cycles, so its requests are at least 23
+cycles apart. The port behind is ready after 22 cycles, before the other
+port's next request, so it goes first at its next frame. It then needs at
+most 14 cycles for that frame and catches up, and two lookups of 8
+candidates fill only 16 of the 23.04 cycles. A configuration hold (section
+5) delays a lookup by up to 2 cycles and can keep the port behind for one
+more frame. While it is behind, it falls back by no more than the
+difference of the port clocks, 200 ppm or 0.005 cycles per frame. Three
+port cycles (17.28 core cycles) are enough only while 2k + 6 is less than
+17, that is with at most 5 candidates, so the frame rate of the interface
+specification is one frame start in 4 port cycles. The following table
+gives the resulting stall.
 
 =============================================== ============================
 Case                                            First-word stall
 =============================================== ============================
-lookups with at most 5 candidates               short, the port behind
-                                                catches up (2 · 5 + 6 < 17.3)
-equal port clocks, 8 candidates                 up to about 12 cycles, plus
-                                                up to 2 for each
-                                                configuration hold (section
-                                                5) and 4 for the finish stage
-port behind the other, its clock faster by up   grows until the buffer is
-to 200 ppm, 8 candidates                        full, then rxN_tready falls
+each port starting at most one frame in 4 port  at most 9 cycles, the port
+cycles, any number of candidates, port clocks   behind catches up
+up to 200 ppm apart
+frames closer than that, at most 5 candidates   short, the port behind
+                                                catches up (2 · 5 + 6 < 17)
+frames closer than that, 6 to 8 candidates,     up to about 12 cycles, plus
+equal port clocks                               up to 2 for each
+                                                configuration hold and 4 for
+                                                the finish stage
+frames closer than that, 6 to 8 candidates,     grows until the buffer is
+port behind the other with its clock faster by  full, then rxN_tready falls
+up to 200 ppm
 =============================================== ============================
 
-In the last case the port behind the other gets one frame in each frame
-time of the other port and receives more, so its buffer fills whatever
-its depth, and rxN_tready is low for about one port cycle in every 6,000.
-A simulation of rx_path with release_path, the port clocks 6.39936 ns and
-6.40064 ns and 20,000 frames on each port, gave 9 to 10 such cycles on the
-faster port and at most 3 words in the buffer of the slower one. With equal
-port clocks it gave at most 12 stall cycles and 3 words in either buffer.
-A heap that holds back ins_ready is absorbed first by the 4-entry insert
-queue (section 6.3).
+The stall of the first row follows from the previous frame's hand-off, at
+most 25 cycles after its second word is taken (section 6.5), and the next
+first word, which arrives at least 23.04 - 5.76 = 17.28 cycles after that
+second word. The buffer absorbs it. In the last row the port behind the
+other gets one frame in each frame time of the other port and receives
+more, so its buffer fills whatever its depth. Note that a 10 Gb/s Ethernet
+link delivers no such load. It pads every frame to 46 bytes of payload and
+adds at least 20 bytes of preamble and gap, so a port starts at most one
+frame in about 10 port cycles.
+
+A simulation of rx_path with release_path (port clocks 6.39936 ns and
+6.40064 ns, in both orders, and 12,000 frames on each port, all of one
+stream whose lookup reads k candidates) gave the results of the following
+table. The tready figure is for the faster port, out of about 36,000 port
+cycles.
+
+======================================== ========== =========== ===========
+Load                                     tready low Words in a  Second word
+                                         (cycles)   buffer      taken after
+======================================== ========== =========== ===========
+24-byte frames back to back, k = 5       0          3           15.5 ns
+24-byte frames back to back, k = 6 or 7  2 to 5     6           36.2 ns
+24-byte frames back to back, k = 8       3 to 5     6           33.5 ns
+32-byte frames back to back, k = 8       0          3           14.6 ns
+24-byte frames, one idle cycle, k = 8    0          2           12.0 ns
+======================================== ========== =========== ===========
+
+The two k = 8 loads at that rate were run with and without RX_ID reads and
+writes issued throughout (16,000 to 18,000 requests in each run), and the
+figures above are the worst of those runs. A heap that holds back ins_ready
+is absorbed first by the 4-entry insert queue (section 6.3).
 
 3.4 Flush and reset
 -------------------
@@ -307,13 +343,13 @@ compared.
 
 A lookup with k candidates takes k issue cycles, and the issue stage takes
 the next frame's map in the cycle after its last issue, so lookups of the two
-ports follow back to back. Each port delivers its shortest frame (24 bytes)
-every 17.3 core cycles (section 6.4), so with at most 8 candidates the two
-ports keep the read port busy for up to 16 of every 17.3 cycles. After a
-pause the confirmation reads run back to back until the lookups have caught
-up, which takes about 13 times as long as the pause. A lookup request waits
-while the tag compare result of the previous request has not been taken by
-the issue stage.
+ports follow back to back. At the frame rate of section 3.3 each port
+requests at most one lookup in 23.04 core cycles, so with at most 8
+candidates the two ports keep the read port busy for up to 16 of them.
+After a pause the confirmation reads run back to back until the lookups
+have caught up, which takes about 3.3 times as long as the pause. A
+lookup request waits while the tag compare result of the previous request
+has not been taken by the issue stage.
 
 4.5 Finish stage and sequence state
 -----------------------------------
@@ -418,9 +454,10 @@ other        answered from C_DECODE                            2
 ============ ================================================= ========
 
 Every request is therefore answered within 32 core cycles. Each hold costs
-the lookups at most 2 issue cycles, which the elastic buffers absorb. A
-simulation of the load of section 4.4 with 22 ID accesses and 2 enables
-left at most 3 words in either buffer, and tready stays high up to 5.
+the lookups at most 2 issue cycles, which the elastic buffers absorb. The
+simulation of section 3.3 with RX_ID reads and writes issued throughout
+answered every request within 22 core cycles and left at most 3 words in
+either buffer.
 
 The request registers load only in C_IDLE, so a request that arrives while
 an operation is in progress is not served and never changes that
@@ -490,31 +527,32 @@ word stored one port cycle after acceptance      6           6.4
 write pointer over the crossing path                         1.0
 two synchronizer flops and the output register   3           3.3
 word stage, both ports eligible                  2           2.2
-hand-off after the last word is taken, 19        22          24.4
-cycles of lookup and 4 of finish stage after
-the second word, which is taken at least one
-cycle earlier (section 6.5)
+hand-off after the last word is taken, 19        24          26.7
+cycles of lookup, 2 of a configuration hold
+and 4 of finish stage after the second word,
+which is taken at least one cycle earlier
+(section 6.5)
 F_READ, F_MODIFY and F_WRITE                     3           3.3
 into the holding register                        1           1.1
 four frames ahead and the frame itself, each     80          88.9
 out of the holding register within 16 cycles
-Total                                                        130.6
+Total                                                        132.9
 ================================================ =========== ===========
 
-The table holds while the port holds no backlog. A port that is served
-behind the other's lookups (section 3.3) adds the wait of its last word
-behind the earlier frames of the port. A simulation of rx_path with
-release_path at back-to-back 24-byte frames with 8-candidate lookups
-measured at most 31.3 ns from the acceptance of the last word to the end
-of F_WRITE with equal port clocks, and 49.7 ns with the port clocks
-200 ppm apart.
+The table holds at the frame rate of section 3.3. There the first-word
+stall of at most 9 cycles ends before the last word of the frame arrives,
+at least 2 port cycles (11.5 core cycles) after the first, so the last word
+waits no longer than the table gives. The simulation of section 3.3
+measured at most 38.8 ns from the acceptance of the last word to the frame
+leaving the holding register at the loads that keep that rate, and 56.9 ns
+at back-to-back 24-byte frames with 6 to 8 candidates.
 
 A held frame leaves the register within 16 cycles of the one before it in
 every case of the release engine: an insert or replace of at most 8
 cycles, preceded by at most 8 cycles of refill, compare and waiting for a
 root release that the replace joins. A release from the register takes 6
 cycles from the load. The interface specification gives the total,
-rounded up, as 131 ns. The longest lookup wait and a full queue are taken
+rounded up, as 133 ns. The longest lookup wait and a full queue are taken
 together here, which no receive load of the verification plan has shown.
 
 A frame is offered, or its slot freed, only when neither row register holds
@@ -604,7 +642,8 @@ would stall.
 -----------------------
 
 The interface specification bounds two more times from the port, both
-while the two ports receive frames of 24 bytes or more. The following table
+while each port starts at most one frame in every 4 port cycles (section
+3.3). The following table
 gives the time from the acceptance of a word to the core cycle in which the
 word stage takes it, when its port does not wait.
 
@@ -619,25 +658,29 @@ Total                                                        12.9
 ================================================ =========== ===========
 
 The first word of a frame waits while the previous frame of its port waits
-for hand-off. The longest wait follows a 24-byte frame whose lookup comes
-one cycle after the other port's, both with 8 candidates (section 3.3).
-That frame is ready 19 cycles after its second word is taken and can wait
-4 more for the finish stage. The next frame's first word is taken within 2
-cycles of the hand-off and its second word within 2 more, 27 cycles
-(30.0 ns) after the previous frame's second word, which was accepted 3 port
-cycles (19.2 ns) earlier and taken at most 12.9 ns after that. A frame's
-second word is therefore taken at most 12.9 + 30.0 - 19.2 = 23.7 ns after
-the port accepts it. The interface specification gives 25 ns.
+for hand-off. The longest wait follows a frame whose lookup comes one cycle
+after the other port's, both with 8 candidates (section 3.3). That frame is
+ready 19 cycles after its second word is taken, a configuration hold can
+add 2 and the finish stage 4 more. The next frame's first word is taken
+within 2 cycles of the hand-off and its second word within 2 more, 29
+cycles (32.2 ns) after the previous frame's second word, which was accepted
+at least 4 port cycles (25.6 ns) earlier and taken at most 12.9 ns after
+that. A frame's second word is therefore taken at most 12.9 + 32.2 - 25.6 =
+19.5 ns after the port accepts it. The wait does not add up over frames,
+because the port goes first at its next lookup (section 3.3). The
+interface specification gives 25 ns.
 
 The finish stage reads and writes the sequence state in hand-off order. A
 frame is handed off at least 3 core cycles after its last word is stored,
 9.7 ns after the port accepts that word. A 24-byte frame is handed off at
-most 23 cycles after its second word is taken, which is at most
-23.7 - 6.4 + 25.6 = 42.9 ns after its last word is accepted, and a longer
+most 25 cycles (27.8 ns) after its second word is taken, which is at most
+19.5 - 6.4 + 27.8 = 40.9 ns after its last word is accepted, and a longer
 frame no later, because its lookup has more time. Frames of one stream
-whose last words are accepted on the two ports more than 42.9 - 9.7 =
-33.2 ns apart are therefore handed off in that order. The interface
-specification gives 35 ns.
+whose last words are accepted on the two ports more than 40.9 - 9.7 =
+31.2 ns apart are therefore handed off in that order. The interface
+specification gives 35 ns. The simulation of section 3.3 measured at most
+14.6 ns to the second word and 27.3 ns from the last word to the hand-off
+at the loads that keep that rate.
 
 7. Hazards
 ==========

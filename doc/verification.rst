@@ -522,7 +522,7 @@ The following are not checked by the bench.
   because the bench cannot tell whether it was queued at the step.
 * ``STATUS`` [7:0] is read only while no frame waits to be queued, and
   ``STEP_DISCARDS`` and ``HEAP_MAX_OP`` only after they have settled.
-* The bound of 131 ns on the wait before a frame is queued is not measured,
+* The bound of 133 ns on the wait before a frame is queued is not measured,
   because the bench cannot see when a frame is queued. ``due_in_queue``
   only frees the order of its frames.
 * ``TX_STALL_DISCARD`` and ``TX_FLUSHED`` are checked through the balance of
@@ -660,7 +660,7 @@ in ``due_in_queue`` before and after the fixes. With the order of the
 previous specification, in which F must come before R, the case fails on
 both, in the round on channel 3 (``msg_out: channel 3 message differs
 from frame 78``): R fell due and was released while F still waited in the
-insert queue. With the order free it passes on both. The bound of 131 ns
+insert queue. With the order free it passes on both. The bound of 133 ns
 on that wait is not measured (section 8).
 
 8.3 Planted faults

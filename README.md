@@ -357,28 +357,14 @@ What is open:
   run with patience 0.2 passed on the plain read alone). The item closes
   when run 023's `make signoff` passes `rtl`; until then release 1.0's
   failed clean rebuild stands as quoted above.
-- Receive line rate under one load (found by a simulation of the receive
-  and release paths, not by the bench): the two ports' lookups share one
-  issue stage. With back-to-back 24-byte frames on both ports and eight
-  candidates for every lookup, the port served second can only follow the
-  other port's frame rate, so when its clock is the faster one (the port
-  clocks 200 ppm apart) its buffer fills and tready falls for single
-  cycles, about 10 times in 60,000 words, and the second-word and ordering
-  bounds of interface specification sections 5.3 and 8 are exceeded
-  (35.8 ns against 25 ns). The interface specification states this as a
-  known limitation (section 2.2). A mend needs a second lookup context per
-  port or a bound on the port's frame rate in the interface specification;
-  neither is made in release 1.1, and the bench has no case for it.
 - Further points found by reasoning and simulation and not yet settled:
-  the 131 ns bound on the wait before a frame is queued adds the longest
+  the 133 ns bound on the wait before a frame is queued adds the longest
   lookup wait to a full insert queue, which no load has shown together and
-  which is not measured; frames of 9 to 16 bytes with a good header cost a
-  full lookup, and a mix of them at line rate makes tready fall (the
-  interface specification promises line rate only from 24 bytes); the
-  interface specification gives no outcome for a hub message accepted
-  within a few cycles of a gPTP step, which can join a frame that the step
-  closes; the step close's 38-cycle bound is derived, and the bench checks
-  only that every frame arrives within 400 cycles.
+  which is not measured; the interface specification gives no outcome for
+  a hub message accepted within a few cycles of a gPTP step, which can
+  join a frame that the step closes; the step close's 38-cycle bound is
+  derived, and the bench checks only that every frame arrives within 400
+  cycles.
 - Clock-gate enables are the block's tightest setup paths before the ECO
   (u_cfg_decode cfg_addr to the u_tx_stream_table gates and their clones,
   -28.7 ps on the global routes of run 014 before the ECO closed them). A
