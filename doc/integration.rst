@@ -547,11 +547,14 @@ that pass (README).
 
 Release 1.0 has one functional item open. Under receive loads heavier
 than its bench workload, ``rx0_tready`` and ``rx1_tready`` fall while the
-port and core domains are out of reset, which section 2.2 of the
-interface specification does not allow: both ports receiving 24-byte
+port and core domains are out of reset: both ports receiving 24-byte
 frames that are already due on arrival with 100 frames queued, and a
-backward gPTP step with 60 frames queued while both ports receive. A
-MAC in front of the block must then hold its words. The RTL after
+backward gPTP step with 60 frames queued while both ports receive. Those
+loads start frames faster than the rule of section 2.2 of the interface
+specification, but a frame due on arrival costs release 1.0 about 15
+core cycles, more than the 11.5 core cycles between frames at that rule
+(derived, not simulated), so the rule does not avoid the fall. A MAC in
+front of the block must then hold its words. The RTL after
 release 1.0 fixes this in the heap and release path, and the bench's
 workload run plays those loads (verification plan, section 8.1). That RTL
 adds the 128-bit ``free_bulk`` link from ``u_release`` to ``u_rx``. Run
