@@ -42,8 +42,9 @@ setup slack, SS, func          -52.8 ps                 +8.0 ps    +10.6 ps (sig
 hold slack, FF, func and scan  +6.4 ps                  -6.0 ps    +5.0 ps (sign-off)
 ============================== ======================== ========== ========================
 
-The outline is frozen with the RTL, so the die, the core and the macro
-positions do not move between runs. Pin positions along each edge are
+The outline is frozen with the RTL, so the die and the core do not move
+between runs. Release 1.1 moves the two transmit memories to the
+north-east corner (section 11). Pin positions along each edge are
 chosen by the pin placer and can move within their edge segment.
 
 2. Pins
@@ -605,9 +606,13 @@ Function:
 - ``msg_in_bridge_up`` and ``msg_out_bridge_up`` come from one flip-flop,
   one cycle after the core reset ends, as before.
 
-Pins: no port changes name, direction, width, side or layer; the LEF
-outline and pin shapes are those of release 1.0, and the 128-bit
-``free_bulk`` link runs inside the block. Each clock pin now drives one
+Pins: no port changes name, direction, width, side or layer, and the
+outline is that of release 1.0. The hub message pins move south along the
+east edge, below the transmit memories, which now stand in the north-east
+corner (specification, section 5.2): ``msg_out_`` spans 28.5 to 37.1 um
+and ``msg_in_`` 37.2 to 74.1 um from the die's lower left corner (run 024's
+floorplan), against 80.0 to 96.5 um on release 1.0. The chip's hub wiring
+must follow them. The 128-bit ``free_bulk`` link runs inside the block. Each clock pin now drives one
 BUFx24_ASAP7_75t_L placed at the pin, which feeds the trees. On release
 1.0's floorplan clk_core drove the two root buffers of its trees 52 um
 from its pin, so its Liberty pin held the whole port net, 19.8 fF at SS in

@@ -167,8 +167,9 @@ Edge    Ports                     Clock       Input and output delay (func)
 West    ``rx0_``, ``rx1_``,       clk_rx0,    2.9 ns
         ``tx0_``, ``tx1_``        clk_rx1,
                                   clk_tx
-East    ``msg_in_`` (north half), clk_core    0.5 ns
-        ``msg_out_`` (south half)
+East    ``msg_in_``, ``msg_out_`` clk_core    0.5 ns
+        (below the transmit
+        memories)
 North   ``ahb_``                  clk_ahb     2.0 ns
 North   ``gptp_time``             clk_core    0.61 ns (input)
 South   ``scan_``, ``test_mode``  all         40% of the period
@@ -305,11 +306,21 @@ frame writer, u_rx_id_mem and u_rx_seq_mem at the west end of the row.
 u_heap_mem stands on bank 3 with its pins west, so that heap_ctrl and the
 release engine sit on its pin edge above the middle of the row, and the
 unpacker east of them. The egress queues and the arbiter fill the east band
-beside ``msg_out_`` on the south half of the east edge. u_tx_asm_mem is
-flush with the north edge east of the bank row, pins east toward the
-ingress buffer, tx_packer and tx_stream_table beside ``msg_in_``, with
-u_tx_state_mem below it and the framer west of them. The AHB registers and the gPTP port register are on the north
-edge.
+beside ``msg_out_`` on the east edge. u_tx_asm_mem stands in the
+north-east corner, flush with the north and east edges, with its pins west
+toward tx_packer, tx_stream_table and the ingress buffer, and
+u_tx_state_mem hangs below it on the east edge, pins west. ``msg_in_``
+takes the east edge below the two memories, above ``msg_out_``, and the
+framer sits west of the transmit units. The AHB registers and the gPTP
+port register are on the north edge.
+
+The transmit memories are kept off the middle of the core because
+tx_stream_table feeds tx_packer with 3,900 bits of stream ID, transit time
+and timeout, which must not cross a macro. With u_tx_asm_mem east of the
+bank row, the macros formed one column from the south edge to the north
+edge, the placer split the stream table and the packer across it, and
+east-west wiring had only M6 over the column (run 023: 6,614 edges
+overflowed at global route, all along the column).
 
 Macros keep their pins on an east or west edge (R0 or MY), because their
 pins are horizontal M4 shapes at 0.288 um pitch. The frame banks go in
