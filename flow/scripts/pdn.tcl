@@ -33,6 +33,11 @@ source $::env(FLOW_SCRIPTS)/setup.tcl
 # every 5.4 um on top, which this grid takes. That leaves 8 mV of the 21
 # for the logic around the macro. M6 then takes 11% of its tracks and M7
 # 10%. The M7 straps are the block's supply pins.
+#
+# On the east edge u_tx_state_mem lies 1.9 um east of the last M7 pair, so
+# its M6 straps were fed from one end and the same analysis read 21.8 mV
+# (6 mW on the memory, 3 mW on each 256x128, 1 mW on the others). One more
+# M7 pair over the east edge's memories reads 6.5 mV (run 024).
 set followpin_width 0.018
 set m5_width        0.120
 set m5_pitch        10.8
@@ -59,6 +64,20 @@ add_pdn_stripe -grid core -layer M2 -width $followpin_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.072 -pitch $m7_pitch -offset 2.000
+
+# Extra M7 pair centred on the stream state memory
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_32x46"} {
+    set state_box [$inst getBBox]
+  }
+}
+set state_centre [expr {0.5 * ([$state_box xMin] + [$state_box xMax]) / double($dbu)}]
+set core_left    [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set east_offset  [expr {$state_centre - $core_left - $m7_width - 0.036}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.072 -pitch $m7_pitch -offset $east_offset -number_of_straps 1
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

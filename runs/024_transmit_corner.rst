@@ -1,0 +1,95 @@
+=====================================================
+Run 024: transmit memories in the north-east corner
+=====================================================
+
+Run 024 continues run 023 in the same clean clone and build folder, from
+the floorplan stage on. Synthesis and scan insertion are run 023's (the
+RTL of commit caf1e9e); the floorplan places the transmit assembly and
+stream state memories in the north-east corner (commit c5e470b), and
+every later stage is built again on the flow of that commit.
+
+1. Reading of run 023's overflow
+================================
+
+Run 023's global route ended with 6,614 overflowed edges, all but a few
+horizontal. Summed by position in its congestion report, the overflow
+lies between x = 120 and 170 um and is spread evenly over the height of
+the core:
+
+======== ========== ======== ==========
+x, um    overflow   y, um    overflow
+======== ========== ======== ==========
+120-130  65         0-40     1,557
+130-140  980        40-80    1,420
+140-150  4,794      80-120   1,391
+150-160  722        120-160  1,610
+160-170  53         160-175  636
+======== ========== ======== ==========
+
+In that band the floorplan had a column of macros from the south edge to
+the north edge: frame bank 3 (x = 128.8 to 145.6 um) from the south edge
+to y = 86 um, the heap memory on it, the stream state memory, and the
+transmit assembly memory (x = 145.6 to 162.3 um) from y = 91 um to the
+north edge. The macros block M1 to M4, so a net that crosses the column
+runs on M6 over it. Over the assembly memory's 84 um of height, M6 gives
+147 global routing cells of 6 tracks, about 880 tracks.
+
+The nets whose pins lie on both sides of the assembly memory were counted
+on run 023's clock tree database (pin bounding box from x < 145.6 to
+x > 162.3 um, mostly within y = 91 to 175 um). There are 1,490 of them,
+against some 880 tracks. 728 are driven by registers of
+u_tx_stream_table: the stream IDs (``id_lo`` 410, ``id_hi`` 267) and the
+clock gate outputs of their groups. The stream table's outputs (64-bit
+ID, 32-bit transit time and 24-bit timeout of 32 streams, 3,900 bits)
+feed the descriptor selects of tx_packer, and its registers are written
+from the AHB side. Global placement had put 2,677 of its 3,993 registers
+west of x = 140 um and 1,212 east of x = 160 um, and tx_packer's
+per-stream state and part of its descriptor registers west, the rest
+east, so the wide side of the selects crossed the column.
+
+2. Trials
+=========
+
+Each trial ran global placement without timing (``-routability_driven``,
+density 0.60, 6 threads) on run 023's power grid database, then a global
+route with 10 congestion iterations and the flow's layer adjustment, in a
+scratch folder. The scripts are not kept. The figures compare the trials
+with each other; they are not the flow's own estimate.
+
+================================================ ============ ===========
+Trial                                            nets across  overflow
+                                                 assembly     (10 iter.)
+================================================ ============ ===========
+run 023's global placement (timing-driven)       1,490 [1]_   3,804
+old floorplan, placement without timing          1,319        4,438
+old floorplan, stream table fenced east of the   2,602        not run
+assembly memory
+assembly and state memories in the north-east    none across  none
+corner, pins west                                [2]_
+================================================ ============ ===========
+
+.. [1] counted after the clock tree
+.. [2] the memories stand on the east edge, so no net crosses them
+
+A fence (a placement region for the stream table's named registers) made
+it worse: the unnamed select gates stayed outside the fence and west of
+the memory, and the table's outputs crossed to them. The corner
+placement removes the column itself. With the memories in the corner,
+every macro west of x = 244.7 um stands south of y = 114 um, and the
+transmit units and the stream table lie on one side of the assembly
+memory's pins.
+
+3. Floorplan change
+===================
+
+The assembly memory stands flush with the north and east edges, R0, pins
+west, and the stream state memory below it on the east edge, R0, pins
+west. The hub message pins take the east edge below the state memory,
+``msg_out_`` from 28.5 to 37.1 um and ``msg_in_`` from 37.2 to 74.1 um
+(the pin placer's positions on this floorplan). The requirements put the
+hub interface on the east edge, which still holds. ``make
+check-floorplan`` now holds these sides and orientations: on run 023's
+placement it fails with 10 failures (both memories MY and off the east
+edge, 83 ``msg_in_`` pins off their half), and on the trial placement of
+the new floorplan every floorplan item passed (the trial had no scan
+chains, so the chain items failed there).
