@@ -609,10 +609,12 @@ Function:
 Pins: no port changes name, direction, width, side or layer, and the
 outline is that of release 1.0. The hub message pins move south along the
 east edge, below the transmit memories, which now stand in the north-east
-corner (specification, section 5.2): ``msg_out_`` spans 28.5 to 37.1 um
-and ``msg_in_`` 37.2 to 74.1 um from the die's lower left corner (run 024's
-floorplan), against 80.0 to 96.5 um on release 1.0. The chip's hub wiring
-must follow them. The 128-bit ``free_bulk`` link runs inside the block. Each clock pin now drives one
+corner (specification, section 5.2). Measured from the die's lower left
+corner on run 024's floorplan, ``msg_out_`` spans 28.5 to 37.1 um and
+``msg_in_`` 67.0 to 74.1 um, except ``msg_in_keep``, which the block does
+not use and which the pin placer put at 37.2 to 37.8 um, against 80.0 to
+96.5 um for both groups on release 1.0. The chip's hub wiring must follow
+them. The 128-bit ``free_bulk`` link runs inside the block. Each clock pin now drives one
 BUFx24_ASAP7_75t_L placed at the pin, which feeds the trees. On release
 1.0's floorplan clk_core drove the two root buffers of its trees 52 um
 from its pin, so its Liberty pin held the whole port net, 19.8 fF at SS in
