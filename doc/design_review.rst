@@ -9,7 +9,9 @@ operation, limits, errors and mode changes, and budgets. The second review
 by the overload run of the verification plan after release 1.0, and the
 fix changes the heap and release path. That change and the padding rule of
 the receive length check were reviewed in the same way, which gave S7 to
-S11. Each finding below gives the failing case, its severity, the fix that
+S11. The move of the transmit memories to the north-east corner
+(specification, section 5.2) was reviewed in the same way, which gave S12
+and S13. Each finding below gives the failing case, its severity, the fix that
 the design now has, and the test or run that covers it.
 
 1. Findings
@@ -147,4 +149,14 @@ S10   A frame more than W late reached   minor    A held frame outside the      
 S11   The frame writer text bounded the  minor    Rewritten after S7: the queue  testbench run ``workload``, case
       waiting frames at two, which was            absorbs short waits only, and  ``long_mix`` (no ``tready``
       false in the case of S7.                    the longest wait is derived.   fall)
+S12   In the corner, the stream state    serious  One more M7 pair, centred on   static power-grid analysis of run
+      memory lay 1.9 um east of the               the state memory (power grid   024's grid database (run 024
+      last M7 pair, so its M6 straps              script). The same analysis     record) and the sign-off's ``ir``
+      were fed from one end: 21.8 mV              reads 6.2 mV.                  check
+      static drop with 6 mW on it,
+      over the 21 mV allowed.
+S13   ``msg_in_keep``, which the block   minor    The integration notes give     none; the floorplan check holds
+      does not use, was placed 29 um              the span of each hub pin       the edge and half of every pin,
+      from the other ``msg_in_`` pins,            group, ``msg_in_keep`` apart.  not the spans
+      so one published span hid a gap.
 ===== ================================== ======== ============================== ==================================

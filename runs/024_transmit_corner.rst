@@ -93,3 +93,33 @@ placement it fails with 10 failures (both memories MY and off the east
 edge, 83 ``msg_in_`` pins off their half), and on the trial placement of
 the new floorplan every floorplan item passed (the trial had no scan
 chains, so the chain items failed there).
+
+4. Power grid in the corner
+===========================
+
+Working the new floorplan through the power grid showed that the stream
+state memory, now at x = 255.3 to 261.4 um, lay 1.9 um east of the last
+M7 pair (252.3 to 253.5 um), with no M7 east of it, so its M6 straps were
+fed from one end. A static analysis of the power-grid database
+(``analyze_power_grid``, macro power only, 6 mW on the state memory,
+3 mW on each 256x128 memory and 1 mW on the others, the M7 straps as
+sources, 0.70 V) read the following drops at the state memory:
+
+=============================================== ========== ==========
+Grid                                            VDD, mV    VSS, mV
+=============================================== ========== ==========
+old floorplan (run 023's placement)             12.8       not run
+new floorplan, run 023's grid                   21.8       not run
+new floorplan, one more M7 pair at 258.6 um     6.5        6.3
+(trial)
+new floorplan, pair centred on the memory       6.2        6.3
+(the flow's grid, commit 091b4bd)
+=============================================== ========== ==========
+
+The grid script places the pair by querying the memory. With the
+memory at 1 mW, as the sign-off's power estimate has it, the flow's grid
+reads 2.6 mV and 2.4 mV. The first placement of this run was built on the
+old grid and stopped during its clock tree, once the drop was found; the
+pass restarted from the grid stage. Its placement (SS +14.7 ps, FF hold
+-10.7 ps, no overflow in the congestion estimate after 5 extra
+iterations) is kept outside the build folder for comparison.
