@@ -23,7 +23,7 @@ work and not signed off.** The following table lists the releases.
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
 | 1.0 | 0a91bf3 | 018 (`make signoff` in a clean clone), release run SIGNOFF PASS | signed off | first release |
-| 1.1 | not yet | 023 (clean clone of commit caf1e9e, in progress); 022 on the RTL before the fault mends: built to GDS, sign-off FAIL on rtl alone once crossings' entry is corrected (runs/022_release_1_1_clock_mends.rst, section 8) | not signed off | receive overload fix in the heap and release path, padded short frames accepted, review findings S7 to S11 fixed; repair rounds that legalize only the changed cells and give a net one repair buffer at most, the first swap stage applied in a session of its own; a slew stage after the rounds; one buffer at each clock pin and a clock gate parted where its clock slew at TT was high; four RTL faults mended (gPTP step and open frames, ID write under lookup load, transmit flush count, FIFO pointer clears), one register for each duplicated function so that both RTL reads of the sign-off pair, stage digests that cover every file read |
+| 1.1 | not yet | 023 and 024 (clean clone of commit caf1e9e; 023 stopped at its global route, 024 continues from the floorplan on the flow of commit 66d60b6, in progress); 022 on the RTL before the fault mends: built to GDS, sign-off FAIL on rtl alone once crossings' entry is corrected (runs/022_release_1_1_clock_mends.rst, section 8) | not signed off | receive overload fix in the heap and release path, padded short frames accepted, review findings S7 to S11 fixed; repair rounds that legalize only the changed cells and give a net one repair buffer at most, the first swap stage applied in a session of its own; a slew stage after the rounds; one buffer at each clock pin and a clock gate parted where its clock slew at TT was high; four RTL faults mended (gPTP step and open frames, ID write under lookup load, transmit flush count, FIFO pointer clears), one register for each duplicated function so that both RTL reads of the sign-off pair, stage digests that cover every file read; the transmit memories in the north-east corner with an M7 supply pair over them |
 
 Release 1.0 is the design and flow of commit 0a91bf3. Run 018 built it by
 `make signoff` in a clean clone with an empty build folder, stopped once
@@ -62,10 +62,12 @@ The RTL on main is that of release 1.1: the RTL changes listed under RTL
 freeze, with the specification, the reference model and the bench that go
 with them. On it (commit caf1e9e) the bench passes 19 of 19 items, coverage
 99.20% of lines and 98.24% of branches, mutants 29 of 30 and 20 of 20, and
-the X check (verification plan, section 7.1). Its layout pass is run 023,
-a clean clone of commit caf1e9e with an empty build folder, which was
-started on this RTL and stopped at its global route on congestion (run
-023 record). The figures below are those of run 022, which is the same
+the X check (verification plan, section 7.1). Its layout pass began as
+run 023, a clean clone of commit caf1e9e with an empty build folder,
+which stopped at its global route on congestion along a column of macros
+(run 023 record). Run 024 continues it in the same clone from the
+floorplan on, with the transmit memories in the north-east corner and
+one more M7 supply pair over them (run 024 record). The figures below are those of run 022, which is the same
 floorplan and flow on the RTL before the four fault mends and the register
 changes of the RTL comparison. That earlier RTL was laid out by run 021
 (`make signoff` in a clean clone with an empty build folder) and run 022,
@@ -317,16 +319,18 @@ What is open:
 
 - Release 1.1: a clean `make signoff` with the RTL and flow of main that
   gives SIGNOFF PASS, `--record`, the release run, and the views, offset
-  table and integration notes from that run. Run 023 is that pass: a
-  clean clone of commit caf1e9e with an empty build folder, with the
-  fault mends and the register changes for the RTL comparison. Its
-  placement (SS +16.4 ps, FF hold -12.0 ps) and clock tree (SS +15.1 ps,
-  FF hold +8.0 ps) are built, but its global route failed with 6,614
-  overflowed edges, mostly horizontal on M6 in a band along the macro
-  column of frame bank 3 and the transmit assembly memory (run 023 record,
-  sections 4 and 5), where run 021 had none. The cause is not yet read. The RTL before these changes was built to GDS by
-  runs 021 and 022, whose sign-off passed 26 checks and failed crossings
-  (a register name, since corrected) and `rtl` (next item).
+  table and integration notes from that run. Run 023 began that pass in
+  a clean clone of commit caf1e9e with an empty build folder, with the
+  fault mends and the register changes for the RTL comparison, and its
+  global route failed with 6,614 overflowed edges along the column that
+  frame bank 3 and the transmit assembly memory formed across the core.
+  The stream table's 3,900 output bits to the packer crossed that column
+  on M6 alone. Run 024 moves the transmit memories to the north-east
+  corner (specification, section 5.2) and continues the pass in the same
+  clone from the floorplan on; its congestion estimate at placement had
+  no overflow (run 024 record). The RTL before these changes was built to
+  GDS by runs 021 and 022, whose sign-off passed 26 checks and failed
+  crossings (a register name, since corrected) and `rtl` (next item).
 - ECO routing: the route after a repair still takes up every signal wire
   and routes the whole block again, as in release 1.0, so the ECO stage
   and each repair round cost a full detailed route (about an hour at 12
