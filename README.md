@@ -23,7 +23,7 @@ work and not signed off.** The following table lists the releases.
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
 | 1.0 | 0a91bf3 | 018 (`make signoff` in a clean clone), release run SIGNOFF PASS | signed off | first release |
-| 1.1 | not yet | 023 and 024 (clean clone of commit caf1e9e; 023 stopped at its global route, 024 continues from the floorplan on the flow of commit 66d60b6, in progress); 022 on the RTL before the fault mends: built to GDS, sign-off FAIL on rtl alone once crossings' entry is corrected (runs/022_release_1_1_clock_mends.rst, section 8) | not signed off | receive overload fix in the heap and release path, padded short frames accepted, review findings S7 to S11 fixed; repair rounds that legalize only the changed cells and give a net one repair buffer at most, the first swap stage applied in a session of its own; a slew stage after the rounds; one buffer at each clock pin and a clock gate parted where its clock slew at TT was high; four RTL faults mended (gPTP step and open frames, ID write under lookup load, transmit flush count, FIFO pointer clears), one register for each duplicated function so that both RTL reads of the sign-off pair, stage digests that cover every file read; the transmit memories in the north-east corner with an M7 supply pair over them |
+| 1.1 | not yet | 023 and 024 (clean clone of commit caf1e9e; 023 stopped at its global route, 024 continues from the floorplan on the flow of commit 091b4bd, in progress); 022 on the RTL before the fault mends: built to GDS, sign-off FAIL on rtl alone once crossings' entry is corrected (runs/022_release_1_1_clock_mends.rst, section 8) | not signed off | receive overload fix in the heap and release path, padded short frames accepted, review findings S7 to S11 fixed; repair rounds that legalize only the changed cells and give a net one repair buffer at most, the first swap stage applied in a session of its own; a slew stage after the rounds; one buffer at each clock pin and a clock gate parted where its clock slew at TT was high; four RTL faults mended (gPTP step and open frames, ID write under lookup load, transmit flush count, FIFO pointer clears), one register for each duplicated function so that both RTL reads of the sign-off pair, stage digests that cover every file read; the transmit memories in the north-east corner with an M7 supply pair over them |
 
 Release 1.0 is the design and flow of commit 0a91bf3. Run 018 built it by
 `make signoff` in a clean clone with an empty build folder, stopped once
