@@ -123,3 +123,37 @@ old grid and stopped during its clock tree, once the drop was found; the
 pass restarted from the grid stage. Its placement (SS +14.7 ps, FF hold
 -10.7 ps, no overflow in the congestion estimate after 5 extra
 iterations) is kept outside the build folder for comparison.
+
+5. Placement
+============
+
+The following table gives the placement beside run 023's on the same
+synthesized netlist (build/flow/reports/3_place_summary.rpt and the stage
+logs).
+
+=============================== ============== ==============
+Figure                          Run 023        Run 024
+=============================== ============== ==============
+global placement                1,703 s [3]_   1,350 s
+placement stage                 4,578 s        1,482 s
+repair start, SS setup          -154.8 ps      -155.3 ps
+                                (517 ends)     (760 ends)
+placement, setup WNS at SS      +16.4 ps       +14.7 ps
+placement, hold WNS at FF       -12.0 ps       -10.7 ps
+placement, cell area            18,325.3 um2   18,315.8 um2
+placement, utilization          58.0%          58.0%
+congestion estimate             30 extra       5 extra
+                                iterations,    iterations,
+                                2,442 edges    no overflow
+estimated wirelength            1,586,731 um   1,357,097 um
+M6 demand in the estimate       225,790        190,360
+=============================== ============== ==============
+
+.. [3] beside a CI run on six cores
+
+The congestion estimate ends without overflow after 5 extra iterations
+(run 021, before the fault mends and on the old floorplan, needed 23),
+and the wiring is 14% shorter. The worst setup path before repair now
+runs from the register group's read data in u_tx_stream_table, which
+stands east of the AHB registers, and repair closes it. Hold at FF is
+left to the clock tree stage, as before.
