@@ -211,7 +211,9 @@ the early run. The CI run on the landing of commit 24689ab passed in
 (18 minutes), and on the landing of commit 0a91bf3 in 657 s
 (11 minutes). `.ci/run` in a fresh clone of commit b653ee0 with an empty
 build folder and HOME passed 7 of 7 on six cores beside run 023, in about
-29 minutes, of which the layout lane took 1,714 s (runs/023/ci.txt).
+29 minutes, of which the layout lane took 1,714 s (runs/023/ci.txt), and
+in a fresh clone of commit 8256b7b, with the new floorplan, beside run
+024 in 24.5 minutes, the layout lane 1,468 s (runs/024/ci.txt).
 
 Stage targets: `make synth floorplan global_place place cts global_route
 route eco swap mend slew vt skew final`, each writing its database under
