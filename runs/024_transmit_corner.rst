@@ -157,3 +157,14 @@ and the wiring is 14% shorter. The worst setup path before repair now
 runs from the register group's read data in u_tx_stream_table, which
 stands east of the AHB registers, and repair closes it. Hold at FF is
 left to the clock tree stage, as before.
+
+6. Clock tree
+=============
+
+The clock tree stage took 1,549 s (run 023: 2,689 s) and gives SS setup
++15.7 ps, SS hold +25.3 ps, FF setup +324.3 ps and FF hold +1.8 ps on
+estimated parasitics, at 20,022.1 um2 of cells and 61.8% utilization
+(run 023: +15.1 ps and +8.0 ps). One level-2 buffer of clk_core was moved
+toward its loads (clkbuf_2_0_0, latest level-2 load 211.8 to 203.9 ps),
+and the heap memory takes its -90 ps offset (-83.4 ps on the tree's
+estimate, reports/clock_offsets.rpt).
