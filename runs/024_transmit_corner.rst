@@ -168,3 +168,30 @@ estimated parasitics, at 20,022.1 um2 of cells and 61.8% utilization
 toward its loads (clkbuf_2_0_0, latest level-2 load 211.8 to 203.9 ps),
 and the heap memory takes its -90 ps offset (-83.4 ps on the tree's
 estimate, reports/clock_offsets.rpt).
+
+7. Global route
+===============
+
+The global route took 1,221 s and ended without overflow after 4 extra
+iterations (run 023: 6,614 edges after 50 iterations, 3.5 hours)::
+
+    Layer  Resource  Demand   Usage (%)  Max H / Max V / Total Overflow
+    M4     1050832   487442   46.39%     0 /  0 /  0
+    M6     760933    256969   33.77%     0 /  0 /  0
+    Total  5918692   2040776   34.48%     0 /  0 /  0
+
+The routed wiring is 1,436,033 um (run 023: 1,712,220 um). On the routes,
+SS setup is -13.2 ps (TNS -203.2 ps) and FF hold -10.1 ps (TNS
+-103.0 ps); run 021 had -48.6 ps and -16.7 ps at the same point, which
+its ECO stage closed. The worst setup paths end in tx_packer's stream
+state write (from the release engine's gPTP register, -13.2 ps) and its
+assembly write data (from the ingress buffer's free pointer, -10.3 ps),
+both now toward the north-east corner; the worst hold path is inside the
+unpacker.
+
+8. Not run
+==========
+
+Detailed routing and every later stage, the views, the own checks and the
+sign-off were not run in this stop. The build folder keeps every database
+through the global route (5_1_grt), from which ``make final`` resumes.

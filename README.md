@@ -329,8 +329,10 @@ What is open:
   The stream table's 3,900 output bits to the packer crossed that column
   on M6 alone. Run 024 moves the transmit memories to the north-east
   corner (specification, section 5.2) and continues the pass in the same
-  clone from the floorplan on; its congestion estimate at placement had
-  no overflow (run 024 record). The RTL before these changes was built to
+  clone from the floorplan on. Its global route ends without overflow,
+  with SS setup -13.2 ps and FF hold -10.1 ps on the routes before the
+  ECO stage (run 024 record); detailed routing, the later stages, the
+  views, the own checks and the sign-off remain. The RTL before these changes was built to
   GDS by runs 021 and 022, whose sign-off passed 26 checks and failed
   crossings (a register name, since corrected) and `rtl` (next item).
 - ECO routing: the route after a repair still takes up every signal wire
