@@ -571,10 +571,11 @@ the block passes such frames as they are, padding included.
 
 Release 1.1 is not yet signed off (README). Its RTL before the fault
 mends was built to GDS in run 022, and its layout pass on the present RTL
-is run 023. This section gives what its RTL and its layout change for the
+is runs 023 and 024, run 024 with the transmit memories in the north-east
+corner. This section gives what its RTL and its layout change for the
 chip; the other sections give release 1.0's figures unless they name run
-022. The timing models below are run 022's and are to be built again from
-run 023.
+022. The timing models below are run 022's, on the old floorplan, and are
+to be built again from run 024.
 
 Function:
 
