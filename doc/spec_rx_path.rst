@@ -184,7 +184,8 @@ A simulation of rx_path with release_path (port clocks 6.39936 ns and
 6.40064 ns, in both orders, and 12,000 frames on each port, all of one
 stream whose lookup reads k candidates) gave the results of the following
 table. The tready figure is for the faster port, out of about 36,000 port
-cycles.
+cycles. The probe bench of that simulation is not kept in the repository,
+so the figures cannot be repeated from it.
 
 ======================================== ========== =========== ===========
 Load                                     tready low Words in a  Second word
