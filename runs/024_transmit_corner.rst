@@ -92,7 +92,9 @@ check-floorplan`` now holds these sides and orientations: on run 023's
 placement it fails with 10 failures (both memories MY and off the east
 edge, 83 ``msg_in_`` pins off their half), and on the trial placement of
 the new floorplan every floorplan item passed (the trial had no scan
-chains, so the chain items failed there).
+chains, so the chain items failed there). On run 024's own legalized
+global placement every item passes, 673 ports on their sides and 12
+chains among them (runs/024/check_floorplan.txt).
 
 4. Power grid in the corner
 ===========================
