@@ -191,9 +191,19 @@ assembly write data (from the ingress buffer's free pointer, -10.3 ps),
 both now toward the north-east corner; the worst hold path is inside the
 unpacker.
 
-8. Not run
+8. Detailed routing
+===================
+
+Detailed routing took 4,781 s at 12 threads (run 021: 3,522 s) and ended
+with no violation, from 48,055 after its first pass (run 021: 49,507),
+and no antenna violation. Its wiring is 1,197,521 um (M2 231,192, M3
+376,572, M4 331,636, M5 79,394, M6 144,652, M7 34,073 um) with 1,590,406
+vias (build/flow/logs/5_2_route.log).
+
+9. Not run
 ==========
 
-Detailed routing and every later stage, the views, the own checks and the
-sign-off were not run in this stop. The build folder keeps every database
-through the global route (5_1_grt), from which ``make final`` resumes.
+The ECO stage and every later stage, the views, the own checks and the
+sign-off were not run at this point. The build folder keeps every
+database through the detailed route (5_2_route), from which ``make
+final`` resumes.
