@@ -200,10 +200,37 @@ and no antenna violation. Its wiring is 1,197,521 um (M2 231,192, M3
 376,572, M4 331,636, M5 79,394, M6 144,652, M7 34,073 um) with 1,590,406
 vias (build/flow/logs/5_2_route.log).
 
-9. Not run
-==========
+9. ECO stage
+============
 
-The ECO stage and every later stage, the views, the own checks and the
+The ECO stage (5,618 s) read the routed layout's extraction as follows,
+and after its repair and full route read the second table
+(build/flow/reports/5_3_eco_slack.rpt)::
+
+    Routed layout, extracted
+      slew violations 23, capacitance violations 0
+      ss   setup WNS     -32.2 TNS       -339.7   hold WNS      -6.0 TNS         -6.0
+      ff   setup WNS     342.5 TNS          0.0   hold WNS     -15.7 TNS       -250.4
+    After the repair, extracted
+      slew violations 0, capacitance violations 0
+      ss   setup WNS      10.9 TNS          0.0   hold WNS      25.5 TNS          0.0
+      ff   setup WNS     344.2 TNS          0.0   hold WNS       6.6 TNS          0.0
+
+Run 021 entered its ECO stage with 1,220 slew misses and SS setup
+-55.7 ps, and left it with 152 slew misses and FF hold -24.9 ps for the
+repair rounds. Here the repair found 130 slew violations on its own
+estimate, inserted 189 buffers in 110 nets and resized 20 cells; setup
+repair took all 227 violating endpoints with 198 resized cells (191 of
+them threshold swaps); hold repair found 798 endpoints and inserted 869
+buffers. The changed cells touched 2,108 nets, and the stage took up
+115,685 signal wires for the full route, which went from 49,119
+violations after its first pass to none in eight passes, with no
+antenna violation. Every target of the stage is met on its extraction.
+
+10. Not run
+===========
+
+The swap stage and every later stage, the views, the own checks and the
 sign-off were not run at this point. The build folder keeps every
-database through the detailed route (5_2_route), from which ``make
+database through the ECO stage (5_3_eco), from which ``make
 final`` resumes.
