@@ -227,10 +227,25 @@ buffers. The changed cells touched 2,108 nets, and the stage took up
 violations after its first pass to none in eight passes, with no
 antenna violation. Every target of the stage is met on its extraction.
 
-10. Not run
+10. Swap stage and repair rounds
+================================
+
+With every target met on the ECO stage's extraction, the swap stage
+(676 s) swapped no cell, and its report repeats the ECO stage's figures
+under the same parasitics (build/flow/reports/5_4_swap_slack.rpt). The
+repair-round stage (992 s) extracted the layout again and found it clean
+(``mend: round 1 starts clean``), so it made no round and wrote its input
+database under its own name::
+
+    Round 1, extracted
+      slew violations 0, capacitance violations 0
+      ss   setup WNS      10.9 TNS          0.0   hold WNS      25.5 TNS          0.0
+      ff   setup WNS     344.2 TNS          0.0   hold WNS       6.6 TNS          0.0
+
+11. Not run
 ===========
 
-The swap stage and every later stage, the views, the own checks and the
+The slew stage and every later stage, the views, the own checks and the
 sign-off were not run at this point. The build folder keeps every
-database through the ECO stage (5_3_eco), from which ``make
+database through the repair rounds (5_5_mend), from which ``make
 final`` resumes.
