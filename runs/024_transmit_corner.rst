@@ -189,7 +189,14 @@ its ECO stage closed. The worst setup paths end in tx_packer's stream
 state write (from the release engine's gPTP register, -13.2 ps) and its
 assembly write data (from the ingress buffer's free pointer, -10.3 ps),
 both now toward the north-east corner; the worst hold path is inside the
-unpacker.
+unpacker. ``make path-classes PATH_STAGE=5_1_grt
+PATH_PARASITICS=global_routing``, run on the stage's database while the
+later stages ran, sorts the 100 worst setup endpoints into 13 classes
+(runs/024/paths_5_1_grt.txt): 36 from the ingress buffer's free pointer
+to the packer's assembly write data and accumulator (-10.3 ps), and no
+class of clock-gate enables below -0.4 ps (u_cfg_decode to the
+u_tx_stream_table gates, five paths), which were the tightest class of
+run 014 at this point.
 
 8. Detailed routing
 ===================
