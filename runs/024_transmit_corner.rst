@@ -249,10 +249,43 @@ database under its own name::
       ss   setup WNS      10.9 TNS          0.0   hold WNS      25.5 TNS          0.0
       ff   setup WNS     344.2 TNS          0.0   hold WNS       6.6 TNS          0.0
 
-11. Not run
+11. Slew stage
+==============
+
+The slew stage (7,032 s) found no pin over its 288 ps slew bound on the
+repair rounds' extraction and the worst clock pin at TT at 46.0 ps
+(28,661 pins), so it moved no repair buffer and added no tie cell. It put
+one BUFx24 at each of the five clock pins (build/flow/reports/
+5_5_slew_clock.rpt), which took the full route of the stage (49,288
+violations after the first pass, none after the seventh) and its
+extraction::
+
+    Round 1, extracted
+      slew violations 0, capacitance violations 0
+      ss   setup WNS      16.0 TNS          0.0   hold WNS      23.8 TNS          0.0
+      ff   setup WNS     343.5 TNS          0.0   hold WNS       3.3 TNS          0.0
+
+The worst clock pin at TT is then 47.0 ps, within the stage's 60 ps guard.
+
+12. A stage database older than its input
+=========================================
+
+``make final``, started after the slew stage, began the repair-round
+stage again. That stage, finding nothing to repair, had copied its input
+database with Tcl's ``file copy``, which keeps the source's date to the
+second: 5_5_mend.odb was dated 05:17:27.000, 2.7 ms before its input
+5_4_swap.odb, so make took it for out of date, and after it the slew
+stage too. The stage was stopped by its process id within a minute.
+flow/flow.mk now dates each stage's database when its session ends well.
+In this build folder the date of 5_5_mend.odb was set by hand, once, to
+one second after its input's; its content is unchanged (MD5 equal to
+5_4_swap.odb, e09e0248c8d0890ccbabc503f10b2375). ``make final`` then
+resumed at the Vt stage.
+
+13. Not run
 ===========
 
-The slew stage and every later stage, the views, the own checks and the
+The Vt stage and every later stage, the views, the own checks and the
 sign-off were not run at this point. The build folder keeps every
-database through the repair rounds (5_5_mend), from which ``make
+database through the slew stage (5_5_slew), from which ``make
 final`` resumes.

@@ -26,7 +26,7 @@ sign-off's cell area (its record). Run 023 is the clean pass of release
 its row gives the clock tree's slack and the overflow of its global route,
 which failed on congestion. Run 024 continues run 023 from the floorplan,
 with the transmit memories in the north-east corner; its row gives the
-ECO stage's slack on its extraction, the global route's overflow and the
+latest stage's slack on its extraction, the global route's overflow and the
 detailed route's violation count, and is updated as the pass goes on. Area is standard-cell area without macros. The records beside this file give the cause and the fix
 of each.
 
@@ -58,5 +58,5 @@ Run   Design                        Stage        WNS      TNS       Hold WNS  Ov
 021   release 1.1, clean pass       final, GDS   +11.2    0         +6.5      0          0     20,116
 022   run 021, clock mends          final, GDS   +11.7    0         +6.2      0          0     20,118
 023   fault mends, register names   clock tree   +15.1    0         +8.0      6,614      n/a   20,097
-024   run 023, transmit corner      ECO stage    +10.9    0         +6.6      0          0     n/a
+024   run 023, transmit corner      slew stage   +16.0    0         +3.3      0          0     n/a
 ===== ============================= ============ ======== ========= ========= ========== ===== ==========
