@@ -330,9 +330,12 @@ What is open:
   on M6 alone. Run 024 moves the transmit memories to the north-east
   corner (specification, section 5.2) and continues the pass in the same
   clone from the floorplan on. Its global route ends without overflow,
-  with SS setup -13.2 ps and FF hold -10.1 ps on the routes before the
-  ECO stage (run 024 record); detailed routing, the later stages, the
-  views, the own checks and the sign-off remain. The RTL before these changes was built to
+  detailed routing without violation, and the ECO stage meets every
+  target on its extraction (SS setup +10.9 ps, FF hold +6.6 ps, no slew
+  miss), so the swap stage and the repair rounds change nothing; after
+  the slew stage, which puts one buffer at each clock pin, SS setup is
+  +16.0 ps and FF hold +3.3 ps (run 024 record). The Vt, clock-skew and
+  final stages, the views, the own checks and the sign-off remain. The RTL before these changes was built to
   GDS by runs 021 and 022, whose sign-off passed 26 checks and failed
   crossings (a register name, since corrected) and `rtl` (next item).
 - ECO routing: the route after a repair still takes up every signal wire
