@@ -282,10 +282,25 @@ one second after its input's; its content is unchanged (MD5 equal to
 5_4_swap.odb, e09e0248c8d0890ccbabc503f10b2375). ``make final`` then
 resumed at the Vt stage.
 
-13. Not run
+13. Vt stage and the stopped clock-skew stage
+=============================================
+
+The Vt stage (816 s) swapped no cell; SS setup +16.0 ps and FF hold
++3.3 ps stand as after the slew stage (build/flow/reports/
+5_6_vt_slack.rpt). Its database is dated when its session ended, by the
+flow's new recipe.
+
+The clock-skew stage chose no swap and read clk_core at 74.3 ps of skew,
+clk_rx0 21.8, clk_rx1 24.2, clk_tx 7.2 and clk_ahb 3.0 ps, all within
+80 ps (build/flow/logs/5_7_skew.log). It was stopped by its process id
+during its check session, at the end of a working session, so it wrote
+only its unchecked database under a working name, which make does not
+take as built.
+
+14. Not run
 ===========
 
-The Vt stage and every later stage, the views, the own checks and the
+The clock-skew stage, the final stage, the views, the own checks and the
 sign-off were not run at this point. The build folder keeps every
-database through the slew stage (5_5_slew), from which ``make
+database through the Vt stage (5_6_vt), from which ``make
 final`` resumes.

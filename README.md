@@ -334,7 +334,8 @@ What is open:
   target on its extraction (SS setup +10.9 ps, FF hold +6.6 ps, no slew
   miss), so the swap stage and the repair rounds change nothing; after
   the slew stage, which puts one buffer at each clock pin, SS setup is
-  +16.0 ps and FF hold +3.3 ps (run 024 record). The Vt, clock-skew and
+  +16.0 ps and FF hold +3.3 ps, and the Vt stage swaps nothing (run 024
+  record). The clock-skew stage (stopped once, to be run again) and the
   final stages, the views, the own checks and the sign-off remain. The RTL before these changes was built to
   GDS by runs 021 and 022, whose sign-off passed 26 checks and failed
   crossings (a register name, since corrected) and `rtl` (next item).
