@@ -336,7 +336,7 @@ What is open:
   the slew stage, which puts one buffer at each clock pin, SS setup is
   +16.0 ps and FF hold +3.3 ps, and the Vt stage swaps nothing (run 024
   record). The clock-skew stage (stopped once, to be run again) and the
-  final stages, the views, the own checks and the sign-off remain. The RTL before these changes was built to
+  final stage, the views, the own checks and the sign-off remain. The RTL before these changes was built to
   GDS by runs 021 and 022, whose sign-off passed 26 checks and failed
   crossings (a register name, since corrected) and `rtl` (next item).
 - ECO routing: the route after a repair still takes up every signal wire
