@@ -246,9 +246,11 @@ Run                                             Content                         
                                                 core reset one open frame across gPTP steps of
                                                 5,000 ns, 1.5e9, 2.2e9, 3.0e9, 4.0e9 and
                                                 2^40 + 3.0e9 ns forward and 100 ns back, and
-                                                frames of eight streams across a 3.0e9 ns step,
-                                                each sent within 400 core cycles and counted
-                                                in ``TX_TIMEOUTS``
+                                                frames of eight streams, four on each port,
+                                                across a 3.0e9 ns step, each counted in
+                                                ``TX_TIMEOUTS``, with the last word of the
+                                                single frame taken within 130 core cycles of
+                                                the step and that of the eight within 244
 ``+test=resets``                                each reset alone in mid-traffic, rst_core_n with  S1, S5
                                                 tx0 in mid-frame and with slow tx1 in mid-frame,
                                                 rst_tx_n while tx1 holds a last word, all five
@@ -516,6 +518,12 @@ The following are not checked by the bench.
   that the count stays at zero while release goes on into full queues.
 * A frame that is already being released when gPTP time steps is not
   placed on purpose, so the rule that it is finished is not checked.
+* The close of an open frame at a time step is not seen at the ports.
+  The transmit run bounds the last word of the frame on its port instead,
+  by the 64 core cycles of the interface specification plus an allowance
+  for the copy to the port. The specification gives no such latency, so
+  the allowance is derived from the RTL structure, and a close a few
+  cycles later than 64 can pass within it.
 * A frame kept across a step is checked only in ``step_in_flight``, where
   it is more than W ahead. A kept frame that lands within the window of
   the new time, or more than W late after a forward step, is not placed,
