@@ -63,10 +63,11 @@ endef
 .PHONY: FORCE
 
 # $(call flow_stage,output,input,script): one session, its log and its time.
-# The database is dated when the session ends: a stage with nothing to do
-# copies its input, and Tcl's file copy keeps the input's date (to the
-# second), which left it older than its input and made the next make redo
-# the stage and every later one.
+# A stage with nothing to do copies its input, and Tcl's file copy keeps the
+# input's date to the second, so the copy can stand older than its input and
+# make would redo the stage and every later one. Such a copy takes its
+# input's date. A database written by the stage keeps its own date, which
+# the later stages compare with the SPEF written after it.
 define flow_stage
 $(FLOW_BUILD)/stamps/$(1).sha1: FORCE
 	@$$(call content_stamp,$(FLOW_SCRIPTS)/$(3).tcl $(FLOW_SCRIPTS)/setup.tcl $(FLOW_CONSTRAINTS) $(4),threads=$(or $(FLOW_THREADS_$(1)),$(FLOW_THREADS)) gpl_timing=$(FLOW_GPL_TIMING))
@@ -76,7 +77,7 @@ $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(2).odb $(FLOW_BUILD)/stamps/$(1).sha1
 	@start=$$$$(date +%s); \
 	FLOW_INPUT=$(2).odb FLOW_STAGE=$(1) $(FLOW_OPENROAD) -threads $(or $(FLOW_THREADS_$(1)),$(FLOW_THREADS)) $(FLOW_SCRIPTS)/$(3).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 \
 	  || { tail -n 30 $(FLOW_BUILD)/logs/$(1).log; exit 1; }; \
-	touch $$@; \
+	[ $$@ -nt $(FLOW_BUILD)/$(2).odb ] || touch -r $(FLOW_BUILD)/$(2).odb $$@; \
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" | tee -a $(FLOW_BUILD)/logs/times.txt
 endef
 
