@@ -6,7 +6,9 @@ Run 024 continues run 023 in the same clean clone and build folder, from
 the floorplan stage on. Synthesis and scan insertion are run 023's (the
 RTL of commit caf1e9e); the floorplan places the transmit assembly and
 stream state memories in the north-east corner (commit c5e470b), and
-every later stage is built again on the flow of that commit.
+every later stage is built again on the flow of that commit. The build
+folder was lost before the clock-skew stage had finished, and the pass
+was built again from an empty folder (section 14).
 
 1. Reading of run 023's overflow
 ================================
@@ -276,7 +278,7 @@ database with Tcl's ``file copy``, which keeps the source's date to the
 second: 5_5_mend.odb was dated 05:17:27.000, 2.7 ms before its input
 5_4_swap.odb, so make took it for out of date, and after it the slew
 stage too. The stage was stopped by its process id within a minute.
-flow/flow.mk now dates each stage's database when its session ends well.
+flow/flow.mk then dated each stage's database when its session ended well (commit afc0558, narrowed in section 14).
 In this build folder the date of 5_5_mend.odb was set by hand, once, to
 one second after its input's; its content is unchanged (MD5 equal to
 5_4_swap.odb, e09e0248c8d0890ccbabc503f10b2375). ``make final`` then
@@ -297,10 +299,90 @@ during its check session, at the end of a working session, so it wrote
 only its unchecked database under a working name, which make does not
 take as built.
 
-14. Not run
+14. Rebuild from an empty build folder
+======================================
+
+The first build's folder was lost with its machine before the clock-skew
+stage was run again. ``make signoff`` was then started in a clean clone of
+commit 52abb10 with an empty build folder, on a new machine of the same
+kind. Commit 52abb10 has the stage inputs of the first build (the RTL of
+commit caf1e9e and the flow of commit 091b4bd), and adds only the dating
+of each stage's database in flow/flow.mk and a report script, which no
+stage reads. No other run shared the machine, apart from short function
+checks (``signoff run --only``) at 4 jobs.
+
+The following table compares each stage of the rebuild with the first
+build, from the stage reports (build/flow/reports/) and logs. Synthesis
+and scan insertion of the first build were run 023's.
+
+==================== ===================================== ======================== ========================
+Stage                Figure                                First build              Rebuild
+==================== ===================================== ======================== ========================
+synthesis            cell area                             23,074.7 um2 (run 023)   23,074.7 um2
+scan insertion       chains, flops per chain               12, 143 to 3,364         the same, chain by chain
+global placement     time                                  1,350 s                  849 s
+placement            SS setup, FF hold                     +14.7 ps, -10.7 ps       +14.7 ps, -10.7 ps
+                     cell area, utilization                18,315.8 um2, 58.0%      18,315.8 um2, 58.0%
+                     time                                  1,482 s                  1,075 s
+pins                 span of each group (pin_spans.tcl)    section 3                the same
+clock tree           SS setup, SS hold                     +15.7 ps, +25.3 ps       +15.7 ps, +25.3 ps
+                     FF setup, FF hold                     +324.3 ps, +1.8 ps       +324.3 ps, +1.8 ps
+                     cell area                             20,022.1 um2             20,022.1 um2
+                     heap memory offset, tree estimate     -83.4 ps                 -83.4 ps
+                     time                                  1,549 s                  1,102 s
+global route         overflow, wirelength                  0, 1,436,033 um          0, 1,436,033 um
+                     SS setup, FF hold                     -13.2 ps, -10.1 ps       -13.2 ps, -10.1 ps
+                     time                                  1,221 s                  689 s
+detailed route       violations after pass 1, at the end   48,055, 0                48,055, 0
+                     wirelength, vias                      1,197,521 um, 1,590,406  1,197,521 um, 1,590,406
+                     time (12 threads)                     4,781 s                  2,703 s
+ECO                  routed extraction: slew misses,       23, -32.2 ps, -15.7 ps   23, -32.2 ps, -15.7 ps
+                     SS setup, FF hold
+                     repair: slew buffers, setup           189, 198, 869            189, 198, 869
+                     resizes, hold buffers
+                     route violations after pass 1         49,119, 8 passes         49,119, 8 passes
+                     after: SS setup, FF hold              +10.9 ps, +6.6 ps        +10.9 ps, +6.6 ps
+                     time (12 threads)                     5,618 s                  3,361 s
+swap                 cells swapped, SS setup, FF hold      0, +10.9 ps, +6.6 ps     0, +10.9 ps, +6.6 ps
+                     database MD5                          e09e0248...              e09e0248...
+repair rounds        ``round 1 starts clean``, copy        yes                      yes
+==================== ===================================== ======================== ========================
+
+Every figure of every stage so far is equal to the first build's, so the
+flow repeats on a new machine at its pinned thread counts. The databases
+of the first build are lost, so the comparison rests on the reports, not
+on the databases' checksums, but for the swap stage's database, whose MD5
+(e09e0248c8d0890ccbabc503f10b2375, section 12) is the same on both
+machines. Stage times are 30 to 45% shorter here. The
+first build shared its machine with CI and path reports during some
+stages, and the two machines were not compared otherwise.
+
+On its first start, the swap stage stopped at once on its guard that the SPEF it reads is
+not older than its input database::
+
+    Error: mend_swap.tcl, 39 mend_swap: .../build/flow/5_3_eco_repaired.spef is older than 5_3_eco.odb
+
+The ECO stage writes its database under a working name, extracts, writes
+the SPEF and then renames the database, so the database is older than its
+SPEF. The recipe of commit afc0558 (section 12) dated every stage's
+database when its session ended, 100 s after that SPEF. The first build
+had run its ECO stage before that recipe. flow/flow.mk now gives a stage's
+database its input's date only when it would stand older than its input,
+which is the case of section 12 alone, and leaves a database that the
+stage wrote with its own date (commit 9fab3a7). The recipe is in no stage
+digest. In this build folder the date of 5_3_eco.odb was set once by hand
+to that of 5_3_eco_repaired.spef, 17:36:15, which is after its input's
+(5_2_route.odb, 16:41:53); its content is unchanged. ``make signoff``,
+started again in the same clone at commit 9fab3a7, resumed at the swap
+stage about 50 minutes after the stop. The repair-round stage again found
+nothing to repair, copied its input and took its input's date, so make
+went on to the slew stage. The clone had been moved on to
+commit d9dbe33 (the bench's gPTP step case) during the ECO stage and to
+commit 9fab3a7 for the restart; neither changes a stage input.
+
+15. Not run
 ===========
 
-The clock-skew stage, the final stage, the views, the own checks and the
-sign-off were not run at this point. The build folder keeps every
-database through the Vt stage (5_6_vt), from which ``make
-final`` resumes.
+The slew, Vt, clock-skew and final stages of the rebuild, the views, the
+own checks and the sign-off had not been run at this point. The rebuild's
+build folder holds every database through the repair rounds (5_5_mend).

@@ -27,7 +27,9 @@ its row gives the clock tree's slack and the overflow of its global route,
 which failed on congestion. Run 024 continues run 023 from the floorplan,
 with the transmit memories in the north-east corner; its row gives the
 latest stage's slack on its extraction, the global route's overflow and the
-detailed route's violation count, and is updated as the pass goes on. Area is standard-cell area without macros. The records beside this file give the cause and the fix
+detailed route's violation count, and is updated as the pass goes on; its
+build folder was lost after the Vt stage, and a rebuild from an empty
+folder repeats every stage's figures (its record, section 14). Area is standard-cell area without macros. The records beside this file give the cause and the fix
 of each.
 
 The following table lists the runs.
