@@ -295,7 +295,7 @@ flow's new recipe.
 The clock-skew stage chose no swap and read clk_core at 74.3 ps of skew,
 clk_rx0 21.8, clk_rx1 24.2, clk_tx 7.2 and clk_ahb 3.0 ps, all within
 80 ps (build/flow/logs/5_7_skew.log). It was stopped by its process id
-during its check session, at the end of a working session, so it wrote
+during its check session, when the working day ended, so it wrote
 only its unchecked database under a working name, which make does not
 take as built.
 

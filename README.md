@@ -202,7 +202,7 @@ timing-driven placement, barred cells) changes. Every stage writes its
 database under a working name until it ends well, so that a failed or
 stopped stage leaves nothing that make takes as built.
 
-A clean pass takes more than a working session on this machine kind. In
+A clean pass takes longer than a working day on this machine kind. In
 run 024, detailed routing took 2,703 to 4,781 s at 12 threads, the ECO
 stage 3,361 to 5,618 s and the slew stage 7,032 s, each of them routing
 the block in full, before the views and the sign-off. A pass is therefore
