@@ -141,8 +141,8 @@ legalize only the changed cells and give a net one repair buffer at most,
 the swap stage applied in a session of its own, a slew stage after the
 rounds with one buffer at each clock pin, stage digests that cover every
 file that a stage reads, a copied stage database dated as its input, and
-the transmit memories in the north-east
-corner with an M7 supply pair over them.
+the transmit memories in the north-east corner with an M7 supply pair over
+them.
 
 Release 1.1 is a new layout pass (run 024), not an ECO on release 1.0's
 routed database, because its floorplan moves two memories and its RTL
