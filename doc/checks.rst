@@ -140,158 +140,40 @@ and 30 minutes for the real one (123,000 cells, 4,733 shifts).
 7. Results
 ==========
 
-The trial design has been through clock tree synthesis and hold repair.
-The real design had reached global placement with chains stitched, so its
-scan shift ran on the netlist before the tree and hold repair. The
-following table gives the figures measured.
+Every script runs in ``make signoff`` on the final database and its SPEF
+(``make own-checks``), beside the sign-off, and ``make check-floorplan``
+runs on the legalized placement. The following table gives the figures of
+release 1.0 (run 017, repeated exactly by run 018 from a clean clone,
+runs/018/own_checks.txt) and of release 1.1 (run 024) as far as it has
+been measured.
 
-======================= ============================= ============================
-Check                   Trial, ``4_cts.odb``           Real, ``3_1_global.odb``
-======================= ============================= ============================
-hold buffer area        2.86% (3,809 BUFx2, 278 um²)  not measured, no clock tree
-SLVT share              0.00% of 64,266 cells         0.00% of 122,975 cells
-clk_core insertion      417.5 ps, fail                not measured, no clock tree
-clk_core skew           106.4 ps, fail                not measured
-clk_rx0, clk_rx1        145.9 and 182.7 ps, skew 9    not measured
-clk_tx, clk_ahb         207.7 and 202.7 ps, skew 36   not measured
-scheduled offsets       none listed                   none listed
-scan shift              12 chains pass (328 to 1234)  12 chains pass (151 to 4605)
-======================= ============================= ============================
+======================= ======================================== ========================================
+Check                   Release 1.0, run 017                     Release 1.1, run 024
+======================= ======================================== ========================================
+hold buffer area        3.38%, pass                              not yet run
+SLVT share              0.20% (239 cells), pass                  not yet run
+four-state X check      pass, no control output unknown          pass on the RTL of commit d3c4b1d
+clk_core insertion      326.1 ps at SS, 220.0 ps at FF, pass     not yet run
+clk_core skew           73.7 ps at SS, 65.4 ps at FF, pass       not yet run
+clk_rx0, clk_rx1        167.6 and 174.9 ps, skew 25.3 and        not yet run
+                        46.1 ps (SS)
+clk_tx, clk_ahb         147.4 and 104.7 ps, skew 13.0 and        not yet run
+                        2.8 ps (SS)
+scheduled offsets       u_heap_mem -90 ps: setup +42.3 ps,       not yet run
+                        hold +91.0 ps (SS)
+scan shift              12 chains pass, 3,471 shift cycles       not yet run
+views read-back         pass, within 5.5 ps at SS and 3.7 ps     not yet run
+                        at FF
+floorplan               pass, 12 chains, 28,472 flops            pass, 12 chains, 28,642 flops,
+                                                                 673 ports on their sides
+                                                                 (runs/024/check_floorplan.txt)
+======================= ======================================== ========================================
 
-The latest clk_core sink on the trial is the clock pin of
-``u_tx_packer.u_tx_asm_mem.u_macro`` at 417.5 ps, and the earliest
-registers arrive at 311.2 ps. The trial clock figures rest on placement
-estimates and on the typical-only SRAM views.
-
-The scripts ran again on the final layout of run 012, the clock report
-with the extracted SPEF of the final stage. The following table gives the
-figures.
-
-======================= ==============================================
-Check                   Run 012, ``6_final.odb``
-======================= ==============================================
-hold buffer area        3.41%, pass
-SLVT share              0.00%, pass
-clk_core insertion      401.7 ps, fail
-clk_core skew           126.9 ps, fail
-clk_rx0, clk_rx1        168.9 and 173.4 ps, skew 20.4 and 42.0 ps
-clk_tx, clk_ahb         138.2 and 110.0 ps, skew 10.8 and 4.3 ps
-scheduled offsets       u_heap_mem -90 ps: setup +21.2 ps, hold +82.0 ps
-scan shift              12 chains pass, 3,471 shift cycles (Icarus)
-======================= ==============================================
-
-Run 014 ran every script on its final database and SPEF (``make
-own-hold own-vt own-clock own-scan offset-table``), and the floorplan check
-on its placement. The following table gives the figures.
-
-======================= ==============================================
-Check                   Run 014, ``6_final.odb``
-======================= ==============================================
-hold buffer area        3.30%, pass
-SLVT share              0.20% (236 cells), pass
-clk_core insertion      328.5 ps at SS, 221.5 ps at FF, both modes, pass
-clk_core skew           79.9 ps at SS, 68.0 ps at FF, both modes, pass
-clk_rx0, clk_rx1        168.1 and 175.0 ps, skew 25.6 and 46.1 ps (SS)
-clk_tx, clk_ahb         147.0 and 104.7 ps, skew 12.9 and 2.4 ps (SS)
-scheduled offsets       u_heap_mem -90 ps: setup +33.0 ps, hold +91.2 ps
-scan shift              12 chains pass, 3,471 shift cycles
-floorplan               pass, frozen outline, 12 chains, 28,472 flops
-======================= ==============================================
-
-Run 015 ran the scripts on its final database and SPEF (``make own-hold
-own-vt xcheck own-clock own-scan offset-table``) and the read-back of its
-views (``make views-check``). The following table gives the figures.
-
-======================= ==============================================
-Check                   Run 015, ``6_final.odb``
-======================= ==============================================
-hold buffer area        3.35%, pass
-SLVT share              0.20% (236 cells), pass
-four-state X check      pass, no control output unknown after reset
-clk_core insertion      330.1 ps at SS, 222.9 ps at FF, both modes, pass
-clk_core skew           81.8 ps at SS, fail, 69.6 ps at FF, both modes
-clk_rx0, clk_rx1        167.4 and 175.1 ps, skew 25.1 and 46.3 ps (SS)
-clk_tx, clk_ahb         147.0 and 104.6 ps, skew 11.9 and 2.4 ps (SS)
-scheduled offsets       u_heap_mem -90 ps: setup +39.6 ps, hold +91.3 ps
-scan shift              12 chains pass, 3,471 shift cycles
-views read-back         pass, within 5.5 ps at SS and 3.6 ps at FF
-======================= ==============================================
-
-The repair round routed the clock nets again with every other net, and
-clk_core's skew at SS moved from 79.9 ps to 81.8 ps against the 80 ps
-target, with the latest sink unchanged within 2 ps.
-
-Run 016 ran the same scripts on its final database and SPEF, and the
-read-back of its views, beside its recorded sign-off. The following table
-gives the figures.
-
-======================= ==============================================
-Check                   Run 016, ``6_final.odb``
-======================= ==============================================
-hold buffer area        3.38%, pass
-SLVT share              0.20% (238 cells), pass
-four-state X check      pass, no control output unknown after reset
-clk_core insertion      329.4 ps at SS, 222.4 ps at FF, both modes, pass
-clk_core skew           80.8 ps at SS, fail, 68.5 ps at FF, both modes
-clk_rx0, clk_rx1        167.6 and 174.9 ps, skew 25.3 and 46.1 ps (SS)
-clk_tx, clk_ahb         147.4 and 104.7 ps, skew 13.0 and 2.8 ps (SS)
-scheduled offsets       u_heap_mem -90 ps: setup +42.3 ps, hold +91.0 ps
-scan shift              12 chains pass, 3,471 shift cycles
-views read-back         pass, within 5.6 ps at SS and 3.7 ps at FF
-======================= ==============================================
-
-Run 016 made two repair rounds, each routing the clock nets again, and
-clk_core's skew at SS stands 0.8 ps over the target.
-
-Run 017 added the clock-skew stage after the threshold swaps (run 017
-record) and ran the same scripts on its final database and SPEF beside its
-recorded sign-off. The following table gives the figures.
-
-======================= ==============================================
-Check                   Run 017, ``6_final.odb``
-======================= ==============================================
-hold buffer area        3.38%, pass
-SLVT share              0.20% (239 cells), pass
-four-state X check      pass, no control output unknown after reset
-clk_core insertion      326.1 ps at SS, 220.0 ps at FF, both modes, pass
-clk_core skew           73.7 ps at SS, 65.4 ps at FF, both modes, pass
-clk_rx0, clk_rx1        167.6 and 174.9 ps, skew 25.3 and 46.1 ps (SS)
-clk_tx, clk_ahb         147.4 and 104.7 ps, skew 13.0 and 2.8 ps (SS)
-scheduled offsets       u_heap_mem -90 ps: setup +42.3 ps, hold +91.0 ps
-scan shift              12 chains pass, 3,471 shift cycles
-views read-back         pass, within 5.5 ps at SS and 3.7 ps at FF
-======================= ==============================================
-
-Run 018 ran every script again in ``make signoff`` from a clean clone at
-commit 0a91bf3, on a final database that is bit for bit equal to run
-017's, and ``make check-floorplan`` in the same clone. Each printed the
-figures of the table above and passed (runs/018/own_checks.txt).
-
-Run 022 (release 1.1's layout) ran every script by ``make -k views-check
-own-checks`` on its final database and SPEF, beside its sign-off. Its log
-was lost with the build folder before an excerpt was committed, so the
-figures below are those read from it at the time (run 022 record,
-section 8). The following table gives them.
-
-======================= ==============================================
-Check                   Run 022, ``6_final.odb``
-======================= ==============================================
-hold buffer area        3.73%, pass
-SLVT share              0.15%, pass
-four-state X check      pass, no control output unknown after reset
-clk_core insertion      327.9 ps at SS, 231.1 ps at FF, both modes, pass
-clk_core skew           70.1 ps at SS, 62.6 ps at FF, both modes, pass
-clk_rx0, clk_rx1        182.4 and 182.4 ps, skew 23.2 and 21.7 ps (SS)
-clk_tx, clk_ahb         160.7 and 124.4 ps, skew 12.2 and 2.9 ps (SS)
-scan shift              12 chains pass, 3,488 shift cycles
-views read-back         pass, within 1.4 ps at SS and 0.7 ps at FF
-======================= ==============================================
-
-The slower domains' insertion is 13 to 20 ps above run 017's, since each
-clock pin now drives one buffer at the pin (run 022 record, section 3).
-The slew stage times clock-pin slew at TT in a session of its own
-(flow/scripts/clock_slew_tt.tcl) and stops on a pin over 60 ps; that is
-a stage guard of the flow, and the sign-off's clocks check is what
+Clock figures are the same in both modes. In release 1.1 each clock pin
+drives one buffer at the pin, which adds its delay to the insertion of
+every domain. The slew stage times clock-pin slew at TT in a session of
+its own (flow/scripts/clock_slew_tt.tcl) and stops on a pin over 60 ps.
+That is a stage guard of the flow, and the sign-off's clocks check is what
 judges the figure.
 
 8. Failure runs
