@@ -346,9 +346,19 @@ ECO                  routed extraction: slew misses,       23, -32.2 ps, -15.7 p
 swap                 cells swapped, SS setup, FF hold      0, +10.9 ps, +6.6 ps     0, +10.9 ps, +6.6 ps
                      database MD5                          e09e0248...              e09e0248...
 repair rounds        ``round 1 starts clean``, copy        yes                      yes
+slew                 worst TT clock pin before, after      46.0 ps, 47.0 ps         46.0 ps, 47.0 ps
+                     route violations after pass 1         49,288, 7 passes         49,288, 7 passes
+                     SS setup, FF hold                     +16.0 ps, +3.3 ps        +16.0 ps, +3.3 ps
+                     time (12 threads)                     7,032 s                  3,450 s
+Vt                   cells swapped, SS setup, FF hold      0, +16.0 ps, +3.3 ps     0, +16.0 ps, +3.3 ps
+                     time                                  816 s                    420 s
+clock-skew           swaps, clk_core skew                  0, 74.3 ps (stopped)     0, 74.3 ps, checked
+                     time                                  not finished             802 s
+final                SS setup, FF hold                     not run                  +16.0 ps, +3.3 ps
+                     time, GDS                             not run                  524 s, written
 ==================== ===================================== ======================== ========================
 
-Every figure of every stage so far is equal to the first build's, so the
+Every figure that both builds reached is equal, so the
 flow repeats on a new machine at its pinned thread counts. The databases
 of the first build are lost, so the comparison rests on the reports, not
 on the databases' checksums, but for the swap stage's database, whose MD5
@@ -383,6 +393,9 @@ commit 9fab3a7 for the restart; neither changes a stage input.
 15. Not run
 ===========
 
-The slew, Vt, clock-skew and final stages of the rebuild, the views, the
-own checks and the sign-off had not been run at this point. The rebuild's
-build folder holds every database through the repair rounds (5_5_mend).
+The rebuild reached the GDS (build/flow/6_final.gds). ``make signoff``
+was stopped by its process id while it wrote the views, at the end of the
+working day, after the abstract LEF and the netlist. The Liberty models,
+the views' read-back, the own checks and the sign-off were not run. The
+layout picture (doc/layout.png) was drawn from the final database by
+``make picture``.

@@ -60,5 +60,5 @@ Run   Design                        Stage        WNS      TNS       Hold WNS  Ov
 021   release 1.1, clean pass       final, GDS   +11.2    0         +6.5      0          0     20,116
 022   run 021, clock mends          final, GDS   +11.7    0         +6.2      0          0     20,118
 023   fault mends, register names   clock tree   +15.1    0         +8.0      6,614      n/a   20,097
-024   run 023, transmit corner      Vt stage     +16.0    0         +3.3      0          0     n/a
+024   run 023, transmit corner      final, GDS   +16.0    0         +3.3      0          0     n/a
 ===== ============================= ============ ======== ========= ========= ========== ===== ==========

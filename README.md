@@ -11,11 +11,11 @@ macros, 900 MHz at SS 0.63 V 100 C.
 
 ![Final layout](doc/layout.png)
 
-The picture is the final layout of run 022, on the floorplan before the
-transmit memories moved to the north-east corner, with signal and supply
-wiring hidden: core 259.25 um by 172.80 um, the four frame banks on the
-south edge in facing pairs, the heap memory north of them, and the clock
-tree over the logic.
+The picture is the final layout of run 024 (release 1.1, not yet signed
+off), with signal and supply wiring hidden: core 259.25 um by 172.80 um,
+the four frame banks on the south edge in facing pairs, the transmit
+assembly and stream state memories in the north-east corner on the east
+edge, and the clock tree over the logic (`make picture`).
 
 ## Status
 
@@ -69,35 +69,36 @@ with SS setup +16.0 ps and FF hold +3.3 ps on its extraction and no slew
 miss. That build folder was lost with its machine before the clock-skew
 stage had finished. `make signoff` in a clean clone of commit 52abb10
 (the same stage inputs) with an empty build folder built the pass again
-from synthesis through the repair rounds, with every stage figure equal
-to the first build's and the swap stage's database MD5-equal to it (run
-024 record, section 14). The rest of the pass, from the slew stage to the
-sign-off, is still to run.
+from synthesis to the final stage and the GDS, with every stage figure
+equal to the first build's and the swap stage's database MD5-equal to it
+(run 024 record, section 14). The final stage gives SS setup +16.0 ps and
+FF hold +3.3 ps on its extraction. The views, the own checks and the
+sign-off are still to run.
 
 ## Targets and results
 
 The following table gives each target of the bridge requirements against
 the figure measured on release 1.1 so far, and the run that measured it.
-Where the figure comes from the flow, it is the flow's own extraction,
-not the sign-off's. Release 1.0's signed-off figures stand in the
+Where the figure comes from the flow, it is the flow's own extraction of
+the rebuild, not the sign-off's. Release 1.0's signed-off figures stand in the
 integration notes.
 
 | Target (bridge requirements) | Limit | Measured on release 1.1 | Source |
 |---|---|---|---|
-| clock at SS 0.63 V 100 C | 900 MHz (1.111 ns) | SS setup +16.0 ps, FF setup +343.5 ps in `func`; sign-off not yet run | run 024 first build, slew stage |
-| hold at SS, TT and FF | met | SS hold +23.8 ps, FF hold +3.3 ps in `func`; sign-off not yet run | run 024 first build, slew stage |
-| slew, capacitance, fanout | within the Liberty and SDC limits | no slew or capacitance miss on the flow's extraction; worst clock pin at TT 47.0 ps | run 024 first build, slew stage |
+| clock at SS 0.63 V 100 C | 900 MHz (1.111 ns) | SS setup +16.0 ps, FF setup +343.5 ps in `func`; sign-off not yet run | run 024, final stage |
+| hold at SS, TT and FF | met | SS hold +23.8 ps, FF hold +3.3 ps in `func`; sign-off not yet run | run 024, final stage |
+| slew, capacitance, fanout | within the Liberty and SDC limits | no slew or capacitance miss on the flow's extraction; worst clock pin at TT 47.0 ps | run 024, final stage |
 | instances | about 48,000 (size setting 96,000, at most 1.5 times) | not yet measured (sign-off size) | |
 | SRAMs | 9 | 9 | run 024 |
 | starting utilization | 56% | 56.8% after legalized global placement, 58.0% after placement, 61.8% after the tree | run 024, scripts/check_floorplan.tcl and stage reports |
 | outline | 3:2, long side east-west, die at most 46,820 um2 | core 259.25 um x 172.80 um, die 263.57 um x 177.12 um (46,684 um2), frozen | run 024, scripts/check_floorplan.tcl |
 | insertion delay per domain | at most 350 ps | not yet measured (scripts/clock_report.tcl on the final database) | |
-| skew within a domain | at most 80 ps | clk_core 74.3 ps, clk_rx0 21.8, clk_rx1 24.2, clk_tx 7.2, clk_ahb 3.0 ps, read by the clock-skew stage before its check | run 024 first build |
+| skew within a domain | at most 80 ps | clk_core 74.3 ps, clk_rx0 21.8, clk_rx1 24.2, clk_tx 7.2, clk_ahb 3.0 ps at SS, read by the clock-skew stage, which chose no swap | run 024, clock-skew stage |
 | scheduled offsets | at most 150 ps | u_heap_mem -90 ps listed, -83.4 ps on the tree's estimate; slacks not yet measured | run 024, clock tree stage |
 | hold buffers | under 8% of cell area | not yet measured (scripts/check_hold_buffers.tcl) | |
 | SLVT share | at most 32% | not yet measured (scripts/check_vt_share.tcl) | |
 | static IR drop per rail | 3% | not yet measured (sign-off ir) | |
-| DRC and LVS | no class of error beyond a stock block's | detailed route without violation or antenna violation; sign-off drc and lvs not yet run | run 024 first build |
+| DRC and LVS | no class of error beyond a stock block's | detailed route without violation or antenna violation; sign-off drc and lvs not yet run | run 024 |
 | release latency | at most 8 core cycles | 6 | bench, commit d9dbe33 |
 | heap insert or pop | at most 8 core cycles | 8 (HEAP_MAX_OP) | bench, commit d9dbe33 |
 | receive line rate | 100% | 100% in the bench workload with its overload loads; gatesim not yet run | bench, commit d9dbe33 |
@@ -237,8 +238,8 @@ What is closed:
 
 What is open:
 
-- Release 1.1's sign-off: run 024 through the clock-skew and final
-  stages, the views, the own checks and `make signoff`, then `--record`,
+- Release 1.1's sign-off: run 024's views, own checks and `make
+  signoff`, then `--record`,
   the release run, the layout picture, this table and the integration
   notes from that run.
 - The RTL comparison of a clean rebuild (quoted under Status), until run
