@@ -130,13 +130,17 @@ path-classes:
 	FLOW_INPUT=$(PATH_STAGE).odb PATH_PARASITICS=$(PATH_PARASITICS) PATH_COUNT=$(PATH_COUNT) \
 	  PATH_REPORT=$(BUILD)/checks/paths_$(PATH_STAGE).txt $(FLOW_OPENROAD) -threads 4 scripts/path_classes.tcl
 
-# The views' read-back and the own checks run in one lane, beside the
-# sign-off in another, which saves about 40 minutes against one lane.
-signoff: final views
-	scripts/ci.sh views-check,own-checks signoff-run
+# The views, their read-back and the own checks run in one lane, beside the
+# sign-off in another. The sign-off reads the final database, its GDS and the
+# synthesis netlist and no view, so it starts as soon as the final stage
+# ends. SIGNOFF_FLAGS passes --release or --record to the sign-off run.
+SIGNOFF_FLAGS ?=
+
+signoff: final
+	scripts/ci.sh views,views-check,own-checks signoff-run
 
 signoff-run:
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/acf_bridge
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/acf_bridge
 
 clean:
 	rm -rf $(BUILD)/*

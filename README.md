@@ -200,8 +200,10 @@ table of scheduled clock offsets, `make picture` for the layout picture,
 and `make path-classes PATH_STAGE=3_place` (or `PATH_STAGE=5_1_grt
 PATH_PARASITICS=global_routing`) for the 100 worst setup endpoints of a
 stage database sorted into classes by unit and kind. `make signoff` runs
-every stage to GDS and the views, then the views' read-back and the own
-checks in one lane beside the whole sign-off in another. `build/` should
+every stage to GDS, then the views, their read-back and the own checks in
+one lane beside the whole sign-off in another, which reads no view and so
+starts when the final stage ends; `SIGNOFF_FLAGS` passes `--release` or
+`--record` to the sign-off. `build/` should
 be a link to a folder outside the checkout. A stage is redone when the
 content of any file that it reads (scripts, constraints and the files
 they source, the scheduled offsets) or of its settings (thread count,
