@@ -70,6 +70,18 @@ set cells_before [eco_cell_snapshot $block]
 set nets_before  [eco_net_snapshot $block]
 
 global_route -start_incremental
+
+# Every clock port drives one BUFx24 at its pin, put in here so that this
+# stage's route takes it and the slew stage, finding it, routes nothing for
+# it (eco_route.tcl). Its nets have no extracted parasitics until the
+# route; the repair below leaves clock nets alone.
+set clock_report [open $build/reports/5_3_eco_clock.rpt w]
+puts $clock_report "Clock port buffers of the ECO stage"
+foreach port [clock_ports] {
+  buffer_clock_port $port $clock_report eco
+}
+close $clock_report
+
 repair_design_with_test_nets -slew_margin 20 -cap_margin 10
 repair_setup_with_slvt -setup_margin 20 -repair_tns 100
 repair_hold -hold_margin 10 -max_buffer_percent 5

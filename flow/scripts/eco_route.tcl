@@ -345,3 +345,60 @@ proc eco_route_kept {block stage nets guide_file} {
   puts "eco route: [dict size $route] nets routed, [dict size $kept] wires kept, $moved of them changed"
   return [dict size $route]
 }
+
+# ------------------------------------------------------------------------------
+# Clock port buffers
+# ------------------------------------------------------------------------------
+# Every clock port drives one BUFx24 at its pin, so that the pin is one cell
+# input (slew.tcl gives why). The ECO stage puts them in ahead of its
+# route, and the slew stage puts in any that is missing.
+set port_buffer BUFx24_ASAP7_75t_L
+
+# The ports that are the source of a clock
+proc clock_ports {} {
+  set ports [dict create]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_ports -quiet [get_full_name $source]] ne ""} {
+        dict set ports [get_full_name $source] 1
+      }
+    }
+  }
+  return [lsort [dict keys $ports]]
+}
+
+# One buffer at a clock port's pin, which takes every load of the port's net
+proc buffer_clock_port {port report stage} {
+  global block port_buffer
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "$stage: no port $port"
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  set master [[ord::get_db] findMaster $port_buffer]
+  if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getName] eq "clkbuf_port_$port"} {
+    puts $report "port $port: already drives clkbuf_port_$port"
+    return
+  }
+  set buffer [odb::dbInst_create $block $master clkbuf_port_$port]
+  set buffered [odb::dbNet_create $block ${port}_buffered]
+  $buffered setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+
+  # At the pin, inside the core area
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts $report "port $port: clkbuf_port_$port ($port_buffer) at $x $y takes [llength $loads] loads: [join [lmap iterm $loads {[$iterm getInst] getName}] {, }]"
+}

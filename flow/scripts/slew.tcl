@@ -34,7 +34,9 @@
 #     load of 24 fF; on release 1.1 (run 021) one clone of
 #     g_stream[5].u_id_lo_gate drove two groups of registers 30 um apart and
 #     its far registers saw 65.3 ps at the typical corner, from the wire;
-#   - every clock port drives one BUFx24 at its pin. On run 021 clk_core
+#   - every clock port drives one BUFx24 at its pin, which the ECO stage
+#     puts in ahead of its own route (eco.tcl), so that this stage finds it
+#     there and has no route to run for it. On run 021 clk_core
 #     drove the two root buffers of its trees 52 um from its pin through
 #     1.35 kOhm of wire, and the Liberty models, which hold a pin as one
 #     lumped capacitance (19.8 fF), put every clk_core register 8.6 ps later
@@ -45,8 +47,10 @@
 # on the input and again on the routed result, which must have no clock pin
 # over 60 ps.
 #
-# Only the changed cells are legalized, the block is routed again as in the repair rounds
-# (eco_route.tcl), and the result is extracted. The slack report heads each
+# Only the changed cells are legalized, the block is routed again as in the
+# repair rounds (eco_route.tcl), and the result is extracted. A stage that
+# changes nothing routes nothing and passes its input on (run 024, where
+# the clock-port buffers alone cost this stage a full route). The slack report heads each
 # extraction "Round N, extracted", as the repair rounds do, so that the Vt
 # stage after it reads the SPEF of the written wires.
 
@@ -64,7 +68,6 @@ set slew_threshold 288.0
 set near           10000   ;# 10 um in database units
 set clock_slew_threshold 55.0
 set clock_slew_limit     60.0
-set port_buffer          BUFx24_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------
 # Parasitics and figures (as in mend.tcl)
@@ -383,42 +386,6 @@ proc split_gate {gate report} {
     [$clock_net getName] [expr {$nearest / 1000.0}]]
 }
 
-# One buffer at a clock port's pin, which takes every load of the port's net
-proc buffer_clock_port {port report} {
-  global block port_buffer
-  set bterm [$block findBTerm $port]
-  if {$bterm eq "NULL"} {
-    error "slew: no port $port"
-  }
-  set net [$bterm getNet]
-  set loads [$net getITerms]
-  set master [[ord::get_db] findMaster $port_buffer]
-  if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getName] eq "clkbuf_port_$port"} {
-    puts $report "port $port: already drives clkbuf_port_$port"
-    return
-  }
-  set buffer [odb::dbInst_create $block $master clkbuf_port_$port]
-  set buffered [odb::dbNet_create $block ${port}_buffered]
-  $buffered setSigType CLOCK
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $buffered
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $buffered
-
-  # At the pin, inside the core area
-  set box [$bterm getBBox]
-  set core [$block getCoreArea]
-  set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2}]
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts $report "port $port: clkbuf_port_$port ($port_buffer) at $x $y takes [llength $loads] loads: [join [lmap iterm $loads {[$iterm getInst] getName}] {, }]"
-}
-
 # ------------------------------------------------------------------------------
 # Input
 # ------------------------------------------------------------------------------
@@ -481,16 +448,8 @@ foreach row $clock_rows {
 foreach driver [lsort [dict keys $gates]] {
   split_gate [sta::sta_to_db_inst [get_cells $driver]] $clock_report
 }
-set clock_ports [dict create]
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    if {[get_ports -quiet [get_full_name $source]] ne ""} {
-      dict set clock_ports [get_full_name $source] 1
-    }
-  }
-}
-foreach port [lsort [dict keys $clock_ports]] {
-  buffer_clock_port $port $clock_report
+foreach port [clock_ports] {
+  buffer_clock_port $port $clock_report slew
 }
 close $clock_report
 
@@ -551,6 +510,26 @@ eco_legalize $block $cells_before
 global_connect
 global_route -end_incremental
 puts "slew: [llength [eco_changed_cells $block $cells_before]] cells changed"
+
+# ------------------------------------------------------------------------------
+# Nothing to mend
+# ------------------------------------------------------------------------------
+# With no cell and no net changed, the input's wires and their extraction
+# stand: the database is passed on under the stage's name, with the input's
+# SPEF as the extraction of round 1, so that the Vt stage reads it as it
+# reads a routed round's.
+if {[llength [eco_changed_cells $block $cells_before]] == 0 \
+    && [llength [eco_nets_to_route $block $nets_before]] == 0} {
+  puts "slew: nothing to mend, the input's wires and extraction are passed on"
+  write_db $build/${stage}_work.odb
+  file copy -force $spef $build/${stage}_round1.spef
+  file mtime $build/${stage}_round1.spef [clock seconds]
+  slack_table "Round 1, extracted"
+  file copy -force $build/reports/${stage}_clock_slew_tt_input.rpt $build/reports/${stage}_clock_slew_tt.rpt
+  file rename -force $build/${stage}_work.odb $build/$stage.odb
+  puts "slew: [sta::max_slew_violation_count] slew misses and [sta::max_capacitance_violation_count] capacitance misses, no route"
+  exit
+}
 
 # ------------------------------------------------------------------------------
 # Route and extraction
