@@ -84,7 +84,12 @@ close $clock_report
 
 repair_design_with_test_nets -slew_margin 20 -cap_margin 10
 repair_setup_with_slvt -setup_margin 20 -repair_tns 100
-repair_hold -hold_margin 10 -max_buffer_percent 5
+# The hold margin covers what the route takes from hold after the repair
+# and what the sign-off reads below the flow's extraction. In run 025, a
+# margin of 10 ps left FF hold at +3.2 ps after the route, and the
+# sign-off read -0.4 ps on one input port path (gptp_time[22]), which the
+# flow read at +3.2 ps or more.
+repair_hold -hold_margin 15 -max_buffer_percent 5
 eco_legalize $block $cells_before
 global_connect
 global_route -end_incremental
