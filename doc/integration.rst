@@ -569,16 +569,40 @@ the block passes such frames as they are, padding included.
 11. What release 1.1 changes for the chip
 =========================================
 
-Release 1.1 is not yet signed off (README). Its RTL before the fault
-mends was built to GDS in run 022, and its layout pass on the present RTL
-is runs 023 and 024, run 024 with the transmit memories in the north-east
-corner. This section gives what its RTL and its layout change for the
-chip; the other sections give release 1.0's figures unless they name run
-022. The timing models below are run 022's, on the old floorplan, and are
-to be built again from run 024.
+Release 1.1 is not yet signed off (README). Its layout pass is run 024,
+with the transmit memories in the north-east corner; it has been built to
+the GDS, but its views and sign-off have not yet run. This section gives
+what its RTL and its layout change for the chip. The other sections give
+release 1.0's figures, and its timing models, clock arrivals, clock tree
+figures and power do not apply to release 1.1, whose own come from run
+024's views and sign-off.
 
 Function:
 
+- A step of ``gptp_time`` of any size closes every open transmit frame
+  within 64 core cycles, counted in ``TX_TIMEOUTS``, so the frames of a
+  stream never carry presentation times of two time bases (interface
+  specification, sections 5.4 and 6.2). On release 1.0 a forward step of
+  2^31 ns or more (modulo 2^32) left an open frame open for up to 2.1 s,
+  and a step back for the length of the step, while every message of the
+  stream that arrived meanwhile joined it with a presentation time of the
+  old time base. A large step is a normal event at the first
+  synchronization or a change of grandmaster. Software that reads
+  ``TX_TIMEOUTS`` sees these closes in it.
+- Every register group request is answered within 32 core cycles also
+  under back-to-back receive lookups, and a request that arrives while an
+  operation is still in progress never changes it (receive path
+  specification, section 5). On release 1.0 an RX_ID write could end
+  with ERROR under such lookups and later land in the ID of another
+  stream, with another request's write data.
+- ``TX_FLUSHED`` no longer counts a frame that the MAC took whole in the
+  transmit clock cycles before ``rst_tx_n`` took effect (interface
+  specification, section 1.2).
+- After a core reset, a transmit FIFO and a receive buffer clear their
+  pointers and frame counts only once the other side has reported its
+  flush, so no transmit port can start a stale frame, whatever the order
+  in which the domains leave reset (transmit group specification,
+  section 6.2).
 - Receive ports no longer drop ``rx0_tready`` or ``rx1_tready`` under
   sustained frames on both ports, frames that are due on arrival, or a
   backward gPTP step with frames queued. A MAC in front of the block may
@@ -594,52 +618,25 @@ Function:
 - A held frame outside the presentation-time window is dropped as
   overdue or counted in STEP_DISCARDS, as the register map gives
   (design review rows S7 to S11).
-- A step of ``gptp_time`` closes every open transmit frame within 64 core
-  cycles, counted in ``TX_TIMEOUTS``, so the frames of a stream never
-  carry presentation times of two time bases (interface specification,
-  section 6.2). Software that reads ``TX_TIMEOUTS`` sees these closes in
-  it.
-- Every register group request is answered within 32 core cycles also
-  under back-to-back receive lookups, and a request that arrives while an
-  operation is still in progress never changes it (receive path
-  specification, section 5). ``TX_FLUSHED`` no longer counts a frame that
-  the MAC received whole in the cycles before ``rst_tx_n`` took effect.
 - ``msg_in_bridge_up`` and ``msg_out_bridge_up`` come from one flip-flop,
   one cycle after the core reset ends, as before.
 
 Pins: no port changes name, direction, width, side or layer, and the
 outline is that of release 1.0. The hub message pins move south along the
-east edge, below the transmit memories, which now stand in the north-east
-corner (specification, section 5.2). Measured from the die's lower left
-corner on run 024's floorplan, ``msg_out_`` spans 28.5 to 37.1 um and
+east edge, below the transmit assembly and stream state memories, which
+now stand in the north-east corner (specification, section 5.2). Measured
+from the die's lower left corner on run 024's placement
+(runs/024/pin_spans.txt), ``msg_out_`` spans 28.5 to 37.1 um and
 ``msg_in_`` 67.0 to 74.1 um, except ``msg_in_keep``, which the block does
 not use and which the pin placer put at 37.2 to 37.8 um, against 80.0 to
 96.5 um for both groups on release 1.0. The chip's hub wiring must follow
-them. The 128-bit ``free_bulk`` link runs inside the block. Each clock pin now drives one
-BUFx24_ASAP7_75t_L placed at the pin, which feeds the trees. On release
-1.0's floorplan clk_core drove the two root buffers of its trees 52 um
-from its pin, so its Liberty pin held the whole port net, 19.8 fF at SS in
-run 021's model. In run 022's models the clock pins carry 2.6 fF
-(clk_core) to 4.0 fF (clk_rx0) at SS and 3.1 to 4.4 fF at FF.
+them. The other groups keep release 1.0's spans. Each clock pin drives one
+BUFx24_ASAP7_75t_L placed at the pin, which feeds the trees, so the pin is
+one cell input; on release 1.0, clk_core's pin held its whole port net,
+52 um to its root buffers.
 
-Timing models: built again from run 022 (``make views``), with their
-read-back within 1.4 ps of the flat block at SS and 0.7 ps at FF at every
-port (runs/022/readback.txt), against 5.5 and 3.7 ps for release 1.0. With
-the buffer at each clock pin, the lumped pin capacitance that section 8.3
-gave as the likely cause of release 1.0's differences is gone. The
-arrivals at the budget reference registers (section 3) are, at SS late /
-early: clk_core 314.0 / 270.8 ps, clk_rx0 174.7 / 145.5, clk_rx1 173.2 /
-149.1, clk_tx 164.7 / 141.3, clk_ahb 129.0 / 110.9 ps; at FF: clk_core
-215.0 / 185.2, clk_rx0 107.8 / 90.4, clk_rx1 109.7 / 91.3, clk_tx 108.8 /
-93.6, clk_ahb 79.8 / 69.0 ps. Against release 1.0 (section 3) these are
-7 to 21 ps later at SS (late); against run 021, the same layout without the
-clock pin buffers, clk_core's are within 3 ps and the slower domains', whose
-port nets were short, 9 to 21 ps later.
-
-Clock trees (``scripts/clock_report.tcl`` on run 022, the same in both
-modes): insertion and skew at SS clk_core 327.9 / 70.1 ps, clk_rx0
-182.4 / 23.2, clk_rx1 182.4 / 21.7, clk_tx 160.7 / 12.2, clk_ahb
-124.4 / 2.9 ps; at FF clk_core 231.1 / 62.6 ps. The clock-skew stage gave
-six leaf buffers RVT and seven clock gates SLVT, and one clock gate of
-``u_tx_stream_table`` (``g_stream[5].u_id_lo_gate``) has a second clone,
-``u_icg_clone2``, which the chip must not remove or merge.
+Power: each rail has one more M7 strap, a pair centred on the stream state
+memory on the east edge, VSS from x = 257.522 um and VDD from
+x = 258.138 um, 0.544 um wide, over the same height as the others
+(2.151 to 174.969 um), read on run 024's power grid database. The chip
+joins it from M8 like the other 24 of each rail.

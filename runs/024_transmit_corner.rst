@@ -399,3 +399,99 @@ working day, after the abstract LEF and the netlist. The Liberty models,
 the views' read-back, the own checks and the sign-off were not run. The
 layout picture (doc/layout.png) was drawn from the final database by
 ``make picture``.
+
+16. Third build
+===============
+
+The second build's folder was lost with its machine after the final
+stage, before the Liberty models had been written, so the pass was built
+a third time from an empty build folder, on a new machine of the same
+kind, in a clean clone of commit 8c0dfcf. Its stage inputs are those of
+the second build: since commit 9fab3a7 no file under rtl/, sram/,
+constraints/ or flow/, nor design.json, has changed. ``make final`` ran
+from synthesis on, with no other flow on the machine; beside it ran one
+``signoff run --only lock,design,bench`` at 3 jobs in the main checkout
+during synthesis (19 of 19 bench items) and the sign-off checks of
+section 16.1.
+
+The following table compares the third build with the second (section
+14), from the same stage reports and logs.
+
+==================== ===================================== ======================== ========================
+Stage                Figure                                Second build             Third build
+==================== ===================================== ======================== ========================
+synthesis            cell area                             23,074.7 um2             23,074.7 um2
+scan insertion       chains, flops per chain               12, 143 to 3,364         the same, chain by chain
+                                                                                    (28,642 flops)
+global placement     time                                  849 s                    1,297 s
+placement            SS setup, FF hold                     +14.7 ps, -10.7 ps       +14.7 ps, -10.7 ps
+                     cell area, utilization                18,315.8 um2, 58.0%      18,315.8 um2, 58.0%
+                     time                                  1,075 s                  1,319 s
+pins                 span of each group (pin_spans.tcl)    runs/024/pin_spans.txt   the same
+clock tree           SS setup, SS hold                     +15.7 ps, +25.3 ps       +15.7 ps, +25.3 ps
+                     FF setup, FF hold                     +324.3 ps, +1.8 ps       +324.3 ps, +1.8 ps
+                     cell area                             20,022.1 um2             20,022.1 um2
+                     heap memory offset, tree estimate     -83.4 ps                 -83.4 ps
+                     time                                  1,102 s                  1,454 s
+global route         overflow, wirelength                  0, 1,436,033 um          0, 1,436,033 um
+                     SS setup, FF hold                     -13.2 ps, -10.1 ps       -13.2 ps, -10.1 ps
+                     time                                  689 s                    1,058 s
+detailed route       violations after pass 1, at the end   48,055, 0                48,055, 0
+                     wirelength, vias                      1,197,521 um, 1,590,406  1,197,521 um, 1,590,406
+                     time (12 threads)                     2,703 s                  5,109 s [4]_
+==================== ===================================== ======================== ========================
+
+.. [4] with sign-off checks at 3 and 4 jobs beside it (section 16.1)
+
+Every figure is equal through the detailed route, the third time for
+every stage from synthesis to the route. The stage times of this machine
+are 20 to 55% longer than the second build's where nothing else ran
+(global placement 1,297 s against 849 s, the clock tree 1,454 s against
+1,102 s, the global route 1,058 s against 689 s). At those rates the
+pass would have reached the final stage about 6 hours after synthesis,
+and the views and the sign-off would have ended after the working day.
+The third build was therefore continued from its routed database as run
+025, whose ECO stage puts in the clock-port buffers that the slew stage
+had routed the whole block again for (run 025 record).
+
+The power grid of this build has 25 M7 straps on each rail, 0.544 um
+wide, from y = 2.151 to 174.969 um: 24 at a pitch of 10.8 um from
+x = 3.888 um (VSS) and 4.504 um (VDD), and the pair centred on the stream
+state memory, VSS from x = 257.522 um and VDD from x = 258.138 um (read
+from build/flow/2_3_pdn.odb).
+
+16.1 Sign-off checks on stage databases
+---------------------------------------
+
+While the later stages ran, sign-off checks that need no GDS were run
+with ``--only`` on stage databases of this build, through a copy of
+signoff/acf_bridge.toml outside the repository in which only the
+database differs (``odb``). These runs are no sign-off. They show, before
+the sign-off, whether the release 1.1 RTL passes on its own netlist the
+checks that compare the netlist with the RTL, its crossings and its
+gate-level simulation, which no sign-off has yet run on it.
+
+=================================== ============================== ==================================================
+Database                            Checks (4 jobs)                Result
+=================================== ============================== ==================================================
+3_place.odb                         structure, equiv, crossings,   PASS, 4 of 4: structure 7 of 7, equiv 6 of 6,
+                                    rtl                            crossings 9 of 9 (471 s), rtl 7 of 7 (1,413 s)
+4_cts.odb                           structure, rtl                 PASS, 2 of 2: structure 7 of 7, rtl 7 of 7
+                                                                   (1,307 s), the same lines as on 3_place.odb
+4_cts.odb                           gatesim (3 jobs)               PASS, 24 of 24 items (2,557 s)
+=================================== ============================== ==================================================
+
+The ``rtl`` lines on 3_place.odb::
+
+    pass outputs 277 of 277 outputs proved equal to the RTL
+    pass registers 28610 of 28622 registers' next states proved equal to the RTL
+    pass clocks 28589 of 28589 registers' clocks and edges proved equal to the RTL
+    pass resets 28589 of 28589 registers' resets and sets proved equal to the RTL
+    pass macros 1126 of 1126 macro inputs proved equal to the RTL
+    pass random 0 differences from the RTL in 64 random runs of 20000 cycles
+    note: not a full proof: 12 of 87203 compare points rest on 20000 random cycles (u_reg.u_ahb_regs.access_addr[0], ...[14], ...[15] and 9 more)
+
+The crossings of the release 1.1 RTL, whose transmit FIFOs and receive
+buffers now clear their pointers only after the other side's flush
+report, match the configuration's ``[[crossing]]`` entries with no
+unlisted crossing.

@@ -28,8 +28,11 @@ which failed on congestion. Run 024 continues run 023 from the floorplan,
 with the transmit memories in the north-east corner; its row gives the
 latest stage's slack on its extraction, the global route's overflow and the
 detailed route's violation count, and is updated as the pass goes on; its
-build folder was lost after the Vt stage, and a rebuild from an empty
-folder repeats every stage's figures (its record, section 14). Area is standard-cell area without macros. The records beside this file give the cause and the fix
+build folder was lost after the Vt stage, and two rebuilds from an empty
+folder repeat every stage's figures, the second through the detailed
+route (its record, sections 14 and 16). Run 025 continues run 024's third
+build from its routed database, with the clock-port buffers put in by the
+ECO stage; its row gives the latest stage that it reached. Area is standard-cell area without macros. The records beside this file give the cause and the fix
 of each.
 
 The following table lists the runs.
@@ -61,4 +64,5 @@ Run   Design                        Stage        WNS      TNS       Hold WNS  Ov
 022   run 021, clock mends          final, GDS   +11.7    0         +6.2      0          0     20,118
 023   fault mends, register names   clock tree   +15.1    0         +8.0      6,614      n/a   20,097
 024   run 023, transmit corner      final, GDS   +16.0    0         +3.3      0          0     n/a
+025   run 024, port buffers in ECO  slew         +15.2    0         +3.2      0          0     n/a
 ===== ============================= ============ ======== ========= ========= ========== ===== ==========

@@ -11,30 +11,53 @@ macros, 900 MHz at SS 0.63 V 100 C.
 
 ![Final layout](doc/layout.png)
 
-The picture is the final layout of run 024 (release 1.1, not yet signed
-off), with signal and supply wiring hidden: core 259.25 um by 172.80 um,
-the four frame banks on the south edge in facing pairs, the transmit
+The picture is the final layout of run 024's second build (release 1.1,
+not yet signed off), with signal and supply wiring hidden: core 259.25 um
+by 172.80 um, the four frame banks on the south edge in facing pairs, the transmit
 assembly and stream state memories in the north-east corner on the east
 edge, and the clock tree over the logic (`make picture`).
 
 ## Status
 
-**Release 1.0 is signed off (SIGNOFF PASS). Release 1.1 is not signed
-off: its layout pass, run 024, has not yet reached the sign-off.** The
-following table lists the releases.
+**The last finished and signed-off layout is release 1.0, commit
+0a91bf3 (SIGNOFF PASS). Its RTL has the four faults listed below, which
+release 1.1 mends. Release 1.1 is not signed off: its layout pass was
+built to the GDS in run 024 and, with one full route fewer, through the
+slew stage in run 025, but no build has yet reached its views, own checks
+and sign-off.** The following table lists the releases.
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | 0a91bf3 | 018, `make signoff` in a clean clone; release run SIGNOFF PASS (runs/018/release.txt) | signed off |
-| 1.1 | not yet | 024, in progress (runs/024_transmit_corner.rst) | not signed off |
+| 1.1 | not yet | 024 to the GDS, 025 from 024's route to the slew stage; no sign-off yet (runs/024_transmit_corner.rst, runs/025_port_buffers_in_eco.rst) | not signed off |
 
 Release 1.0 is the design and flow of commit 0a91bf3. Run 018 built it by
 `make signoff` in a clean clone with an empty build folder, bit for bit
 equal to run 017, with every own script passing and SIGNOFF PASS (28
 checks). Its figures stand in the integration notes and in the records of
-runs 017 and 018. Its netlist drops tready under the receive overload
-loads of the present bench and rejects padded short frames, which release
-1.1 mends.
+runs 017 and 018. Its RTL has these faults under legal input; each of the
+first three has a bench case that fails on it, and the RTL structure shows
+the fourth, which no simulation shows (run 023 record, section 1):
+
+- A forward gPTP step of 2^31 ns or more (modulo 2^32) leaves an open
+  transmit frame open for up to 2.1 s, and a step back for the length of
+  the step, where a step of any size must close every open frame within
+  64 core cycles (interface specification, sections 5.4 and 6.2). This
+  is the serious one: a large step is a normal event at the first
+  synchronization or a change of grandmaster.
+- Under back-to-back receive lookups, an RX_ID write can end with ERROR
+  after the 256-cycle limit and later land in the ID of another stream
+  (interface specification, section 7.2; receive path specification,
+  section 5).
+- TX_FLUSHED counts a frame that the MAC took whole in the transmit clock
+  cycles before `rst_tx_n` acted (interface specification, section 1.2).
+- After a core reset, a transmit port can start a stale frame if a frame
+  count and a close request cross out of order, which rested on an
+  unconstrained margin (transmit group specification, section 6.2).
+
+Release 1.0 also drops tready under the receive overload loads of the
+present bench and rejects padded short frames, which release 1.1 mends
+too.
 
 One clean rebuild of release 1.0 failed the RTL comparison. `make signoff`
 in a clean clone of commit 12d22bb (the design and flow of release 1.0)
@@ -52,28 +75,56 @@ check, but gave these lines for `rtl`:
 In run 022, only the failing run of the check read the RTL a second time,
 with yosys' coarse synthesis and `opt -full`, and that read merges or
 recodes the registers that such failing lines name (run 023 record,
-section 2). Release 1.1's RTL keeps
-one register for each function and its written state encodings, so that
-both reads pair. The item stays open until a clean `make signoff` of
-release 1.1 passes `rtl`.
+section 2). Release 1.1's RTL keeps one register for each function and its
+written state encodings, so that both reads pair. The item stays open
+until a clean `make signoff` of release 1.1 passes `rtl`.
 
 Release 1.1 is the RTL on main with the changes listed under RTL changes
 below. On it, at commit d9dbe33, `signoff run --only` passes lock, design,
 bench (19 of 19 items), coverage (99.20% of lines, 98.24% of branches) and
 mutants (29 of 30 and 20 of 20; the survivor is shown equivalent in the
-verification plan). Its layout pass is run 024: the frozen outline, with
-the transmit assembly and stream state memories in the north-east corner
-and one more M7 supply pair over them. The first build of run 024 went
-from the floorplan to the Vt stage without overflow or routing violation,
-with SS setup +16.0 ps and FF hold +3.3 ps on its extraction and no slew
-miss. That build folder was lost with its machine before the clock-skew
-stage had finished. `make signoff` in a clean clone of commit 52abb10
-(the same stage inputs) with an empty build folder built the pass again
-from synthesis to the final stage and the GDS, with every stage figure
-equal to the first build's and the swap stage's database MD5-equal to it
-(run 024 record, section 14). The final stage gives SS setup +16.0 ps and
-FF hold +3.3 ps on its extraction. The views, the own checks and the
-sign-off are still to run.
+verification plan); at commit 73d4a07 it passes lock, design and bench
+again. Its layout pass is run 024: the frozen outline, with the transmit
+assembly and stream state memories in the north-east corner and one more
+M7 supply pair over them. The pass has been built three times from the
+same stage inputs, each time on a new machine of the same kind, and every
+stage figure that two builds reached is equal (run 024 record, sections
+14 and 16). The second build reached the final stage and the GDS, with SS
+setup +16.0 ps and FF hold +3.3 ps on the flow's extraction and no slew
+or capacitance miss; its folder was lost with its machine before the
+Liberty models were written. The third build, on a slower machine,
+repeated every figure from synthesis to the detailed route; at its rates
+the pass would have ended about 6 hours after synthesis, with the views
+and the sign-off still to run.
+
+Run 025 continues the third build from its routed database with the flow
+of commit eb3361d, in which the ECO stage puts in the clock-port buffers
+ahead of its own route and the slew stage, with nothing to mend, routes
+nothing, so that the pass routes the block twice in place of three times.
+Its ECO stage ends with SS setup +15.2 ps and FF hold +3.2 ps on its
+extraction and no slew or capacitance miss (run 025 record). A sign-off
+slack check on that database (`signoff run --only`, no sign-off) reads FF
+hold at -0.4 ps on one input port path, gptp_time[22], in both modes,
+where the flow reads +3.2 ps at worst, and the later stages change
+neither the path nor its clocks. Commit f91df85 therefore raises the ECO
+stage's hold margin from 10 to 15 ps, which moves the layout from the ECO
+stage on, so run 025's layout is no hand-off candidate.
+
+Run 025's swap, repair-round and slew stages found nothing to mend, and
+its slew stage passed its input on without a route in 1,326 s, against
+3,450 to 7,032 s for run 024's, where the port buffers alone made it
+route the block again. The pass was stopped at its Vt stage at the end
+of the working day.
+
+What remains for release 1.1 is one clean `make signoff
+SIGNOFF_FLAGS="--release --record"` at a commit with the flow of commit
+f91df85 or later, which must reach its end on one machine within a
+working day: the pass, the views, their read-back,
+the own checks and the sign-off with the release bars, then the record of
+its figures, the targets table below and the integration notes from it. A
+build folder does not outlive its machine, and stage times vary with the
+machine: the stages through the route took 20 to 55% longer on the third
+build's machine than on the second's.
 
 ## Targets and results
 
@@ -140,12 +191,12 @@ their tests.
 The flow of release 1.1 adds, against release 1.0: repair rounds that
 legalize only the changed cells and give a net one repair buffer at most,
 the swap stage applied in a session of its own, a slew stage after the
-rounds with one buffer at each clock pin, stage digests that cover every
-file that a stage reads, a copied stage database dated as its input, and
-the transmit memories in the north-east corner with an M7 supply pair over
-them.
+rounds, one buffer at each clock pin, which the ECO stage puts in ahead of
+its route, stage digests that cover every file that a stage reads, a
+copied stage database dated as its input, and the transmit memories in
+the north-east corner with an M7 supply pair over them.
 
-Release 1.1 is a new layout pass (run 024), not an ECO on release 1.0's
+Release 1.1 is a new layout pass (runs 024 and 025), not an ECO on release 1.0's
 routed database, because its floorplan moves two memories and its RTL
 changes reach most units. No ECO script or patch therefore stands in the
 tree.
@@ -211,11 +262,13 @@ timing-driven placement, barred cells) changes. Every stage writes its
 database under a working name until it ends well, so that a failed or
 stopped stage leaves nothing that make takes as built.
 
-A clean pass takes longer than a working day on this machine kind. In
-run 024, detailed routing took 2,703 to 4,781 s at 12 threads, the ECO
-stage 3,361 to 5,618 s and the slew stage 7,032 s, each of them routing
-the block in full, before the views and the sign-off. A pass is therefore
-resumed from its last stage database, and is lost with its build folder.
+A clean pass takes most of a working day on this machine kind, and its
+stage times vary with the machine. In run 024, detailed routing took
+2,703 to 5,109 s at 12 threads and the ECO stage 3,361 to 5,618 s, each
+routing the block in full; the slew stage, which routed it a third time
+for the clock-port buffers (3,450 to 7,032 s), routes nothing since run
+025 when it has nothing to mend. A pass resumes from its last stage
+database, and is lost with its build folder.
 
 ## Open items
 
@@ -240,17 +293,32 @@ What is closed:
 
 What is open:
 
-- Release 1.1's sign-off: run 024's views, own checks and `make
-  signoff`, then `--record`,
-  the release run, the layout picture, this table and the integration
-  notes from that run.
+- Release 1.1's sign-off: one clean `make signoff SIGNOFF_FLAGS="--release
+  --record"` that reaches its end on one machine, then the record of its
+  figures, the targets table above and the integration notes from that
+  run. Run 024's stages took about 4.6 hours on the machine of its
+  second build and would have taken about 6 on that of its third, and
+  the views and the sign-off add about an hour. Run 025's flow saves the
+  slew stage's full route (3,450 to 7,032 s in run 024), which brings the
+  pass within a working day on the faster machines of this kind, and
+  near its end on the slower ones.
+- The ECO stage's hold margin of 15 ps (commit f91df85) is reasoned from
+  run 025's one sign-off hold miss at FF (-0.4 ps on gptp_time[22], where
+  the flow read +3.2 ps at worst) and has not yet been built. The
+  sign-off's reading of input port paths against the flow's was not
+  studied further; the next pass should run `signoff run --only slack` on
+  its ECO database while its later stages run.
 - The RTL comparison of a clean rebuild (quoted under Status), until run
   024's `make signoff` passes `rtl`. The check gave both verdicts on
   identical files of run 022 (runs/022/rtl_a.txt, rtl_b.txt,
-  signoff.txt), and what makes it take its second read was not found.
+  signoff.txt), and what makes it take its second read was not found. On
+  release 1.1's RTL, `signoff run --only rtl` passed 7 of 7 items on the
+  placement and on the clock tree database of run 024's third build, all
+  277 outputs and 28,610 of 28,622 register next states proved (run 024
+  record, section 16.1); these runs are no sign-off.
 - ECO routing: the route after a repair takes up every signal wire and
   routes the whole block again, so the ECO stage, each repair round and
-  the slew stage cost a full detailed route. A route that keeps every
+  a slew stage that changes something cost a full detailed route. A route that keeps every
   unchanged wire was tried three ways on release 1.0's routed database
   (run 019 record) and none converged, because the router treats kept
   wires as fixed obstacles and its repair passes take up kept nets whose
