@@ -418,6 +418,16 @@ class Script:
             self.model.count("TX_DROPPED")
         return index
 
+    def hub_raw(self, channel, words, first_mask, last_mask, gap=0):
+        """Hub words that break the message framing of the interface, with
+        msg_in_first and msg_in_last set on word i by bit i of the masks.
+        The caller models what the bridge makes of them."""
+        index = self.next_message
+        self.next_message += 1
+        self.emit("msgraw", channel, gap, len(words), "%x" % first_mask, "%x" % last_mask,
+                  hex_words(words))
+        return index
+
     def junk_lanes(self, acf, words):
         """Fills the lanes past the payload, and the unused lanes of LIN, with junk."""
         result = list(words)
@@ -1616,6 +1626,8 @@ def case_links():
     script.drain()
     script.r(counter_addr("TX_DROPPED"), 0xFFFF)
 
+    malformed_words(script)
+
     # The hub drops msg_out_hub_up in mid-message
     script.case("r9_hub_out")
     script.sync()
@@ -1702,6 +1714,73 @@ def case_links():
     final_checks(script, range(4))
     script.block("end")
     return script
+
+
+def malformed_words(script, seed=7171):
+    """The word sequences of the transmit group specification, section 2.3,
+    each followed by well-formed messages whose words and frames are checked.
+    A descriptor inside a message must start the new message at the dropped
+    one's entry: the dropped message's words differ from the new one's, so a
+    new message stored anywhere else shows in its frame. The cut messages
+    have 1, 2, 5 and 11 words, so the new descriptor lands 1 to 11 entries
+    from the dropped one's, and the rounds move the write pointer across the
+    end of the 32-entry buffer."""
+    rng = random.Random(seed)
+    script.case("in_malformed")
+
+    def descriptor(acf):
+        return hub_words(acf)[0][0]
+
+    def cut_message(channel, acf, words):
+        cut = [word for word, _ in hub_words(acf)][:words]
+        script.hub_raw(channel, cut, 1, 0)
+        script.model.count("TX_DROPPED")
+        return cut[0]
+
+    def after_cut(channel, acf, cut_first):
+        if descriptor(acf) == cut_first:
+            raise ValueError("in_malformed: new descriptor equals the cut one")
+        script.hub(channel, acf)
+
+    # Descriptor inside a message: partial message removed, new one started
+    for rounds in range(3):
+        for words in (1, 2, 5, 11):
+            cut_channel = rng.randrange(4)
+            cut_first = cut_message(cut_channel, make_acf(rng, ACF_CAN, 0, 80), words)
+            size = rng.choice((0, 8, 24, 40, 64))
+            kind = rng.choice((ACF_CAN, ACF_LIN, ACF_FLEXRAY))
+            after_cut(rng.choice((cut_channel, (cut_channel + 1) % 4)),
+                      make_acf(rng, kind, 0, size), cut_first)
+            script.hub(rng.randrange(4), make_acf(rng, ACF_CAN, 0, rng.choice((8, 16, 32))))
+        script.msgidle()
+
+    # Two cut messages in a row, then a message of one word
+    first_cut = cut_message(0, make_acf(rng, ACF_CAN, 0, 64), 3)
+    second_cut = cut_message(1, make_acf(rng, ACF_FLEXRAY, 0, 48), 2)
+    after_cut(2, make_acf(rng, ACF_LIN, 0, 0), second_cut)
+    after_cut(3, make_acf(rng, ACF_CAN, 0, 16), first_cut)
+    script.msgidle()
+
+    # 13th word of a message: message removed, words discarded up to its last
+    for total in (13, 14, 16):
+        words = [rng.getrandbits(64) for _ in range(total)]
+        words[0] = descriptor(make_acf(rng, ACF_CAN, 0, 88))
+        script.hub_raw(rng.randrange(4), words, 1, 1 << (total - 1))
+        script.model.count("TX_DROPPED")
+        script.hub(rng.randrange(4), make_acf(rng, ACF_CAN, 0, 24))
+    script.msgidle()
+
+    # Words without a descriptor: discarded up to a last word, counted once
+    # per run
+    for total in (1, 3, 6):
+        words = [rng.getrandbits(64) for _ in range(total)]
+        script.hub_raw(rng.randrange(4), words, 0, 1 << (total - 1))
+        script.model.count("TX_DROPPED")
+        script.hub(rng.randrange(4), make_acf(rng, ACF_LIN, 0, 8))
+    script.msgidle()
+    script.timeouts(6000)
+    script.drain()
+    script.r(counter_addr("TX_DROPPED"), 0xFFFF)
 
 
 # -----------------------------------------------------------------------------

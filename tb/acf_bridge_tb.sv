@@ -821,6 +821,21 @@ module acf_bridge_tb;
                         index == 0, index == count - 1, gap, message_count);
       end
       message_count++;
+    end else if (op == "msgraw") begin
+      // Words that break the message framing of the interface: bit i of the
+      // two masks sets msg_in_first and msg_in_last on word i
+      int channel = read_int();
+      int gap = read_int();
+      int count = read_int();
+      logic [31:0] first_mask = 32'(read_hex());
+      logic [31:0] last_mask = 32'(read_hex());
+      if (count < 1 || count > 32) begin
+        $fatal(1, "case file: msgraw of %0d words in case %s", count, case_name);
+      end
+      for (int index = 0; index < count; index++) begin
+        u_hub.push_word(read_hex(), 8'hFF, channel, first_mask[index], last_mask[index], gap, message_count);
+      end
+      message_count++;
     end else if (op == "out") begin
       out_message_t message;
       message = '0;
