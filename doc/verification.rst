@@ -80,6 +80,9 @@ Command                      Meaning
 ``rx``                       queue an AVTPDU on a receive port, with its deadline
 ``hole``                     tkeep of one word before the last of the next ``rx`` frame
 ``msg``                      queue a hub message on ``msg_in_``, after a gap in cycles
+``msgraw``                   queue hub words on ``msg_in_`` with ``first`` and ``last``
+                             set word by word from two masks, for the word sequences that
+                             the interface does not allow
 ``out``                      expected hub message on ``msg_out_``, with frame and flags
 ``due``                      presentation time of a queued frame
 ``frame``                    expected transmit frame, with message indices and offsets
@@ -229,7 +232,8 @@ Run                                             Content                         
                                                 core reset in mid-message on each link, STATUS,
                                                 ``msg_out_hub_up`` dropped inside a message of
                                                 channel 3 and of channel 7 with whole messages
-                                                of the channel queued behind it
+                                                of the channel queued behind it, the malformed
+                                                ``msg_in_`` word sequences of section 4.2
 ``+test=transmit``                              two 20-byte LIN messages then CAN on one stream,  R4, R10,
                                                 other packing cases and drops, disable of an      S2, S3
                                                 open stream, a message in each of 14 cycles
@@ -311,6 +315,50 @@ copy of the RTL in ``build/bad_pad`` whose short flag allows 47 bytes, with
 a copy in ``build/bad_keep`` that never clears the full-keep flag, with
 ``msg_out: unexpected message on channel 3`` from the frame with a hole in
 word 1.
+
+4.2 Malformed hub words
+-----------------------
+
+The case ``in_malformed`` of the links run plays the ``msg_in_`` word
+sequences of the transmit group specification, section 2.3, with the
+command ``msgraw``, which sets ``msg_in_first`` and ``msg_in_last`` word by
+word. After each sequence the hub sends well-formed messages on channels 0
+to 3, whose frames are checked byte for byte. The following table gives the
+sequences.
+
+============================================== ============================================
+Sequence                                       Expected
+============================================== ============================================
+a message cut after 1, 2, 5 and 11 words by    the cut message removed and counted, the new
+the next descriptor, three rounds              message stored from the cut one's entry
+two cut messages in a row, then a message of   each cut message counted once
+one word and one of three
+messages of 13, 14 and 16 words                removed at the 13th word, the words up to the
+                                               last discarded, counted once
+runs of 1, 3 and 6 words without a descriptor  discarded up to their last word, counted once
+                                               per run
+============================================== ============================================
+
+The cut messages carry the descriptor word of a real message of at most
+80 payload bytes, and the generator checks that the message after each
+cut one has another descriptor, so a new message that is not stored from
+the cut message's entry heads its frame with the wrong descriptor or is
+dropped for a length that does not match. The rounds move the write pointer
+across the end of the 32-entry buffer. ``TX_DROPPED`` is read at the end,
+and every ``msgidle`` waits until the hub holds all 32 credits again, so
+the words removed or discarded must all come back as credits.
+
+All twelve runs with the case files before this case (commit a894198)
+pass on a copy of the RTL whose ``tx_ingress`` leaves the entry index of a
+descriptor at the write pointer when the descriptor cuts a message (the
+assignment from ``start_index`` removed). The case fails on it with
+``tx0: stream 2 frame differs from sequence 0``: the frame holds the cut
+message's descriptor in place of the new one's. It also fails on a
+copy that counts every word without a descriptor (``TX_DROPPED`` read
+0x20, expected 0x15) and on one that takes the words after a 13th word for
+a new run without a descriptor (0x17, expected 0x15). These copies were
+built outside the checkout, each with the one-line change, and run with
+the links case alone.
 
 5. Figures
 ==========
@@ -417,6 +465,12 @@ branches                        90%        97.7%        97.93% (948    98.24% (9
 mutants, all modules            26 of 30   29           29             29
 mutants, control logic          14 of 20   20           20             20
 =============================== ========== ============ ============== ==============
+
+With the case ``in_malformed`` of section 4.2 (commit fe27696), the
+coverage and mutant checks of ``make ci`` (15 jobs) give 99.34% of lines
+(2,100 of 2,114) and 98.34% of branches (950 of 966), with every line and
+branch of ``tx_ingress`` covered, and 29 of 30 and 20 of 20 mutants with
+the same survivor. The mutant check took 276 s there.
 
 The only survivor of this RTL's draw is mutant 3, the clock inversion of
 the ``TRANSIT`` register of transmit stream 22 that is shown equivalent

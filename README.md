@@ -84,7 +84,11 @@ below. On it, at commit d9dbe33, `signoff run --only` passes lock, design,
 bench (19 of 19 items), coverage (99.20% of lines, 98.24% of branches) and
 mutants (29 of 30 and 20 of 20; the survivor is shown equivalent in the
 verification plan); at commit 73d4a07 it passes lock, design and bench
-again. Its layout pass is run 024: the frozen outline, with the transmit
+again. At commit fe27696, which adds the bench case for the malformed
+`msg_in_` word sequences (verification plan, section 4.2), `make ci`
+passes bench (19 of 19 items), coverage (99.34% of lines, 98.34% of
+branches, every line and branch of tx_ingress) and mutants (29 of 30 and
+20 of 20, the same survivor). Its layout pass is run 024: the frozen outline, with the transmit
 assembly and stream state memories in the north-east corner and one more
 M7 supply pair over them. The pass has been built three times from the
 same stage inputs, each time on a new machine of the same kind, and every
@@ -154,8 +158,8 @@ integration notes.
 | heap insert or pop | at most 8 core cycles | 8 (HEAP_MAX_OP) | bench, commit d9dbe33 |
 | receive line rate | 100% | 100% in the bench workload with its overload loads; gatesim not yet run | bench, commit d9dbe33 |
 | transmit line rate | at least 99% | 100% | bench, commit d9dbe33 |
-| coverage | 90% lines and branches | 99.20% lines, 98.24% branches | signoff coverage, commit d9dbe33 |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 20 of 20 (100%) | signoff mutants, commit d9dbe33 |
+| coverage | 90% lines and branches | 99.34% lines (2,100 of 2,114), 98.34% branches (950 of 966) | signoff coverage in `make ci`, commit fe27696 |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 20 of 20 (100%) | signoff mutants in `make ci`, commit fe27696 |
 | scan chains | 12, by domain | 12 chains on the legalized placement, every scan flop on a chain; shift not yet run | run 024, scripts/check_floorplan.tcl |
 
 ## RTL changes
@@ -240,7 +244,8 @@ its fixed thread counts and its own folder, because a stage repeats exactly
 only at a fixed count. The CI run on the landing of commit 52abb10 passed
 in 1,514 s (25 minutes). `.ci/run` in a fresh clone of commit 8256b7b,
 with an empty build folder and HOME, passed 7 of 7 beside run 024 in
-24.5 minutes (runs/024/ci.txt).
+24.5 minutes (runs/024/ci.txt). `make ci` at commit fe27696 passed 7 of 7
+in 24 minutes.
 
 Stage targets: `make synth floorplan global_place place cts global_route
 route eco swap mend slew vt skew final`, each writing its database under
@@ -279,6 +284,14 @@ What is closed:
   bench 19 of 19 items with the overload loads, the cases of review rows
   S7 to S11 and the four fault cases; coverage and mutants as in the
   targets table; the four-state X check (verification plan).
+- The malformed `msg_in_` word sequences of the transmit group
+  specification, section 2.3 (a descriptor inside a message, a 13th word,
+  words without a descriptor) are played by case `in_malformed` of the
+  links run, which checks the frames of the messages after them, the
+  `TX_DROPPED` count and the credits. Every earlier run passed on a
+  tx_ingress fault that stores a descriptor inside a message at the write
+  pointer in place of the cut message's entry; the case fails on it
+  (verification plan, section 4.2). The RTL is unchanged.
 - The four RTL faults of release 1.1 and the flow fault of the clock tree
   stage's digest, each mended at its cause (run 023 record, sections 1
   and 3).
