@@ -24,8 +24,7 @@
 # both corners loaded, the latest arrival is the slow corner's.
 
 set clock_tree_built 1
-source $::env(FLOW_SCRIPTS)/setup.tcl
-set_propagated_clock [all_clocks]
+source $::env(FLOW_SCRIPTS)/routed_setup.tcl
 
 set stage   $::env(FLOW_STAGE)
 set domains {clk_core clk_rx0 clk_rx1 clk_tx clk_ahb}
@@ -57,8 +56,7 @@ if {[file mtime $spef] < [file mtime $build/$mend_stage.odb]} {
   error "clock_skew: $spef is older than $mend_stage.odb"
 }
 puts "clock_skew: parasitics from $spef"
-read_spef -corner ss $spef
-read_spef -corner ff $spef
+read_parasitics $spef
 
 proc slack_figures {} {
   set figures {}

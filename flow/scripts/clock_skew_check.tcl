@@ -9,12 +9,10 @@
 # with the swaps made in its own session.
 
 set clock_tree_built 1
-source $::env(FLOW_SCRIPTS)/setup.tcl
-set_propagated_clock [all_clocks]
+source $::env(FLOW_SCRIPTS)/routed_setup.tcl
 
 set stage $::env(FLOW_STAGE)
-read_spef -corner ss $::env(SKEW_SPEF)
-read_spef -corner ff $::env(SKEW_SPEF)
+read_parasitics $::env(SKEW_SPEF)
 
 set report [open $build/reports/${stage}.rpt a]
 set problems {}

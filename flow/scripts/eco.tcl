@@ -3,8 +3,7 @@
 # ==============================================================================
 
 set clock_tree_built 1
-source $::env(FLOW_SCRIPTS)/setup.tcl
-set_propagated_clock [all_clocks]
+source $::env(FLOW_SCRIPTS)/routed_setup.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block [ord::get_db_block]
@@ -18,8 +17,7 @@ proc extract {name} {
   global build platform
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/$name.spef
-  read_spef -corner ss $build/$name.spef
-  read_spef -corner ff $build/$name.spef
+  read_parasitics $build/$name.spef
 }
 
 proc slack_table {title} {
@@ -85,10 +83,8 @@ close $clock_report
 repair_design_with_test_nets -slew_margin 20 -cap_margin 10
 repair_setup_with_slvt -setup_margin 20 -repair_tns 100
 # The hold margin covers what the route takes from hold after the repair
-# and what the sign-off reads below the flow's extraction. In run 025, a
-# margin of 10 ps left FF hold at +3.2 ps after the route, and the
-# sign-off read -0.4 ps on one input port path (gptp_time[22]), which the
-# flow read at +3.2 ps or more.
+# (up to 6.8 ps in run 025) and what the sign-off's extraction reads below
+# the flow's.
 repair_hold -hold_margin 15 -max_buffer_percent 5
 eco_legalize $block $cells_before
 global_connect

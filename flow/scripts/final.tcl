@@ -3,8 +3,7 @@
 # ==============================================================================
 
 set clock_tree_built 1
-source $::env(FLOW_SCRIPTS)/setup.tcl
-set_propagated_clock [all_clocks]
+source $::env(FLOW_SCRIPTS)/routed_setup.tcl
 
 # ------------------------------------------------------------------------------
 # Fill
@@ -32,8 +31,7 @@ write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
-read_spef -corner ss $build/6_final.spef
-read_spef -corner ff $build/6_final.spef
+read_parasitics $build/6_final.spef
 
 # ------------------------------------------------------------------------------
 # Reports

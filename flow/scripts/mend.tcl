@@ -3,10 +3,9 @@
 # ==============================================================================
 
 set clock_tree_built 1
-source $::env(FLOW_SCRIPTS)/setup.tcl
+source $::env(FLOW_SCRIPTS)/routed_setup.tcl
 source $::env(FLOW_SCRIPTS)/v1_keepouts.tcl
 source $::env(FLOW_SCRIPTS)/eco_route.tcl
-set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block  [ord::get_db_block]
@@ -39,8 +38,7 @@ proc extract {name} {
   global build platform
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/$name.spef
-  read_spef -corner ss $build/$name.spef
-  read_spef -corner ff $build/$name.spef
+  read_parasitics $build/$name.spef
 }
 
 proc slack_table {title} {

@@ -3,8 +3,7 @@
 # ==============================================================================
 
 set clock_tree_built 1
-source $::env(FLOW_SCRIPTS)/setup.tcl
-set_propagated_clock [all_clocks]
+source $::env(FLOW_SCRIPTS)/routed_setup.tcl
 
 set stage $::env(FLOW_STAGE)
 
@@ -38,8 +37,7 @@ if {[file mtime $spef] < [file mtime $build/$::env(FLOW_INPUT)]} {
   error "mend_swap: $spef is older than $::env(FLOW_INPUT)"
 }
 puts "mend_swap: parasitics from $spef"
-read_spef -corner ss $spef
-read_spef -corner ff $spef
+read_parasitics $spef
 
 proc slack_table {title} {
   global build stage

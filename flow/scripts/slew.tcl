@@ -55,10 +55,9 @@
 # stage after it reads the SPEF of the written wires.
 
 set clock_tree_built 1
-source $::env(FLOW_SCRIPTS)/setup.tcl
+source $::env(FLOW_SCRIPTS)/routed_setup.tcl
 source $::env(FLOW_SCRIPTS)/v1_keepouts.tcl
 source $::env(FLOW_SCRIPTS)/eco_route.tcl
-set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block [ord::get_db_block]
@@ -78,8 +77,7 @@ proc extract {name} {
   global build platform
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/$name.spef
-  read_spef -corner ss $build/$name.spef
-  read_spef -corner ff $build/$name.spef
+  read_parasitics $build/$name.spef
 }
 
 proc slack_table {title} {
@@ -407,8 +405,7 @@ if {[file mtime $spef] < [file mtime $build/$::env(FLOW_INPUT)]} {
   error "slew: $spef is older than $::env(FLOW_INPUT)"
 }
 puts "slew: parasitics from $spef"
-read_spef -corner ss $spef
-read_spef -corner ff $spef
+read_parasitics $spef
 file delete $build/reports/${stage}_slack.rpt $build/${stage}_work.odb
 slack_table "Input, extracted"
 set hold_before [list [sta::worst_slack -scene ss -min] [sta::worst_slack -scene ff -min]]
