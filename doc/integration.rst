@@ -569,13 +569,14 @@ the block passes such frames as they are, padding included.
 11. What release 1.1 changes for the chip
 =========================================
 
-Release 1.1 is not yet signed off (README). Its layout pass is run 024,
-with the transmit memories in the north-east corner; it has been built to
-the GDS, but its views and sign-off have not yet run. This section gives
-what its RTL and its layout change for the chip. The other sections give
-release 1.0's figures, and its timing models, clock arrivals, clock tree
-figures and power do not apply to release 1.1, whose own come from run
-024's views and sign-off.
+Release 1.1 is not yet signed off (README). Its layout pass is run 026,
+with the transmit memories in the north-east corner, whose floorplan,
+placement, clock tree and routes repeat run 024's; its views and sign-off
+have not yet run. This section gives what its RTL and its layout change
+for the chip. The other sections give release 1.0's figures, and its
+timing models, clock arrivals, clock tree figures and power do not apply
+to release 1.1, whose own will come from the views and sign-off of its
+pass.
 
 Function:
 
@@ -626,7 +627,8 @@ outline is that of release 1.0. The hub message pins move south along the
 east edge, below the transmit assembly and stream state memories, which
 now stand in the north-east corner (specification, section 5.2). Measured
 from the die's lower left corner on run 024's placement
-(runs/024/pin_spans.txt), ``msg_out_`` spans 28.5 to 37.1 um and
+(runs/024/pin_spans.txt), which run 026's repeats pin group by pin
+group, ``msg_out_`` spans 28.5 to 37.1 um and
 ``msg_in_`` 67.0 to 74.1 um, except ``msg_in_keep``, which the block does
 not use and which the pin placer put at 37.2 to 37.8 um, against 80.0 to
 96.5 um for both groups on release 1.0. The chip's hub wiring must follow
@@ -638,5 +640,6 @@ one cell input; on release 1.0, clk_core's pin held its whole port net,
 Power: each rail has one more M7 strap, a pair centred on the stream state
 memory on the east edge, VSS from x = 257.522 um and VDD from
 x = 258.138 um, 0.544 um wide, over the same height as the others
-(2.151 to 174.969 um), read on run 024's power grid database. The chip
+(2.151 to 174.969 um), read on the power grid databases of runs 024
+and 026. The chip
 joins it from M8 like the other 24 of each rail.

@@ -32,7 +32,11 @@ build folder was lost after the Vt stage, and two rebuilds from an empty
 folder repeat every stage's figures, the second through the detailed
 route (its record, sections 14 and 16). Run 025 continues run 024's third
 build from its routed database, with the clock-port buffers put in by the
-ECO stage; its row gives the latest stage that it reached. Area is standard-cell area without macros. The records beside this file give the cause and the fix
+ECO stage; its row gives the latest stage that it reached. Run 026 is a
+clean pass of release 1.1 from an empty build folder, equal to run 024
+through the detailed route, with the SDC read after the routed parasitics
+from the ECO stage on; its row gives the latest stage that it reached.
+Area is standard-cell area without macros. The records beside this file give the cause and the fix
 of each.
 
 The following table lists the runs.
@@ -65,4 +69,5 @@ Run   Design                        Stage        WNS      TNS       Hold WNS  Ov
 023   fault mends, register names   clock tree   +15.1    0         +8.0      6,614      n/a   20,097
 024   run 023, transmit corner      final, GDS   +16.0    0         +3.3      0          0     n/a
 025   run 024, port buffers in ECO  slew         +15.2    0         +3.2      0          0     n/a
+026   run 024 inputs, routed SDC    ECO          +12.0    0         +7.9      0          0     n/a
 ===== ============================= ============ ======== ========= ========= ========== ===== ==========
