@@ -177,3 +177,54 @@ setup at +320.0 ps, 23.1 ps below it, with no slew or capacitance miss;
 every target of the stage is met. The route took 50,801 violations after
 its first pass to none in five passes, against run 025's 49,261 in eight,
 with 1,550 um of wire and 23,723 vias more.
+
+4. Swap stage
+=============
+
+The swap stage (942 s, beside the sign-off check of section 5) read the
+ECO stage's SPEF, chose no threshold swap and wrote its database
+(build/flow/reports/5_4_swap_slack.rpt)::
+
+    Repaired layout, extracted
+      slew violations 0, capacitance violations 0
+      ss   setup WNS      12.0 TNS          0.0   hold WNS      34.8 TNS          0.0
+      ff   setup WNS     322.6 TNS          0.0   hold WNS       7.9 TNS          0.0
+
+On the same SPEF as the ECO stage's second table, SS hold reads 2.8 ps and
+FF setup 2.6 ps higher, because the stage read its SDC on the repaired
+extraction and picked other reference registers (clk_core from
+``u_tx.u_tx_packer.acc[17]`` in place of the ECO stage's
+``u_release.g_channel[7].u_egress_queue.g_entry[9].word[44]``): with both
+corners loaded, the register nearest the mean at both corners moves
+with small changes of the clock arrivals, and the port paths' figures
+with it.
+
+5. Sign-off slack on the ECO stage's database
+=============================================
+
+Beside the swap stage, ``signoff run --only slack -j 10`` ran on
+5_3_eco.odb through a copy of signoff/acf_bridge.toml outside the
+repository in which only ``odb`` differs (no sign-off). By the end of
+the working day its FF sessions had written their reports in both modes
+(build/signoff/probe_eco/timing/func/FF/hold.rpt and scan/FF/hold.rpt):
+the worst FF hold path is an input port path, ahb_hwdata[24] to
+``u_reg.u_ahb_regs.access_wdata[24]``, at +13.7 ps in both modes, where
+the flow reads FF hold +7.9 ps at worst on its own extraction. The
+sign-off's clk_core budgets count from
+``u_tx.u_tx_packer.queue_capture[91]`` at FF. The SS and TT sessions had
+not ended when the check was stopped by its process id, so the check
+gave no verdict, and the setup, recovery, removal and pulse-width items
+and every SS and TT item are unread.
+
+6. Not run
+==========
+
+make was stopped by its process group once the swap stage had ended.
+The repair-round, slew, Vt, clock-skew and final stages, the GDS, the
+views and their read-back, the own checks and the sign-off were not run
+on run 026. The stages from synthesis to the detailed route took
+12,400 s and the ECO and swap stages 7,908 s, so a pass from an empty
+build folder takes about 6.8 hours to the final stage on this machine
+kind, with the stage times of runs 024 and 025 for the rest, and the
+views and the sign-off about one more.
+

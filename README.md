@@ -11,40 +11,35 @@ macros, 900 MHz at SS 0.63 V 100 C.
 
 ![Final layout](doc/layout.png)
 
-The picture is the final layout of run 024's second build (release 1.1,
-not yet signed off), with signal and supply wiring hidden: core 259.25 um
-by 172.80 um, the four frame banks on the south edge in facing pairs, the transmit
-assembly and stream state memories in the north-east corner on the east
-edge, and the clock tree over the logic (`make picture`).
+The picture is the final layout of run 024's second build, with signal and
+supply wiring hidden: core 259.25 um by 172.80 um, the four frame banks on
+the south edge in facing pairs, the transmit assembly and stream state
+memories in the north-east corner on the east edge, and the clock tree
+over the logic (`make picture`). Run 026's floorplan, placement and clock
+tree repeat that build's; its ECO stage adds hold buffers.
 
 ## Status
 
-**The last finished and signed-off layout is release 1.0, commit
-0a91bf3 (SIGNOFF PASS). Its RTL has the four faults listed below, which
-release 1.1 mends. Release 1.1 is not signed off: its layout pass was
-built to the GDS in run 024 and, with one full route fewer, through the
-slew stage in run 025, but no build has yet reached its views, own checks
-and sign-off.** The following table lists the releases.
-
-| Release | Commit | Run | Verdict |
+| Release | Commit | Layout | Verdict |
 |---|---|---|---|
-| 1.0 | 0a91bf3 | 018, `make signoff` in a clean clone; release run SIGNOFF PASS (runs/018/release.txt) | signed off |
-| 1.1 | not yet | 024 to the GDS, 025 from 024's route to the slew stage; no sign-off yet (runs/024_transmit_corner.rst, runs/025_port_buffers_in_eco.rst) | not signed off |
+| 1.0 | 0a91bf3 | runs 017 and 018 | SIGNOFF PASS, release run (runs/018/release.txt) |
+| 1.1 | main, not released | run 026 (runs/026_routed_sdc.rst), built through the ECO stage | not signed off |
 
-Release 1.0 is the design and flow of commit 0a91bf3. Run 018 built it by
-`make signoff` in a clean clone with an empty build folder, bit for bit
-equal to run 017, with every own script passing and SIGNOFF PASS (28
-checks). Its figures stand in the integration notes and in the records of
-runs 017 and 018. Its RTL has these faults under legal input; each of the
-first three has a bench case that fails on it, and the RTL structure shows
-the fourth, which no simulation shows (run 023 record, section 1):
+**The last finished and signed-off layout is release 1.0, commit 0a91bf3.
+Its RTL has the four faults below under legal input, which release 1.1
+mends. No layout of release 1.1 has reached its views, own checks and
+sign-off.**
 
-- A forward gPTP step of 2^31 ns or more (modulo 2^32) leaves an open
-  transmit frame open for up to 2.1 s, and a step back for the length of
-  the step, where a step of any size must close every open frame within
-  64 core cycles (interface specification, sections 5.4 and 6.2). This
-  is the serious one: a large step is a normal event at the first
-  synchronization or a change of grandmaster.
+Faults of release 1.0 (run 023 record, section 1). Each of the first
+three has a bench case that fails on release 1.0; no simulation shows the
+fourth, and the RTL structure shows it.
+
+- **Serious.** A forward gPTP step of 2^31 ns or more (modulo 2^32)
+  leaves an open transmit frame open for up to 2.1 s, and a step back for
+  the length of the step, where a step of any size must close every open
+  frame within 64 core cycles (interface specification, sections 5.4 and
+  6.2). A large step is a normal event at the first synchronization or a
+  change of grandmaster.
 - Under back-to-back receive lookups, an RX_ID write can end with ERROR
   after the 256-cycle limit and later land in the ID of another stream
   (interface specification, section 7.2; receive path specification,
@@ -56,111 +51,78 @@ the fourth, which no simulation shows (run 023 record, section 1):
   unconstrained margin (transmit group specification, section 6.2).
 
 Release 1.0 also drops tready under the receive overload loads of the
-present bench and rejects padded short frames, which release 1.1 mends
-too.
+present bench and rejects padded short frames.
 
-One clean rebuild of release 1.0 failed the RTL comparison. `make signoff`
-in a clean clone of commit 12d22bb (the design and flow of release 1.0)
-with an empty build folder, on another machine of the same kind,
-reproduced every flow figure and passed every own script and every other
-check, but gave these lines for `rtl`:
+Release 1.1 is the RTL on main with the changes listed under RTL changes.
+Its function checks pass: `make ci` at commit fe27696 passes bench (19 of
+19 items), coverage, mutants and the four-state X check (targets table).
+Its layout is run 026, built from an empty build folder:
 
-    FAIL  rtl          3 of 6 items passed, 3018 s
-        fail outputs: 13 of 277 outputs differ from the RTL: msg_in_bridge_up, tx0_tkeep[0], tx0_tkeep[1], tx0_tkeep[2], tx0_tkeep[4] and 8 more
-        fail registers: 2979 of 28379 registers' next states differ from the RTL: u_tx.u_tx_framer.event_flushed, u_tx.u_tx_framer.flushed_waiting[0..3] and 2974 more
-        fail macros: 5 of 1126 macro inputs differ from the RTL: u_tx.u_tx_packer.u_tx_state_mem.u_macro/waddr_in[0..3] and 1 more
-        note: 81 registers of the RTL have no partner: u_tx.u_tx_ingress.credits_out[4..0] and 76 more
-        note: 13 registers of the final netlist have no partner: u_tx.u_tx_fifo1.core_state[0], core_state[1], read_ptr[0..2] and 8 more
+- Synthesis, scan insertion, the floorplan, placement, the clock tree,
+  the global route and the detailed route repeat run 024's figures, the
+  fourth build to do so (run 026 record, section 1).
+- From the ECO stage on, the flow of commit de7e31e reads the SDC after
+  the routed parasitics, so that the port budgets count from the register
+  that the sign-off picks (flow/scripts/routed_setup.tcl). The earlier
+  stages pick it on clock arrivals without wires, which on run 026's
+  clock tree stood 13.8 ps later at FF than the sign-off's choice for
+  clk_core (run 026 record, section 2); this is the likely cause of an
+  earlier layout's sign-off hold miss of -0.4 ps on a gptp_time input that
+  the flow read 3.6 ps better.
+- The ECO stage read the routed layout at SS setup -32.2 ps and FF hold
+  -21.2 ps, repaired to a hold margin of 15 ps with 3,716 hold buffers,
+  routed the block again without violation and ended at SS setup
+  +12.0 ps, SS hold +32.0 ps, FF setup +320.0 ps and FF hold +7.9 ps on
+  the flow's extraction, with no slew or capacitance miss (section 3).
+- A sign-off slack check on the ECO database (`signoff run --only slack`,
+  no sign-off) read FF hold at +13.7 ps at worst in both modes, on an
+  AHB input port path, before it was stopped unfinished; its SS and TT
+  items were not read (run 026 record, section 5).
+- The swap stage chose no threshold swap (FF hold +7.9 ps). The pass was
+  stopped by its process group when that stage had ended, at the end of
+  the working day; the repair-round, slew, Vt, clock-skew and final
+  stages, the views and their read-back, the own checks and the sign-off
+  have not run on run 026. Its build folder stands outside the checkout.
 
-In run 022, only the failing run of the check read the RTL a second time,
-with yosys' coarse synthesis and `opt -full`, and that read merges or
-recodes the registers that such failing lines name (run 023 record,
-section 2). Release 1.1's RTL keeps one register for each function and its
-written state encodings, so that both reads pair. The item stays open
-until a clean `make signoff` of release 1.1 passes `rtl`.
-
-Release 1.1 is the RTL on main with the changes listed under RTL changes
-below. On it, at commit d9dbe33, `signoff run --only` passes lock, design,
-bench (19 of 19 items), coverage (99.20% of lines, 98.24% of branches) and
-mutants (29 of 30 and 20 of 20; the survivor is shown equivalent in the
-verification plan); at commit 73d4a07 it passes lock, design and bench
-again. At commit fe27696, which adds the bench case for the malformed
-`msg_in_` word sequences (verification plan, section 4.2), `make ci`
-passes bench (19 of 19 items), coverage (99.34% of lines, 98.34% of
-branches, every line and branch of tx_ingress) and mutants (29 of 30 and
-20 of 20, the same survivor). Its layout pass is run 024: the frozen outline, with the transmit
-assembly and stream state memories in the north-east corner and one more
-M7 supply pair over them. The pass has been built three times from the
-same stage inputs, each time on a new machine of the same kind, and every
-stage figure that two builds reached is equal (run 024 record, sections
-14 and 16). The second build reached the final stage and the GDS, with SS
-setup +16.0 ps and FF hold +3.3 ps on the flow's extraction and no slew
-or capacitance miss; its folder was lost with its machine before the
-Liberty models were written. The third build, on a slower machine,
-repeated every figure from synthesis to the detailed route; at its rates
-the pass would have ended about 6 hours after synthesis, with the views
-and the sign-off still to run.
-
-Run 025 continues the third build from its routed database with the flow
-of commit eb3361d, in which the ECO stage puts in the clock-port buffers
-ahead of its own route and the slew stage, with nothing to mend, routes
-nothing, so that the pass routes the block twice in place of three times.
-Its ECO stage ends with SS setup +15.2 ps and FF hold +3.2 ps on its
-extraction and no slew or capacitance miss (run 025 record). A sign-off
-slack check on that database (`signoff run --only`, no sign-off) reads FF
-hold at -0.4 ps on one input port path, gptp_time[22], in both modes,
-where the flow reads +3.2 ps at worst, and the later stages change
-neither the path nor its clocks. Commit f91df85 therefore raises the ECO
-stage's hold margin from 10 to 15 ps, which moves the layout from the ECO
-stage on, so run 025's layout is no hand-off candidate.
-
-Run 025's swap, repair-round and slew stages found nothing to mend, and
-its slew stage passed its input on without a route in 1,326 s, against
-3,450 to 7,032 s for run 024's, where the port buffers alone made it
-route the block again. The pass was stopped at its Vt stage at the end
-of the working day.
-
-What remains for release 1.1 is one clean `make signoff
-SIGNOFF_FLAGS="--release --record"` at a commit with the flow of commit
-f91df85 or later, which must reach its end on one machine within a
-working day: the pass, the views, their read-back,
-the own checks and the sign-off with the release bars, then the record of
-its figures, the targets table below and the integration notes from it. A
-build folder does not outlive its machine, and stage times vary with the
-machine: the stages through the route took 20 to 55% longer on the third
-build's machine than on the second's.
+What remains for release 1.1 is the rest of one `make signoff
+SIGNOFF_FLAGS="--release --record"`: the stages from the repair-round stage on,
+the views, their read-back, the own checks and the sign-off with the
+release bars, all in both modes at every corner, then the record of its
+figures, the targets table and the integration notes from it. Where run
+026's build folder still stands, make resumes the pass from its last
+stage database; otherwise the pass is built again from an empty folder.
 
 ## Targets and results
 
 The following table gives each target of the bridge requirements against
 the figure measured on release 1.1 so far, and the run that measured it.
-Where the figure comes from the flow, it is the flow's own extraction of
-the rebuild, not the sign-off's. Release 1.0's signed-off figures stand in the
-integration notes.
+Where the figure comes from the flow, it is the flow's own extraction, not
+the sign-off's. Release 1.0's signed-off figures stand in the integration
+notes.
 
 | Target (bridge requirements) | Limit | Measured on release 1.1 | Source |
 |---|---|---|---|
-| clock at SS 0.63 V 100 C | 900 MHz (1.111 ns) | SS setup +16.0 ps, FF setup +343.5 ps in `func`; sign-off not yet run | run 024, final stage |
-| hold at SS, TT and FF | met | SS hold +23.8 ps, FF hold +3.3 ps in `func`; sign-off not yet run | run 024, final stage |
-| slew, capacitance, fanout | within the Liberty and SDC limits | no slew or capacitance miss on the flow's extraction; worst clock pin at TT 47.0 ps | run 024, final stage |
+| clock at SS 0.63 V 100 C | 900 MHz (1.111 ns) | SS setup +12.0 ps, FF setup +320.0 ps; sign-off not yet run | run 026, ECO stage |
+| hold at SS, TT and FF | met | SS hold +32.0 ps, FF hold +7.9 ps; sign-off not yet run | run 026, ECO stage |
+| slew, capacitance, fanout | within the Liberty and SDC limits | no slew or capacitance miss on the flow's extraction; clock-pin slew at TT not yet read | run 026, ECO stage |
 | instances | about 48,000 (size setting 96,000, at most 1.5 times) | not yet measured (sign-off size) | |
-| SRAMs | 9 | 9 | run 024 |
-| starting utilization | 56% | 56.8% after legalized global placement, 58.0% after placement, 61.8% after the tree | run 024, scripts/check_floorplan.tcl and stage reports |
-| outline | 3:2, long side east-west, die at most 46,820 um2 | core 259.25 um x 172.80 um, die 263.57 um x 177.12 um (46,684 um2), frozen | run 024, scripts/check_floorplan.tcl |
+| SRAMs | 9 | 9 | run 026 |
+| starting utilization | 56% | 58.0% after placement, 61.8% after the tree | run 026, stage reports |
+| outline | 3:2, long side east-west, die at most 46,820 um2 | core 259.25 um x 172.80 um, die 263.57 um x 177.12 um (46,684 um2), frozen | runs 024 and 026 |
 | insertion delay per domain | at most 350 ps | not yet measured (scripts/clock_report.tcl on the final database) | |
-| skew within a domain | at most 80 ps | clk_core 74.3 ps, clk_rx0 21.8, clk_rx1 24.2, clk_tx 7.2, clk_ahb 3.0 ps at SS, read by the clock-skew stage, which chose no swap | run 024, clock-skew stage |
-| scheduled offsets | at most 150 ps | u_heap_mem -90 ps listed, -83.4 ps on the tree's estimate; slacks not yet measured | run 024, clock tree stage |
+| skew within a domain | at most 80 ps | not yet measured on run 026 (clock-skew stage and scripts/clock_report.tcl) | |
+| scheduled offsets | at most 150 ps | u_heap_mem -90 ps listed, -83.4 ps on the tree's estimate; slacks not yet measured | run 026, clock tree stage |
 | hold buffers | under 8% of cell area | not yet measured (scripts/check_hold_buffers.tcl) | |
 | SLVT share | at most 32% | not yet measured (scripts/check_vt_share.tcl) | |
 | static IR drop per rail | 3% | not yet measured (sign-off ir) | |
-| DRC and LVS | no class of error beyond a stock block's | detailed route without violation or antenna violation; sign-off drc and lvs not yet run | run 024 |
+| DRC and LVS | no class of error beyond a stock block's | detailed route and ECO route without violation, no antenna violation; sign-off drc and lvs not yet run | run 026 |
 | release latency | at most 8 core cycles | 6 | bench, commit d9dbe33 |
 | heap insert or pop | at most 8 core cycles | 8 (HEAP_MAX_OP) | bench, commit d9dbe33 |
 | receive line rate | 100% | 100% in the bench workload with its overload loads; gatesim not yet run | bench, commit d9dbe33 |
 | transmit line rate | at least 99% | 100% | bench, commit d9dbe33 |
 | coverage | 90% lines and branches | 99.34% lines (2,100 of 2,114), 98.34% branches (950 of 966) | signoff coverage in `make ci`, commit fe27696 |
 | mutants | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 20 of 20 (100%) | signoff mutants in `make ci`, commit fe27696 |
-| scan chains | 12, by domain | 12 chains on the legalized placement, every scan flop on a chain; shift not yet run | run 024, scripts/check_floorplan.tcl |
+| scan chains | 12, by domain | 12 chains, 28,642 flops, the same chain by chain as run 024; shift not yet run | run 026, scan insertion |
 
 ## RTL changes
 
@@ -196,15 +158,17 @@ The flow of release 1.1 adds, against release 1.0: repair rounds that
 legalize only the changed cells and give a net one repair buffer at most,
 the swap stage applied in a session of its own, a slew stage after the
 rounds, one buffer at each clock pin, which the ECO stage puts in ahead of
-its route, stage digests that cover every file that a stage reads, a
-copied stage database dated as its input, and the transmit memories in
-the north-east corner with an M7 supply pair over them.
+its route, port budgets read on the routed parasitics in every stage from
+the ECO stage on (flow/scripts/routed_setup.tcl), stage digests that cover
+every file that a stage reads, a copied stage database dated as its input,
+and the transmit memories in the north-east corner with an M7 supply pair
+over them.
 
-Release 1.1 is a new layout pass (runs 024 and 025), not an ECO on release 1.0's
-routed database, because its floorplan moves two memories and its RTL
-changes reach most units. No ECO script or patch therefore stands in the
-tree.
+Release 1.1 is a new layout pass, not an ECO on release 1.0's routed
+database, because its floorplan moves two memories and its RTL changes
+reach most units. No ECO script or patch stands in the tree.
 
+## Documents
 ## Documents
 
 | Document | Contents |
@@ -241,11 +205,8 @@ builds its layout in `build/ci/flow`, with global placement driven by
 wirelength and routability alone, and legalizes it without repair, which
 is enough for the early run and the floorplan check. The full flow keeps
 its fixed thread counts and its own folder, because a stage repeats exactly
-only at a fixed count. The CI run on the landing of commit 52abb10 passed
-in 1,514 s (25 minutes). `.ci/run` in a fresh clone of commit 8256b7b,
-with an empty build folder and HOME, passed 7 of 7 beside run 024 in
-24.5 minutes (runs/024/ci.txt). `make ci` at commit fe27696 passed 7 of 7
-in 24 minutes.
+only at a fixed count. `make ci` at commit fe27696 passed 7 of 7 in 24
+minutes, and CI on the landing of commit 1b2e730 passed in 1,399 s.
 
 Stage targets: `make synth floorplan global_place place cts global_route
 route eco swap mend slew vt skew final`, each writing its database under
@@ -259,83 +220,88 @@ stage database sorted into classes by unit and kind. `make signoff` runs
 every stage to GDS, then the views, their read-back and the own checks in
 one lane beside the whole sign-off in another, which reads no view and so
 starts when the final stage ends; `SIGNOFF_FLAGS` passes `--release` or
-`--record` to the sign-off. `build/` should
-be a link to a folder outside the checkout. A stage is redone when the
-content of any file that it reads (scripts, constraints and the files
-they source, the scheduled offsets) or of its settings (thread count,
-timing-driven placement, barred cells) changes. Every stage writes its
-database under a working name until it ends well, so that a failed or
-stopped stage leaves nothing that make takes as built.
+`--record` to the sign-off. `build/` should be a link to a folder outside
+the checkout. A stage is redone when the content of any file that it reads
+(scripts, constraints and the files they source, the scheduled offsets)
+or of its settings (thread count, timing-driven placement, barred cells)
+changes. Every stage writes its database under a working name until it
+ends well, so that a failed or stopped stage leaves nothing that make
+takes as built, and a pass resumes from its last stage database.
 
-A clean pass takes most of a working day on this machine kind, and its
-stage times vary with the machine. In run 024, detailed routing took
-2,703 to 5,109 s at 12 threads and the ECO stage 3,361 to 5,618 s, each
-routing the block in full; the slew stage, which routed it a third time
-for the clock-port buffers (3,450 to 7,032 s), routes nothing since run
-025 when it has nothing to mend. A pass resumes from its last stage
-database, and is lost with its build folder.
+Stage times on this machine kind (15 cores at 2.0 GHz), run 026: synthesis
+about 8 minutes, scan insertion 47 s, floorplan and grid 221 s, global
+placement 1,312 s, placement 1,330 s, clock tree 1,691 s, global route
+1,274 s, detailed route 6,029 s at 12 threads and the ECO stage 6,966 s,
+with short trials beside the clock tree, the global route and the
+detailed route. Run 025 took 739 s for the swap stage, 912 s for the
+repair rounds and 1,326 s for a slew stage with nothing to mend, and run
+024 420 to 816 s for the Vt stage, 802 s for the clock-skew stage and
+524 s for the final stage; the views, own checks and sign-off took about
+an hour on release 1.0. A build folder does not always outlive its
+machine.
 
 ## Open items
 
 What is closed:
 
 - Release 1.0, signed off by run 018 and its release run.
-- The RTL of release 1.1 and its function checks at commit d9dbe33:
-  bench 19 of 19 items with the overload loads, the cases of review rows
-  S7 to S11 and the four fault cases; coverage and mutants as in the
-  targets table; the four-state X check (verification plan).
-- The malformed `msg_in_` word sequences of the transmit group
-  specification, section 2.3 (a descriptor inside a message, a 13th word,
-  words without a descriptor) are played by case `in_malformed` of the
-  links run, which checks the frames of the messages after them, the
-  `TX_DROPPED` count and the credits. Every earlier run passed on a
-  tx_ingress fault that stores a descriptor inside a message at the write
-  pointer in place of the cut message's entry; the case fails on it
-  (verification plan, section 4.2). The RTL is unchanged.
-- The four RTL faults of release 1.1 and the flow fault of the clock tree
+- The RTL of release 1.1 and its function checks: bench 19 of 19 items
+  with the overload loads, the cases of review rows S7 to S11, the four
+  fault cases and case `in_malformed` for the malformed `msg_in_` word
+  sequences of the transmit group specification, section 2.3; coverage
+  and mutants as in the targets table; the four-state X check
+  (verification plan).
+- The four RTL faults of release 1.0 and the flow fault of the clock tree
   stage's digest, each mended at its cause (run 023 record, sections 1
   and 3).
-- The floorplan of release 1.1: the transmit memories in the north-east
-  corner remove the column of macros on which run 023's global route
-  failed with 6,614 overflowed edges (run 024 record, sections 1 to 3).
-- A stage that has nothing to do copies its input database, and the flow
-  gives the copy its input's date, so make does not take it as out of
-  date, while a database that a stage writes keeps its own date, which
-  the later stages compare with their SPEF (run 024 record, sections 12
-  and 14).
+- The floorplan of release 1.1, with the transmit memories in the
+  north-east corner (run 024 record, sections 1 to 3). Its stages through
+  the detailed route have given equal figures in four builds from an
+  empty build folder (runs 024 and 026).
+- A stage that has nothing to do copies its input database with its
+  input's date, and a database that a stage writes keeps its own (run 024
+  record, sections 12 and 14).
 
 What is open:
 
-- Release 1.1's sign-off: one clean `make signoff SIGNOFF_FLAGS="--release
-  --record"` that reaches its end on one machine, then the record of its
-  figures, the targets table above and the integration notes from that
-  run. Run 024's stages took about 4.6 hours on the machine of its
-  second build and would have taken about 6 on that of its third, and
-  the views and the sign-off add about an hour. Run 025's flow saves the
-  slew stage's full route (3,450 to 7,032 s in run 024), which brings the
-  pass within a working day on the faster machines of this kind, and
-  near its end on the slower ones.
-- The ECO stage's hold margin of 15 ps (commit f91df85) is reasoned from
-  run 025's one sign-off hold miss at FF (-0.4 ps on gptp_time[22], where
-  the flow read +3.2 ps at worst) and has not yet been built. The
-  sign-off's reading of input port paths against the flow's was not
-  studied further; the next pass should run `signoff run --only slack` on
-  its ECO database while its later stages run.
-- The RTL comparison of a clean rebuild (quoted under Status), until run
-  024's `make signoff` passes `rtl`. The check gave both verdicts on
-  identical files of run 022 (runs/022/rtl_a.txt, rtl_b.txt,
-  signoff.txt), and what makes it take its second read was not found. On
-  release 1.1's RTL, `signoff run --only rtl` passed 7 of 7 items on the
-  placement and on the clock tree database of run 024's third build, all
-  277 outputs and 28,610 of 28,622 register next states proved (run 024
-  record, section 16.1); these runs are no sign-off.
+- Release 1.1's sign-off, as under Status.
+  From an empty build folder, the pass and the sign-off take about 8
+  hours on this machine kind (section Use), longer than a working day, so
+  such a pass ends only where its build folder outlives the day; make
+  resumes it from its last stage database.
+- The stages through the detailed route read the SDC before any
+  parasitics (flow/scripts/setup.tcl), so their port budgets count from a
+  register picked on clock arrivals without wires: on run 026's clock
+  tree it stood 13.8 ps later at FF and 22.0 ps later at SS than the
+  register that the sign-off picks for clk_core (run 026 record, section
+  2). Their repair of port paths works on those budgets, and the ECO
+  stage, which reads the budgets on the routed parasitics, repairs what
+  they hid. Mending setup.tcl changes every stage's digest, so it waits
+  for a pass that is built again from synthesis. With both corners
+  loaded, the flow picks the register nearest the mean at both at once,
+  which read gptp_time[57] 2.1 ps below the sign-off's one-corner choice
+  in the trial of that section; on the routed layouts this was not read.
+- The ECO stage's hold margin of 15 ps put 3,716 hold buffers into run
+  026's layout, against 753 at 10 ps in run 025; their share of cell area
+  is measured by scripts/check_hold_buffers.tcl on the final database,
+  which run 026 has not reached.
+- The sign-off's RTL comparison of a clean rebuild: `make signoff` in a
+  clean clone of commit 12d22bb (release 1.0's design and flow) failed
+  `rtl` on another machine of the same kind (13 of 277 outputs and 2,979
+  of 28,379 register next states read as differing from the RTL), where
+  the same check passed on release 1.0's own pass, and it gave both
+  verdicts on identical files of run 022 (runs/022/rtl_a.txt, rtl_b.txt).
+  What makes it take its second read was not found. Release 1.1's RTL
+  keeps one register for each function and its written state encodings,
+  and `signoff run --only rtl` passed 7 of 7 items on the placement and
+  on the clock tree database of run 024's third build (run 024 record,
+  section 16.1), which is no sign-off. The item stays open until a clean
+  `make signoff` of release 1.1 passes `rtl`.
 - ECO routing: the route after a repair takes up every signal wire and
   routes the whole block again, so the ECO stage, each repair round and
-  a slew stage that changes something cost a full detailed route. A route that keeps every
-  unchanged wire was tried three ways on release 1.0's routed database
-  (run 019 record) and none converged, because the router treats kept
-  wires as fixed obstacles and its repair passes take up kept nets whose
-  pins then have no access point. The kept-wire route stays in
+  a slew stage that changes something cost a full detailed route. A
+  route that keeps every unchanged wire was tried three ways on release
+  1.0's routed database (run 019 record) and none converged; it stays in
   flow/scripts/eco_route.tcl behind FLOW_ECO_KEEP_WIRES = 1. A route that
   keeps only the clock nets was not tried.
 - Points found by reasoning and not yet settled: the 133 ns bound on the
@@ -347,12 +313,7 @@ What is open:
   and the bench bounds each closed frame's last word on its port (the
   64-cycle rule plus a copy allowance taken from the RTL), not the close
   itself (verification plan, section 8).
-- The tightest setup paths on run 024's global routes run from the
-  ingress buffer's free pointer to the packer's assembly write data
-  (36 paths, -10.3 ps), with the clock-gate enables from u_cfg_decode to
-  u_tx_stream_table at -0.4 ps (runs/024/paths_5_1_grt.txt). The ECO
-  stage closes both.
 - The power grid script's comment gives the trial's 6.5 mV drop at the
   stream state memory, where the flow's grid reads 6.2 mV (run 024
-  record, section 4). It is left as it is until release 1.1 is built, so
-  that the stage's digest does not change.
+  record, section 4). It stays as it is while release 1.1's pass is
+  built, so that the stage's digest does not change.
